@@ -1,0 +1,219 @@
+Patch evaluator interface
+=========================
+
+This page gives everything that is seen at the ports of ``patch_evaluator``: the ports, the words on them, the
+ring registers, the behaviour around resets, and the outcome wherever two requests meet on one resource. The
+reference model (``model/pe_model.py``) computes both output streams from the input beats, and you can verify
+the block against it from this page alone.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ==================  =====  =====  =========  =====================================================
+   Port                Dir    Bits   Clock      Meaning
+   ==================  =====  =====  =========  =====================================================
+   core_clk            in     1                 core clock, 1.111 ns
+   core_rst_n          in     1      async      core reset, active low
+   ring_clk            in     1                 ring clock, 10 ns, asynchronous to core_clk
+   ring_rst_n          in     1      async      ring reset, active low
+   patch_in_valid      in     1      core       patch beat offered
+   patch_in_ready      out    1      core       patch beat taken
+   patch_in_data       in     128    core       header or control-point beat
+   vtx_out_valid       out    1      core       vertex offered
+   vtx_out_ready       in     1      core       vertex taken
+   vtx_out_data        out    231    core       vertex word
+   tri_out_valid       out    1      core       triangle offered
+   tri_out_ready       in     1      core       triangle taken
+   tri_out_data        out    24     core       triangle word
+   ring_in_valid       in     1      ring       frame present
+   ring_in_frame       in     48     ring       incoming frame
+   ring_out_valid      out    1      ring       frame present
+   ring_out_frame      out    48     ring       outgoing frame
+   ring_node_id        in     4      ring       this node's number, static
+   scan_en             in     1      both       scan shift enable and clock-gate test enable
+   scan_in             in     17     both       chains 0 to 15 on core_clk, chain 16 on ring_clk
+   scan_out            out    17     both       chain outputs (inverted data, see below)
+   ==================  =====  =====  =========  =====================================================
+
+A transfer happens at a rising edge where valid and ready are both high. Once valid is high it stays high, and
+the data stays unchanged, until the transfer. Every output is driven from a register.
+
+.. table:: Port timing, counted from the mean clock arrival at the registers
+
+   =========================================  ==============================
+   Interface                                  Budget outside the block
+   =========================================  ==============================
+   Patch input (valid, data, ready)           500 ps
+   Vertex port (valid, data, ready)           555 ps
+   Triangle port (valid, data, ready)         445 ps
+   Register ring (all ring ports)             4.0 ns each way
+   =========================================  ==============================
+
+Patch beats
+-----------
+
+A patch is one header beat followed by sixteen point beats. Bit 127 is set on a header beat and clear on a
+point beat.
+
+.. table:: Header beat
+
+   ========  ====================================================================
+   Bits      Field
+   ========  ====================================================================
+   7:0       type: 1 bicubic quad, 2 cubic triangle, any other value is invalid
+   15:8      edge factor 0 (v = 0)
+   23:16     edge factor 1 (quad u = 1, triangle w = 0)
+   31:24     edge factor 2 (quad v = 1, triangle u = 0)
+   39:32     edge factor 3 (quad u = 0; ignored for a triangle)
+   47:40     inside factor 0 (quad along u; the triangle's inside factor)
+   55:48     inside factor 1 (quad along v; ignored for a triangle)
+   126:56    ignored
+   127       1
+   ========  ====================================================================
+
+.. table:: Point beat
+
+   ========  ========================================
+   Bits      Field
+   ========  ========================================
+   31:0      x, FP32
+   63:32     y, FP32
+   95:64     z, FP32
+   126:96    flags (not used by the evaluation)
+   127       0
+   ========  ========================================
+
+A bicubic patch sends its points row by row, point 4i + j at row i (along v) and column j (along u). A
+triangle patch sends b300, b030, b003, b210, b120, b021, b012, b102, b201, b111 and then the normal points
+n200, n020, n002, n110, n011, n101. The header rules (clamping, culling, inside factors and framing errors) are
+given in the specification under Header decode.
+
+Output words
+------------
+
+.. table:: Vertex word
+
+   ==========  ==============================================
+   Bits        Field
+   ==========  ==============================================
+   31:0        position x
+   63:32       position y
+   95:64       position z
+   127:96      normal x (not normalized)
+   159:128     normal y
+   191:160     normal z
+   207:192     u, unsigned 1.15 (0x8000 = 1.0)
+   223:208     v, unsigned 1.15
+   230:224     vertex slot (sequence number modulo 128)
+   ==========  ==============================================
+
+.. table:: Triangle word
+
+   ==========  ==========================================================
+   Bits        Field
+   ==========  ==========================================================
+   6:0         slot of the first vertex
+   13:7        slot of the second vertex
+   20:14       slot of the third vertex
+   21          first triangle of its patch
+   22          last triangle of its patch
+   23          domain: 0 quad, 1 triangle
+   ==========  ==========================================================
+
+The vertices of a triangle are listed counter-clockwise in (u, v). A slot refers to the most recent vertex
+presented with that slot. The ordering rules in the specification guarantee that this vertex has been
+presented and has not been replaced.
+
+Register ring
+-------------
+
+Frames travel from node to node, one per ``ring_clk`` cycle. The node passes on every frame that is not a
+request for it, one cycle later and unchanged.
+
+.. table:: Frame
+
+   ========  ==================================================================================
+   Bits      Field
+   ========  ==================================================================================
+   47:44     node: destination of a request, responder of a response
+   43:42     kind: 0 read request, 1 write request, 2 response, 3 error response
+   41:40     ignored in requests, 0 in responses
+   39:32     register address
+   31:0      data: write data, read data, the write data again in a write response, 0 in an error
+   ========  ==================================================================================
+
+A request for a ring-side register is answered in place, one cycle later. A request for a core-side register
+is taken off the ring (an empty cycle goes out in its place) and carried to the core by a handshake. Its
+response goes out in the first cycle in which no frame arrives after the core has answered. While one core
+access is in progress, another request for a core-side register is answered in place with an error. A request
+for an unmapped address, or a write to a read-only register, is answered in place with an error.
+
+.. table:: Registers
+
+   =====  =========  =====  ======  ===========  ===================================================================
+   Addr   Name       Side   Access  Reset        Content
+   =====  =========  =====  ======  ===========  ===================================================================
+   0x00   ID         ring   RO      0x50450001
+   0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low between patch beats
+   0x02   STATUS     core   RO                   bits 6:0 slots in use, bit 8 busy
+   0x03   ERROR      core   RW1C    0            bit 0 framing, bit 1 invalid type, bit 2 zero edge factor,
+                                                 bit 3 factor clamped
+   0x04   PATCHES    core   RO      0            headers accepted and not culled
+   0x05   VERTICES   core   RO      0            vertices accepted by the vertex port
+   0x06   TRIANGLES  core   RO      0            triangles accepted by the triangle port
+   0x07   HITS       core   RO      0            cache hits
+   0x08   MISSES     core   RO      0            cache misses
+   0x09   CULLED     core   RO      0            headers culled (invalid type or zero edge factor)
+   0x0F   SCRATCH    ring   RW      0
+   =====  =========  =====  ======  ===========  ===================================================================
+
+Counters are 32 bits wide and wrap. Busy is set while a patch is being received, waits in the slot queue, or is
+being set up, walked, evaluated or sent.
+
+Resets
+------
+
+While ``core_rst_n`` is low, ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are low. If
+``core_rst_n`` is first sampled high at rising edge E of ``core_clk``, ``patch_in_ready`` rises after edge
+E + 2, and a beat offered at edge E + 3 is the first one accepted. The output streams start again at sequence
+number 0 with an empty cache and all slots free.
+
+While ``ring_rst_n`` is low, no frame is taken or forwarded and ``ring_out_valid`` is low. If ``ring_rst_n`` is
+first sampled high at rising edge R of ``ring_clk``, a frame offered at edge R + 2 is the first one taken.
+
+A reset of either domain alone aborts a core access in progress. A request cut off by a core reset is answered
+with an error response, and so is every request for a core-side register while the core domain is in reset or
+has not yet completed the reset exchange with the ring side. After a ring reset the core side never acts on a
+request that was made before it. Neither reset changes the other domain's registers.
+
+Where requests meet
+-------------------
+
+.. table:: Shared resources
+
+   ============================  ====================================================================================
+   Resource                      Outcome
+   ============================  ====================================================================================
+   Store bank port               A setup read takes the cycle and a point write waits. A slot is never read and
+                                 written in the same cycle, because it is read only after all its points are written
+                                 and written again only after setup has freed it.
+   Tag macro                     Lookups are not pipelined. A lookup and the tag write of its miss end before the
+                                 next lookup reads the tags, at most four cycles after the coordinate is issued.
+   Output FIFO entry             Vertex n + 128 is written only after vertex n has been presented and accepted, and
+                                 presented only after every triangle that refers to n has been accepted.
+   Triangle queue                Triangles leave in the order the walker emitted them. A full queue stalls the walker,
+                                 and a waiting partial group of misses is then issued so the queue can drain.
+   Ring access, core in reset    Error response; the access has no effect.
+   Ring access, node busy        Error response in place; the access in progress completes normally.
+   Frame for another node        Forwarded unchanged, also while a core access is in progress.
+   ============================  ====================================================================================
+
+Scan
+----
+
+In scan shift mode (``scan_en`` high) both clocks run at 100 MHz. Every register is on one of the seventeen
+chains, and every scan register of ASAP7 has only an inverted output, so a chain inverts at every stage: a bit
+shifted in through a chain of N registers leaves ``scan_out`` inverted N times. The chain lengths are listed in
+the layout reports. ``scan_out`` is 0 in the RTL, where the chains do not yet exist.

@@ -1,0 +1,276 @@
+Patch evaluator specification
+=============================
+
+The patch evaluator sits between the hull-shader output buffer and domain shading in each of the twelve
+geometry engines. It takes bicubic quad patches and cubic PN-triangle patches, walks their tessellated domain,
+evaluates every new domain point with FP32 fused multiply-add (FMA) lanes, and emits deduplicated vertices and
+triangles. It is one flat block, ``patch_evaluator``, on ASAP7 with the metal stack cut to M1 to M7, clocked at
+900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C). The ports, words and registers are specified in
+the interface specification (``doc/interface.rst``), which you need to drive or check the block.
+
+The evaluation follows the de Casteljau method and the PN-triangle normal patch of *PN Triangle Generation
+Unit Based on the de Casteljau Algorithm* (section 2.3, equations 2.4 and 2.5, and section 3.2).
+
+Data flow
+---------
+
+A patch arrives on the patch input as one header beat and sixteen control-point beats. The header is decoded
+and normalized, the patch takes the lowest free of 64 slots, and its points are written into the
+control-point store. Once the sixteenth point is written, the slot number joins a queue in arrival order.
+
+Setup takes the oldest queued slot, reads its sixteen points in four cycles (one point per bank pair per
+cycle), loads them into the patch constant buffer, computes the first-level differences of a bicubic patch
+with its own FMA, frees the slot and hands the normalized header to the domain walker.
+
+The walker steps over the domain and emits triangles. Every vertex of every triangle is looked up in the
+vertex-reuse cache. A hit returns the sequence number of a vertex that was evaluated earlier. A miss allocates
+the next sequence number and sends the domain point to the evaluation sequencer, which groups up to four misses
+of one patch and runs the vertex program on the four lanes in lockstep, one vertex per lane.
+
+Each evaluated vertex is written into the output FIFO at its sequence number modulo 128, which is also the
+vertex slot that domain shading sees. The vertex port presents vertices in sequence order. A triangle waits in
+the 16-entry triangle queue until all three of its vertices have been accepted by the vertex port.
+
+.. table:: Units
+
+   ===================  =================================================  ==========================================
+   Unit                 Function                                           Storage
+   ===================  =================================================  ==========================================
+   Patch input          skid buffer, header decode, framing, slots         2 x 130-bit registers, 64-bit free mask,
+                                                                           64-entry slot queue
+   Control-point store  point p of slot s at bank pair p mod 4,            8 x ``fakeram_256x64``
+                        address 4s + p/4
+   Setup                points and differences into the constant buffer    one FMA
+   Domain walker        integer partitioning, strips and bands             registers
+   Vertex-reuse cache   128 entries, 64 sets x 2 ways, age limit 124       2 x ``fakeram7_64x21``, 128 valid and
+                                                                           128 x 8-bit sequence registers
+   Sequencer            groups of up to four misses of one patch           registers
+   Lanes (x4)           FMA, 5 pipeline stages                             48 x 32 register file per lane
+   Constant buffer      points and differences, three broadcast ports      84 x 32 registers
+   Output FIFO          128 vertices in sequence order                     4 x ``fakeregfile_128x64``
+   Triangle queue       triangles waiting for their vertices               16 entries
+   Ring node            control, status, error and counters                registers
+   ===================  =================================================  ==========================================
+
+Header decode
+-------------
+
+Factors above 64 are clamped to 64. A patch with an invalid type, or with a factor of 0 on one of its used
+edges (four for a quad, three for a triangle), is culled at header decode. A culled patch takes no slot, its
+sixteen point beats are accepted and dropped, and it produces no output.
+
+An inside factor of 0 counts as 1. If every used factor is 1, the patch is a single cell (two triangles for a
+quad, one for a triangle). Otherwise a quad inside factor below 2 is raised to 2, and a triangle inside factor
+below 3 is raised to 3. These are the smallest inside factors that give an inner point, so the outer edges
+always have an inner ring to stitch to.
+
+The normalized header is kept in the slot, in the flags words of points 0 and 1, so all 64 slots can hold a
+patch without a separate header store.
+
+A point beat where a header is expected is dropped. A header where a point is expected cuts the current patch
+off: its slot is freed at once, it produces no output, and the new header is decoded normally. Both set the
+framing error bit.
+
+Domain walk
+-----------
+
+Coordinates are unsigned 1.15 fixed point (0x8000 is 1.0). A point at step ``a`` of ``n`` has the coordinate
+f(a, n) = floor(a x 32768 / n), so the ends of every edge are exact. For a triangle, w = 1 - u - v is formed in
+fixed point, so it is exact too.
+
+Quad domains
+~~~~~~~~~~~~
+
+A quad has edge factors e0 (v = 0), e1 (u = 1), e2 (v = 1) and e3 (u = 0), and inside factors iu and iv. The
+inner grid has (iu - 1) x (iv - 1) points at (f(c + 1, iu), f(r + 1, iv)) for column c and row r. The ring
+between the outer edges and the inner grid is cut into four strips, one per edge, each stitched from the edge's
+e + 1 points to the matching side of the inner grid.
+
+Triangle domains
+~~~~~~~~~~~~~~~~
+
+A triangle has corners (0, 0), (1, 0) and (0, 1) in (u, v), edge factors e0 (v = 0), e1 (w = 0) and e2 (u = 0),
+and one inside factor i. The inner triangle holds the points whose three barycentric steps are all at least 1,
+so its rows r = 0 to i - 3 hold i - 2 - r points at (f(c + 1, i), f(r + 1, i)). The outer ring is cut into three
+strips, one per edge.
+
+Stitching
+~~~~~~~~~
+
+A strip joins outer points O_0 to O_m with inner points I_0 to I_n. Starting at (a, b) = (0, 0), each step
+emits one triangle. The walker advances the outer side when the inner side is exhausted, or when
+(a + 1) x d < (b + 2) x m, and the inner side otherwise, where d is the inside factor across the strip. A strip
+therefore has m + n triangles, and the two sides meet in order of their coordinates.
+
+Band order
+~~~~~~~~~~
+
+Triangles are emitted in bands, so a vertex is reused within about one row of misses:
+
+1. The cache is cleared and the points of edge 0 are looked up in order, before any triangle. This gives the
+   corners of the first edge the oldest sequence numbers of the patch, while they are still needed.
+2. The corner piece of the left strip (its triangles before its first inner step), the whole bottom strip, and
+   the corner piece of the right strip.
+3. For each band between inner rows j and j + 1: the left strip's next piece, the band's cells, and the right
+   strip's next piece.
+4. For a quad, the top strip.
+
+A piece of a side strip is its inner step to row j + 1 followed by its outer steps at that row. Quad cells are
+split along the diagonal from the lower-left to the upper-right corner. The vertex order of every triangle is
+counter-clockwise in (u, v), and the exact orders are those of the reference model (``model/walker.py``).
+
+Ordering and reuse
+------------------
+
+These rules fix what the ports show. They do not depend on timing, so the reference model predicts both
+output streams exactly.
+
+- Every miss takes the next sequence number (8 bits at the ports, 0 after reset). The vertex slot is the
+  sequence number modulo 128, and the vertex port presents vertices in sequence order.
+- A cached vertex is reused only if it is at most 124 sequence numbers older than the newest one. An older copy
+  counts as a miss and is evaluated again under a new slot. All vertices of one triangle therefore lie within
+  127 sequence numbers.
+- A triangle is presented only after the vertex port has accepted all three of its vertices.
+- The vertex with sequence number n + 128 is presented only after every triangle that refers to vertex n has
+  been accepted.
+- The first vertex of a patch is presented only after the last triangle of the previous patch has been
+  accepted, so every vertex belongs to the patch whose last triangle follows it.
+- A miss is allocated only while fewer than 128 vertices are allocated and not yet presented, so every live
+  sequence number is unambiguous in 8 bits.
+- The cache valid bits are cleared when the walker starts a patch.
+
+With the band order, every domain point of a patch leaves the vertex port exactly once whenever each band fits
+in the age window, which holds for all uniform factors from 1 to 64. Factor sets with a long edge against a
+small inner grid (for example a quad with edges of 64 and inside factors of 2, where the centre joins 256 outer
+points) exceed the window; their repeated vertices are sent again under new slots, and the reference model
+predicts them.
+
+Arithmetic
+----------
+
+Each lane evaluates its own vertex. Every value is a fixed chain of FP32 fused multiply-add operations
+fma(x, y, z) = x * y + z with a single rounding to nearest even. Subnormal operands are read as zero of the same
+sign. A result whose magnitude, rounded to 24 bits with an unbounded exponent, is below 2^-126 is flushed to
+zero with the sign of the exact result. Overflow gives infinity. Every NaN result is 0x7FC00000 (a NaN operand,
+infinity times zero, or infinity minus infinity). An exact zero sum is +0 unless both the product and the
+addend are -0.
+
+The lane parameters come from the fixed-point coordinates: u, v and w are exact FP32 values, and for each of u
+and v the lane also holds hi = (t > 0x4000) and s = hi ? -(1 - t) : t.
+
+Interpolation
+~~~~~~~~~~~~~
+
+lerp(a, b, t) takes d = fma(a, -1, b) and returns fma(s, d, b) when hi is set and fma(s, d, a) otherwise. It
+returns a exactly at t = 0 and b exactly at t = 1, so vertices on a shared patch edge depend only on that
+edge's control points, and neighbouring patches meet without cracks. The first level of a bicubic patch uses
+the same form with d computed once per patch by setup, so it issues in one cycle.
+
+Bicubic patches
+~~~~~~~~~~~~~~~
+
+Point 4i + j is P[i][j], with i along v and j along u. For each coordinate:
+
+1. L1[i][j] = lerp(P[i][j], P[i][j + 1], u) for j = 0 to 2, and N[i][j] = lerp(L1[i][j], L1[i][j + 1], u) for
+   j = 0 and 1.
+2. M1[i][j] = lerp(N[i][j], N[i + 1][j], v) for i = 0 to 2, and Q[i][j] = lerp(M1[i][j], M1[i + 1][j], v) for
+   i = 0 and 1.
+3. A = lerp(Q[0][0], Q[1][0], v) with difference D0, and B = lerp(Q[0][1], Q[1][1], v) with difference D1.
+4. The position is lerp(A, B, u), whose difference is the u tangent du, and the v tangent is
+   dv = lerp(D0, D1, u).
+
+The normal is du x dv with each component formed as fma(a, b, -fma(c, d, +0)), for example
+n_x = fma(du_y, dv_z, -fma(du_z, dv_y, +0)). It is not normalized. A vertex takes 174 operations.
+
+Cubic triangles
+~~~~~~~~~~~~~~~
+
+The sixteen points are b300, b030, b003, b210, b120, b021, b012, b102, b201, b111 and then n200, n020, n002,
+n110, n011, n101, where b_ijk carries the weight w^i u^j v^k. One de Casteljau step is
+tri(Pw, Pu, Pv) = fma(v, Pv, fma(u, Pu, fma(w, Pw, +0))), which is exact at the three corners. Three levels
+(six, three and one steps per coordinate) give the position. The normal is the quadratic PN normal of
+equation 2.5, accumulated in the order n200 w^2, n020 u^2, n002 v^2, n110 wu, n011 uv, n101 wv from products
+formed once per vertex. A vertex takes 114 operations.
+
+Evaluation hardware
+-------------------
+
+The four lanes run one micro-operation per cycle in lockstep from a microprogram ROM. The ROM is scheduled and
+checked against the reference chains by ``model/microcode.py``, which generates ``rtl/pe_microcode.sv``. Each
+lane has a 48-entry register file with two read ports and one write port. Operands come from the lane
+parameters, the register file, the constant buffer, the constant -1, or the lane's last result where a third
+register operand would be needed (the cross product). The constant buffer has three broadcast read ports, so
+the first bicubic level reads the difference and both end points in one cycle, and each lane picks its end
+point by its own hi bit.
+
+A group issues when it holds four misses, when its patch has ended, or when the walker is stalled with a group
+waiting. The last condition keeps a lone miss from holding back the triangles that need it. The constant
+buffer is loaded for the next patch once the last group of the current patch has made its last read from it.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.111 ns) clocks everything but the ring node, which runs on ``ring_clk`` (10 ns). The clocks
+are asynchronous. Each reset pin is synchronized by two registers in its own domain, and every register resets
+synchronously, so every register can be a scan register.
+
+A reset of one domain alone clears that domain. It is also synchronized into the other domain, which clears its
+half of the ring handshake and reports back. The domain that was reset keeps its handshake logic in reset until
+that report arrives, so a short reset of either domain never replays an old request and never leaves one
+pending. A ring access to a core register that a core reset cuts off is answered with an error. The first
+transfers after each reset are given in the interface specification.
+
+Clock gates sit only on wide data registers with a load enable that need no reset: the lane pipelines, the lane
+register files, the constant buffer, the output staging and the cache sequence registers. Control state is on
+the ungated clock, so a synchronous reset always acts. The test enable of every gate is ``scan_en``.
+
+Test modes
+----------
+
+The block has sixteen scan chains on ``core_clk`` and one on ``ring_clk``, so no chain mixes clocks. Scan
+flip-flops are swapped in and the chains are stitched by location during layout. ASAP7 scan flip-flops have only
+an inverted output, so each chain inverts at every stage. Scan shift runs at 100 MHz on both clocks.
+
+Throughput
+----------
+
+The required figures are 224 lane-cycles per bicubic vertex and 128 per triangle vertex, which is 56 and 32
+cycles per vertex with four lanes. The program lengths set the cost of a full group, and partial groups at the
+end of a patch cost as much as full ones. The measured figures, the workload and the figure for each factor are
+given in the verification section of this document once the sustained run has been made.
+
+Floorplan
+---------
+
+The block is a rectangle 1.6 times as wide as tall. The core area is set from the synthesized cell area and
+the macro area at 48% starting utilization. The store banks stand along the north and south edges in the west
+part, bank pair k in column k, with their pins facing east. The patch input, slot allocator, walker, cache
+logic and tag macros fill the west middle band. The lanes and their register files form a 2 x 2 array in the
+centre and east, with the sequencer and constant buffer between them. The output FIFO macros stand in two
+columns of two at the east edge, pins facing west. The ring node sits at the north edge beside the ring pins.
+
+.. table:: Pin edges
+
+   ===========================  =========================
+   Interface                    Edge
+   ===========================  =========================
+   Patch input                  west
+   Vertex and triangle ports    east
+   Register ring                north
+   ``core_clk``                 south, middle
+   Scan and ``scan_en``         south
+   ===========================  =========================
+
+Clock tree and power grid
+-------------------------
+
+The tree builder builds the core tree from the port, with clock wires estimated on M5 and the root nets on a
+double-width, double-spacing rule. The SRAM clock pins are hung on the register tree after the tree is built,
+beside the registers they serve. Insertion delay is at most 350 ps and skew at most 80 ps at SS, counted at
+registers and macro clock pins.
+
+The grid has M1 and M2 rails, M5 vertical straps, M6 horizontal straps and M7 vertical straps. Each rail's M7
+straps lie on a 20 um pitch, VSS offset from VDD by 10 um, and the top level feeds them at every 20 um. Straps
+take at most 30% of the M6 and of the M7 tracks. Static IR drop is at most 3% per rail from the M7 feed points
+at SS, with SRAM power of 3.0 mW per 256x64, 2.0 mW per 128x64 and 0.6 mW per 64x21. The block is one level,
+so the whole 3% is its own and the top level budgets its own drop to the feed points.
