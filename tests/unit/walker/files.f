@@ -1,0 +1,2 @@
+rtl/pe_walker.sv
+tests/unit/walker/walker_tb.sv

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Build and run the walker unit testbench in Verilator
+#
+# Usage: run.sh [CASES]. Without CASES the expected lists are generated from the walker model.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+work=${WALKER_BUILD:-$root/build/walker}
+cd "$root"
+mkdir -p "$work"
+
+# Generate the expected lookups and triangles
+if [ $# -ge 1 ]; then
+  cases=$(realpath "$1")
+else
+  cases=$work/cases.txt
+  python3 tests/unit/walker/gen.py --out "$cases"
+fi
+
+echo "walker: linting the RTL"
+verilator --lint-only -Wall -Wno-UNUSEDSIGNAL rtl/pe_walker.sv
+
+echo "walker: building in $work"
+verilator --binary --timing -j 4 -Wno-INITIALDLY --top-module walker_tb \
+  -Mdir "$work/obj" -o walker_tb -f tests/unit/walker/files.f > "$work/build.log"
+
+# Random handshakes with two seeds, then the cache's own timing and a cache that is always ready
+status=0
+for run in "random 1" "random 2" "cache 1" "fast 1"; do
+  set -- $run
+  log=$work/run_$1_$2.log
+  echo "walker: mode $1, seed $2"
+  "$work/obj/walker_tb" +cases="$cases" +mode="$1" +verilator+seed+"$2" | tee "$log" | grep "^walker_tb:"
+  if ! grep -q "^walker_tb: PASS" "$log"; then
+    status=1
+  fi
+done
+
+if [ $status -ne 0 ]; then
+  echo "walker: FAIL"
+else
+  echo "walker: PASS"
+fi
+exit $status
