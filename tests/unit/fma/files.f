@@ -1,0 +1,2 @@
+rtl/pe_fma.sv
+tests/unit/fma/fma_tb.sv
