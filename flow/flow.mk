@@ -1,0 +1,80 @@
+# Layout flow through global placement
+
+ifndef PNR_TOOL
+include tools/tools.mk
+endif
+
+FLOW_BUILD ?= build/flow
+FLOW_TOP := patch_evaluator
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC := constraints/patch_evaluator_func.sdc
+FLOW_SHIFT_SDC := constraints/patch_evaluator_shift.sdc
+FLOW_TECH := $(FLOW_BUILD)/tech
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+export FLOW_BUILD
+
+PLACED_DEF := $(FLOW_BUILD)/scan_stitch.def
+FLOW_STAGES := floorplan macros pins grid scan_swap place scan_stitch
+FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl
+
+.PHONY: synth floorplan place flow-tech flow-check flow-clean FORCE
+
+synth: $(FLOW_BUILD)/synth/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+place: $(FLOW_REPORTS)/place_summary.txt
+flow-tech: $(FLOW_TECH)/tech7.lef
+flow-check: $(FLOW_REPORTS)/place_summary.txt
+	python3 scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH)/tech7.lef \
+	    --also $(FLOW_TECH)/setRC.tcl $(FLOW_TECH)/make_tracks.tcl $(FLOW_TECH)/routing_layers.tcl
+	$(call flow_logged,$(call run_pnr,scripts/strap_share.tcl),strap_share)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD)
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# Run a command with its output on the screen and in a log, and keep its exit status.
+flow_logged = mkdir -p $(FLOW_LOGS); { $(1) 2>&1; echo $$? > $(FLOW_LOGS)/$(2).status; } | tee $(FLOW_LOGS)/$(2).log; \
+    exit $$(cat $(FLOW_LOGS)/$(2).status)
+
+# A stage runs again only when the content of its inputs changes: each stage's inputs are summed
+# into a .sum file, which is rewritten only when the sums differ.
+$(FLOW_BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# seven-layer technology
+FLOW_INPUTS_tech := flow/tech/make_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/config.mk
+$(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl &: $(FLOW_BUILD)/tech.sum
+	python3 flow/tech/make_tech7.py --platform $(FLOW_PLATFORM) --out $(FLOW_TECH)
+	python3 scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH)/tech7.lef \
+	    --also $(FLOW_TECH)/setRC.tcl $(FLOW_TECH)/make_tracks.tcl $(FLOW_TECH)/routing_layers.tcl
+
+# synthesis
+FLOW_INPUTS_synth := $(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl
+$(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth.sum
+	$(call flow_logged,$(call run_synth,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_SDC),$(FLOW_TECH),$(FLOW_RTL)),synth)
+
+# layout stages, each from the one before
+FLOW_INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/synth/synth.v
+FLOW_INPUTS_macros := $(FLOW_COMMON) flow/macros.tcl flow/settings/macros.tcl $(FLOW_BUILD)/floorplan.odb
+FLOW_INPUTS_pins := $(FLOW_COMMON) flow/pins.tcl flow/settings/pins.tcl flow/settings/macros.tcl $(FLOW_BUILD)/macros.odb
+FLOW_INPUTS_grid := $(FLOW_COMMON) flow/grid.tcl flow/settings/grid.tcl $(FLOW_BUILD)/pins.odb
+FLOW_INPUTS_scan_swap := $(FLOW_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/grid.odb
+FLOW_INPUTS_place := $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl $(FLOW_BUILD)/scan_swap.odb
+FLOW_INPUTS_scan_stitch := $(FLOW_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/pins.tcl \
+    $(FLOW_BUILD)/place.odb
+FLOW_INPUTS_place_report := $(FLOW_COMMON) flow/place_report.tcl $(FLOW_BUILD)/scan_stitch.odb
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_BUILD)/$(stage).odb: $(FLOW_BUILD)/$(stage).sum))
+$(FLOW_BUILD)/%.odb:
+	$(call flow_logged,$(call run_pnr,flow/$*.tcl),$*)
+
+$(FLOW_REPORTS)/place_summary.txt: $(FLOW_BUILD)/place_report.sum
+	$(call flow_logged,$(call run_pnr,flow/place_report.tcl),place_report)
+
+# sum each step after its inputs are made
+$(foreach step,tech synth $(FLOW_STAGES) place_report,$(eval $(FLOW_BUILD)/$(step).sum: $$(FLOW_INPUTS_$(step))))

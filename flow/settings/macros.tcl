@@ -1,0 +1,18 @@
+# Macro placement settings
+
+# store columns along the north and south edges, from the west edge
+set STORE_CHANNEL 10.0
+# tag macros in the west middle band, this far from the west edge
+set TAG_OFFSET_X 40.0
+set TAG_GAP 6.0
+# FIFO columns at the east edge, with room for the output registers outside them
+set FIFO_CHANNEL 10.0
+set FIFO_GAP 8.0
+set OUTPUT_STRIP 12.0
+# Macro origins go on a 0.432 um grid in x (sites and M5 tracks) and a 2.16 um grid in y (rows and
+# the M4 tracks of the macro pins).
+set MACRO_GRID_X 0.432
+set MACRO_GRID_Y 2.16
+# rows kept away from every macro edge
+set MACRO_ROWS_HALO_X 2.0
+set MACRO_ROWS_HALO_Y 2.0

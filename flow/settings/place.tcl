@@ -1,0 +1,9 @@
+# Global placement settings
+
+set PLACE_DENSITY 0.60
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 1
+# Placement seed, pinned so that runs repeat
+set PLACE_SEED 1
+# share of each layer's tracks kept from the global router's estimate
+set LAYER_ADJUSTMENT 0.25
