@@ -30,8 +30,8 @@ for run in "random 1" "random 2" "cache 1" "fast 1"; do
   set -- $run
   log=$work/run_$1_$2.log
   echo "walker: mode $1, seed $2"
-  "$work/obj/walker_tb" +cases="$cases" +mode="$1" +verilator+seed+"$2" | tee "$log" | grep "^walker_tb:"
-  if ! grep -q "^walker_tb: PASS" "$log"; then
+  "$work/obj/walker_tb" +cases="$cases" +mode="$1" +verilator+seed+"$2" 2>&1 | tee "$log" | grep -E "^walker_tb:|Error" || true
+  if ! grep -q "^walker_tb: PASS" "$log" || grep -q "Error" "$log"; then
     status=1
   fi
 done

@@ -342,13 +342,13 @@ module walker_tb;
         if (errors == 0)
           $display("walker_tb: PASS");
         else
-          $display("walker_tb: FAIL with %0d errors", errors);
+          $error("walker_tb: FAIL with %0d errors", errors);
         $finish;
       end
       if (cycle - last_progress > 20000) begin
         fail($sformatf("no progress: %0d patches sent, %0d lookups, %0d triangles, %0d end tokens", patches_sent,
                        lookups_taken, triangles_taken, ends_taken));
-        $display("walker_tb: FAIL with %0d errors", errors);
+        $error("walker_tb: FAIL with %0d errors", errors);
         $finish;
       end
     end
