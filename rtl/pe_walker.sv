@@ -52,7 +52,7 @@ module pe_walker (
     DRAIN
   } phase_t;
 
-  // Strip engines
+  // Number the strip engines
   localparam int STRIP = 0;
   localparam int SIDE_LEFT = 1;
   localparam int SIDE_RIGHT = 2;
@@ -169,7 +169,7 @@ module pe_walker (
   logic        lookup_pop;
   logic        triangle_pop;
 
-  // Patch accept
+  // Accept a patch
   logic       patch_take;
   logic       patch_quad;
   logic [6:0] patch_v;
@@ -181,7 +181,7 @@ module pe_walker (
   assign patch_v = patch_quad ? patch_i1 : patch_i0;
   assign patch_left = patch_quad ? patch_e3 : patch_e2;
 
-  // Zipper state and decision of each engine
+  // Decide each engine's next step
   assign zip_m[STRIP] = strip_factor;
   assign zip_m[SIDE_LEFT] = left_factor;
   assign zip_m[SIDE_RIGHT] = edge_factor[1];
@@ -200,7 +200,7 @@ module pe_walker (
     end
   end
 
-  // Current engine and step
+  // Select the current engine
   logic [1:0] engine;
   logic       side_phase;
   logic       step_outer;
@@ -256,13 +256,13 @@ module pe_walker (
       triangle_last = phase == RIGHT && step_finishes;
   end
 
-  // Triangles need room in the triangle queue before their first lookup
+  // Reserve triangle queue room before a triangle's first lookup
   assign can_go = pending < 3'(LOOKUP_DEPTH) && (phase == PRE || vertex != 2'd0 || triangles_open < 3'(TRIANGLE_DEPTH));
   assign advance = ~emit | can_go;
   assign fire = emit & can_go;
   assign last_vertex = vertex == 2'd2 && phase != PRE;
 
-  // Corner of a strip triangle: outer or inner point, at offset 0 or 1
+  // Pick the strip corner: outer or inner, offset 0 or 1
   logic corner_outer;
   logic corner_offset;
 
@@ -291,7 +291,7 @@ module pe_walker (
     endcase
   end
 
-  // Point of the current lookup: edge k at position x, or inner row r and column c
+  // Build the point: edge k at x, or inner row r, column c
   logic       point_edge;
   logic [1:0] point_k;
   logic [6:0] point_x;
@@ -305,7 +305,7 @@ module pe_walker (
   assign inner_position = zip_b[engine] + 7'(corner_offset);
 
   always_comb begin
-    // Cell corners as row and column offsets
+    // Offset the cell corners
     cell_down = half ? vertex != 2'd0 : vertex == 2'd2;
     if (quad)
       cell_right = half ? vertex == 2'd1 : vertex != 2'd0;
@@ -359,7 +359,7 @@ module pe_walker (
     endcase
   end
 
-  // Walk state
+  // Step the walk phases
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= IDLE;
@@ -415,7 +415,7 @@ module pe_walker (
     end
   end
 
-  // Patch parameters
+  // Hold the patch factors
   always_ff @(posedge clk) begin
     if (patch_take) begin
       quad <= patch_quad;
@@ -434,7 +434,7 @@ module pe_walker (
     end
   end
 
-  // Zipper engines
+  // Update the zipper engines
   always_ff @(posedge clk) begin
     if (patch_take) begin
       for (int g = 0; g < 3; g++) begin
@@ -477,7 +477,7 @@ module pe_walker (
     end
   end
 
-  // Pieces, bands and cells
+  // Count pieces, bands and cells
   always_ff @(posedge clk) begin
     if (patch_take) begin
       piece_inner <= 1'b0;
@@ -530,7 +530,7 @@ module pe_walker (
     end
   end
 
-  // Lookup pipeline: point, operands, partial products
+  // Register the lookup point
   logic        point_valid;
   logic        point_edge_q;
   logic [1:0]  point_k_q;
@@ -573,7 +573,7 @@ module pe_walker (
     end
   end
 
-  // Index and coordinate operands
+  // Form the index and operands
   logic [6:0]  edge_n;
   logic        edge_start;
   logic        edge_end;
@@ -664,7 +664,7 @@ module pe_walker (
     end
   end
 
-  // Partial products; the high half is below 2^14 because the quotient is at most 2^15
+  // Multiply in two halves. The high half stays below 2^14 because the quotient is at most 2^15.
   logic [13:0] full_u_high;
   logic [20:0] full_u_low;
   logic [13:0] full_v_high;
@@ -691,7 +691,7 @@ module pe_walker (
     end
   end
 
-  // Coordinates; triangle edge 1 has u = 1.0 - v
+  // Add the halves, with u = 1.0 - v on triangle edge 1
   logic [15:0] quotient_u;
   logic [15:0] quotient_v;
   logic [15:0] coordinate_u;
@@ -700,7 +700,7 @@ module pe_walker (
   assign quotient_v = {product_v_high, 2'b00} + 16'(product_v_low);
   assign coordinate_u = product_flip ? 16'h8000 - quotient_u : quotient_u;
 
-  // Lookup queue, head at entry 0
+  // Queue lookups for the cache
   localparam int LOOKUP_WIDTH = 14 + 16 + 16 + 6;
 
   logic [LOOKUP_WIDTH-1:0] lookup_entry [LOOKUP_DEPTH];
@@ -738,7 +738,7 @@ module pe_walker (
       pending <= pending + 3'(fire) - 3'(lookup_pop);
   end
 
-  // Tags of lookups waiting for their response
+  // Track lookups awaiting a response
   logic [4:0] issued_tag [ISSUED_DEPTH];
   logic [4:0] response_tag;
 
@@ -757,7 +757,7 @@ module pe_walker (
       issued_tag[1'(issued_count - 2'(lk_resp_valid))] <= head_tag[4:0];
   end
 
-  // Triangle assembly
+  // Assemble triangles
   logic [7:0] seq0;
   logic [7:0] seq1;
   logic       triangle_push;
@@ -773,7 +773,7 @@ module pe_walker (
       seq1 <= lk_resp_seq;
   end
 
-  // Patch end token after the last triangle's last response
+  // Raise the end token after the last response
   always_ff @(posedge clk) begin
     if (rst)
       end_valid <= 1'b0;
@@ -783,7 +783,7 @@ module pe_walker (
       end_valid <= 1'b0;
   end
 
-  // Triangle queue, head at entry 0
+  // Queue finished triangles
   logic [26:0] triangle_entry [TRIANGLE_DEPTH];
   logic [2:0]  triangle_count;
 

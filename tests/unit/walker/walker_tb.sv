@@ -144,6 +144,7 @@ module walker_tb;
   int    last_progress = 0;
   int    ready_cycles = 0;
   int    ready_idle = 0;
+  int    blocked_cycles = 0;
   int    first_lookup_cycle = -1;
   int    last_lookup_cycle = 0;
 
@@ -172,6 +173,8 @@ module walker_tb;
         fail("end token withdrawn");
       if (blocked != (tri_valid && !tri_ready))
         fail("blocked is not tri_valid && !tri_ready");
+      if (blocked)
+        blocked_cycles <= blocked_cycles + 1;
       lk_held <= lk_valid && !lk_ready;
       lk_word <= {lk_start, lk_pre, lk_slot, lk_index, lk_u, lk_v};
       tri_held <= tri_valid && !tri_ready;
@@ -336,9 +339,10 @@ module walker_tb;
           fail("not idle after the last patch");
         if (lookups_taken != lookup_index.size())
           fail($sformatf("%0d lookups taken, %0d expected", lookups_taken, lookup_index.size()));
-        $display("walker_tb: %0d lookups in %0d cycles, %0.3f cycles per lookup, %0d of %0d ready cycles without an offer",
+        $display("walker_tb: %0d lookups in %0d cycles, %0.3f cycles per lookup, %0d of %0d ready cycles without an offer, %0d cycles blocked",
                  lookups_taken, last_lookup_cycle - first_lookup_cycle + 1,
-                 real'(last_lookup_cycle - first_lookup_cycle + 1) / lookups_taken, ready_idle, ready_cycles);
+                 real'(last_lookup_cycle - first_lookup_cycle + 1) / lookups_taken, ready_idle, ready_cycles,
+                 blocked_cycles);
         if (errors == 0)
           $display("walker_tb: PASS");
         else
