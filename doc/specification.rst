@@ -99,8 +99,10 @@ Stitching
 
 A strip joins outer points O_0 to O_m with inner points I_0 to I_n. Starting at (a, b) = (0, 0), each step
 emits one triangle. The walker advances the outer side when the inner side is exhausted, or when
-(a + 1) x d < (b + 2) x m, and the inner side otherwise, where d is the inside factor across the strip. A strip
-therefore has m + n triangles, and the two sides meet in order of their coordinates.
+(a + 1) x d < (b + 2) x m, and the inner side otherwise, where d is the inside factor across the strip. A tie
+is an inner step. A strip therefore has m + n triangles, and the two sides meet in order of their coordinates.
+The ends of an edge (steps 0 and m) are the domain's corners and take the corner's domain index. On triangle
+edge 1 the coordinates are u = 0x8000 - f(a, e1) and v = f(a, e1).
 
 Band order
 ~~~~~~~~~~
@@ -115,7 +117,10 @@ Triangles are emitted in bands, so a vertex is reused within about one row of mi
    strip's next piece.
 4. For a quad, the top strip.
 
-A piece of a side strip is its inner step to row j + 1 followed by its outer steps at that row. Quad cells are
+A piece of a side strip is its inner step to row j + 1 followed by its outer steps at that row, and the last
+piece holds all remaining outer steps up to the far corner. The pre-lookups of step 1 exist only in the general
+case. A single-cell patch looks up its corners as part of its triangles. The walker starts a patch only after
+the end of the previous one has been passed to the sequencer. Quad cells are
 split along the diagonal from the lower-left to the upper-right corner. The vertex order of every triangle is
 counter-clockwise in (u, v), and the exact orders are those of the reference model (``model/walker.py``).
 
