@@ -1,0 +1,28 @@
+// Single-port 64x21 SRAM model
+
+module fakeram7_64x21 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+  output reg [20:0] rd_out;
+  input [5:0] addr_in;
+  input we_in;
+  input [20:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [20:0] mem [0:63];
+
+  // Read the old word, then write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+endmodule
