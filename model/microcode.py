@@ -22,8 +22,6 @@ from model.fp32 import MINUS_ONE, fma32, neg32  # noqa: E402
 #
 # Field      Bits  Meaning
 # valid         1  1 for an operation, 0 for an empty slot
-# last          1  last word of the program
-# cb_last       1  last word that reads the constant buffer (release point)
 # x_sel         2  X operand: 0 register read 0, 1 parameter A, 2 parameter B, 3 parameter C
 # y_sel         3  Y operand: 0 buffer port A, 1 register read 0, 2 register read 1, 3 -1.0,
 #                  4 parameter A, 5 parameter B, 6 parameter C
@@ -43,12 +41,16 @@ from model.fp32 import MINUS_ONE, fma32, neg32  # noqa: E402
 # out_sel       3  write the result to a staging field: 0 none, 1..3 position x..z,
 #                  4..6 normal x..z
 #
+# The ROM also decodes two flags from the program counter alone, so that the
+# sequencer does not wait for the word: last (the last word of the program) and
+# cb_last (the last word that reads the constant buffer, the release point).
+#
 # Parameters per lane: a bicubic patch has A = s_u, B = s_v; a triangle has A = u,
 # B = v, C = w. The constant buffer holds point p coordinate c at 3p + c and the
 # bicubic first differences at 48 + 9i + 3j + c.
 
 FIELDS = [
-    ("valid", 1), ("last", 1), ("cb_last", 1),
+    ("valid", 1),
     ("x_sel", 2), ("y_sel", 3), ("z_sel", 3), ("z_negate", 1), ("high_v", 1),
     ("ra0", 6), ("ra1", 6), ("ra1_high", 6),
     ("cb_a", 7), ("cb_b", 6), ("cb_c", 6),
@@ -324,14 +326,11 @@ def schedule(ops, priority):
 # Encode a schedule into words
 def encode(slots, registers):
     words = []
-    cb_last = max(t for t, op in enumerate(slots) if op is not None and op.reads_cb())
-    for t, op in enumerate(slots):
+    for op in slots:
         fields = {name: 0 for name, _ in FIELDS}
         if op is not None:
             fields["valid"] = 1
             encode_op(op, registers, fields)
-        fields["last"] = int(t == len(slots) - 1)
-        fields["cb_last"] = int(t == cb_last)
         words.append(fields)
     return words
 
@@ -529,7 +528,7 @@ def random_coordinates(rng, triangle):
 
 def check(programs, cases, seed):
     rng = random.Random(seed)
-    for triangle, words in programs:
+    for triangle, words, _ in programs:
         for _ in range(cases):
             points = [[random_float(rng) for _ in range(3)] for _ in range(16)]
             u, v = random_coordinates(rng, triangle)
@@ -602,6 +601,8 @@ def emit_rom(path, programs):
     lines.append("module pe_microcode (")
     lines.append("  input  logic        triangle,")
     lines.append(f"  input  logic [{PC_BITS - 1}:0]  pc,")
+    lines.append("  output logic        last,")
+    lines.append("  output logic        cb_last,")
     outputs = []
     for name, width in FIELDS:
         kind = "logic" if width == 1 else f"logic [{width - 1}:0]"
@@ -611,15 +612,25 @@ def emit_rom(path, programs):
     lines.append("")
     lines.append(f"  logic [{WORD_BITS - 1}:0] word;")
     lines.append("")
-    lines.append("  always_comb begin")
-    lines.append("    case ({triangle, pc})")
-    for triangle, words in programs:
+    ends = {triangle: (len(words) - 1, release - 1) for triangle, words, release in programs}
+    lines.append(f"  assign last = triangle ? pc == {PC_BITS}'d{ends[True][0]} : pc == {PC_BITS}'d{ends[False][0]};")
+    lines.append(f"  assign cb_last = triangle ? pc == {PC_BITS}'d{ends[True][1]} : pc == {PC_BITS}'d{ends[False][1]};")
+    lines.append("")
+    for triangle, words, _ in programs:
+        label = "triangle" if triangle else "bicubic"
+        lines.append(f"  logic [{WORD_BITS - 1}:0] {label}_word;")
+    lines.append("")
+    for triangle, words, _ in programs:
+        label = "triangle" if triangle else "bicubic"
+        lines.append("  always_comb begin")
+        lines.append("    case (pc)")
         for t, word in enumerate(words):
-            address = (int(triangle) << PC_BITS) | t
-            lines.append(f"      {PC_BITS + 1}'h{address:03x}: word = {WORD_BITS}'h{word:0{(WORD_BITS + 3) // 4}x};")
-    lines.append("      default: word = '0;")
-    lines.append("    endcase")
-    lines.append("  end")
+            lines.append(f"      {PC_BITS}'d{t}: {label}_word = {WORD_BITS}'h{word:0{(WORD_BITS + 3) // 4}x};")
+        lines.append(f"      default: {label}_word = '0;")
+        lines.append("    endcase")
+        lines.append("  end")
+        lines.append("")
+    lines.append("  assign word = triangle ? triangle_word : bicubic_word;")
     lines.append("")
     names = ", ".join(name for name, _ in reversed(FIELDS))
     lines.append(f"  assign {{{names}}} = word;")
@@ -640,7 +651,7 @@ def build_programs(trials, release_weights):
         words = [pack(fields) for fields in encode(slots, registers)]
         if len(words) > 1 << PC_BITS:
             raise RuntimeError("program too long for the counter")
-        programs.append((triangle, words))
+        programs.append((triangle, words, release))
         summary.append((label, len(ops), length, release, len(set(registers.values())), trial))
     return programs, summary
 

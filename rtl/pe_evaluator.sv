@@ -100,6 +100,8 @@ module pe_evaluator #(
   logic                pc_valid;
   logic [7:0]          pc;
   logic                program_triangle;
+  logic [7:0]          pc_next;
+  logic                program_triangle_next;
   logic                load;
   logic [LANES-1:0]    load_active;
   logic [21*LANES-1:0] load_a;
@@ -153,6 +155,8 @@ module pe_evaluator #(
     .pc_valid        (pc_valid),
     .pc              (pc),
     .program_triangle(program_triangle),
+    .pc_next         (pc_next),
+    .program_triangle_next(program_triangle_next),
     .word_last       (word_last),
     .word_cb_last    (word_cb_last),
     .load            (load),
@@ -170,23 +174,129 @@ module pe_evaluator #(
     .busy            (sequencer_busy)
   );
 
-  pe_microcode u_microcode (
+  // Program ROM, one copy per field group, each with its own address register, because a
+  // single program counter fans out to every product term of the ROM and misses the cycle.
+  localparam int ROM_COPIES = 4;
+
+  logic [7:0] rom_pc [ROM_COPIES];
+  logic       rom_triangle [ROM_COPIES];
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ROM_COPIES; k++) begin
+      rom_pc[k] <= pc_next;
+      rom_triangle[k] <= program_triangle_next;
+    end
+  end
+
+  pe_microcode u_flags (
     .triangle  (program_triangle),
     .pc        (pc),
-    .valid     (word_valid),
     .last      (word_last),
     .cb_last   (word_cb_last),
+    .valid     (),
+    .x_sel     (),
+    .y_sel     (),
+    .z_sel     (),
+    .z_negate  (),
+    .high_v    (),
+    .ra0       (),
+    .ra1       (),
+    .ra1_high  (),
+    .cb_a      (),
+    .cb_b      (),
+    .cb_c      (),
+    .rf_write  (),
+    .rf_address(),
+    .acc_write (),
+    .out_sel   ()
+  );
+
+  pe_microcode u_rom_select (
+    .triangle  (rom_triangle[0]),
+    .pc        (rom_pc[0]),
+    .last      (),
+    .cb_last   (),
+    .valid     (word_valid),
     .x_sel     (word_x_sel),
     .y_sel     (word_y_sel),
     .z_sel     (word_z_sel),
     .z_negate  (word_z_negate),
     .high_v    (word_high_v),
+    .ra0       (),
+    .ra1       (),
+    .ra1_high  (),
+    .cb_a      (),
+    .cb_b      (),
+    .cb_c      (),
+    .rf_write  (),
+    .rf_address(),
+    .acc_write (),
+    .out_sel   ()
+  );
+
+  pe_microcode u_rom_register (
+    .triangle  (rom_triangle[1]),
+    .pc        (rom_pc[1]),
+    .last      (),
+    .cb_last   (),
+    .valid     (),
+    .x_sel     (),
+    .y_sel     (),
+    .z_sel     (),
+    .z_negate  (),
+    .high_v    (),
     .ra0       (word_ra0),
     .ra1       (word_ra1),
     .ra1_high  (word_ra1_high),
+    .cb_a      (),
+    .cb_b      (),
+    .cb_c      (),
+    .rf_write  (),
+    .rf_address(),
+    .acc_write (),
+    .out_sel   ()
+  );
+
+  pe_microcode u_rom_buffer (
+    .triangle  (rom_triangle[2]),
+    .pc        (rom_pc[2]),
+    .last      (),
+    .cb_last   (),
+    .valid     (),
+    .x_sel     (),
+    .y_sel     (),
+    .z_sel     (),
+    .z_negate  (),
+    .high_v    (),
+    .ra0       (),
+    .ra1       (),
+    .ra1_high  (),
     .cb_a      (word_cb_a),
     .cb_b      (word_cb_b),
     .cb_c      (word_cb_c),
+    .rf_write  (),
+    .rf_address(),
+    .acc_write (),
+    .out_sel   ()
+  );
+
+  pe_microcode u_rom_write (
+    .triangle  (rom_triangle[3]),
+    .pc        (rom_pc[3]),
+    .last      (),
+    .cb_last   (),
+    .valid     (),
+    .x_sel     (),
+    .y_sel     (),
+    .z_sel     (),
+    .z_negate  (),
+    .high_v    (),
+    .ra0       (),
+    .ra1       (),
+    .ra1_high  (),
+    .cb_a      (),
+    .cb_b      (),
+    .cb_c      (),
     .rf_write  (word_rf_write),
     .rf_address(word_rf_address),
     .acc_write (word_acc_write),

@@ -27,6 +27,8 @@ module pe_sequencer #(
   output logic                pc_valid,
   output logic [7:0]          pc,
   output logic                program_triangle,
+  output logic [7:0]          pc_next,
+  output logic                program_triangle_next,
   input  logic                word_last,
   input  logic                word_cb_last,
 
@@ -161,6 +163,17 @@ module pe_sequencer #(
   end
 
   // Program counter, one word per cycle
+  always_comb begin
+    pc_next = pc;
+    program_triangle_next = program_triangle;
+    if (issue) begin
+      pc_next = 8'd0;
+      program_triangle_next = triangle;
+    end else if (pc_valid && !word_last) begin
+      pc_next = pc + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pc_valid <= 1'b0;
@@ -169,14 +182,12 @@ module pe_sequencer #(
       program_triangle <= 1'b0;
     end else begin
       transfer <= issue;
+      pc <= pc_next;
+      program_triangle <= program_triangle_next;
       if (issue) begin
         pc_valid <= 1'b1;
-        pc <= 8'd0;
-        program_triangle <= triangle;
-      end else if (pc_valid && word_last) begin
+      end else if (word_last) begin
         pc_valid <= 1'b0;
-      end else if (pc_valid) begin
-        pc <= pc + 8'd1;
       end
     end
   end

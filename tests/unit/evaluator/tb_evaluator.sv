@@ -2,8 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module tb_evaluator;
-  localparam int LANES = 4;
+module tb_evaluator #(
+  parameter int LANES = 4
+);
   localparam int MAX_PATCHES = 256;
   localparam int MAX_VERTICES = 8192;
   localparam int TIMEOUT = 400000;
@@ -377,8 +378,11 @@ module tb_evaluator;
       end
     end
     group_sizes[group_size] = group_sizes[group_size] + 1;
-    $display("group sizes 1..%0d: %0d %0d %0d %0d", LANES, group_sizes[1], group_sizes[2], group_sizes[3],
-             group_sizes[4]);
+    $write("group sizes 1..%0d:", LANES);
+    for (int n = 1; n <= LANES; n++) begin
+      $write(" %0d", group_sizes[n]);
+    end
+    $write("\n");
     $display("bench: %0d vertices checked in %0d cycles", received, cycle);
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
