@@ -186,7 +186,7 @@ module pe_ring_agent (
           fail($sformatf("ring register request %s answered with valid %b %s, expected %s",
                          describe(sent_frame), ring_out_valid, describe(ring_out_frame), describe(expected)));
         responses_in_place++;
-        finish_record(sent_record, 1, expected[31:0], 1);
+        finish_record(sent_record, ring_out_frame[43:42] == KIND_OK, ring_out_frame[31:0], 1);
       end
       1: begin
         expected = response(KIND_ERROR, address, 32'h0);
@@ -251,6 +251,7 @@ module pe_ring_agent (
     if (ring_reset_edge) begin
       checks_on = 1;
       ring_run_cycles = 0;
+      scratch = '0;
       if (ring_out_valid !== 1'b0)
         fail($sformatf("ring_out_valid is %b while the ring node is in reset", ring_out_valid));
       if (sent_valid) lose_record(sent_record);
@@ -264,8 +265,12 @@ module pe_ring_agent (
 
     if (pending) begin
       pending_cycles++;
-      if (pending_cycles == RESPONSE_TIMEOUT)
+      if (pending_cycles == RESPONSE_TIMEOUT) begin
         fail($sformatf("no response to %s after %0d ring cycles", describe(pending_frame), RESPONSE_TIMEOUT));
+        lose_record(pending_record);
+        pending = 0;
+        pending_record = -1;
+      end
     end
 
     if (sent_valid && is_own_request(sent_frame)) begin

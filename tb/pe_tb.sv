@@ -28,6 +28,7 @@ module pe_tb;
   localparam logic [31:0] ID_VALUE = 32'h5045_0001;
 
   // states of a ring request record
+  localparam int RECORD_SENT = 2;
   localparam int RECORD_IN_CORE = 3;
   localparam int RECORD_LOST = 5;
 
@@ -112,7 +113,7 @@ module pe_tb;
   int seed = 1;
   int errors = 0;
   int core_cycle = 0;
-  int max_cycles = 4000000;
+  int max_cycles = 2000000;
   logic [31:0] random_state = 32'h2545_f491;
 
   // case storage
@@ -939,7 +940,9 @@ module pe_tb;
     load_cases(first_list);
     load_cases(second_list);
     use_epoch(0);
-    traffic_shape(80, 80, 1, 1, 100, 10);
+
+    // a slow sender keeps the input busy while the first vertices leave
+    traffic_shape(80, 80, 1, 1, 100, 85);
     power_on();
     wait_core_access("the resets");
     write_register(ADDRESS_SCRATCH, 32'h600d_f00d, "SCRATCH");
@@ -972,6 +975,7 @@ module pe_tb;
         wait_core(120);
         core_rst_n = 1'b1;
         outputs_stalled = 0;
+        traffic_shape(80, 80, 1, 1, 100, 10);
         $display("core cycle %0d: core reset released", core_cycle);
       end
       begin
@@ -1011,11 +1015,13 @@ module pe_tb;
     while (vertices_accepted < (vertex_end - epoch_vertex_base[0]) / 3 && !streams_done()) @(negedge core_clk);
     check_vertex_counter();
 
-    // ring reset while a write of CONTROL is out in the core
+    // Start a ring reset in the cycle that offers a write of CONTROL. The node takes the write in the two
+    // cycles before its reset acts, and the answer cannot cross back in that time.
+    record = ring.send(1, ADDRESS_CONTROL, 32'h1);
     do begin
-      record = ring.send(1, ADDRESS_CONTROL, 32'h1);
-      while (ring.record_state[record] < RECORD_IN_CORE) @(negedge ring_clk);
-    end while (ring.record_state[record] != RECORD_IN_CORE);
+      @(negedge ring_clk);
+      #(1.0);
+    end while (ring.record_state[record] < RECORD_SENT);
     length = random_range(2, 6);
     ring_rst_n = 1'b0;
     $display("ring cycle %0d: ring reset for %0d cycles with a core access out", ring.cycle, length);
