@@ -100,6 +100,35 @@ module pe_core_regs (
       pause <= wdata[0];
   end
 
+  // Register the event pulses, which come from all over the core
+  logic [3:0] error_events;
+  logic       count_patch;
+  logic       count_vertex;
+  logic       count_triangle;
+  logic       count_hit;
+  logic       count_miss;
+  logic       count_culled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_events <= 4'd0;
+      count_patch <= 1'b0;
+      count_vertex <= 1'b0;
+      count_triangle <= 1'b0;
+      count_hit <= 1'b0;
+      count_miss <= 1'b0;
+      count_culled <= 1'b0;
+    end else begin
+      error_events <= {ev_clamp, ev_cull, ev_type, ev_framing};
+      count_patch <= ev_patch;
+      count_vertex <= ev_vertex;
+      count_triangle <= ev_triangle;
+      count_hit <= ev_hit;
+      count_miss <= ev_miss;
+      count_culled <= ev_type | ev_cull;
+    end
+  end
+
   // Error bits, write one to clear
   logic [3:0] error_bits;
   logic [3:0] error_clear;
@@ -110,7 +139,7 @@ module pe_core_regs (
     if (rst)
       error_bits <= 4'd0;
     else
-      error_bits <= (error_bits & ~error_clear) | {ev_clamp, ev_cull, ev_type, ev_framing};
+      error_bits <= (error_bits & ~error_clear) | error_events;
   end
 
   // Event counters
@@ -130,12 +159,12 @@ module pe_core_regs (
       misses <= 32'd0;
       culled <= 32'd0;
     end else begin
-      patches <= patches + 32'(ev_patch);
-      vertices <= vertices + 32'(ev_vertex);
-      triangles <= triangles + 32'(ev_triangle);
-      hits <= hits + 32'(ev_hit);
-      misses <= misses + 32'(ev_miss);
-      culled <= culled + 32'(ev_type | ev_cull);
+      patches <= patches + 32'(count_patch);
+      vertices <= vertices + 32'(count_vertex);
+      triangles <= triangles + 32'(count_triangle);
+      hits <= hits + 32'(count_hit);
+      misses <= misses + 32'(count_miss);
+      culled <= culled + 32'(count_culled);
     end
   end
 

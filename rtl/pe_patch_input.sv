@@ -38,8 +38,9 @@ module pe_patch_input (
   logic [1:0]   skid_count_next;
   logic [127:0] head;
 
+  // Load the free entry whenever ready is up, so in_valid does not reach the 128 enables
   always_ff @(posedge clk) begin
-    if (push)
+    if (in_ready)
       skid_data[skid_write_ptr] <= in_data;
   end
 
@@ -90,74 +91,25 @@ module pe_patch_input (
       in_ready <= (skid_count_next != 2'd2) & ~pause & ~(slots_full & expect_header_next);
   end
 
-  // Decode the header at the skid head
-  logic [7:0] head_type;
-  logic       head_quad;
-  logic       head_triangle;
-  logic [7:0] raw_factor [6];
-  logic [6:0] factor [6];
-  logic [5:0] over;
-  logic [6:0] inside_u;
-  logic [6:0] inside_v;
-  logic       head_clamp;
-  logic       head_zero_edge;
-  logic       head_bad_type;
-  logic       head_single;
-  logic [6:0] norm_e3;
-  logic [6:0] norm_iu;
-  logic [6:0] norm_iv;
-  logic [31:0] head_word0;
-  logic [23:0] head_word1;
+  // Decode both skid entries, so the head select comes after the decode
+  logic        entry_culled [2];
+  logic        entry_bad_type [2];
+  logic        entry_zero_edge [2];
+  logic        entry_clamp [2];
+  logic [31:0] entry_word0 [2];
+  logic [23:0] entry_word1 [2];
 
-  assign head_type = head[7:0];
-  assign head_quad = head_type == 8'd1;
-  assign head_triangle = head_type == 8'd2;
-
-  always_comb begin
-    for (int k = 0; k < 6; k++) begin
-      raw_factor[k] = head[8*k+8 +: 8];
-      over[k] = raw_factor[k] > 8'd64;
-      factor[k] = over[k] ? 7'd64 : raw_factor[k][6:0];
-    end
+  for (genvar i = 0; i < 2; i++) begin : g_decode
+    pe_header_decode u_decode (
+      .header   (skid_data[i][55:0]),
+      .culled   (entry_culled[i]),
+      .bad_type (entry_bad_type[i]),
+      .zero_edge(entry_zero_edge[i]),
+      .clamp    (entry_clamp[i]),
+      .word0    (entry_word0[i]),
+      .word1    (entry_word1[i])
+    );
   end
-
-  assign inside_u = (factor[4] == 7'd0) ? 7'd1 : factor[4];
-  assign inside_v = (factor[5] == 7'd0) ? 7'd1 : factor[5];
-  assign head_bad_type = ~head_quad & ~head_triangle;
-
-  always_comb begin
-    head_clamp = 1'b0;
-    head_zero_edge = 1'b0;
-    head_single = 1'b0;
-    if (head_quad) begin
-      head_clamp = |over;
-      head_zero_edge = (factor[0] == 7'd0) | (factor[1] == 7'd0) | (factor[2] == 7'd0) | (factor[3] == 7'd0);
-      head_single = (factor[0] == 7'd1) & (factor[1] == 7'd1) & (factor[2] == 7'd1) & (factor[3] == 7'd1)
-                  & (inside_u == 7'd1) & (inside_v == 7'd1);
-    end else if (head_triangle) begin
-      head_clamp = over[0] | over[1] | over[2] | over[4];
-      head_zero_edge = (factor[0] == 7'd0) | (factor[1] == 7'd0) | (factor[2] == 7'd0);
-      head_single = (factor[0] == 7'd1) & (factor[1] == 7'd1) & (factor[2] == 7'd1) & (inside_u == 7'd1);
-    end
-  end
-
-  // Normalize the inside factors
-  always_comb begin
-    norm_e3 = head_quad ? factor[3] : 7'd0;
-    if (head_single) begin
-      norm_iu = 7'd1;
-      norm_iv = head_quad ? 7'd1 : 7'd0;
-    end else if (head_quad) begin
-      norm_iu = (inside_u < 7'd2) ? 7'd2 : inside_u;
-      norm_iv = (inside_v < 7'd2) ? 7'd2 : inside_v;
-    end else begin
-      norm_iu = (inside_u < 7'd3) ? 7'd3 : inside_u;
-      norm_iv = 7'd0;
-    end
-  end
-
-  assign head_word0 = {1'b0, norm_e3, 1'b0, factor[2], 1'b0, factor[1], 1'b0, factor[0]};
-  assign head_word1 = {head_type, 1'b0, norm_iv, 1'b0, norm_iu};
 
   // Decode stage
   logic         d_valid;
@@ -167,6 +119,8 @@ module pe_patch_input (
   logic         d_zero_edge;
   logic         d_clamp;
   logic [127:0] d_data;
+  logic [31:0]  d_word0;
+  logic [23:0]  d_word1;
   logic         consume;
   logic         load;
 
@@ -176,14 +130,13 @@ module pe_patch_input (
   always_ff @(posedge clk) begin
     if (load) begin
       d_header <= head[127];
-      d_culled <= head_bad_type | head_zero_edge;
-      d_bad_type <= head_bad_type;
-      d_zero_edge <= head_zero_edge;
-      d_clamp <= head_clamp;
-      if (head[127])
-        d_data <= {72'd0, head_word1, head_word0};
-      else
-        d_data <= head;
+      d_culled <= entry_culled[skid_read_ptr];
+      d_bad_type <= entry_bad_type[skid_read_ptr];
+      d_zero_edge <= entry_zero_edge[skid_read_ptr];
+      d_clamp <= entry_clamp[skid_read_ptr];
+      d_word0 <= entry_word0[skid_read_ptr];
+      d_word1 <= entry_word1[skid_read_ptr];
+      d_data <= head;
     end
   end
 
@@ -263,8 +216,8 @@ module pe_patch_input (
   always_ff @(posedge clk) begin
     if (consume && d_header && !d_culled) begin
       current_slot <= alloc_slot;
-      header_word0 <= d_data[31:0];
-      header_word1 <= d_data[55:32];
+      header_word0 <= d_word0;
+      header_word1 <= d_word1;
     end
   end
 
