@@ -174,146 +174,102 @@ module pe_evaluator #(
     .busy            (sequencer_busy)
   );
 
-  // Program ROM, one copy per field group, each with its own address register, because a
-  // single program counter fans out to every product term of the ROM and misses the cycle.
-  localparam int ROM_COPIES = 4;
+  // Program ROM with one address register per field group, because a single program counter
+  // fans out to every product term of the ROM and misses the cycle.
+  localparam int ADDRESS_COPIES = 4;
 
-  logic [7:0] rom_pc [ROM_COPIES];
-  logic       rom_triangle [ROM_COPIES];
+  logic [7:0] rom_pc [ADDRESS_COPIES];
+  logic       rom_triangle [ADDRESS_COPIES];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < ROM_COPIES; k++) begin
+    for (int k = 0; k < ADDRESS_COPIES; k++) begin
       rom_pc[k] <= pc_next;
       rom_triangle[k] <= program_triangle_next;
     end
   end
 
-  pe_microcode u_flags (
-    .triangle  (program_triangle),
-    .pc        (pc),
-    .last      (word_last),
-    .cb_last   (word_cb_last),
-    .valid     (),
-    .x_sel     (),
-    .y_sel     (),
-    .z_sel     (),
-    .z_negate  (),
-    .high_v    (),
-    .ra0       (),
-    .ra1       (),
-    .ra1_high  (),
-    .cb_a      (),
-    .cb_b      (),
-    .cb_c      (),
-    .rf_write  (),
-    .rf_address(),
-    .acc_write (),
-    .out_sel   ()
+  pe_microcode u_microcode (
+    .triangle         (program_triangle),
+    .pc               (pc),
+    .last             (word_last),
+    .cb_last          (word_cb_last),
+    .select_triangle  (rom_triangle[0]),
+    .select_pc        (rom_pc[0]),
+    .valid            (word_valid),
+    .x_sel            (word_x_sel),
+    .y_sel            (word_y_sel),
+    .z_sel            (word_z_sel),
+    .z_negate         (word_z_negate),
+    .high_v           (word_high_v),
+    .register_triangle(rom_triangle[1]),
+    .register_pc      (rom_pc[1]),
+    .ra0              (word_ra0),
+    .ra1              (word_ra1),
+    .ra1_high         (word_ra1_high),
+    .buffer_triangle  (rom_triangle[2]),
+    .buffer_pc        (rom_pc[2]),
+    .cb_a             (word_cb_a),
+    .cb_b             (word_cb_b),
+    .cb_c             (word_cb_c),
+    .write_triangle   (rom_triangle[3]),
+    .write_pc         (rom_pc[3]),
+    .rf_write         (word_rf_write),
+    .rf_address       (word_rf_address),
+    .acc_write        (word_acc_write),
+    .out_sel          (word_out_sel)
   );
 
-  pe_microcode u_rom_select (
-    .triangle  (rom_triangle[0]),
-    .pc        (rom_pc[0]),
-    .last      (),
-    .cb_last   (),
-    .valid     (word_valid),
-    .x_sel     (word_x_sel),
-    .y_sel     (word_y_sel),
-    .z_sel     (word_z_sel),
-    .z_negate  (word_z_negate),
-    .high_v    (word_high_v),
-    .ra0       (),
-    .ra1       (),
-    .ra1_high  (),
-    .cb_a      (),
-    .cb_b      (),
-    .cb_c      (),
-    .rf_write  (),
-    .rf_address(),
-    .acc_write (),
-    .out_sel   ()
-  );
+  // Fetched word
+  logic       fetch_valid;
+  logic       fetch_last;
+  logic [1:0] fetch_x_sel;
+  logic [2:0] fetch_y_sel;
+  logic [2:0] fetch_z_sel;
+  logic       fetch_z_negate;
+  logic       fetch_high_v;
+  logic [5:0] fetch_ra0;
+  logic [5:0] fetch_ra1;
+  logic [5:0] fetch_ra1_high;
+  logic [6:0] fetch_cb_a;
+  logic [5:0] fetch_cb_b;
+  logic [5:0] fetch_cb_c;
+  logic       fetch_rf_write;
+  logic [5:0] fetch_rf_address;
+  logic       fetch_acc_write;
+  logic [2:0] fetch_out_sel;
 
-  pe_microcode u_rom_register (
-    .triangle  (rom_triangle[1]),
-    .pc        (rom_pc[1]),
-    .last      (),
-    .cb_last   (),
-    .valid     (),
-    .x_sel     (),
-    .y_sel     (),
-    .z_sel     (),
-    .z_negate  (),
-    .high_v    (),
-    .ra0       (word_ra0),
-    .ra1       (word_ra1),
-    .ra1_high  (word_ra1_high),
-    .cb_a      (),
-    .cb_b      (),
-    .cb_c      (),
-    .rf_write  (),
-    .rf_address(),
-    .acc_write (),
-    .out_sel   ()
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+      fetch_last <= 1'b0;
+    end else begin
+      fetch_valid <= pc_valid && word_valid;
+      fetch_last <= pc_valid && word_last;
+    end
+  end
 
-  pe_microcode u_rom_buffer (
-    .triangle  (rom_triangle[2]),
-    .pc        (rom_pc[2]),
-    .last      (),
-    .cb_last   (),
-    .valid     (),
-    .x_sel     (),
-    .y_sel     (),
-    .z_sel     (),
-    .z_negate  (),
-    .high_v    (),
-    .ra0       (),
-    .ra1       (),
-    .ra1_high  (),
-    .cb_a      (word_cb_a),
-    .cb_b      (word_cb_b),
-    .cb_c      (word_cb_c),
-    .rf_write  (),
-    .rf_address(),
-    .acc_write (),
-    .out_sel   ()
-  );
+  always_ff @(posedge clk) begin
+    fetch_x_sel      <= word_x_sel;
+    fetch_y_sel      <= word_y_sel;
+    fetch_z_sel      <= word_z_sel;
+    fetch_z_negate   <= word_z_negate;
+    fetch_high_v     <= word_high_v;
+    fetch_ra0        <= word_ra0;
+    fetch_ra1        <= word_ra1;
+    fetch_ra1_high   <= word_ra1_high;
+    fetch_cb_a       <= word_cb_a;
+    fetch_cb_b       <= word_cb_b;
+    fetch_cb_c       <= word_cb_c;
+    fetch_rf_write   <= word_rf_write;
+    fetch_rf_address <= word_rf_address;
+    fetch_acc_write  <= word_acc_write;
+    fetch_out_sel    <= word_out_sel;
+  end
 
-  pe_microcode u_rom_write (
-    .triangle  (rom_triangle[3]),
-    .pc        (rom_pc[3]),
-    .last      (),
-    .cb_last   (),
-    .valid     (),
-    .x_sel     (),
-    .y_sel     (),
-    .z_sel     (),
-    .z_negate  (),
-    .high_v    (),
-    .ra0       (),
-    .ra1       (),
-    .ra1_high  (),
-    .cb_a      (),
-    .cb_b      (),
-    .cb_c      (),
-    .rf_write  (word_rf_write),
-    .rf_address(word_rf_address),
-    .acc_write (word_acc_write),
-    .out_sel   (word_out_sel)
-  );
-
-  // Read stage word
+  // Read stage word for the buffer and the write controls; each lane keeps its own copy of
+  // the operand fields beside its register file, so that the read stage starts locally.
   logic       op_valid;
   logic       op_last;
-  logic [1:0] op_x_sel;
-  logic [2:0] op_y_sel;
-  logic [2:0] op_z_sel;
-  logic       op_z_negate;
-  logic       op_high_v;
-  logic [5:0] op_ra0;
-  logic [5:0] op_ra1;
-  logic [5:0] op_ra1_high;
   logic [6:0] op_cb_a;
   logic [5:0] op_cb_b;
   logic [5:0] op_cb_c;
@@ -327,27 +283,19 @@ module pe_evaluator #(
       op_valid <= 1'b0;
       op_last <= 1'b0;
     end else begin
-      op_valid <= pc_valid && word_valid;
-      op_last <= pc_valid && word_last;
+      op_valid <= fetch_valid;
+      op_last <= fetch_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_x_sel      <= word_x_sel;
-    op_y_sel      <= word_y_sel;
-    op_z_sel      <= word_z_sel;
-    op_z_negate   <= word_z_negate;
-    op_high_v     <= word_high_v;
-    op_ra0        <= word_ra0;
-    op_ra1        <= word_ra1;
-    op_ra1_high   <= word_ra1_high;
-    op_cb_a       <= word_cb_a;
-    op_cb_b       <= word_cb_b;
-    op_cb_c       <= word_cb_c;
-    op_rf_write   <= word_rf_write;
-    op_rf_address <= word_rf_address;
-    op_acc_write  <= word_acc_write;
-    op_out_sel    <= word_out_sel;
+    op_cb_a       <= fetch_cb_a;
+    op_cb_b       <= fetch_cb_b;
+    op_cb_c       <= fetch_cb_c;
+    op_rf_write   <= fetch_rf_write;
+    op_rf_address <= fetch_rf_address;
+    op_acc_write  <= fetch_acc_write;
+    op_out_sel    <= fetch_out_sel;
   end
 
   // Constant buffer
@@ -424,15 +372,15 @@ module pe_evaluator #(
       .load_c     (load_c[21 * l +: 21]),
       .load_high_u(load_high_u[l]),
       .load_high_v(load_high_v[l]),
-      .op_valid   (op_valid),
-      .x_sel      (op_x_sel),
-      .y_sel      (op_y_sel),
-      .z_sel      (op_z_sel),
-      .z_negate   (op_z_negate),
-      .high_v     (op_high_v),
-      .ra0        (op_ra0),
-      .ra1        (op_ra1),
-      .ra1_high   (op_ra1_high),
+      .word_valid (fetch_valid),
+      .x_sel      (fetch_x_sel),
+      .y_sel      (fetch_y_sel),
+      .z_sel      (fetch_z_sel),
+      .z_negate   (fetch_z_negate),
+      .high_v     (fetch_high_v),
+      .ra0        (fetch_ra0),
+      .ra1        (fetch_ra1),
+      .ra1_high   (fetch_ra1_high),
       .cb_a       (cb_a),
       .cb_b       (cb_b),
       .cb_c       (cb_c),
@@ -501,5 +449,5 @@ module pe_evaluator #(
     end
   end
 
-  assign busy = setup_busy || sequencer_busy || op_valid || writes_pending || draining || vtx_wr_valid;
+  assign busy = setup_busy || sequencer_busy || fetch_valid || op_valid || writes_pending || draining || vtx_wr_valid;
 endmodule

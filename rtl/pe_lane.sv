@@ -14,8 +14,8 @@ module pe_lane (
   input  logic         load_high_u,
   input  logic         load_high_v,
 
-  // Read stage word
-  input  logic         op_valid,
+  // Fetched word, registered here for the read stage
+  input  logic         word_valid,
   input  logic [1:0]   x_sel,
   input  logic [2:0]   y_sel,
   input  logic [2:0]   z_sel,
@@ -37,6 +37,36 @@ module pe_lane (
   output logic [191:0] staging
 );
   localparam logic [31:0] MINUS_ONE = 32'hBF800000;
+
+  // Read stage word
+  logic       op_valid;
+  logic [1:0] op_x_sel;
+  logic [2:0] op_y_sel;
+  logic [2:0] op_z_sel;
+  logic       op_z_negate;
+  logic       op_high_v;
+  logic [5:0] op_ra0;
+  logic [5:0] op_ra1;
+  logic [5:0] op_ra1_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= word_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op_x_sel    <= x_sel;
+    op_y_sel    <= y_sel;
+    op_z_sel    <= z_sel;
+    op_z_negate <= z_negate;
+    op_high_v   <= high_v;
+    op_ra0      <= ra0;
+    op_ra1      <= ra1;
+    op_ra1_high <= ra1_high;
+  end
 
   // Parameters
   logic        active;
@@ -93,8 +123,8 @@ module pe_lane (
   logic [31:0] fma_out;
   logic        fma_out_valid;
 
-  assign high = high_v ? high_v_q : high_u_q;
-  assign read1_address = (z_sel == 3'd2 && high) ? ra1_high : ra1;
+  assign high = op_high_v ? high_v_q : high_u_q;
+  assign read1_address = (op_z_sel == 3'd2 && high) ? op_ra1_high : op_ra1;
 
   pe_lane_rf u_rf (
     .clk          (clk),
@@ -102,7 +132,7 @@ module pe_lane (
     .write        (fma_out_valid && rf_write),
     .write_address(rf_address),
     .write_data   (fma_out),
-    .read0_address(ra0),
+    .read0_address(op_ra0),
     .read1_address(read1_address),
     .read0_data   (read0),
     .read1_data   (read1)
@@ -115,7 +145,7 @@ module pe_lane (
   logic [31:0] accumulator;
 
   always_comb begin
-    case (x_sel)
+    case (op_x_sel)
       2'd0:    x_next = read0;
       2'd1:    x_next = value_a;
       2'd2:    x_next = value_b;
@@ -124,7 +154,7 @@ module pe_lane (
   end
 
   always_comb begin
-    case (y_sel)
+    case (op_y_sel)
       3'd0:    y_next = cb_a;
       3'd1:    y_next = read0;
       3'd2:    y_next = read1;
@@ -136,14 +166,14 @@ module pe_lane (
   end
 
   always_comb begin
-    case (z_sel)
+    case (op_z_sel)
       3'd1:    z_next = read1;
       3'd2:    z_next = read1;
       3'd3:    z_next = high ? cb_c : cb_b;
       3'd4:    z_next = accumulator;
       default: z_next = 32'd0;
     endcase
-    z_next[31] = z_next[31] ^ z_negate;
+    z_next[31] = z_next[31] ^ op_z_negate;
   end
 
   // Operand registers at the FMA input

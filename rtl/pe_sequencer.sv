@@ -87,6 +87,7 @@ module pe_sequencer #(
 
   // Forming group
   logic [2:0]  count;
+  logic        issued;
   logic        transfer;
   logic        accept;
   logic [2:0]  slot;
@@ -178,10 +179,12 @@ module pe_sequencer #(
     if (rst) begin
       pc_valid <= 1'b0;
       pc <= 8'd0;
+      issued <= 1'b0;
       transfer <= 1'b0;
       program_triangle <= 1'b0;
     end else begin
-      transfer <= issue;
+      issued <= issue;
+      transfer <= issued;
       pc <= pc_next;
       program_triangle <= program_triangle_next;
       if (issue) begin
@@ -192,7 +195,7 @@ module pe_sequencer #(
     end
   end
 
-  // The lanes take the group while word 0 is read, after the previous group's last read stage
+  // The lanes take the group as word 0 enters their read stage, two cycles after its ROM read
   assign load = transfer;
 
   for (genvar l = 0; l < LANES; l++) begin : g_load
@@ -284,5 +287,5 @@ module pe_sequencer #(
 
   assign cb_release = !cb_busy;
 
-  assign busy = count != 3'd0 || pc_valid || transfer;
+  assign busy = count != 3'd0 || pc_valid || issued || transfer;
 endmodule
