@@ -56,7 +56,11 @@ module pe_output (
   logic [6:0]   fetch_index;
   logic [7:0]   retire_seq;
   logic         retire_blocked;
-  logic         fetch_first;
+  logic         check_fresh;
+  logic         check_written;
+  logic         check_first;
+  logic         check_blocked;
+  logic         writing_fetch;
   logic         fetch_room;
   logic         fetch;
   logic         head_load;
@@ -68,6 +72,8 @@ module pe_output (
   logic         tri_push;
   logic         tri_taken;
   logic         present_ready;
+  logic         present_fresh;
+  logic         present_done_q;
   logic [7:0]   present_seq [3];
   logic [2:0]   present_flags;
   logic [2:0]   present_done;
@@ -119,12 +125,12 @@ module pe_output (
     .wdata (wr_word[255:192])
   );
 
-  // Find a queued triangle that still uses the slot's previous vertex
+  // Find a queued or arriving triangle that still uses the slot's previous vertex
   assign fetch_index = fetch_seq[6:0];
   assign retire_seq  = fetch_seq ^ 8'h80;
 
   always_comb begin
-    retire_blocked = 1'b0;
+    retire_blocked = tri_push && ((tri_seq0 == retire_seq) || (tri_seq1 == retire_seq) || (tri_seq2 == retire_seq));
     for (int e = 0; e < QueueDepth; e++) begin
       for (int k = 0; k < 3; k++) begin
         if (entry_valid[e] && (entry_word[e][8*k +: 8] == retire_seq)) begin
@@ -134,12 +140,23 @@ module pe_output (
     end
   end
 
+  // Register the checks of the next vertex
+  // They hold for the next cycle as long as fetch_seq stays, since a triangle or vertex that arrives at the
+  // edge is counted and the queue only shrinks. After a fetch they are taken again, so a fetch is followed by
+  // one idle cycle.
+  assign writing_fetch = vtx_wr_valid && (vtx_wr_seq[6:0] == fetch_index);
+
+  always_ff @(posedge clk) begin
+    check_written <= written[fetch_index] || writing_fetch;
+    check_first   <= writing_fetch ? vtx_wr_first : first_mark[fetch_index];
+    check_blocked <= retire_blocked;
+  end
+
   // Fetch the next vertex into the skid
   // The read is decided from registered state only, so vtx_out_ready reaches no macro pin. That allows a
-  // fetch in two of every three cycles, well above the evaluator's vertex rate.
-  assign fetch_first = first_mark[fetch_index];
-  assign fetch_room  = !spare_valid && !(head_valid && fetch_pending);
-  assign fetch = written[fetch_index] && fetch_room && !retire_blocked && !(fetch_first && patch_open);
+  // fetch in every other cycle, well above the evaluator's vertex rate.
+  assign fetch_room = !spare_valid && !(head_valid && fetch_pending);
+  assign fetch = check_fresh && check_written && !check_blocked && fetch_room && !(check_first && patch_open);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 128; i++) begin
@@ -165,8 +182,10 @@ module pe_output (
     if (rst) begin
       fetch_seq     <= '0;
       fetch_pending <= 1'b0;
+      check_fresh   <= 1'b0;
     end else begin
       fetch_pending <= fetch;
+      check_fresh   <= !fetch;
       if (fetch) begin
         fetch_seq <= fetch_seq + 8'd1;
       end
@@ -180,7 +199,7 @@ module pe_output (
     if (rst) begin
       patch_open <= 1'b0;
     end else begin
-      patch_open <= (patch_open && !last_taken) || (fetch && fetch_first);
+      patch_open <= (patch_open && !last_taken) || (fetch && check_first);
     end
   end
 
@@ -276,6 +295,7 @@ module pe_output (
 
   // Present the next triangle once the vertex port has taken its vertices
   // An entry stays queued until the port takes it, so the retire check above also covers the presented one.
+  // The check is registered like the fetch checks, and a triangle is presented at most every other cycle.
   assign present_word = entry_word[next_present];
 
   always_comb begin
@@ -287,16 +307,22 @@ module pe_output (
   end
 
   assign present_flags = present_word[26:24];
-  assign present_ready = entry_valid[next_present] && (&present_done);
+  assign present_ready = present_fresh && present_done_q;
   assign present_load  = !tri_out_valid || tri_out_ready;
+
+  always_ff @(posedge clk) begin
+    present_done_q <= entry_valid[next_present] && (&present_done);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tail          <= '0;
       oldest        <= '0;
       next_present  <= '0;
+      present_fresh <= 1'b0;
       tri_out_valid <= 1'b0;
     end else begin
+      present_fresh <= !(present_load && present_ready);
       if (tri_push) begin
         tail <= tail + 4'd1;
       end

@@ -38,6 +38,7 @@ module pe_vertex_cache (
 
   logic [5:0]  scrub_set;
   logic [7:0]  newest;
+  logic [7:0]  new_seq;
   logic [127:0] valid;
   logic [7:0]  seq_entry [128];
 
@@ -59,11 +60,12 @@ module pe_vertex_cache (
   logic [5:0]  lookup_set;
 
   logic [5:0]  view_set;
-  logic [1:0]  view_valid;
-  logic [7:0]  view_seq [2];
+  logic [5:0]  view_set_q;
+  logic [1:0]  view_valid_q;
+  logic [7:0]  view_seq_q [2];
   logic [7:0]  view_age [2];
-  logic [1:0]  view_dead;
-  logic [1:0]  scrub_clear;
+  logic [1:0]  view_stale;
+  logic [1:0]  view_refill_q;
 
   logic [20:0] tag_rdata [2];
   logic [1:0]  tag_ce;
@@ -73,11 +75,11 @@ module pe_vertex_cache (
 
   logic [1:0]  hit_way;
   logic        hit;
-  logic [7:0]  new_seq;
   logic [7:0]  outstanding;
   logic        room;
   logic        alloc_fire;
   logic        victim;
+  logic [127:0] victim_entry;
   logic [127:0] write_entry;
   logic        seq_clk;
 
@@ -89,19 +91,27 @@ module pe_vertex_cache (
   // Hash the domain index into a set
   assign lookup_set = lk_index[5:0] ^ lk_index[11:6] ^ {4'b0000, lk_index[13:12]};
 
-  // Look at one set of valid and sequence registers
-  // The compare cycle uses the view for the lookup's set, every other cycle lends it to the scrubber. The
-  // scrubber then covers all sets within 96 cycles, in which at most 32 misses are allocated, so an entry is
-  // cleared before its 8-bit age can wrap past 255.
-  assign view_set = comparing ? set_q : scrub_set;
+  // Register one set of valid bits and sequence numbers
+  // An accepted lookup takes its own set. In every other cycle the scrubber's set is taken, and the next
+  // cycle clears its entries whose 8-bit age exceeds the limit. The scrubber steps in the compare and resolve
+  // cycles, at least twice per allocation, so an entry is cleared within 33 allocations of aging out, long
+  // before its 8-bit age could wrap.
+  assign view_set = lk_ready ? lookup_set : scrub_set;
 
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 2; w++) begin
+      view_valid_q[w]  <= valid[{view_set, w[0]}] && !(accept && lk_start);
+      view_seq_q[w]    <= seq_entry[{view_set, w[0]}];
+      view_refill_q[w] <= alloc_fire && (set_q == view_set) && (victim == w[0]);
+    end
+    view_set_q <= view_set;
+  end
+
+  // Skip an entry refilled as it was registered, because its old sequence number was taken
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      view_valid[w] = valid[{view_set, w[0]}];
-      view_seq[w]   = seq_entry[{view_set, w[0]}];
-      view_age[w]   = newest - view_seq[w];
-      view_dead[w]  = !view_valid[w] || (view_age[w] > AgeLimit);
-      scrub_clear[w] = !comparing && view_valid[w] && (view_age[w] > AgeLimit);
+      view_age[w]   = newest - view_seq_q[w];
+      view_stale[w] = view_valid_q[w] && !view_refill_q[w] && (view_age[w] > AgeLimit);
     end
   end
 
@@ -127,7 +137,6 @@ module pe_vertex_cache (
   // Resolve the lookup from the registered compare
   assign hit_way  = match_q & live_q;
   assign hit      = |hit_way;
-  assign new_seq  = newest + 8'd1;
   assign outstanding = new_seq - read_ptr;
   assign room     = (outstanding < 8'd128);
   assign alloc_fire = resolving && !hit && room && miss_ready;
@@ -151,7 +160,8 @@ module pe_vertex_cache (
   // Decode the entry that takes the new sequence number
   always_comb begin
     for (int e = 0; e < 128; e++) begin
-      write_entry[e] = alloc_fire && (e[6:1] == set_q) && (e[0] == victim);
+      victim_entry[e] = (e[6:1] == set_q) && (e[0] == victim);
+      write_entry[e]  = alloc_fire && victim_entry[e];
     end
   end
 
@@ -173,7 +183,7 @@ module pe_vertex_cache (
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_set <= '0;
-    end else if (!comparing) begin
+    end else if (!lk_ready) begin
       scrub_set <= scrub_set + 6'd1;
     end
   end
@@ -181,9 +191,11 @@ module pe_vertex_cache (
   // Count allocations
   always_ff @(posedge clk) begin
     if (rst) begin
-      newest <= 8'hff;
+      newest  <= 8'hff;
+      new_seq <= 8'h00;
     end else if (alloc_fire) begin
-      newest <= new_seq;
+      newest  <= new_seq;
+      new_seq <= new_seq + 8'd1;
     end
   end
 
@@ -203,8 +215,8 @@ module pe_vertex_cache (
     if (comparing) begin
       for (int w = 0; w < 2; w++) begin
         match_q[w] <= (tag_rdata[w] == {1'b1, key_q});
-        live_q[w]  <= !view_dead[w];
-        seq_q[w]   <= view_seq[w];
+        live_q[w]  <= view_valid_q[w] && !view_stale[w];
+        seq_q[w]   <= view_seq_q[w];
       end
       older1_q <= (view_age[1] > view_age[0]);
     end
@@ -217,13 +229,14 @@ module pe_vertex_cache (
         valid[e] <= 1'b0;
       end else if (write_entry[e]) begin
         valid[e] <= 1'b1;
-      end else if (scrub_clear[e[0]] && (e[6:1] == scrub_set)) begin
+      end else if (view_stale[e[0]] && (e[6:1] == view_set_q)) begin
         valid[e] <= 1'b0;
       end
     end
   end
 
   // Gate the sequence registers to allocation cycles
+  // Their load enables are decoded from registers alone, and miss_ready and read_ptr reach only the gate.
   pe_clock_gate u_seq_gate (
     .clk     (clk),
     .enable  (alloc_fire),
@@ -233,7 +246,7 @@ module pe_vertex_cache (
 
   always_ff @(posedge seq_clk) begin
     for (int e = 0; e < 128; e++) begin
-      if (write_entry[e]) begin
+      if (victim_entry[e]) begin
         seq_entry[e] <= new_seq;
       end
     end

@@ -200,7 +200,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seeds", type=int, default=4, help="number of random streams")
     parser.add_argument("--first-seed", type=int, default=1)
-    parser.add_argument("--lookups", type=int, default=20000)
+    parser.add_argument("--lookups", type=int, default=30000)
     parser.add_argument("--age-limit", type=int, default=AGE_LIMIT,
                         help="age limit of the reference (a wrong value must fail)")
     parser.add_argument("--files", default="tests/unit/cache/files.f", help="source list, from the top folder")
