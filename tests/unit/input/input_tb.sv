@@ -726,16 +726,14 @@ module input_tb;
     $display("input_tb: random traffic reached %0d slots in use, %0d cycles held off with all slots in use",
              most_slots, full_cycles);
 
-    if (errors == 0)
-      $display("input_tb: PASS");
-    else
-      $display("input_tb: FAIL with %0d errors", errors);
+    if (errors != 0)
+      $fatal(1, "input_tb: FAIL with %0d errors", errors);
+    $display("input_tb: PASS");
     $finish;
   end
 
   initial begin
     #50ms;
-    $display("input_tb: FAIL, timeout");
-    $finish;
+    $fatal(1, "input_tb: FAIL, timeout");
   end
 endmodule

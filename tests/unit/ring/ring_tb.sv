@@ -855,16 +855,14 @@ module ring_tb;
              first_access_min[0], first_access_max[0], first_access_min[1], first_access_max[1]);
     $display("ring_tb: first core access taken, ring edges after R0: 1-cycle ring reset %0d..%0d, 2-3 cycle ring reset %0d..%0d",
              first_access_min[2], first_access_max[2], first_access_min[3], first_access_max[3]);
-    if (errors == 0)
-      $display("ring_tb: PASS");
-    else
-      $display("ring_tb: FAIL with %0d errors", errors);
+    if (errors != 0)
+      $fatal(1, "ring_tb: FAIL with %0d errors", errors);
+    $display("ring_tb: PASS");
     $finish;
   end
 
   initial begin
     #200ms;
-    $display("ring_tb: FAIL, timeout");
-    $finish;
+    $fatal(1, "ring_tb: FAIL, timeout");
   end
 endmodule
