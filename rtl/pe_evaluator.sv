@@ -320,7 +320,7 @@ module pe_evaluator #(
     .read_c        (cb_c)
   );
 
-  // Write controls follow the operation to the FMA result
+  // Carry the write controls along to the FMA result
   logic       wb_valid [WRITE_DELAY];
   logic       wb_last [WRITE_DELAY];
   logic       wb_rf_write [WRITE_DELAY];
@@ -392,7 +392,9 @@ module pe_evaluator #(
     );
   end
 
-  // Drain the group one vertex per cycle once its last result is written
+  // Drain the group one vertex per cycle once its last result is written. One staging set per
+  // lane is enough, because no program writes a staging field in its first five words, so the
+  // drain ends before the next group's first staging write.
   logic       draining;
   logic [2:0] drain_index;
   logic       drain_done;
@@ -439,7 +441,7 @@ module pe_evaluator #(
     end
   end
 
-  // Idle when no patch, group, operation or vertex is in flight
+  // Report idle when no patch, group, operation or vertex is in flight
   logic writes_pending;
 
   always_comb begin

@@ -68,7 +68,7 @@ module pe_lane (
     op_ra1_high <= ra1_high;
   end
 
-  // Parameters
+  // Hold the group parameters
   logic        active;
   logic [20:0] param_a;
   logic [20:0] param_b;
@@ -115,7 +115,7 @@ module pe_lane (
   assign value_b = expand(param_b);
   assign value_c = expand(param_c);
 
-  // Register reads, port 1 picks its address by the lane's half
+  // Read the register file; port 1 takes its address by the lane's half
   logic        high;
   logic [5:0]  read1_address;
   logic [31:0] read0;
@@ -138,7 +138,7 @@ module pe_lane (
     .read1_data   (read1)
   );
 
-  // Operand select
+  // Select the operands
   logic [31:0] x_next;
   logic [31:0] y_next;
   logic [31:0] z_next;
@@ -176,7 +176,7 @@ module pe_lane (
     z_next[31] = z_next[31] ^ op_z_negate;
   end
 
-  // Operand registers at the FMA input
+  // Register the operands at the FMA input
   logic        issue;
   logic        fma_in_valid;
   logic [31:0] x_q;

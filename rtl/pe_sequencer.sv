@@ -67,7 +67,7 @@ module pe_sequencer #(
     return {negative, value != 16'd0, position, mantissa};
   endfunction
 
-  // Parameters of an incoming miss
+  // Convert the coordinates of an incoming miss
   logic        miss_high_u;
   logic        miss_high_v;
   logic [15:0] blend_u;
@@ -85,7 +85,7 @@ module pe_sequencer #(
                        to_param(blend_v, miss_high_v && !triangle),
                        to_param(blend_u, miss_high_u && !triangle)};
 
-  // Forming group
+  // Collect misses into the forming group
   logic [2:0]  count;
   logic        issued;
   logic        transfer;
@@ -163,7 +163,7 @@ module pe_sequencer #(
     end
   end
 
-  // Program counter, one word per cycle
+  // Step the program counter, one word per cycle
   always_comb begin
     pc_next = pc;
     program_triangle_next = program_triangle;
@@ -195,7 +195,7 @@ module pe_sequencer #(
     end
   end
 
-  // The lanes take the group as word 0 enters their read stage, two cycles after its ROM read
+  // Hand the group to the lanes as word 0 enters their read stage, two cycles after its ROM read
   assign load = transfer;
 
   for (genvar l = 0; l < LANES; l++) begin : g_load
@@ -207,7 +207,7 @@ module pe_sequencer #(
     assign load_high_v[l] = entry_param[l][64];
   end
 
-  // Tags of the running group, then of the draining group
+  // Keep the tags of the running group, then of the draining group
   logic [2:0] run_count;
   logic       run_clk;
   logic       drain_clk;
@@ -250,7 +250,9 @@ module pe_sequencer #(
     end
   end
 
-  // Constant buffer release: the patch has ended and its last group has read the buffer
+  // Release the buffer once the patch has ended and its last group has read the buffer. The flag
+  // falls as the last reading word leaves the ROM, so setup's first write lands two cycles after
+  // that word's read stage.
   logic cb_busy;
   logic cb_reading;
   logic release_now;

@@ -54,7 +54,9 @@ module pe_setup (
   assign pop = q_valid && q_ready;
   assign cb_claim = pop;
 
-  // Point reads: rows 0..3 once for the buffer, then one row per difference (bicubic)
+  // Read rows 0..3 for the buffer, then for a bicubic patch read the row again for each
+  // difference. The macro output is only used in the cycle after its read, and a re-read costs
+  // less than holding 384 bits here.
   logic       point_reading;
   logic [1:0] point_row;
   logic       diff_reading;
@@ -62,7 +64,7 @@ module pe_setup (
   logic [3:0] diff_step;
   logic       last_read;
 
-  assign last_read = point_reading ? (point_row == 2'd3 && patch_type) : (diff_row == 2'd3 && diff_step == 4'd8);
+  assign last_read = point_reading ? point_row == 2'd3 && patch_type : diff_row == 2'd3 && diff_step == 4'd8;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -110,7 +112,7 @@ module pe_setup (
   assign rd_slot = patch_slot;
   assign rd_row = point_reading ? point_row : diff_row;
 
-  // Read data stage
+  // Follow each read to its data cycle
   logic       point_data;
   logic [1:0] point_data_row;
   logic       diff_data;
@@ -135,7 +137,7 @@ module pe_setup (
 
   assign free_slot = patch_slot;
 
-  // Point words go to the buffer as read
+  // Write the point words to the buffer as they arrive
   for (genvar k = 0; k < 4; k++) begin : g_row
     assign cb_row_data[96 * k +: 96] = rd_data[128 * k +: 96];
   end
@@ -143,7 +145,7 @@ module pe_setup (
   assign cb_row_write = point_data;
   assign cb_row_index = point_data_row;
 
-  // Header from the flags of points 0 and 1
+  // Take the header from the flags of points 0 and 1
   logic header_clk;
 
   pe_clock_gate u_header_gate (
@@ -163,7 +165,7 @@ module pe_setup (
     patch_type <= rd_data[247:240] == 8'd2;
   end
 
-  // Difference operands: d = P[j] * -1 + P[j+1], coordinate c, for step 3j + c
+  // Select the operands of d = P[j] * -1 + P[j+1], coordinate c, at step 3j + c
   logic [31:0] operand_low;
   logic [31:0] operand_high;
   logic        operand_clk;
@@ -217,7 +219,7 @@ module pe_setup (
     .out      (fma_out)
   );
 
-  // Differences land in order
+  // Count the differences as they land, in issue order
   logic [5:0] diff_written;
 
   always_ff @(posedge clk) begin
