@@ -8,6 +8,7 @@
     "rtl/pe_tag_ram.sv",
     "rtl/pe_fifo_ram.sv",
     "rtl/pe_slot_alloc.sv",
+    "rtl/pe_header_decode.sv",
     "rtl/pe_patch_input.sv",
     "rtl/pe_point_store.sv",
     "rtl/pe_fma.sv",

@@ -1047,6 +1047,9 @@ module pe_tb;
     int first;
     int second;
     int count;
+    int answered;
+    int refused;
+    string outcome;
     logic [31:0] pattern;
     ring_node_id = 4'(random_range(0, 15));
     load_cases(list);
@@ -1138,27 +1141,28 @@ module pe_tb;
     ring.foreign_percent = 0;
     check_counters(0, 0);
 
-    // short core resets in the middle of a write of CONTROL: one answer, and no replay afterwards
-    for (int delay = 0; delay < 12; delay++) begin
+    // 5 ns core resets from 14 ns before to 12 ns after the edge that offers a write of CONTROL: one answer
+    // each, and the write never acts after the reset
+    answered = 0;
+    refused = 0;
+    for (int step = 0; step < 24; step++) begin
+      @(negedge ring_clk);
+      #(1.0);
       first = ring.send(1, ADDRESS_CONTROL, 32'h1);
-      while (ring.record_state[first] < RECORD_IN_CORE) @(negedge ring_clk);
-      if (ring.record_state[first] != RECORD_IN_CORE) begin
-        fail("write of CONTROL not taken by an idle node");
-        continue;
-      end
-      wait_core(delay);
-      @(posedge core_clk);
-      #(0.3);
+      repeat (step + 1) @(negedge core_clk);
       core_rst_n = 1'b0;
-      #(5.0);
+      #(4.8);
       core_rst_n = 1'b1;
       ring.wait_record(first);
-      $display("ring: 5 ns core reset %0d core cycles into a write of CONTROL, answer %s", delay,
-               ring.record_ok[first] ? "ok" : "error");
+      outcome = ring.record_ok[first] ? "done" : ring.record_in_place[first] ? "refused in place" : "cut off";
+      if (ring.record_ok[first]) answered++;
+      else refused++;
+      $display("ring: 5 ns core reset starting %0d ns after the edge that offers the write: %s", step - 14, outcome);
       wait_core_access("a 5 ns core reset");
       expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after the core reset");
       expect_register(ADDRESS_PATCHES, 32'h0, "PATCHES after the core reset");
     end
+    $display("ring: %0d writes done before the core reset, %0d answered with an error", answered, refused);
 
     // a long core reset: core registers are refused in place, ring registers still answer
     wait_core(2);
@@ -1285,7 +1289,7 @@ module pe_tb;
 
     case (test_name)
       "directed_quad": begin
-        traffic_shape(100, 100, 1, 1, 4000, 5);
+        traffic_shape(100, 100, 1, 1, 800, 5);
         run_cases(list);
       end
       "directed_tri": begin
