@@ -172,18 +172,17 @@ def compare(stream, log_path):
     return problems
 
 
-def check_model(stream_seed, count):
+def check_model(stream):
     """Run the block reference model on the same stream, where it is present."""
     try:
         sys.path.insert(0, str(ROOT / "model"))
         from cache import VertexCache
     except ImportError:
         return None
-    stream = Stream(stream_seed, count, AGE_LIMIT)
     model = VertexCache()
-    position = 0
     resets = set(stream.resets)
-    for i, command in enumerate(c for c in stream.commands if c.startswith("0 ")):
+    lookups = [c for c in stream.commands if c.startswith("0 ")]
+    for i, command in enumerate(lookups):
         if i in resets:
             model = VertexCache()
         _, start, slot, index, _, _ = (int(f) for f in command.split())
@@ -192,8 +191,7 @@ def check_model(stream_seed, count):
         hit, seq = model.lookup(slot, index)
         if (seq % 256, int(hit)) != stream.responses[i]:
             return f"model/cache.py differs at lookup {i}"
-        position += 1
-    return f"model/cache.py agrees on {position} lookups"
+    return f"model/cache.py agrees on all {len(lookups)} lookups"
 
 
 def main():
@@ -242,16 +240,17 @@ def main():
             problems.append("testbench did not pass")
             problems += [line for line in sim_lines if "ERROR" in line][:5]
         problems += compare(stream, log)
+        note = check_model(stream)
+        if note:
+            print(f"  {note}")
+            if "differs" in note:
+                problems.append(note)
         if problems:
             failed += 1
             for problem in problems:
                 print(f"  FAIL {problem}")
         else:
             print(f"  seed {seed} matches the reference")
-
-    note = check_model(args.first_seed, min(args.lookups, 5000))
-    if note:
-        print(f"cache: {note}")
 
     if failed:
         print(f"cache: FAIL, {failed} of {args.seeds} streams")
