@@ -65,15 +65,16 @@ X_RF0, X_A, X_B, X_C = 0, 1, 2, 3
 Y_CB, Y_RF0, Y_RF1, Y_MINUS_ONE, Y_A, Y_B, Y_C = 0, 1, 2, 3, 4, 5, 6
 Z_ZERO, Z_RF1, Z_RF1_PAIR, Z_CB_PAIR, Z_ACC = 0, 1, 2, 3, 4
 
-# Pipeline depth seen by the scheduler
+# Issue distance: the read stage, the five FMA stages, and the write at the end of the FMA
+# output cycle, after which the next read stage sees the result
 READ_STAGES = 1
 FMA_LATENCY = 5
-ISSUE_DISTANCE = READ_STAGES + 1 + FMA_LATENCY
+WRITE_STAGES = 1
+ISSUE_DISTANCE = READ_STAGES + FMA_LATENCY + WRITE_STAGES
 REGISTERS = 48
 MAX_LANES = 5
 PC_BITS = 8
 
-POINT_WORDS = 48
 DIFFERENCE_BASE = 48
 CB_WORDS = 84
 OUTPUTS = ["pos_x", "pos_y", "pos_z", "normal_x", "normal_y", "normal_z"]
