@@ -11,7 +11,7 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 foreach lib $LIB_FILES {
     read_liberty $lib
 }
-read_verilog $FLOW_BUILD/synth/synth.v
+read_verilog $FLOW_BUILD/synth/$DESIGN_NAME.v
 link_design $DESIGN_NAME
 read_sdc $SDC_FILE
 

@@ -6,7 +6,7 @@ endif
 
 FLOW_BUILD ?= build/flow
 FLOW_TOP := patch_evaluator
-FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/patch_evaluator_func.sdc
 FLOW_SHIFT_SDC := constraints/patch_evaluator_shift.sdc
 FLOW_TECH := $(FLOW_BUILD)/tech
@@ -21,7 +21,7 @@ FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_TECH)/t
 
 .PHONY: synth floorplan place flow-tech flow-check flow-clean FORCE
 
-synth: $(FLOW_BUILD)/synth/synth.v
+synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_REPORTS)/place_summary.txt
 flow-tech: $(FLOW_TECH)/tech7.lef
@@ -55,11 +55,11 @@ $(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl &: $(FLOW_BUILD)/tech.sum
 
 # synthesis
 FLOW_INPUTS_synth := $(SYNTH_SCRIPT) $(FLOW_RTL) $(FLOW_SDC) $(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl
-$(FLOW_BUILD)/synth/synth.v: $(FLOW_BUILD)/synth.sum
+$(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth.sum
 	$(call flow_logged,$(call run_synth,$(FLOW_BUILD)/synth,$(FLOW_TOP),$(FLOW_SDC),$(FLOW_TECH),$(FLOW_RTL)),synth)
 
 # layout stages, each from the one before
-FLOW_INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/synth/synth.v
+FLOW_INPUTS_floorplan := $(FLOW_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 FLOW_INPUTS_macros := $(FLOW_COMMON) flow/macros.tcl flow/settings/macros.tcl $(FLOW_BUILD)/floorplan.odb
 FLOW_INPUTS_pins := $(FLOW_COMMON) flow/pins.tcl flow/settings/pins.tcl flow/settings/macros.tcl $(FLOW_BUILD)/macros.odb
 FLOW_INPUTS_grid := $(FLOW_COMMON) flow/grid.tcl flow/settings/grid.tcl $(FLOW_BUILD)/pins.odb

@@ -155,12 +155,12 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-        foreach iterm [$tied getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set inst [[lindex [$tied getITerms] 0] getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $tied
         }
-        if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
     }
 
     set clock [expr {$chain < $CORE_CHAINS ? $CORE_CLOCK_PORT : $RING_CLOCK_PORT}]

@@ -39,5 +39,8 @@ set PLACE_SITE asap7sc7p5t
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN*}
 
+# extraction rules, which the parasitic estimates follow
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules
+
 # routing layers, from the seven-layer set-up
 source $TECH_DIR/routing_layers.tcl
