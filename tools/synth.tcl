@@ -44,7 +44,7 @@ read_sdc -read_dir /opt/signoff $sdc
 
 # synthesize
 synthesize -stages $out/stages
-write_netlist $out/synth.v
+write_netlist $out/$top.v
 
 # report
 report_results > $out/results.txt
