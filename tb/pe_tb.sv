@@ -933,6 +933,35 @@ module pe_tb;
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR after clearing all");
   endtask
 
+  // 5 ns core resets from 14 ns before to 12 ns after the edge that offers a write of CONTROL: one answer
+  // each, and the write never acts after the reset
+  task automatic sweep_short_core_resets();
+    int record;
+    int answered;
+    int refused;
+    string outcome;
+    answered = 0;
+    refused = 0;
+    for (int step = 0; step < 24; step++) begin
+      @(negedge ring_clk);
+      #(1.0);
+      record = ring.send(1, ADDRESS_CONTROL, 32'h1);
+      repeat (step + 1) @(negedge core_clk);
+      core_rst_n = 1'b0;
+      #(4.8);
+      core_rst_n = 1'b1;
+      ring.wait_record(record);
+      outcome = ring.record_ok[record] ? "done" : ring.record_in_place[record] ? "refused in place" : "cut off";
+      if (ring.record_ok[record]) answered++;
+      else refused++;
+      $display("ring: 5 ns core reset starting %0d ns after the edge that offers the write: %s", step - 14, outcome);
+      wait_core_access("a 5 ns core reset");
+      expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after the core reset");
+      expect_register(ADDRESS_PATCHES, 32'h0, "PATCHES after the core reset");
+    end
+    $display("ring: %0d writes done before the core reset, %0d answered with an error", answered, refused);
+  endtask
+
   task automatic test_reset_core(input string first_list, input string second_list);
     int leftover;
     int timeout;
@@ -997,6 +1026,7 @@ module pe_tb;
     watch_counters();
     wait_streams();
     check_counters(1, leftover > 0 ? 32'h1 : 32'h0);
+    sweep_short_core_resets();
   endtask
 
   task automatic test_reset_ring(input string list);
@@ -1047,9 +1077,6 @@ module pe_tb;
     int first;
     int second;
     int count;
-    int answered;
-    int refused;
-    string outcome;
     logic [31:0] pattern;
     ring_node_id = 4'(random_range(0, 15));
     load_cases(list);
@@ -1140,29 +1167,6 @@ module pe_tb;
     wait_streams();
     ring.foreign_percent = 0;
     check_counters(0, 0);
-
-    // 5 ns core resets from 14 ns before to 12 ns after the edge that offers a write of CONTROL: one answer
-    // each, and the write never acts after the reset
-    answered = 0;
-    refused = 0;
-    for (int step = 0; step < 24; step++) begin
-      @(negedge ring_clk);
-      #(1.0);
-      first = ring.send(1, ADDRESS_CONTROL, 32'h1);
-      repeat (step + 1) @(negedge core_clk);
-      core_rst_n = 1'b0;
-      #(4.8);
-      core_rst_n = 1'b1;
-      ring.wait_record(first);
-      outcome = ring.record_ok[first] ? "done" : ring.record_in_place[first] ? "refused in place" : "cut off";
-      if (ring.record_ok[first]) answered++;
-      else refused++;
-      $display("ring: 5 ns core reset starting %0d ns after the edge that offers the write: %s", step - 14, outcome);
-      wait_core_access("a 5 ns core reset");
-      expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after the core reset");
-      expect_register(ADDRESS_PATCHES, 32'h0, "PATCHES after the core reset");
-    end
-    $display("ring: %0d writes done before the core reset, %0d answered with an error", answered, refused);
 
     // a long core reset: core registers are refused in place, ring registers still answer
     wait_core(2);
