@@ -226,8 +226,7 @@ module pe_tb;
   // clocks
   initial begin
     real high;
-    if ($value$plusargs("period_ns=%f", core_period)) begin
-    end
+    void'($value$plusargs("period_ns=%f", core_period));
     high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     forever begin
       core_clk = 1'b1;
@@ -1032,8 +1031,6 @@ module pe_tb;
   task automatic test_reset_ring(input string list);
     int record;
     int length;
-    bit ok;
-    logic [31:0] value;
     load_cases(list);
     use_epoch(0);
     traffic_shape(75, 75, 1, 1, 200, 15);
@@ -1070,7 +1067,6 @@ module pe_tb;
     wait_streams();
     ring.foreign_percent = 0;
     check_counters(0, 0);
-    read_register(ADDRESS_CONTROL, ok, value);
   endtask
 
   task automatic test_ring(input string list);
@@ -1259,14 +1255,10 @@ module pe_tb;
   initial begin
     string list;
     string second;
-    if ($value$plusargs("test=%s", test_name)) begin
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-    end
-    if ($value$plusargs("case_dir=%s", case_root)) begin
-    end
-    if ($value$plusargs("max_cycles=%d", max_cycles)) begin
-    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_dir=%s", case_root));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
     random_state = (32'(seed) * 32'h9e37_79b9) ^ 32'h2545_f491;
     if (random_state == 0) random_state = 1;
     ring.seed(seed);
@@ -1286,10 +1278,8 @@ module pe_tb;
       default: list = test_name;
     endcase
     second = "mixed";
-    if ($value$plusargs("cases=%s", list)) begin
-    end
-    if ($value$plusargs("second_cases=%s", second)) begin
-    end
+    void'($value$plusargs("cases=%s", list));
+    void'($value$plusargs("second_cases=%s", second));
 
     case (test_name)
       "directed_quad": begin
