@@ -88,12 +88,6 @@ modes = ["func"]
 reason = "each reset pin reaches only the two-register synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers are links of their scan chain, which passes the first stage only to the second"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.req", "u_ring_node.ring_hold", "u_ring_node.ring_hold_seen",
         "u_core_regs.ack", "u_core_regs.core_hold", "u_core_regs.core_hold_seen"]
