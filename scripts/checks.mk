@@ -1,0 +1,38 @@
+# Project checks beyond the sign-off command
+
+ifndef SIM_4STATE
+include tools/sim.mk
+endif
+
+PYTHON ?= python3
+CHECKS_BUILD ?= build
+
+# layout under test: the stitched DEF and the chain list written by the stitching
+CHECK_DEF ?= $(CHECKS_BUILD)/flow/scan_stitch.def
+CHECK_CHAINS ?= $(CHECKS_BUILD)/flow/scan_chains.tsv
+SCAN_OUT ?= $(CHECKS_BUILD)/scan
+CHECK_NETLIST ?= $(SCAN_OUT)/stitched.v
+XPROP_OUT ?= $(CHECKS_BUILD)/xprop
+SLVT_DESIGN ?= $(CHECK_DEF)
+
+.PHONY: own-checks xprop xprop-netlist scan-shift slvt
+
+own-checks: xprop xprop-netlist scan-shift slvt
+
+# four-state reset run on the RTL of design.json
+xprop:
+	$(PYTHON) scripts/xprop.py --out $(XPROP_OUT)/rtl
+
+# the same on the netlist of the layout, in functional mode
+xprop-netlist: $(CHECK_NETLIST)
+	$(PYTHON) scripts/xprop.py --netlist $(CHECK_NETLIST) --out $(XPROP_OUT)/netlist
+
+# shift through every chain of the stitched layout
+scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(SCAN_OUT)
+
+$(SCAN_OUT)/stitched.v: $(CHECK_DEF)
+	$(PYTHON) scripts/scan_shift.py --def $(CHECK_DEF) --out $(SCAN_OUT) --netlist-only
+
+slvt:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_DESIGN)
