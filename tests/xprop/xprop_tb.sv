@@ -97,6 +97,18 @@ module xprop_tb;
       $error("xprop: %s", message);
   endfunction
 
+  // Count the cycles in which an output was unknown, and keep the last value seen.
+  int unknown_cycles [string];
+  string unknown_last [string];
+
+  function automatic void unknown(input string name, input string value);
+    if (!unknown_cycles.exists(name))
+      unknown_cycles[name] = 0;
+    unknown_cycles[name]++;
+    unknown_last[name] = $sformatf("%s at %0t", value, $realtime);
+    fail($sformatf("%s is %s at %0t", name, value, $realtime));
+  endfunction
+
   // A bit that is 0, 1 or X, for inputs while in reset
   function automatic logic reset_bit();
     int draw;
@@ -251,17 +263,17 @@ module xprop_tb;
     if (core_released && core_since_release >= SETTLE_EDGES) begin
       core_checked++;
       if ($isunknown(patch_in_ready))
-        fail($sformatf("patch_in_ready is %b at %0t", patch_in_ready, $realtime));
+        unknown("patch_in_ready", $sformatf("%b", patch_in_ready));
       if ($isunknown(vtx_out_valid))
-        fail($sformatf("vtx_out_valid is %b at %0t", vtx_out_valid, $realtime));
+        unknown("vtx_out_valid", $sformatf("%b", vtx_out_valid));
       if ($isunknown(tri_out_valid))
-        fail($sformatf("tri_out_valid is %b at %0t", tri_out_valid, $realtime));
+        unknown("tri_out_valid", $sformatf("%b", tri_out_valid));
       if ($isunknown(scan_out))
-        fail($sformatf("scan_out is %b at %0t", scan_out, $realtime));
+        unknown("scan_out", $sformatf("%b", scan_out));
       if (vtx_out_valid === 1'b1 && $isunknown(vtx_out_data))
-        fail($sformatf("vtx_out_data holds X or Z while valid at %0t: %h", $realtime, vtx_out_data));
+        unknown("vtx_out_data while valid", $sformatf("%h", vtx_out_data));
       if (tri_out_valid === 1'b1 && $isunknown(tri_out_data))
-        fail($sformatf("tri_out_data holds X or Z while valid at %0t: %h", $realtime, tri_out_data));
+        unknown("tri_out_data while valid", $sformatf("%h", tri_out_data));
     end
   end
 
@@ -269,9 +281,9 @@ module xprop_tb;
     if (ring_released && ring_since_release >= SETTLE_EDGES) begin
       ring_checked++;
       if ($isunknown(ring_out_valid))
-        fail($sformatf("ring_out_valid is %b at %0t", ring_out_valid, $realtime));
+        unknown("ring_out_valid", $sformatf("%b", ring_out_valid));
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_frame))
-        fail($sformatf("ring_out_frame holds X or Z while valid at %0t: %h", $realtime, ring_out_frame));
+        unknown("ring_out_frame while valid", $sformatf("%h", ring_out_frame));
     end
   end
 
@@ -338,6 +350,8 @@ module xprop_tb;
     $display("xprop: %0d beats in, %0d vertices and %0d triangles out", beats_sent, vertices, triangles);
     $display("xprop: %0d ring frames in, %0d out", ring_frames_sent, ring_frames_out);
     $display("xprop: %0d core cycles and %0d ring cycles checked", core_checked, ring_checked);
+    foreach (unknown_cycles[name])
+      $display("xprop: %s unknown in %0d checked cycles, last %s", name, unknown_cycles[name], unknown_last[name]);
     if (vertices == 0 || triangles == 0)
       fail("no vertex or triangle came out, so the data checks judged nothing");
     if (ring_frames_out == 0)
