@@ -35,7 +35,7 @@ flow-clean:
 
 # Run a command with its output on the screen and in a log, and keep its exit status.
 flow_logged = mkdir -p $(FLOW_LOGS); { $(1) 2>&1; echo $$? > $(FLOW_LOGS)/$(2).status; } | tee $(FLOW_LOGS)/$(2).log; \
-    exit $$(cat $(FLOW_LOGS)/$(2).status)
+    test "$$(cat $(FLOW_LOGS)/$(2).status)" = 0
 
 # A stage runs again only when the content of its inputs changes: each stage's inputs are summed
 # into a .sum file, which is rewritten only when the sums differ.
@@ -73,8 +73,9 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(FLOW_BUILD)/$(stage).odb: $(FLOW_BUILD)/
 $(FLOW_BUILD)/%.odb:
 	$(call flow_logged,$(call run_pnr,flow/$*.tcl),$*)
 
+# A failed check leaves no summary, so that the next run repeats it.
 $(FLOW_REPORTS)/place_summary.txt: $(FLOW_BUILD)/place_report.sum
-	$(call flow_logged,$(call run_pnr,flow/place_report.tcl),place_report)
+	$(call flow_logged,$(call run_pnr,flow/place_report.tcl),place_report) || { rm -f $@; exit 1; }
 
 # sum each step after its inputs are made
 $(foreach step,tech synth $(FLOW_STAGES) place_report,$(eval $(FLOW_BUILD)/$(step).sum: $$(FLOW_INPUTS_$(step))))
