@@ -89,7 +89,30 @@ module pe_vertex_cache (
   assign accept    = lk_valid & lk_ready;
 
   // Hash the domain index into a set
-  assign lookup_set = lk_index[5:0] ^ lk_index[11:6] ^ {4'b0000, lk_index[13:12]};
+  // Inner rows are skewed by seven sets a row (column minus seven times the row), edge points are offset by a
+  // constant per edge and corners have fixed sets, so the two rows of a band and the strip points beside them
+  // rarely meet in one set.
+  always_comb begin
+    case (lk_index[13:12])
+      2'b00: lookup_set = lk_index[5:0] + lk_index[11:6] - {lk_index[8:6], 3'b000};
+      2'b01: begin
+        case (lk_index[7:6])
+          2'd0: lookup_set = lk_index[5:0] + 6'd32;
+          2'd1: lookup_set = lk_index[5:0] + 6'd15;
+          2'd2: lookup_set = lk_index[5:0] + 6'd62;
+          default: lookup_set = lk_index[5:0] + 6'd45;
+        endcase
+      end
+      default: begin
+        case (lk_index[1:0])
+          2'd0: lookup_set = 6'd28;
+          2'd1: lookup_set = 6'd43;
+          2'd2: lookup_set = 6'd58;
+          default: lookup_set = 6'd9;
+        endcase
+      end
+    endcase
+  end
 
   // Register one set of valid bits and sequence numbers
   // An accepted lookup takes its own set. In every other cycle the scrubber's set is taken, and the next

@@ -7,8 +7,18 @@ SETS = 64
 AGE_LIMIT = 124
 
 
+EDGE_OFFSET = (32, 15, 62, 45)
+CORNER_SET = (28, 43, 58, 9)
+
+
 def set_of(index):
-    return (index & 0x3F) ^ ((index >> 6) & 0x3F) ^ ((index >> 12) & 0x3)
+    """Inner rows are skewed by seven sets a row, so a band's two rows rarely share a set with a strip point."""
+    region = index >> 12
+    if region == 0:
+        return ((index & 0x3F) - 7 * ((index >> 6) & 0x3F)) & 0x3F
+    if region == 1:
+        return ((index & 0x3F) + EDGE_OFFSET[(index >> 6) & 0x3]) & 0x3F
+    return CORNER_SET[index & 0x3]
 
 
 class Entry:
