@@ -157,7 +157,7 @@ for an unmapped address, or a write to a read-only register, is answered in plac
    =====  =========  =====  ======  ===========  ===================================================================
    0x00   ID         ring   RO      0x50450001
    0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low between patch beats
-   0x02   STATUS     core   RO                   bits 6:0 slots in use, bit 8 busy
+   0x02   STATUS     core   RO                   bits 6:0 slots in use, bit 8 busy, bits 15:12 FMA lanes built
    0x03   ERROR      core   RW1C    0            bit 0 framing, bit 1 invalid type, bit 2 zero edge factor,
                                                  bit 3 factor clamped
    0x04   PATCHES    core   RO      0            headers accepted and not culled

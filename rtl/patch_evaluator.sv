@@ -29,7 +29,7 @@ module patch_evaluator (
   output logic [16:0]  scan_out
 );
 
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   // Scan chains are stitched by the layout flow
   assign scan_out = '0;
@@ -317,7 +317,7 @@ module patch_evaluator (
   logic        core_hold_seen;
   logic        ring_hold_seen;
 
-  pe_core_regs u_core_regs (
+  pe_core_regs #(.LANES(LANES)) u_core_regs (
     .clk           (core_clk),
     .rst           (core_rst),
     .req           (ring_req),

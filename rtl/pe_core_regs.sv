@@ -1,6 +1,8 @@
 // Core-side registers
 
-module pe_core_regs (
+module pe_core_regs #(
+  parameter int LANES = 4
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        req,
@@ -174,7 +176,7 @@ module pe_core_regs (
   always_comb begin
     case (addr)
       8'h01: read_value = {31'd0, pause};
-      8'h02: read_value = {23'd0, busy, 1'b0, slots_used};
+      8'h02: read_value = {16'd0, 4'(LANES), 3'd0, busy, 1'b0, slots_used};
       8'h03: read_value = {28'd0, error_bits};
       8'h04: read_value = patches;
       8'h05: read_value = vertices;

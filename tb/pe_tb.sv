@@ -3,7 +3,7 @@
 
 module pe_tb;
 
-  localparam int LANES = 4;
+  int built_lanes = 0;
   localparam int MAX_EPOCHS = 2;
   localparam int MAX_BEATS = 16384;
   localparam int MAX_VERTICES = 32768;
@@ -856,6 +856,7 @@ module pe_tb;
     end while (!ok && tries < 40);
     if (!ok) fail($sformatf("core registers still refused %0d ring cycles after %s", ring.cycle - start, after));
     else $display("ring: core registers answer %0d ring cycles after %s", ring.cycle - start, after);
+    if (ok) built_lanes = int'(value[15:12]);
   endtask
 
   // VERTICES never falls and never runs ahead of the port
@@ -884,7 +885,7 @@ module pe_tb;
     expect_register(ADDRESS_MISSES, epoch_meta[e][META_MISSES], "MISSES");
     expect_register(ADDRESS_CULLED, epoch_meta[e][META_CULLED], "CULLED");
     expect_register(ADDRESS_ERROR, epoch_meta[e][META_ERRORS] | extra_errors, "ERROR");
-    expect_register(ADDRESS_STATUS, status, "STATUS");
+    expect_register(ADDRESS_STATUS, status | (built_lanes << 12), "STATUS");
   endtask
 
   task automatic traffic_shape(input int vertex_percent, input int triangle_percent, input int vertex_stalls,
@@ -1106,7 +1107,7 @@ module pe_tb;
 
     // core registers after reset
     expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL");
-    expect_register(ADDRESS_STATUS, 32'h0, "STATUS");
+    expect_register(ADDRESS_STATUS, built_lanes << 12, "STATUS");
     expect_register(ADDRESS_ERROR, 32'h0, "ERROR");
     for (int a = 4; a <= 9; a++) expect_register(8'(a), 32'h0, "counter");
     write_register(ADDRESS_CONTROL, 32'h1, "CONTROL");
@@ -1176,7 +1177,7 @@ module pe_tb;
     wait_core(3);
     core_rst_n = 1'b1;
     wait_core_access("the long core reset");
-    expect_register(ADDRESS_STATUS, 32'h0, "STATUS");
+    expect_register(ADDRESS_STATUS, built_lanes << 12, "STATUS");
     if (ring.first_frames != 1) fail($sformatf("%0d frames sent in the first ring cycle after reset", ring.first_frames));
   endtask
 
@@ -1198,7 +1199,8 @@ module pe_tb;
       if (points_in_patch != 16) fail("the input blocked before the last patch was complete");
       read_register(ADDRESS_STATUS, ok, value);
       if (!ok) fail("read of STATUS refused");
-      else if (value !== 32'h140) fail($sformatf("STATUS reads %h with the input blocked, expected 140", value));
+      else if (value !== (32'h140 | (built_lanes << 12)))
+        fail($sformatf("STATUS reads %h with the input blocked, expected %h", value, 32'h140 | (built_lanes << 12)));
       else $display("ring: STATUS = %h, every slot in use", value);
     end
     outputs_stalled = 0;
@@ -1247,8 +1249,9 @@ module pe_tb;
     wait_streams();
     $display("FIGURE bicubic_cycles_per_vertex %0.2f", bicubic);
     $display("FIGURE triangle_cycles_per_vertex %0.2f", triangle);
-    $display("FIGURE fma_lanes %0d", LANES);
     wait_core_access("the workload");
+    if (built_lanes < 3 || built_lanes > 5) fail($sformatf("STATUS gives %0d FMA lanes, expected 3 to 5", built_lanes));
+    $display("FIGURE fma_lanes %0d", built_lanes);
     check_counters(0, 0);
   endtask
 
