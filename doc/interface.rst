@@ -126,6 +126,28 @@ The vertices of a triangle are listed counter-clockwise in (u, v). A slot refers
 presented with that slot. The ordering rules in the specification guarantee that this vertex has been
 presented and has not been replaced.
 
+Domain points
+-------------
+
+Each domain point of a patch has a 14-bit domain index and 1.15 coordinates, and the vertex-reuse cache is keyed
+by the patch slot and the index. The specification gives the walk order and the cache's set function, and with
+them the sequence numbers and slots on both ports follow from the input beats alone. A point at step a of n has
+the coordinate f(a, n) = floor(a x 32768 / n).
+
+.. table:: Domain index
+
+   ==========================  =================================  ==================================================
+   Point                       Index                              Coordinates (u, v)
+   ==========================  =================================  ==================================================
+   inner, row r, column c      {00, r[5:0], c[5:0]}               (f(c + 1, iu), f(r + 1, iv)); triangle: i for both
+   edge k, step a (0 < a < e)  {01, 0000, k[1:0], a[5:0]}         quad edge 0 (f(a, e0), 0), 1 (1, f(a, e1)),
+                                                                  2 (f(a, e2), 1), 3 (0, f(a, e3)); triangle edge 0
+                                                                  (f(a, e0), 0), 1 (1 - f(a, e1), f(a, e1)),
+                                                                  2 (0, f(a, e2))
+   corner k                    {10, 0000000000, k[1:0]}           quad (0, 0), (1, 0), (1, 1), (0, 1); triangle
+                                                                  (0, 0), (1, 0), (0, 1)
+   ==========================  =================================  ==================================================
+
 Register ring
 -------------
 
@@ -175,12 +197,16 @@ being set up, walked, evaluated or sent.
 Resets
 ------
 
-While ``core_rst_n`` is low, ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are low. If
+The reset pins pass through two synchronizing registers, so the block follows a reset pin two cycles late. If
+``core_rst_n`` is first sampled low at rising edge K, a transfer can still happen at edges K and K + 1 and is
+then lost in the reset. From edge K + 2 until the release below, ``patch_in_ready``, ``vtx_out_valid`` and
+``tri_out_valid`` are low. If
 ``core_rst_n`` is first sampled high at rising edge E of ``core_clk``, ``patch_in_ready`` rises after edge
 E + 2, and a beat offered at edge E + 3 is the first one accepted. The output streams start again at sequence
 number 0 with an empty cache and all slots free.
 
-While ``ring_rst_n`` is low, no frame is taken or forwarded and ``ring_out_valid`` is low. If ``ring_rst_n`` is
+From the second ``ring_clk`` edge after ``ring_rst_n`` is sampled low, no frame is taken or forwarded and
+``ring_out_valid`` is low. If ``ring_rst_n`` is
 first sampled high at rising edge R of ``ring_clk``, a frame offered at edge R + 2 is the first one taken.
 
 A reset of either domain alone aborts a core access in progress. A request cut off by a core reset is answered

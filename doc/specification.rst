@@ -99,7 +99,8 @@ Stitching
 
 A strip joins outer points O_0 to O_m with inner points I_0 to I_n. Starting at (a, b) = (0, 0), each step
 emits one triangle. The walker advances the outer side when the inner side is exhausted, or when
-(a + 1) x d < (b + 2) x m, and the inner side otherwise, where d is the inside factor across the strip. A tie
+(a + 1) x d < (b + 2) x m, and the inner side otherwise, where d is the inside factor along the strip (iu for the bottom and top strips, iv for the side strips, i for
+every strip of a triangle). A tie
 is an inner step. A strip therefore has m + n triangles, and the two sides meet in order of their coordinates.
 The ends of an edge (steps 0 and m) are the domain's corners and take the corner's domain index. On triangle
 edge 1 the coordinates are u = 0x8000 - f(a, e1) and v = f(a, e1).
@@ -144,11 +145,23 @@ output streams exactly.
   sequence number is unambiguous in 8 bits.
 - The cache valid bits are cleared when the walker starts a patch.
 
-With the band order, every domain point of a patch leaves the vertex port exactly once whenever each band fits
-in the age window, which holds for all uniform factors from 1 to 64. Factor sets with a long edge against a
-small inner grid (for example a quad with edges of 64 and inside factors of 2, where the centre joins 256 outer
-points) exceed the window; their repeated vertices are sent again under new slots, and the reference model
-predicts them.
+The cache has 64 sets of two ways, keyed by the patch slot and the 14-bit domain index (the interface
+specification lists the index of every kind of domain point). The set of an inner point in row r and column c is
+(c - 7r) mod 64, the set of a point at step a of edge k is (a + 32, 15, 62 or 45 for k = 0 to 3) mod 64, and the
+corners take sets 28, 43, 58 and 9. The skew of seven sets a row keeps the two rows of a band apart, and the
+offsets keep the strip points off the sets that the rows are using. A lookup hits a way that is valid, holds the
+key and is at most 124 sequence numbers old. On a miss, the first way that is invalid or too old is replaced,
+way 0 first, and otherwise the older way. The hardware keeps 8-bit sequence numbers, so a scrubber clears every
+entry that has aged past 124 well before its 8-bit age could wrap around. The scrubber changes no outcome,
+because such an entry can never hit again.
+
+With the band order and this cache, every domain point of a patch leaves the vertex port exactly once for every
+uniform factor of a triangle from 1 to 64, and of a quad from 1 to 43 and at 64. Quads at uniform factors 44 to
+63 send 19 vertices twice in all, one to five per patch, where a strip point meets two live row points in one
+set. Factor sets with a long edge against a small inner grid exceed the age window itself (a quad with edges of
+64 and inside factors of 2, where the centre joins 256 outer points, sends 68 repeats). Repeated vertices are
+sent again under new slots, and the reference model predicts every one. ``tests/cases/factor_table.csv`` gives
+the vertices, triangles, hits, misses and repeats of every uniform factor, from ``model/gen_cases.py``.
 
 Arithmetic
 ----------
@@ -167,8 +180,11 @@ Interpolation
 ~~~~~~~~~~~~~
 
 lerp(a, b, t) takes d = fma(a, -1, b) and returns fma(s, d, b) when hi is set and fma(s, d, a) otherwise. It
-returns a exactly at t = 0 and b exactly at t = 1, so vertices on a shared patch edge depend only on that
-edge's control points, and neighbouring patches meet without cracks. The first level of a bicubic patch uses
+returns a exactly at t = 0 and b exactly at t = 1, so the corners of a patch are its corner control points and
+the vertices on a patch edge depend only on that edge's control points. Two patches that run a shared edge in
+the same direction therefore give identical vertices along it. Where the neighbour runs the edge the other way,
+the coordinates (rounded down), the choice at t = 1/2 and the order of the triangle's terms can differ in the
+last bit; this is listed as an open weakness. The first level of a bicubic patch uses
 the same form with d computed once per patch by setup, so it issues in one cycle.
 
 Bicubic patches
