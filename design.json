@@ -87,10 +87,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/flow.mk",
     "sdc": [
-      "constraints/patch_evaluator_func.sdc",
-      "constraints/patch_evaluator_shift.sdc"
+      "constraints/patch_evaluator_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,56 @@
+# Patch evaluator build
+
+SHELL    := /bin/bash
+PYTHON   ?= python3
+BUILD    ?= build
+TOP      := patch_evaluator
+CONFIG   := signoff/$(TOP).toml
+SIGNOFF  ?= signoff
+
+RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all test ci model unit lint bench mutants early check-floorplan signoff handoff clean
+
+all: handoff
+
+# Tool commands and the flow stages
+include tools/tools.mk
+-include flow/flow.mk
+
+# Reference model self-tests
+model:
+	$(PYTHON) tests/model/run_all.py
+
+# Unit benches
+unit:
+	bash tests/unit/run_all.sh
+
+# RTL lint
+lint:
+	verilator --lint-only -Wno-fatal -Wall --top-module $(TOP) $(RTL) sim/models/*.v
+
+# Top-level testbench, RTL only
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# Constraint and tap checks on the placed database
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow
+
+# Continuous integration
+ci:
+	bash .ci/run
+
+# Full sign-off from a clean checkout
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) own-checks
+
+clean:
+	rm -rf $(BUILD)/*
