@@ -13,9 +13,12 @@ RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 
 all: handoff
 
-# Tool commands and the flow stages
+# Tool commands, the flow stages and the project's own checks
 include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+-include flow/backend.mk
+-include tools/eqcheck.mk
+-include scripts/checks.mk
 
 # Reference model self-tests
 model:
@@ -38,7 +41,7 @@ mutants:
 
 # Constraint and tap checks on the placed database
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j 8 --out $(BUILD)/signoff/early
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow
