@@ -102,7 +102,7 @@ def main():
     models = model_files(root)
     cells = kit_cell_models(out / "cells", module_names(models))
     files_list = write_list(out / "run.f", cells + models + [netlist, root / BENCH])
-    plusargs = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
+    plusargs = ["+lengths=" + ",".join(map(str, lengths))]
 
     # shift
     log = out / f"shift_{args.simulator}.log"

@@ -78,15 +78,28 @@ module scan_shift_tb;
     int total;
     int cycles;
     int failed;
-    string name;
+    int count;
+    int start;
+    string text;
 
-    // chain lengths
+    // chain lengths, from +lengths=L0,L1,...,L16
+    if (!$value$plusargs("lengths=%s", text))
+      text = "";
+    count = 0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (count < CHAINS)
+          length[count] = text.substr(start, i - 1).atoi();
+        count++;
+        start = i + 1;
+      end
+    end
     longest = 0;
     total = 0;
     for (int c = 0; c < CHAINS; c++) begin
-      name = $sformatf("length%0d=%%d", c);
-      if (!$value$plusargs(name, length[c]) || length[c] < 1 || length[c] > MAX_LENGTH) begin
-        $display("SCAN FAIL: no usable +length%0d", c);
+      if (count != CHAINS || length[c] < 1 || length[c] > MAX_LENGTH) begin
+        $display("SCAN FAIL: +lengths must give %0d chain lengths of 1 to %0d flops, not '%s'", CHAINS, MAX_LENGTH, text);
         $fatal(1, "scan: chain lengths missing");
       end
       longest = length[c] > longest ? length[c] : longest;
