@@ -124,6 +124,24 @@ proc place_scan_pin {name x} {
     place_pin -pin_name $name -layer $IO_PLACER_V -location [list [expr {double($x) / $dbu}] 0] -force_to_die_boundary
 }
 
+# Remove a buffer or tie cell whose output nothing reads, and then its own driver if that is left unread too.
+proc remove_dead_driver {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [lindex [$net getITerms] 0]
+        if {![$driver isOutputSignal]} { return }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} { return }
+        set input "NULL"
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} { set input [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # stitch: scan_in to SI, QN to the next SI, the last QN to scan_out
 set report [open $REPORTS_DIR/scan_chains.txt w]
 set order [open $FLOW_BUILD/scan_chains.tsv w]
@@ -151,17 +169,11 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         }
     }
 
-    # The RTL ties scan_out low, so the port leaves its tie cell for the chain's last QN.
+    # The RTL ties scan_out low, so the port leaves its tie cell and port buffer for the chain's last QN.
     set tied [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-        set inst [[lindex [$tied getITerms] 0] getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $tied
-        }
-    }
+    remove_dead_driver $tied
 
     set clock [expr {$chain < $CORE_CHAINS ? $CORE_CLOCK_PORT : $RING_CLOCK_PORT}]
     set line [format "chain %2d  %-8s %5d flops  first %s  last %s" $chain $clock [llength $flops] \
