@@ -2,6 +2,7 @@
 
 module ring_tb;
   localparam logic [3:0] NODE = 4'd6;
+  localparam int LANES = 3;
   localparam int CORE_HIGH = 556;
   localparam int CORE_LOW = 555;
   localparam int RING_HALF = 5000;
@@ -95,7 +96,7 @@ module ring_tb;
     .core_hold_seen(core_hold_seen)
   );
 
-  pe_core_regs u_core (
+  pe_core_regs #(.LANES(LANES)) u_core (
     .clk           (core_clk),
     .rst           (core_rst),
     .req           (req),
@@ -330,8 +331,8 @@ module ring_tb;
           fail($sformatf("CONTROL read %h, want %0d", frame[31:0], model_pause));
       end
       2: begin
-        if (frame[31:0] != {23'd0, busy, 1'b0, slots_used})
-          fail($sformatf("STATUS read %h, want %h", frame[31:0], {23'd0, busy, 1'b0, slots_used}));
+        if (frame[31:0] != {16'd0, 4'(LANES), 3'd0, busy, 1'b0, slots_used})
+          fail($sformatf("STATUS read %h, want %h", frame[31:0], {16'd0, 4'(LANES), 3'd0, busy, 1'b0, slots_used}));
       end
       3: begin
         if (!outstanding_cut && error_events == 1'b0 && frame[31:0] != {28'd0, model_error})
