@@ -1,0 +1,114 @@
+# Settings of the stages from the clock tree on
+
+# Every stage from the clock tree on times the slow corner for setup and the fast one for hold
+# in one session. The macros have a single view, which serves both corners.
+set CORNERS {SS FF}
+set SHIFT_SDC_FILE constraints/patch_evaluator_shift.sdc
+foreach corner $CORNERS {
+    set CORNER_LIBS($corner) {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group [list INVBUF_${vt}_${corner}_nldm_220122.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                            AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz \
+                            SEQ_${vt}_${corner}_nldm_220123.lib] {
+            lappend CORNER_LIBS($corner) $PLATFORM_DIR/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    lappend CORNER_LIBS($corner) $PLATFORM_DIR/lib/NLDM/fakeram_256x64.lib \
+                                 $PLATFORM_DIR/lib/NLDM/fakeram7_64x21.lib \
+                                 $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
+}
+
+# clock ports, the core clock first
+set CLOCK_PORTS {core_clk ring_clk}
+
+# Clock wires are estimated on M5, where the tree's trunks are routed, at 19 ohm/um instead of the
+# platform's blended 51 ohm/um.
+set CLOCK_WIRE_LAYER M5
+
+# parasitics and the routed database of the last stage, under build/flow/final
+set FINAL_DIR $FLOW_BUILD/final
+
+# Read both corners and both modes, then the database. The functional mode comes first, so
+# that commands that name no scene time it. Behind the tree the constraints are read with
+# ::clock_tree_built set, so that port budgets count from the registers' mean clock arrival.
+proc load_backend {previous {tree_built 1}} {
+    global CORNERS CORNER_LIBS SDC_FILE SHIFT_SDC_FILE TECH_DIR RCX_RULES DONT_USE_CELLS CLOCK_WIRE_LAYER
+    set ::clock_tree_built $tree_built
+    define_corners {*}$CORNERS
+    foreach corner $CORNERS {
+        foreach lib $CORNER_LIBS($corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $previous
+    read_sdc -mode func $SDC_FILE
+    read_sdc -mode shift $SHIFT_SDC_FILE
+    foreach corner $CORNERS {
+        define_scene shift_$corner -mode shift -liberty $CORNER_LIBS($corner)
+    }
+    set_mode func
+    source $TECH_DIR/setRC.tcl
+    set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+    set_extraction_rules_file $RCX_RULES
+    set_dont_use $DONT_USE_CELLS
+}
+
+# Read the constraints again once the tree is built, so that the port budgets follow it.
+proc reread_constraints {} {
+    global SDC_FILE SHIFT_SDC_FILE
+    set ::clock_tree_built 1
+    read_sdc -mode func $SDC_FILE
+    read_sdc -mode shift $SHIFT_SDC_FILE
+    set_mode func
+}
+
+# Print and keep the worst setup and hold slack and their totals at each scene, in ps.
+proc timing_summary {stage} {
+    global REPORTS_DIR
+    set summary [open $REPORTS_DIR/${stage}_timing.txt w]
+    foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+        set line [format "%-10s setup %8.1f tns %10.1f  hold %8.1f tns %10.1f" $scene \
+            [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+            [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+        puts "$stage: $line"
+        puts $summary $line
+    }
+    close $summary
+}
+
+# Block M5 over a thin strip along each macro's pin edge, so that every pin is entered on its
+# own M4 track from outside. The FIFO macros have a pin on every third M4 track between their
+# M4 supply bars, and M5 wires dropped onto those pins left over a thousand spacing faults there.
+# Returns the blockages made.
+proc block_macro_pin_edges {} {
+    global PIN_EDGE_LAYER PIN_EDGE_OUTSIDE PIN_EDGE_INSIDE
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set made {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set pins_left 0
+        set pins_right 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isSpecial] || [$iterm getNet] eq "NULL"} continue
+            set pin_box [$iterm getBBox]
+            if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+                incr pins_left
+            } else {
+                incr pins_right
+            }
+        }
+        set bottom [expr {[$box yMin] / double($dbu)}]
+        set top [expr {[$box yMax] / double($dbu)}]
+        if {$pins_left >= $pins_right} {
+            set edge [expr {[$box xMin] / double($dbu)}]
+            set strip [list [expr {$edge - $PIN_EDGE_OUTSIDE}] $bottom [expr {$edge + $PIN_EDGE_INSIDE}] $top]
+        } else {
+            set edge [expr {[$box xMax] / double($dbu)}]
+            set strip [list [expr {$edge - $PIN_EDGE_INSIDE}] $bottom [expr {$edge + $PIN_EDGE_OUTSIDE}] $top]
+        }
+        lappend made [create_obstruction -region $strip -layer $PIN_EDGE_LAYER]
+    }
+    return $made
+}

@@ -1,0 +1,25 @@
+# Clock tree settings
+
+# tree cells, in LVT for a short insertion delay
+set CTS_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CTS_BUFFERS {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CTS_SINK_BUFFER BUFx8_ASAP7_75t_L
+# registers under one leaf buffer, and the span of such a cluster in um
+set CTS_CLUSTER_SIZE 24
+set CTS_CLUSTER_DIAMETER 40
+
+# trunk nets of the tree: twice the width and twice the spacing of the layer
+set CLOCK_NDR clock_trunk
+set CLOCK_NDR_WIDTH *2
+set CLOCK_NDR_SPACING *2
+
+# macro clock pins, which join the register tree after it is built
+set MACRO_CLOCK_PINS {clk rclk wclk}
+# farthest that a macro clock pin may hang from a leaf of its own registers, in um
+set MACRO_CLOCK_REACH 25
+# room between a macro and the buffer of its clock pin, in um
+set MACRO_CLOCK_BUFFER_GAP 1.0
+
+# repair aims, in ps
+set SETUP_MARGIN 15
+set HOLD_MARGIN 10
