@@ -100,7 +100,7 @@ def main():
 
     # files: kit cells, our macro and clock gate models, the netlist and the bench
     models = model_files(root)
-    cells = kit_cell_models(out / "cells", module_names(models))
+    cells = kit_cell_models(out / "cells", module_names(models), untimed=args.simulator == "verilator")
     files_list = write_list(out / "run.f", cells + models + [netlist, root / BENCH])
     plusargs = ["+lengths=" + ",".join(map(str, lengths))]
 

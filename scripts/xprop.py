@@ -38,11 +38,14 @@ def module_names(paths):
     return names
 
 
-def kit_cell_models(out, replaced):
+def kit_cell_models(out, replaced, untimed=False):
     """Write the kit's cell models for every threshold voltage, leaving out the modules in replaced.
 
     The kit ships models of the RVT cells only; LVT and SLVT cells have the same function, so the
-    models are copied under their names.
+    models are copied under their names. For a two-state simulator, untimed copies drop the
+    specify blocks, drive the delayed_* nets of the timing checks from their pins, and replace the
+    edge-triggered table of the plain flops by an always block, because a table there was seen
+    to pass a new value through a whole chain in one edge.
     """
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
     out.mkdir(parents=True, exist_ok=True)
@@ -53,11 +56,25 @@ def kit_cell_models(out, replaced):
     for path in sources:
         text = path.read_text()
         text = module_block.sub(lambda m: "" if m.group(1) in replaced else m.group(0), text)
+        if untimed:
+            text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", text, flags=re.M | re.S)
+            text = module_block.sub(lambda m: drive_delayed_pins(m.group(0)), text)
+            text = re.sub(r"^(\s*)altos_dff\s*\(\s*(\w+)\s*,\s*\w+\s*,\s*(\w+)\s*,\s*(\w+)\s*,\s*\w+\s*\)\s*;",
+                          r"\1reg \2_state;\n\1always @(posedge \3) \2_state <= \4;\n\1assign \2 = \2_state;",
+                          text, flags=re.M)
         for vt in THRESHOLDS:
             target = out / f"{path.stem}_{vt}.v"
             target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
             written.append(target)
     return written
+
+
+def drive_delayed_pins(module):
+    """Drive each delayed_PIN net of a cell model from its pin, before the endmodule."""
+    header = re.search(r"^module\s+\w+\s*\(([^)]*)\)", module, re.M)
+    pins = [pin.strip() for pin in header.group(1).split(",")] if header else []
+    assigns = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in pins if f"delayed_{pin}" in module)
+    return re.sub(r"^endmodule\b", assigns + "endmodule", module, count=1, flags=re.M)
 
 
 def netlist_files(root, netlist, out):
