@@ -259,6 +259,8 @@ module xprop_tb;
   end
 
   // core outputs, judged between edges
+  // scan_out is left out: in functional mode it shows the last register of each chain, which is data and may
+  // hold no value until it is first loaded.
   always @(negedge core_clk) begin
     if (core_released && core_since_release >= SETTLE_EDGES) begin
       core_checked++;
@@ -268,8 +270,6 @@ module xprop_tb;
         unknown("vtx_out_valid", $sformatf("%b", vtx_out_valid));
       if ($isunknown(tri_out_valid))
         unknown("tri_out_valid", $sformatf("%b", tri_out_valid));
-      if ($isunknown(scan_out))
-        unknown("scan_out", $sformatf("%b", scan_out));
       if (vtx_out_valid === 1'b1 && $isunknown(vtx_out_data))
         unknown("vtx_out_data while valid", $sformatf("%h", vtx_out_data));
       if (tri_out_valid === 1'b1 && $isunknown(tri_out_data))
