@@ -5,14 +5,48 @@ Every run that decided something has a record here. Slack figures are at the slo
 with 5% derates and the 33 ps setup uncertainty. Before the clock tree, clocks are ideal and wires are
 estimated from placement. Area is the standard-cell area after the stage, without macros (6,864.9 um2).
 
-.. table:: Runs
+.. list-table:: Runs
+   :header-rows: 1
 
-   ====  ==========================  ===========  ==============  =========  ========  ======  ========  ===========  ====================================
-   Run   Stage reached               Commit       WNS (ps)        TNS (ps)   Hold      Overfl  DRC       Cell area    Record
-   ====  ==========================  ===========  ==============  =========  ========  ======  ========  ===========  ====================================
-   1     placement, four lanes       edae480      +24.9           0          not run   0 [1]_  not run   about 11,300 `first_synthesis.rst`
-   2     testbench, cache hash       59ce598      (RTL only)                                                          `cache_hash.rst`
-   3     placement, three lanes      79fb269      +46.2           0          not run   not run not run   10,702.4     `three_lanes.rst`
-   ====  ==========================  ===========  ==============  =========  ========  ======  ========  ===========  ====================================
+   * - Run
+     - Stage reached
+     - Commit
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+     - Record
+   * - 1
+     - placement, four lanes
+     - edae480
+     - +24.9
+     - 0
+     - not run
+     - 0 [1]_
+     - not run
+     - about 11,300
+     - `first_synthesis.rst`
+   * - 2
+     - testbench, cache hash
+     - 59ce598
+     - (RTL only)
+     -  
+     -  
+     -  
+     -  
+     -  
+     - `cache_hash.rst`
+   * - 3
+     - placement, three lanes
+     - 79fb269
+     - +46.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,702.4
+     - `three_lanes.rst`
 
 .. [1] From a trial global route outside the flow.
