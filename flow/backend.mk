@@ -1,0 +1,115 @@
+# Layout flow from the clock tree to the hand-off views
+
+ifndef FLOW_BUILD
+include flow/flow.mk
+endif
+-include tools/backend.mk
+
+# Python with KLayout's module, and OpenROAD for pictures, which the layout tool does not draw
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+FLOW_FINAL := $(FLOW_BUILD)/final
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS := SS FF
+FINAL_DB := $(FLOW_FINAL)/$(FLOW_TOP).odb
+FINAL_DEF := $(FLOW_FINAL)/$(FLOW_TOP).def
+FINAL_GDS := $(FLOW_FINAL)/$(FLOW_TOP).gds
+FINAL_VIEWS := $(FINAL_DB) $(FINAL_DEF) $(FLOW_FINAL)/$(FLOW_TOP).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef)
+export HANDOFF_DIR
+
+# platform views of the GDS merge, on the seven-layer technology
+PLATFORM_LYT := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+GDS_LEFS := $(FLOW_TECH)/tech7.lef \
+    $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The SRAM macros have no layout in the kit and stay empty cells.
+GDS_ALLOW_EMPTY := fake.*
+
+BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/settings/backend.tcl
+
+.PHONY: cts route eco final gds handoff pictures
+
+cts: $(FLOW_REPORTS)/clock_cts.ok
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+final: $(FINAL_VIEWS) $(FLOW_REPORTS)/clock_final.ok
+gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
+handoff: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).gds \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).lib $(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).spef)
+pictures: $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png
+
+# clock tree, timing repair and legalization
+FLOW_INPUTS_cts := $(BACKEND_COMMON) flow/cts.tcl flow/settings/backend_cts.tcl $(FLOW_BUILD)/scan_stitch.odb
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.sum
+	$(call flow_logged,CTS_TOOL_OPTIONS='$(PNR_CTS_OPTIONS)' $(call run_pnr,flow/cts.tcl),cts)
+
+# global route, repair on its wires, detailed route and fill
+FLOW_INPUTS_route := $(BACKEND_COMMON) flow/route.tcl flow/settings/backend_route.tcl $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.sum
+	$(call flow_logged,$(call run_pnr,flow/route.tcl),route)
+
+# repair of what extraction still finds; the routed database stands where nothing is found
+FLOW_INPUTS_eco := $(BACKEND_COMMON) flow/eco.tcl flow/settings/backend_route.tcl flow/settings/backend_eco.tcl \
+    $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.sum
+	$(call flow_logged,$(call run_pnr,flow/eco.tcl),eco)
+
+# final database, DEF, netlist, parasitics of each corner and timing reports
+FLOW_INPUTS_final := $(BACKEND_COMMON) flow/final.tcl $(FLOW_BUILD)/eco.odb
+$(FINAL_VIEWS) &: $(FLOW_BUILD)/final.sum
+	$(call flow_logged,$(call run_pnr,flow/final.tcl),final)
+
+# GDS of the final DEF with the cells' layouts, and nothing above M7 in it
+FLOW_INPUTS_gds := flow/gds.py $(FINAL_DEF) $(GDS_LEFS) $(GDS_CELLS) $(PLATFORM_LYT)
+$(FINAL_GDS): $(FLOW_BUILD)/gds.sum
+	$(call flow_logged,$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL_DEF) --top $(FLOW_TOP) --tech $(PLATFORM_LYT) \
+	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@,gds)
+
+# Measures take a stamp of their own, written only when they pass, so that a miss is measured
+# again on the next call.
+$(FLOW_REPORTS)/gds_layers.ok: $(FINAL_GDS) scripts/check_gds_layers.py $(PLATFORM_LYT)
+	$(call flow_logged,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(FINAL_GDS) --tech $(PLATFORM_LYT) --top-layer M7,gds_layers)
+	touch $@
+
+$(FLOW_REPORTS)/clock_cts.ok: $(FLOW_BUILD)/cts.odb scripts/clock_report.tcl $(BACKEND_COMMON)
+	$(call flow_logged,CLOCK_REPORT_DB=$(FLOW_BUILD)/cts.odb CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_cts.rpt \
+	    $(call run_pnr,scripts/clock_report.tcl),clock_cts)
+	touch $@
+
+$(FLOW_REPORTS)/clock_final.ok: $(FINAL_VIEWS) scripts/clock_report.tcl $(BACKEND_COMMON)
+	$(call flow_logged,CLOCK_REPORT_DB=$(FINAL_DB) CLOCK_REPORT_SPEF=$(FLOW_FINAL)/$(FLOW_TOP)_SS.spef \
+	    CLOCK_REPORT_FILE=$(FLOW_REPORTS)/clock_final.rpt $(call run_pnr,scripts/clock_report.tcl),clock_final)
+	touch $@
+
+# abstract, netlist and constraints
+FLOW_INPUTS_handoff_abstract := $(BACKEND_COMMON) flow/handoff_abstract.tcl $(FINAL_DB)
+$(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).v $(HANDOFF_DIR)/$(FLOW_TOP)_func.sdc \
+    $(HANDOFF_DIR)/$(FLOW_TOP)_shift.sdc &: $(FLOW_BUILD)/handoff_abstract.sum
+	$(call flow_logged,$(call run_pnr,flow/handoff_abstract.tcl),handoff_abstract)
+
+# a timing model for each corner, each in a session of its own
+define handoff_corner
+FLOW_INPUTS_handoff_$(1) := $(BACKEND_COMMON) flow/handoff_model.tcl $(FINAL_DB) $(FLOW_FINAL)/$(FLOW_TOP)_$(1).spef
+$(HANDOFF_DIR)/$(FLOW_TOP)_$(1).lib: $(FLOW_BUILD)/handoff_$(1).sum
+	$$(call flow_logged,HANDOFF_CORNER=$(1) $$(call run_pnr,flow/handoff_model.tcl),handoff_$(1))
+$(HANDOFF_DIR)/$(FLOW_TOP)_$(1).spef: $(FLOW_FINAL)/$(FLOW_TOP)_$(1).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+$(HANDOFF_DIR)/$(FLOW_TOP).gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
+	mkdir -p $(@D)
+	cp $< $@
+
+# layout pictures of the final DEF
+$(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png: $(FINAL_DEF) scripts/picture.tcl
+	$(call flow_logged,PICTURE_DEF=$(FINAL_DEF) PICTURE_OUT=$(FLOW_FINAL)/pictures/$(FLOW_TOP) \
+	    $(PICTURE_TOOL) scripts/picture.tcl,pictures)
+
+# sum each stage's inputs once they are made
+$(foreach step,cts route eco final gds handoff_abstract $(foreach corner,$(HANDOFF_CORNERS),handoff_$(corner)),\
+    $(eval $(FLOW_BUILD)/$(step).sum: $$(FLOW_INPUTS_$(step))))
