@@ -8,9 +8,11 @@ set CTS_SINK_BUFFER BUFx8_ASAP7_75t_L
 set CTS_CLUSTER_SIZE 24
 set CTS_CLUSTER_DIAMETER 40
 
-# trunk nets of the tree: twice the width and twice the spacing of the layer
+# Trunk nets of the tree keep twice the layer's spacing. Their width stays the least, because
+# the kit's width tables allow nothing between that and five times it, and the router drew
+# wider rule wires at the least width without their spacing either.
 set CLOCK_NDR clock_trunk
-set CLOCK_NDR_WIDTH *2
+set CLOCK_NDR_WIDTH *1
 set CLOCK_NDR_SPACING *2
 
 # macro clock pins, which join the register tree after it is built
