@@ -255,10 +255,46 @@ an inverted output, so each chain inverts at every stage. Scan shift runs at 100
 Throughput
 ----------
 
-The required figures are 224 lane-cycles per bicubic vertex and 128 per triangle vertex, which is 56 and 32
-cycles per vertex with four lanes. The program lengths set the cost of a full group, and partial groups at the
-end of a patch cost as much as full ones. The measured figures, the workload and the figure for each factor are
-given in the verification section of this document once the sustained run has been made.
+The lanes set the size of the block. The specification allows three to five, chosen after the first synthesis to
+come nearest to 50,000 cells. That synthesis gave 64,877 cells with four lanes, of which each lane took about
+8,080, so three lanes are built (58,473 cells). The lane count can be read from the STATUS register.
+
+The required figures are 224 lane-cycles per bicubic vertex and 128 per triangle vertex, which is 74.7 and 42.7
+cycles per vertex with three lanes. A full group costs the program length: 181 cycles for a bicubic group and 115
+for a triangle group (174 and 114 operations, plus the cycles in which a result is not ready yet). Partial groups
+at the end of a patch cost as much as full ones, and setup overlaps the last group of the previous patch.
+
+The sustained workload is what a geometry engine sees under adaptive tessellation. Each edge factor follows the
+projected length of its edge, so a mesh at mid distance gives edge factors of 8 to 24 that differ from edge to
+edge, and neighbouring patches share the factor of their common edge. Inside factors follow the largest edge
+across them. The testbench's ``workload`` run sends a 2 x 3 grid of bicubic patches on one control net and then
+a fan of eight cubic triangles, with factors from a smooth level-of-detail field. It measures each phase from its
+first beat to its last vertex.
+
+.. list-table:: Throughput, testbench run ``workload``, three lanes
+   :header-rows: 1
+
+   * - Patch type
+     - Vertices
+     - Cycles per vertex
+     - Lane-cycles per vertex
+     - Required
+   * - Bicubic
+     - 1,507
+     - 60.72
+     - 182.2
+     - 224
+   * - Cubic triangle
+     - 1,165
+     - 38.66
+     - 116.0
+     - 128
+
+``doc/factor_figures.csv`` gives the figures for every uniform factor from 1 to 64, from a testbench run of each
+(``scripts/factor_sweep.py``). From factor 11 upward they settle at about 181 and 115 lane-cycles. Small patches
+pay for partial groups: a bicubic patch at factor 1 (four vertices) takes 272 lane-cycles per vertex, and cubic
+triangles at factors 1 to 3 take 134 to 156. These are above the required figures, which the specification sets
+for the sustained workload.
 
 Floorplan
 ---------

@@ -20,7 +20,7 @@ from model.pe_model import run  # noqa: E402
 from model.walker import normalize, walk  # noqa: E402
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-LANES = 4
+LANES = 3
 QUAD = 1
 TRIANGLE = 2
 
