@@ -50,10 +50,17 @@ check-floorplan: place
 ci:
 	bash .ci/run
 
-# Full sign-off from a clean checkout
-signoff: final
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) own-checks
+# Full sign-off from a clean checkout: the sign-off command, then the project's own checks on the final layout.
+# Every step runs even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+
+signoff: gds
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run $(CONFIG) -j 8; echo $$? > $(SIGNOFF_STATUS)
+	$(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo $$? >> $(SIGNOFF_STATUS)
+	$(MAKE) flow-check; echo $$? >> $(SIGNOFF_STATUS)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD); echo $$? >> $(SIGNOFF_STATUS)
+	! grep -qv '^0$$' $(SIGNOFF_STATUS)
 
 clean:
 	rm -rf $(BUILD)/*
