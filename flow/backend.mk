@@ -28,7 +28,7 @@ GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_22012
 # The SRAM macros have no layout in the kit and stay empty cells.
 GDS_ALLOW_EMPTY := fake.*
 
-BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/settings/backend.tcl
+BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/settings/backend.tcl flow/settings/scan.tcl
 
 .PHONY: cts route eco final gds handoff pictures
 

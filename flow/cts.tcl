@@ -8,6 +8,10 @@ load_backend $FLOW_BUILD/scan_stitch.odb 0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# buffer every port, the scan enable too
+free_scan_enable
+buffer_ports -inputs -outputs
+
 # Walk a clock from its port through buffers, inverters and clock gates. Each net found is
 # returned as {net gated inverted sinks}, where sinks counts the register and macro pins on it.
 proc clock_nets {port} {
@@ -197,6 +201,7 @@ puts "cts: $trunks trunk nets on rule $CLOCK_NDR"
 
 # port budgets from the built tree
 reread_constraints
+free_scan_enable
 estimate_parasitics -placement
 report_clock_latency -clock core_clk
 report_worst_slack -max -digits 1

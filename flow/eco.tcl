@@ -5,6 +5,7 @@ source flow/settings/backend.tcl
 source flow/settings/backend_route.tcl
 source flow/settings/backend_eco.tcl
 load_backend $FLOW_BUILD/route.odb
+free_scan_enable
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]
 

@@ -44,15 +44,19 @@ foreach scene [lmap scene [get_scenes] {get_name $scene}] {
     report_checks -scene $scene -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
         > $REPORTS_DIR/final_${scene}_hold.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $REPORTS_DIR/final_limits.rpt
 report_clock_skew > $REPORTS_DIR/final_clock_skew.rpt
 
-# electrical limits, area and cells
+# Count slew, capacitance and fanout with the scan enable free, since a constant net's slews
+# are not timed but still judged.
+free_scan_enable
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $REPORTS_DIR/final_limits.rpt
 set limits [list \
     [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
 puts "final: slew, capacitance and fanout violations: $limits"
+
+# area and cells
 report_design_area
 report_cell_usage -file $REPORTS_DIR/final_cells.rpt
 

@@ -4,6 +4,7 @@ source flow/load.tcl
 source flow/settings/backend.tcl
 source flow/settings/backend_route.tcl
 load_backend $FLOW_BUILD/cts.odb
+free_scan_enable
 
 # signals on M2 to M7 and clocks on M4 to M7, nothing above M7
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER

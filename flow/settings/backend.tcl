@@ -18,8 +18,9 @@ foreach corner $CORNERS {
                                  $PLATFORM_DIR/lib/NLDM/fakeregfile_128x64.lib
 }
 
-# clock ports, the core clock first
-set CLOCK_PORTS {core_clk ring_clk}
+# clock and scan enable ports, as the scan stages name them, the core clock first
+source flow/settings/scan.tcl
+set CLOCK_PORTS [list $CORE_CLOCK_PORT $RING_CLOCK_PORT]
 
 # Clock wires are estimated on M5, where the tree's trunks are routed, at 19 ohm/um instead of the
 # platform's blended 51 ohm/um.
@@ -60,6 +61,16 @@ proc reread_constraints {} {
     read_sdc -mode func $SDC_FILE
     read_sdc -mode shift $SHIFT_SDC_FILE
     set_mode func
+}
+
+# Free the scan enable in functional mode for the repairs. Held at 0 there, its buffer tree
+# carries a constant, so no repair sees the slews that sign-off judges (44 pins were over the
+# limit). Shift mode keeps it at 1, because its 5 ns port budget would run into the 1111 ps
+# bound on paths from the core clock to the ring clock.
+proc free_scan_enable {} {
+    global SCAN_ENABLE_PORT
+    set_mode func
+    unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
 }
 
 # Print and keep the worst setup and hold slack and their totals at each scene, in ps.
