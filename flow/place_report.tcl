@@ -26,6 +26,20 @@ if {[string trim $text] ne ""} {
     lappend failures "check_setup: [lindex [split [string trim $text] \n] 0]"
 }
 
+# constraints: every name in the SDC matches an object
+# The timer only warns about a name that matches nothing, so the SDC is read again into a log and the log is
+# searched for those warnings.
+log_begin $REPORTS_DIR/place_sdc.log
+read_sdc $SDC_FILE
+log_end
+set handle [open $REPORTS_DIR/place_sdc.log]
+foreach line [split [read $handle] \n] {
+    if {[regexp {not found|does nothing|matches nothing} $line]} {
+        lappend failures "sdc: [string trim $line]"
+    }
+}
+close $handle
+
 # macros inside the core, fixed, and clear of each other
 set core [$block getCoreArea]
 set macros {}

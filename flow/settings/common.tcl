@@ -5,7 +5,7 @@ set PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
 set FLOW_BUILD [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set TECH_DIR $FLOW_BUILD/tech
 set REPORTS_DIR $FLOW_BUILD/reports
-set SDC_FILE constraints/patch_evaluator_func.sdc
+set SDC_FILE [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/patch_evaluator_func.sdc"}]
 
 # seven-layer technology, then the cells of all three thresholds
 set TECH_LEF $TECH_DIR/tech7.lef
