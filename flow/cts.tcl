@@ -203,9 +203,7 @@ puts "cts: $trunks trunk nets on rule $CLOCK_NDR"
 reread_constraints
 free_scan_enable
 estimate_parasitics -placement
-report_clock_latency -clock core_clk
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+timing_summary cts_tree
 
 # repair setup, then hold, at both corners
 repair_design
@@ -218,10 +216,7 @@ check_placement
 estimate_parasitics -placement
 
 # report
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+timing_summary cts
 report_checks -path_delay max -group_path_count 5 -digits 1 > $REPORTS_DIR/cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $REPORTS_DIR/cts_hold_paths.rpt
 report_design_area
