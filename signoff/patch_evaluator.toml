@@ -1,4 +1,4 @@
-include = "signoff/patch_evaluator.limits.toml"
+include = ["signoff/patch_evaluator.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
