@@ -48,5 +48,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - not run
      - 10,702.4
      - `three_lanes.rst`
+   * - 4
+     - final database and GDS
+     - 83b26ab
+     - +45.7
+     - 0
+     - +10.2 (FF)
+     - 0 over real capacity
+     - 0 (router)
+     - see record
+     - `clock_tree_and_route.rst`
 
 .. [1] From a trial global route outside the flow.
