@@ -95,5 +95,5 @@ reason = "single-bit levels of the four-phase handshake and of the reset couplin
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.addr", "u_ring_node.write", "u_ring_node.wdata", "u_core_regs.rdata", "u_core_regs.err"]
-reason = "request and response words, held stable by the handshake while the synchronized req or ack qualifies them"
+from = ["u_ring_node.addr", "u_ring_node.write", "u_ring_node.wdata", "u_core_regs.rdata"]
+reason = "request and response words, held stable by the handshake while the synchronized req or ack qualifies them; the core side's error bit is constant 0, because the ring side refuses bad addresses itself, so it crosses nothing"
