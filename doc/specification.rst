@@ -331,3 +331,15 @@ straps lie on a 20 um pitch, VSS offset from VDD by 10 um, and the top level fee
 take at most 30% of the M6 and of the M7 tracks. Static IR drop is at most 3% per rail from the M7 feed points
 at SS, with SRAM power of 3.0 mW per 256x64, 2.0 mW per 128x64 and 0.6 mW per 64x21. The block is one level,
 so the whole 3% is its own and the top level budgets its own drop to the feed points.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 79fb269, after the first full layout and sign-off runs. A later RTL change needs a
+reason from a report, a review or a failing test.
+
+The outline was derived once from the synthesized design and is now fixed. The synthesized standard cells took
+9,253.9 um2 and the macros 6,864.9 um2, so a starting utilization of 48% asks for a core of 33,580.8 um2. At an
+aspect of 1.6 with a 2.16 um margin and whole rows and sites, the core is 232.902 x 144.180 um (33,580 um2) and
+the die 237.222 x 148.500 um (35,227 um2), at 48.00% starting utilization. The die area is the figure to hold
+from here on (``die_area_um2`` in the sign-off figures).
