@@ -58,5 +58,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 (router)
      - see record
      - `clock_tree_and_route.rst`
+   * - 5
+     - whole sign-off, SIGNOFF PASS
+     - a4efcaf
+     - +54
+     - 0
+     - +9.3
+     - 0 over real capacity
+     - 0
+     - 11,328
+     - `signoff_pass.rst`
 
 .. [1] From a trial global route outside the flow.
