@@ -3,35 +3,55 @@
 The patch evaluator turns bicubic and cubic PN-triangle patches from the hull-shader output buffer into
 deduplicated vertices and triangles for domain shading. It walks each patch's tessellated domain with integer
 partitioning, looks every vertex up in a 128-entry reuse cache, and evaluates each new vertex by de Casteljau
-on three FP32 fused multiply-add lanes. It is one flat ASAP7 block of about 58,000 cells and 14 SRAM macros,
-at 900 MHz at the slow corner, on a metal stack cut to seven layers. The chip holds twelve of them.
+on three FP32 fused multiply-add lanes. It is one flat ASAP7 block of 58,459 synthesized cells and 14 SRAM
+macros, at 900 MHz at the slow corner, on a metal stack cut to seven layers. The chip holds twelve of them.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-*Placed layout (commit 9704517): store banks north and south in the west, tag macros in the west middle,
-output FIFO macros in the east, the M7 straps of the power grid over everything.*
+*Routed layout from `make gds` at commit 83b26ab: store banks north and south in the west, tag macros in the
+west middle, the lanes in the centre and east, output FIFO macros at the east edge.*
 
 ## Status
 
-The design is **not signed off**. The RTL, the model and the testbench are complete at full size, and the flow
-runs through placement with timing met. Clock tree, routing and the whole sign-off run are open. Every figure
-below names the run and commit that made it, and `signoff/pending` lists every check that is not met yet.
+**Signed off.** The whole sign-off run at commit a4efcaf gave SIGNOFF PASS (28 checks passed, 6 not applicable),
+and the project's own checks passed on the same final layout; see `runs/signoff_pass.rst`. The hand-off views are
+built by `make handoff` and have not yet been tried at the chip's top level.
+
+RTL freeze: the RTL is frozen at commit 79fb269. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup | 1.111 ns, slack >= 0 | +46.0 ps after placement, ideal clocks | `make place`, 9704517 |
-| Bicubic lane-cycles per vertex | <= 224 | 182.2 (60.72 cycles, 3 lanes) | testbench `workload`, 79fb269 |
-| Triangle lane-cycles per vertex | <= 128 | 116.0 (38.66 cycles, 3 lanes) | testbench `workload`, 79fb269 |
-| Cells | about 50,000 (ceiling 100,000) | 58,473 synthesized | `make synth`, 79fb269 |
-| Outline | 1.6 : 1 at 48% start | 237.2 x 148.5 um die, 48.00% | `make place`, 9704517 |
-| Strap share M6 / M7 | <= 30% | 17.0% / 7.0% | `make flow-check`, 9704517 |
-| SLVT share | <= 25% | 3.0% | `make place`, 9704517 |
-| Insertion delay / skew at SS | <= 350 / 80 ps | open | |
-| Static IR drop per rail | <= 3% | open | |
-| No shape above M7 | none | open | |
-| RTL coverage, lines / branches | >= 90% | 97.8% / 97.2% | `signoff --only coverage`, 576186d |
-| Mutants caught | sign-off bars | passed, 2 survivors of 50 | `signoff --only mutants`, 79fb269 |
-| Equivalence, placed netlist to RTL | proved | proved, 2,265 points | `make equiv`, 21f5e41 |
+| Setup at SS, 1.111 ns, both modes | slack >= 0 | +54 ps | sign-off `slack`, a4efcaf |
+| Hold at FF (and SS) | slack >= 0 | +9.3 ps | sign-off `slack`, a4efcaf |
+| Insertion delay at SS | <= 350 ps | 272.7 ps (sign-off mean arrival 230 ps) | `scripts/clock_report.tcl`, 83b26ab |
+| Skew at SS | <= 80 ps | 42.1 ps (sign-off 34.9 ps) | `scripts/clock_report.tcl`, 83b26ab |
+| Static IR drop, VDD / VSS | <= 3% | 2.33% / 2.90% | sign-off `ir`, a4efcaf |
+| Strap share, M6 / M7 | <= 30% | 17.0% / 7.0% | `scripts/strap_share.tcl`, 9704517 |
+| No shape above M7 | none | none | `scripts/check_gds_layers.py`, 83b26ab |
+| DRC and LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs`, a4efcaf |
+| SLVT share | <= 25% | 2.47% | `scripts/slvt_share.py`, a4efcaf |
+| Outline | 1.6 : 1 at 48% starting utilization | 237.222 x 148.500 um die (35,227 um2), 48.00% | `make place`, 9704517 |
+| Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | testbench `workload`, a4efcaf |
+| Triangle lane-cycles per vertex | <= 128 | 115.98 (38.66 cycles, 3 lanes) | testbench `workload`, a4efcaf |
+| Cells | about 50,000, at most 100,000 | 58,459 synthesized | sign-off `size`, a4efcaf |
+| Coverage, lines / branches | >= 90% | 97.8% / 97.2% | sign-off `coverage`, a4efcaf |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | sign-off `mutants`, a4efcaf |
+| Power on the workload | (reported) | 91.5 mW at SS | sign-off `power`, a4efcaf |
+
+Open items and known weaknesses:
+
+- A patch edge that the neighbouring patch runs in the other direction can differ in the last bit (design
+  review case C3). Edges run in the same direction, and every corner, are exact.
+- Small patches (bicubic factor 1, triangle factors 1 to 3) cost more lane-cycles per vertex than the required
+  figures, which apply to the sustained workload (`doc/factor_figures.csv`).
+- Quads at uniform factors 44 to 63 send a few vertices twice (19 in all), where the cache set function puts a
+  strip point with two live row points. The reference model predicts each one.
+- SRAM timing and power rest on the kit's typical-only macro views, so every path that touches a macro is an
+  estimate.
+- Two mutants survive (of 50): a clock inverted at one FIFO macro's write clock, and a stuck release stage of
+  the ring handshake's reset coupling, which the ring side's own refusal makes redundant. Neither can be seen at
+  the ports in a zero-delay simulation.
 
 ## Layout of the repository
 
@@ -42,26 +62,26 @@ below names the run and commit that made it, and `signoff/pending` lists every c
 | `tb/`, `tests/` | the top-level testbench, unit benches, generated cases, four-state and scan benches |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | the seven-layer technology script and the layout stages, in OpenROAD commands |
-| `scripts/` | the project's own checks and the per-factor sweep |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the project's own checks, the feed points and the per-factor sweep |
+| `signoff/` | the sign-off configuration, the locked limits and the feed points |
 | `doc/` | the specification, the interface, the integration notes and the design review |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building and testing
 
-You need the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), Verilator, Python 3.11, KLayout's
-Python module (`$PYTHON_EXE`), the sign-off command `signoff`, and the four tools named in
-[tools/README.rst](tools/README.rst) for synthesis, layout, four-state simulation and equivalence. `build/` is
-created on first use; a link to a cache folder works too.
+You need the installed ASAP7 kit and OpenROAD flow scripts (`$FLOW_HOME`), OpenROAD for pictures, Verilator,
+Python 3.11, KLayout's Python module (`$PYTHON_EXE`), the sign-off command `signoff`, and the four tools named
+in [tools/README.rst](tools/README.rst) for synthesis, layout, four-state simulation and equivalence. `build/`
+is created on first use; a link to a cache folder works too.
 
 The test command, which CI runs, is:
 
     bash .ci/run
 
 It runs the model's self-tests, the unit benches, the sign-off command's function checks (lock, design,
-testbench, mutants, coverage), the flow through placement with its floorplan check, the equivalence check of the
-placed netlist, and the sign-off command's early checks on the placed design.
+testbench, mutants, coverage), the flow through placement with its floorplan check, the equivalence check of
+the placed netlist, and the sign-off command's early checks on the placed design. It takes about 15 minutes.
 
 Other targets: `make place` (synthesis to scan-stitched placement), `make gds` (to the final GDS), `make
 handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), and `make signoff` (everything from a clean
