@@ -37,7 +37,8 @@ route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FINAL_VIEWS) $(FLOW_REPORTS)/clock_final.ok
 gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
-handoff: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).gds \
+handoff: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).gds $(HANDOFF_DIR)/$(FLOW_TOP).v \
+    $(HANDOFF_DIR)/$(FLOW_TOP)_func.sdc $(HANDOFF_DIR)/$(FLOW_TOP)_shift.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).lib $(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).spef)
 pictures: $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png
 
