@@ -40,6 +40,10 @@ The insertion delay and skew that the last layout run measured are listed in the
 The two clocks are asynchronous. Every path between them inside the block is bounded by a maximum delay, and no
 path at the ports crosses between them.
 
+The block is one level with no hardened partition inside it, so its sign-off timing is already flat and there is
+no timing across a hierarchy to check within it. At the chip's top level the Liberty models stand in for the
+block; they leave out the exceptions that use ``-through`` or ``-to``, which all lie inside the block.
+
 Power
 -----
 
