@@ -75,6 +75,7 @@
       "+test=reset_ring",
       "+test=ring",
       "+test=stall_fill",
+      "+test=wide",
       "+test=workload"
     ]
   },

@@ -1278,6 +1278,7 @@ module pe_tb;
       "reset_ring": list = "mixed";
       "ring": list = "uniform_triangle";
       "stall_fill": list = "uniform_quad,random*2";
+      "wide": list = "wide_factors,special_values";
       default: list = test_name;
     endcase
     second = "mixed";
@@ -1301,6 +1302,10 @@ module pe_tb;
         traffic_shape(random_range(20, 100), random_range(20, 100), random_range(0, 5), random_range(0, 5),
                       random_range(1, 2000), random_range(0, 60));
         ring.foreign_percent = random_range(0, 50);
+        run_cases(list);
+      end
+      "wide": begin
+        traffic_shape(80, 80, 1, 1, 400, 10);
         run_cases(list);
       end
       "errors": test_errors(list);
