@@ -27,7 +27,7 @@ failing test.
 | Insertion delay at SS | <= 350 ps | 272.7 ps (sign-off mean arrival 230 ps) | `scripts/clock_report.tcl`, 83b26ab |
 | Skew at SS | <= 80 ps | 42.1 ps (sign-off 34.9 ps) | `scripts/clock_report.tcl`, 83b26ab |
 | Static IR drop, VDD / VSS | <= 3% | 2.33% / 2.90% | sign-off `ir`, a4efcaf |
-| Strap share, M6 / M7 | <= 30% | 17.0% / 7.0% | `scripts/strap_share.tcl`, 9704517 |
+| Strap share, M6 / M7 | <= 30% | 17.3% / 7.0% | `scripts/strap_share.tcl`, a4efcaf |
 | No shape above M7 | none | none | `scripts/check_gds_layers.py`, 83b26ab |
 | DRC and LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs`, a4efcaf |
 | SLVT share | <= 25% | 2.47% | `scripts/slvt_share.py`, a4efcaf |
@@ -35,7 +35,7 @@ failing test.
 | Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | testbench `workload`, a4efcaf |
 | Triangle lane-cycles per vertex | <= 128 | 115.98 (38.66 cycles, 3 lanes) | testbench `workload`, a4efcaf |
 | Cells | about 50,000, at most 100,000 | 58,459 synthesized | sign-off `size`, a4efcaf |
-| Coverage, lines / branches | >= 90% | 97.8% / 97.2% | sign-off `coverage`, a4efcaf |
+| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | sign-off `coverage`, 6a4e01e |
 | Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | sign-off `mutants`, a4efcaf |
 | Power on the workload | (reported) | 91.5 mW at SS | sign-off `power`, a4efcaf |
 
