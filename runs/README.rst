@@ -68,5 +68,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,328
      - `signoff_pass.rst`
+   * - 6
+     - whole sign-off, twelve-run bench, SIGNOFF PASS
+     - ee3e3eb
+     - +54
+     - 0
+     - +9.3
+     - 0 over real capacity
+     - 0
+     - 11,328
+     - `signoff_pass.rst`
 
 .. [1] From a trial global route outside the flow.

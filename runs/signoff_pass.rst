@@ -77,3 +77,7 @@ The project's own checks on the same final layout (``make own-checks CHECK_DEF=b
 passed: the four-state reset run on the RTL and on the final netlist (three seeds each), the scan shift through
 all 17 chains (0 mismatches), and the SLVT share (2.47%). The clock report (272.7 ps insertion, 42.1 ps skew),
 the GDS layer check and the strap share (17.0% of M6, 7.0% of M7) passed in ``make gds`` and ``make flow-check``.
+
+A third whole run at ee3e3eb, after the testbench gained its twelfth run (``wide``), gave SIGNOFF PASS with 29
+checks passed (``record`` now compares the figures with ``runs/signoff.csv``, 20 of 20 within 2%), gatesim 24 of
+24 and bench 16 of 16 items, in 30 minutes.
