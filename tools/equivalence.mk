@@ -45,7 +45,7 @@ equiv-clean:
 	rm -rf $(EQUIV_BUILD)
 
 # reference from the RTL
-$(EQUIV_RUN)/in/$(EQUIV_TOP).ref.v: $(EQUIV_RTL) design.json tools/eqcheck.mk
+$(EQUIV_RUN)/in/$(EQUIV_TOP).ref.v: $(EQUIV_RTL) design.json tools/equivalence.mk
 	work=$(call equiv_real,$(EQUIV_RUN)); \
 	$(SYNTH_TOOL) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
@@ -63,7 +63,7 @@ $(EQUIV_RUN)/in/stages/hints.lec: $(EQUIV_SYNTH_NETLIST)
 
 # job, and the netlist without the scan outputs
 $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v &: $(EQUIV_RUN)/in/$(EQUIV_TOP).placed.v \
-        $(EQUIV_RUN)/in/$(EQUIV_TOP).ref.v $(EQUIV_RUN)/in/stages/hints.lec tools/eqcheck_job.py tools/eqcheck.mk
+        $(EQUIV_RUN)/in/$(EQUIV_TOP).ref.v $(EQUIV_RUN)/in/stages/hints.lec tools/eqcheck_job.py tools/equivalence.mk
 	work=$(call equiv_real,$(EQUIV_RUN)); \
 	python3 tools/eqcheck_job.py --workdir $$work --top $(EQUIV_TOP) \
 	    --reference $$work/in/$(EQUIV_TOP).ref.v --netlist-in $$work/in/$(EQUIV_TOP).placed.v \
