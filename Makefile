@@ -17,7 +17,7 @@ all: handoff
 include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
--include tools/eqcheck.mk
+-include tools/equivalence.mk
 -include scripts/checks.mk
 
 # Reference model self-tests

@@ -21,7 +21,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $handoff_dir/$DESIGN_NAME.v
 
 # Write the constraints of both modes as read on this layout, with the port budgets counted
-# from the tree's mean arrival, so that they stand without the sign-off helper.
+# from the tree's mean arrival, so that they stand without the sign-off command's SDC procedures.
 write_sdc -mode func $handoff_dir/${DESIGN_NAME}_func.sdc
 write_sdc -mode shift $handoff_dir/${DESIGN_NAME}_shift.sdc
 puts "handoff: wrote $handoff_dir/$DESIGN_NAME.lef, .v, _func.sdc and _shift.sdc"
