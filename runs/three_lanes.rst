@@ -27,5 +27,5 @@ built. Placement reached +46.2 ps of setup slack at SS with ideal clocks and a t
 
 The lane-cycle figures come from the testbench's ``workload`` run (60.72 and 38.66 cycles per vertex with three
 lanes), against 224 and 128. The worst path after placement is FMA stage 1 of lane 2, from the operand register
-through the partial-product adders, at +46.2 ps. Strap share: 17.0% of the M6 tracks and 7.0% of the M7
-tracks.
+through the partial-product adders, at +46.2 ps. The strap share of this grid, measured later by ``make flow-check``, is 17.3% of the M6 tracks and 7.0% of the
+M7 tracks.
