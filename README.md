@@ -50,9 +50,13 @@ Open items and known weaknesses:
   strip point with two live row points. The reference model predicts each one.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path that touches a macro is an
   estimate.
-- Two mutants survive (of 50): a clock inverted at one FIFO macro's write clock, and a stuck release stage of
-  the ring handshake's reset coupling, which the ring side's own refusal makes redundant. Neither can be seen at
-  the ports in a zero-delay simulation.
+- Two mutants survive (of 50): a clock inverted at one FIFO macro's write clock, which moves a write half a
+  cycle earlier to an entry that is read only later, and a stuck release stage of the ring handshake's reset
+  coupling, which the ring side's own refusal of requests seems to make redundant. No test has shown either at
+  the ports, and neither was proved equivalent.
+- `make signoff` has not been run in one call from a clean checkout. Its parts were: the flow from a clean
+  clone through placement (CI), the back-end stages, the whole sign-off run and the own checks, each on this
+  machine's build folder.
 
 ## Layout of the repository
 
