@@ -81,3 +81,8 @@ the GDS layer check and the strap share (17.0% of M6, 7.0% of M7) passed in ``ma
 A third whole run at ee3e3eb, after the testbench gained its twelfth run (``wide``), gave SIGNOFF PASS with 29
 checks passed (``record`` now compares the figures with ``runs/signoff.csv``, 20 of 20 within 2%), gatesim 24 of
 24 and bench 16 of 16 items, in 30 minutes.
+
+``make signoff`` in a fresh clone of commit b604080, with an empty build folder and an empty HOME, ran the whole
+flow from synthesis to GDS, the sign-off command and the project's own checks in one call, in 37 minutes. The
+final DEF was equal byte for byte to the signed-off one, the verdict was SIGNOFF PASS with 29 checks passed, and
+every own check passed (four-state runs, scan shift, SLVT share 2.47%, technology, strap share, floorplan).
