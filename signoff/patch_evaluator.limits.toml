@@ -96,3 +96,9 @@ max = 224
 figure = "triangle_lane_cycles_per_vertex"
 value = "bench_triangle_cycles_per_vertex * bench_fma_lanes"
 max = 128
+
+# Outline frozen at RTL freeze: 237.222 x 148.500 um die, 1.6 : 1, from 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 35227
+max = 35228
