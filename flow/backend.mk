@@ -12,6 +12,10 @@ PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 FLOW_FINAL := $(FLOW_BUILD)/final
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CORNERS := SS FF
+HANDOFF_TECH_FILES := tech7.lef setRC.tcl make_tracks.tcl routing_layers.tcl
+HANDOFF_VIEWS := $(FLOW_TOP).lef $(FLOW_TOP).gds $(FLOW_TOP).v $(FLOW_TOP)_func.sdc $(FLOW_TOP)_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_TOP)_$(corner).lib $(FLOW_TOP)_$(corner).spef) \
+    $(addprefix tech/,$(HANDOFF_TECH_FILES) make_tech7.py)
 FINAL_DB := $(FLOW_FINAL)/$(FLOW_TOP).odb
 FINAL_DEF := $(FLOW_FINAL)/$(FLOW_TOP).def
 FINAL_GDS := $(FLOW_FINAL)/$(FLOW_TOP).gds
@@ -37,9 +41,7 @@ route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FINAL_VIEWS) $(FLOW_REPORTS)/clock_final.ok
 gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
-handoff: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).gds $(HANDOFF_DIR)/$(FLOW_TOP).v \
-    $(HANDOFF_DIR)/$(FLOW_TOP)_func.sdc $(HANDOFF_DIR)/$(FLOW_TOP)_shift.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).lib $(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).spef)
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(FLOW_REPORTS)/handoff_gds_layers.ok
 pictures: $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png
 
 # clock tree, timing repair and legalization
@@ -91,11 +93,22 @@ $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).v $(HANDOFF_DIR)/$(FLO
     $(HANDOFF_DIR)/$(FLOW_TOP)_shift.sdc &: $(FLOW_BUILD)/handoff_abstract.sum
 	$(call flow_logged,$(call run_pnr,flow/handoff_abstract.tcl),handoff_abstract)
 
+# Constraints of the models: the functional SDC without its set_driving_cell lines. The copy
+# fails if the source had none to take out, or if one is left.
+HANDOFF_MODEL_SDC := $(FLOW_BUILD)/handoff_model.sdc
+$(HANDOFF_MODEL_SDC): $(FLOW_SDC)
+	grep -q '^[[:space:]]*set_driving_cell' $<
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
+	! grep -q 'set_driving_cell' $@.new
+	mv $@.new $@
+
 # a timing model for each corner, each in a session of its own
 define handoff_corner
-FLOW_INPUTS_handoff_$(1) := $(BACKEND_COMMON) flow/handoff_model.tcl $(FINAL_DB) $(FLOW_FINAL)/$(FLOW_TOP)_$(1).spef
+FLOW_INPUTS_handoff_$(1) := $(BACKEND_COMMON) flow/handoff_model.tcl $(HANDOFF_MODEL_SDC) $(FINAL_DB) \
+    $(FLOW_FINAL)/$(FLOW_TOP)_$(1).spef
 $(HANDOFF_DIR)/$(FLOW_TOP)_$(1).lib: $(FLOW_BUILD)/handoff_$(1).sum
-	$$(call flow_logged,HANDOFF_CORNER=$(1) $$(call run_pnr,flow/handoff_model.tcl),handoff_$(1))
+	$$(call flow_logged,HANDOFF_CORNER=$(1) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
+	    $$(call run_pnr,flow/handoff_model.tcl),handoff_$(1))
 $(HANDOFF_DIR)/$(FLOW_TOP)_$(1).spef: $(FLOW_FINAL)/$(FLOW_TOP)_$(1).spef
 	mkdir -p $$(@D)
 	cp $$< $$@
@@ -103,6 +116,19 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 $(HANDOFF_DIR)/$(FLOW_TOP).gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
+	mkdir -p $(@D)
+	cp $< $@
+
+# the layer check again on the copy that is handed over
+$(FLOW_REPORTS)/handoff_gds_layers.ok: $(HANDOFF_DIR)/$(FLOW_TOP).gds scripts/check_gds_layers.py $(PLATFORM_LYT)
+	$(call flow_logged,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $< --tech $(PLATFORM_LYT) --top-layer M7,handoff_gds_layers)
+	touch $@
+
+# seven-layer technology that the top level reads: LEF, RC values, tracks and routing layers
+$(HANDOFF_DIR)/tech/%: $(FLOW_TECH)/%
+	mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/tech/make_tech7.py: flow/tech/make_tech7.py
 	mkdir -p $(@D)
 	cp $< $@
 
