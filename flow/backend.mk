@@ -41,7 +41,7 @@ route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
 final: $(FINAL_VIEWS) $(FLOW_REPORTS)/clock_final.ok
 gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(FLOW_REPORTS)/handoff_gds_layers.ok
+handoff: $(HANDOFF_DIR)/MANIFEST
 pictures: $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png
 
 # clock tree, timing repair and legalization
@@ -131,6 +131,12 @@ $(HANDOFF_DIR)/tech/%: $(FLOW_TECH)/%
 $(HANDOFF_DIR)/tech/make_tech7.py: flow/tech/make_tech7.py
 	mkdir -p $(@D)
 	cp $< $@
+
+# Manifest of every view with its sum and the commit. It is written at each call, since the
+# commit may change while the views do not.
+$(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(FLOW_REPORTS)/handoff_gds_layers.ok \
+    scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
 
 # layout pictures of the final DEF
 $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png: $(FINAL_DEF) scripts/picture.tcl
