@@ -29,14 +29,16 @@ if {![llength $straps]} {
     error "handoff: the block has no supply pin on $top_layer"
 }
 
-# Leave a channel over each strap in the top layer's blockage, one spacing wider on each side,
-# so that the top level's straps run over the block's and join them. The blanket blockage that
-# the abstract writer gives covers the straps too, and a top grid then stops at the block edge.
-set spacing [[[ord::get_db_tech] findLayer $top_layer] getSpacing]
+# Leave a channel over each strap in the top layer's blockage, wider on each side by the spacing
+# that a wire of the strap's width needs, so that the top level's straps run over the block's and
+# join them. The blanket blockage that the abstract writer gives covers the straps too. The
+# layer's least spacing (32 nm) was too little: the router saw each top strap 40 nm too close to
+# the blockage beside it.
 set die [$block getDieArea]
 set channels {}
 foreach strap [lsort -integer -index 1 $straps] {
     lassign $strap name x_min y_min x_max y_max
+    set spacing [[[ord::get_db_tech] findLayer $top_layer] getSpacing [expr {$x_max - $x_min}] 0]
     lappend channels [list [expr {$x_min - $spacing}] [expr {$x_max + $spacing}]]
 }
 set blockages {}
@@ -124,4 +126,21 @@ write_verilog -remove_cells $physical $handoff_dir/$DESIGN_NAME.v
 # from the tree's mean arrival, so that they stand without the sign-off command's SDC procedures.
 write_sdc -mode func $handoff_dir/${DESIGN_NAME}_func.sdc
 write_sdc -mode shift $handoff_dir/${DESIGN_NAME}_shift.sdc
+
+# Drop the library from each set_driving_cell line. The writer names the slow corner's library,
+# which a session at the fast corner does not have, so the constraints failed to read there.
+foreach mode {func shift} {
+    set sdc_file $handoff_dir/${DESIGN_NAME}_$mode.sdc
+    set source [open $sdc_file]
+    set sdc_text [read $source]
+    close $source
+    set count [regsub -all -line {^(set_driving_cell\M[^\n]*) -library \S+} $sdc_text {\1} sdc_text]
+    if {[regexp -line {^set_driving_cell .*-library} $sdc_text]} {
+        error "handoff: $sdc_file still names a library in set_driving_cell"
+    }
+    set target [open $sdc_file w]
+    puts -nonewline $target $sdc_text
+    close $target
+    puts "handoff: $mode constraints, library taken out of $count set_driving_cell lines"
+}
 puts "handoff: wrote $handoff_dir/$DESIGN_NAME.lef, .v, _func.sdc and _shift.sdc"
