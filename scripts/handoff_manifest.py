@@ -46,8 +46,14 @@ def write(folder, expected):
     ]
     for path in files:
         lines.append(f"{sha256(path)} {path.stat().st_size} {path.relative_to(folder).as_posix()}")
-    (folder / MANIFEST).write_text("\n".join(lines) + "\n")
-    print(f"handoff_manifest: {len(files)} files at {described} in {folder / MANIFEST}")
+    # rewrite only a changed manifest, so that what depends on it is not redone
+    text = "\n".join(lines) + "\n"
+    manifest = folder / MANIFEST
+    if manifest.is_file() and manifest.read_text() == text:
+        print(f"handoff_manifest: {manifest} unchanged, {len(files)} files at {described}")
+    else:
+        manifest.write_text(text)
+        print(f"handoff_manifest: {len(files)} files at {described} in {manifest}")
     return 0
 
 
