@@ -146,3 +146,6 @@ $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png: $(FINAL_DEF) scripts/picture.tcl
 # sum each stage's inputs once they are made
 $(foreach step,cts route eco final gds handoff_abstract $(foreach corner,$(HANDOFF_CORNERS),handoff_$(corner)),\
     $(eval $(FLOW_BUILD)/$(step).sum: $$(FLOW_INPUTS_$(step))))
+
+# top-level trial of the hand-off views, outside continuous integration
+-include trial/trial.mk
