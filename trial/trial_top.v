@@ -42,7 +42,7 @@ module trial_top (
     // group stays beside the block pins that it serves.
     always @(posedge core_clk) begin
         hull_ready       <= patch_in_ready;
-        hull_valid       <= hull_data[127] ^ hull_ready;
+        hull_valid       <= hull_valid ^ hull_ready;
         hull_data        <= {hull_data[126:0], hull_data[127] ^ hull_ready};
         domain_vtx_valid <= vtx_out_valid;
         domain_vtx_data  <= vtx_out_data;
