@@ -124,6 +124,11 @@ $(FLOW_REPORTS)/handoff_gds_layers.ok: $(HANDOFF_DIR)/$(FLOW_TOP).gds scripts/ch
 	$(call flow_logged,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $< --tech $(PLATFORM_LYT) --top-layer M7,handoff_gds_layers)
 	touch $@
 
+# pins on the edges and on the straps, and the blockages around them, on the abstract that is handed over
+$(FLOW_REPORTS)/handoff_abstract.ok: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(HANDOFF_DIR)/$(FLOW_TOP).v scripts/check_abstract.py
+	$(call flow_logged,python3 scripts/check_abstract.py $< --netlist $(HANDOFF_DIR)/$(FLOW_TOP).v --module $(FLOW_TOP),handoff_abstract_check)
+	touch $@
+
 # seven-layer technology that the top level reads: LEF, RC values, tracks and routing layers
 $(HANDOFF_DIR)/tech/%: $(FLOW_TECH)/%
 	mkdir -p $(@D)
@@ -135,7 +140,7 @@ $(HANDOFF_DIR)/tech/make_tech7.py: flow/tech/make_tech7.py
 # Manifest of every view with its sum and the commit. It is written at each call, since the
 # commit may change while the views do not.
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(FLOW_REPORTS)/handoff_gds_layers.ok \
-    scripts/handoff_manifest.py FORCE
+    $(FLOW_REPORTS)/handoff_abstract.ok scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
 
 # layout pictures of the final DEF
