@@ -6,9 +6,10 @@ hand-off folder alone, with the ASAP7 kit's cells. It checks that every view a t
 and usable: the abstract for the floorplan, grid and routing, the timing models at SS and FF, and the GDS for
 the merge.
 
-The figures below are from ``make handoff`` and then ``make trial`` at commit 9fd2ebe, on the final database
-of the main flow (stages copied from the reference build of main, not redone). The trial took 43 s. It runs
-outside continuous integration.
+The figures below are from ``make handoff`` and then ``make trial`` at commit 209d5a7, on the final database
+of the main flow (stages copied from the reference build of main, not redone). The same run at 9fd2ebe, before
+the abstract check was added, gave the same summary. The trial took 43 s. It runs outside continuous
+integration.
 
 What the trial builds
 ---------------------
@@ -62,6 +63,9 @@ Results
      - none
    * - Shapes above M7, hand-off GDS
      - none
+   * - Abstract check (``scripts/check_abstract.py``)
+     - 530 pins for 530 netlist ports, on M4 and M5 at the edges; 12 VDD and 11 VSS straps on M7, 20 um pitch,
+       VSS 10 um from VDD; M1 to M6 blocked; M7 blocked in 24 pieces, 72 nm clear of each strap
 
 The neighbours are clocked at the block's mean register arrival, measured by ``trial/clock_arrival.tcl`` from
 the hand-off netlist and each corner's SPEF, with the SRAMs left out:
@@ -226,6 +230,9 @@ These were trial issues, fixed in ``trial/``:
   of -105.5 ps on the vertex port at SS. Each block clock pin now gets the model's own earliest and latest tree
   delay as its latency (``core_clk`` 176.9 to 232.1 ps at SS, 107.7 to 137.6 ps at FF), so that the model's
   arcs count from the pin.
+
+``make handoff`` now runs the abstract check, which fails on the former abstract with its single M7 blockage
+(24 faults) and on a copy with the west and east pins moved to M3.
 
 The early runs above were made on scripts before their commits. The check of pins reached was seen to fail once
 on a copy of an earlier routed top with the wiring of one net taken off (the one into ``tri_out_ready``): 3,171 of
