@@ -54,6 +54,8 @@ on each side, which is the spacing that a wire of the strap's width needs. Lay y
 over the block's, on the same 20 um pitch, and carry them across the block. The grid generator stops straps at
 a block's edge: carry them as special wires. Your strap pattern puts one VSS strap on the block's east edge
 (x = 237.16 um in block coordinates). End it, and any M6 strap that it reaches, at least 72 nm from the block.
+``make handoff`` checks the pins, straps and blockages of the abstract against these rules and the netlist's
+ports.
 
 Liberty
 ~~~~~~~

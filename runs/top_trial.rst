@@ -231,13 +231,14 @@ These were trial issues, fixed in ``trial/``:
   delay as its latency (``core_clk`` 176.9 to 232.1 ps at SS, 107.7 to 137.6 ps at FF), so that the model's
   arcs count from the pin.
 
-``make handoff`` now runs the abstract check, which fails on the former abstract with its single M7 blockage
-(24 faults) and on a copy with the west and east pins moved to M3.
+``make handoff`` now runs the abstract check. It fails on an abstract in the former form, written with a single
+M7 blockage from an earlier stage of the same layout (24 faults), and on a copy with the west and east pins
+moved to M3.
 
 The early runs above were made on scripts before their commits. The check of pins reached was seen to fail once
-on a copy of an earlier routed top with the wiring of one net taken off (the one into ``tri_out_ready``): 3,171 of
-3,173 pins reached, and the router's wiring check found 1 fault. The manifest check was seen to fail on a copy of the folder with a
-changed abstract.
+on a copy of an earlier routed top with the wiring of one net taken off (the one into ``tri_out_ready``): 3,171
+of 3,173 pins reached, and the router's wiring check found 1 fault. The manifest check was seen to fail on a
+copy of the folder with a changed abstract.
 
 What was not checked
 --------------------
