@@ -185,9 +185,9 @@ Three faults in the hand-off views were found by the trial and fixed in the hand
 - The first channels were one least spacing (32 nm) wider than the straps. The router then found 46 spacing
   faults on M7, one along each side of every carried strap, because a 0.544 um wire needs 72 nm. The channels
   now take the spacing for the strap's width from the technology.
-- The hand-off SDCs named the SS library in their 206 ``set_driving_cell`` lines, so the FF session could not
-  read them: ``[ERROR STA-0115] set_driving_cell: no library is named asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``.
-  The library is now taken out of those lines.
+- The hand-off SDCs named the SS library (``asap7sc7p5t_INVBUF_RVT_SS_nldm_211120``) in their 206
+  ``set_driving_cell`` lines, so the FF session stopped at the first of them, since it has no such library. The
+  library is now taken out of those lines.
 
 .. list-table:: Before and after, hand-off views
    :header-rows: 1
@@ -219,8 +219,8 @@ What the trial needed of its own
 These were trial issues, fixed in ``trial/``:
 
 - The grid generator stops every strap at a block's edge, also with the channels open, and a macro grid of M7
-  straps over the block came out empty (PDN-0232). With the top grid alone, 0 of 23 block straps were joined and
-  the block's supply was reported cut off (PSM-9098). The trial now carries each top strap across the block as
+  straps over the block came out empty. With the top grid alone, 0 of 23 block straps were joined and the grid
+  check reported the block's supply pins cut off from the rest of each net. The trial now carries each top strap across the block as
   a special wire over its channel.
 - The top's 20 um pitch puts one VSS strap on the block's right edge (x = 250.984 um). The grid generator ended
   it, and the M6 strap it reaches, 39 nm from the block's blockage (one router violation on each layer). An M6
