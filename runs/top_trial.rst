@@ -6,8 +6,8 @@ hand-off folder alone, with the ASAP7 kit's cells. It checks that every view a t
 and usable: the abstract for the floorplan, grid and routing, the timing models at SS and FF, and the GDS for
 the merge.
 
-The figures below are from ``make handoff`` and then ``make trial`` at commit 209d5a7, on the final database
-of the main flow (stages copied from the reference build of main, not redone). The same run at 9fd2ebe, before
+The figures below are from ``make handoff`` and then ``make trial`` at commit 7a18754, on the final database
+of the main flow (stages copied from the reference build of main, not redone). The same run at 04a7035, before
 the abstract check was added, gave the same summary. The trial took 43 s. It runs outside continuous
 integration.
 
