@@ -34,8 +34,8 @@ shows the fault is gone.
    * - 4
      - One constant-buffer read port makes each first-level op take two cycles; the triangle budget is missed.
      - serious
-     - Three broadcast read ports (difference and both end         ` points).
-     - `workload``
+     - Three broadcast read ports (difference and both end points).
+     - ``workload``
    * - 5
      - Partial groups and per-patch setup were left out of the throughput budget.
      - serious
@@ -82,10 +82,10 @@ shows the fault is gone.
      - It gets an error response.
      - ``reset_core``, ``ring``
    * - 14
-     - The cross product needs three register operands, but the   m lane file has two read ports.
-     - inor     T
-     - he FMA takes its addend from its last result.               `
-     - `workload``
+     - The cross product needs three register operands, but the lane file has two read ports.
+     - minor
+     - The FMA takes its addend from its last result.
+     - ``workload``
    * - 15
      - The 3% IR budget is given to the block though drops of levels add.
      - minor

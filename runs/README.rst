@@ -27,7 +27,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 [1]_
      - not run
      - about 11,300
-     - `first_synthesis.rst`
+     - ``first_synthesis.rst``
    * - 2
      - testbench, cache hash
      - 59ce598
@@ -37,7 +37,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      -  
      -  
      -  
-     - `cache_hash.rst`
+     - ``cache_hash.rst``
    * - 3
      - placement, three lanes
      - 79fb269
@@ -47,7 +47,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - not run
      - not run
      - 10,702.4
-     - `three_lanes.rst`
+     - ``three_lanes.rst``
    * - 4
      - final database and GDS
      - 83b26ab
@@ -57,7 +57,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 over real capacity
      - 0 (router)
      - see record
-     - `clock_tree_and_route.rst`
+     - ``clock_tree_and_route.rst``
    * - 5
      - whole sign-off, SIGNOFF PASS
      - a4efcaf
@@ -67,7 +67,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 over real capacity
      - 0
      - 11,328
-     - `signoff_pass.rst`
+     - ``signoff_pass.rst``
    * - 6
      - whole sign-off, twelve-run bench, SIGNOFF PASS
      - ee3e3eb
@@ -77,6 +77,6 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 over real capacity
      - 0
      - 11,328
-     - `signoff_pass.rst`
+     - ``signoff_pass.rst``
 
 .. [1] From a trial global route outside the flow.
