@@ -132,7 +132,7 @@ shows the fault is gone.
      - None yet: listed as an open weakness. Floor-rounded coordinates, the choice at t = 1/2 and the order of the triangle's terms would all have to be made symmetric.
      - not covered
    * - C4
-     - Small patches miss the throughput figures, because a partial group costs a full one (quad factor 2: 58 cycles per vertex with four lanes).
+     - Small patches miss the throughput figures, because a partial group costs a full one (quad factor 2: 58 cycles per vertex with the four lanes of the plan; with the three lanes built, bicubic factor 1 takes 272 lane-cycles per vertex).
      - minor
      - None. The figures are required of the sustained workload, whose factor mix the specification justifies; the per-factor table states the cost of small patches.
      - ``workload``; per-factor table

@@ -24,8 +24,8 @@ with its own FMA, frees the slot and hands the normalized header to the domain w
 
 The walker steps over the domain and emits triangles. Every vertex of every triangle is looked up in the
 vertex-reuse cache. A hit returns the sequence number of a vertex that was evaluated earlier. A miss allocates
-the next sequence number and sends the domain point to the evaluation sequencer, which groups up to four misses
-of one patch and runs the vertex program on the four lanes in lockstep, one vertex per lane.
+the next sequence number and sends the domain point to the evaluation sequencer, which groups up to three misses
+of one patch and runs the vertex program on the three lanes in lockstep, one vertex per lane.
 
 Each evaluated vertex is written into the output FIFO at its sequence number modulo 128, which is also the
 vertex slot that domain shading sees. The vertex port presents vertices in sequence order. A triangle waits in
@@ -44,8 +44,8 @@ the 16-entry triangle queue until all three of its vertices have been accepted b
    Domain walker        integer partitioning, strips and bands             registers
    Vertex-reuse cache   128 entries, 64 sets x 2 ways, age limit 124       2 x ``fakeram7_64x21``, 128 valid and
                                                                            128 x 8-bit sequence registers
-   Sequencer            groups of up to four misses of one patch           registers
-   Lanes (x4)           FMA, 5 pipeline stages                             48 x 32 register file per lane
+   Sequencer            groups of up to three misses of one patch          registers
+   Lanes (x3)           FMA, 5 pipeline stages                             48 x 32 register file per lane
    Constant buffer      points and differences, three broadcast ports      84 x 32 registers
    Output FIFO          128 vertices in sequence order                     4 x ``fakeregfile_128x64``
    Triangle queue       triangles waiting for their vertices               16 entries
@@ -216,7 +216,7 @@ formed once per vertex. A vertex takes 114 operations.
 Evaluation hardware
 -------------------
 
-The four lanes run one micro-operation per cycle in lockstep from a microprogram ROM. The ROM is scheduled and
+The three lanes run one micro-operation per cycle in lockstep from a microprogram ROM. The ROM is scheduled and
 checked against the reference chains by ``model/microcode.py``, which generates ``rtl/pe_microcode.sv``. Each
 lane has a 48-entry register file with two read ports and one write port. Operands come from the lane
 parameters, the register file, the constant buffer, the constant -1, or the lane's last result where a third
@@ -224,7 +224,7 @@ register operand would be needed (the cross product). The constant buffer has th
 the first bicubic level reads the difference and both end points in one cycle, and each lane picks its end
 point by its own hi bit.
 
-A group issues when it holds four misses, when its patch has ended, or when the walker is stalled with a group
+A group issues when it holds three misses, when its patch has ended, or when the walker is stalled with a group
 waiting. The last condition keeps a lone miss from holding back the triangles that need it. The constant
 buffer is loaded for the next patch once the last group of the current patch has made its last read from it.
 
@@ -302,9 +302,10 @@ Floorplan
 The block is a rectangle 1.6 times as wide as tall. The core area is set from the synthesized cell area and
 the macro area at 48% starting utilization. The store banks stand along the north and south edges in the west
 part, bank pair k in column k, with their pins facing east. The patch input, slot allocator, walker, cache
-logic and tag macros fill the west middle band. The lanes and their register files form a 2 x 2 array in the
-centre and east, with the sequencer and constant buffer between them. The output FIFO macros stand in two
-columns of two at the east edge, pins facing west. The ring node sits at the north edge beside the ring pins.
+logic and tag macros fill the west middle band. The three lanes, their register files, the sequencer and the
+constant buffer are placed by the placer, and no region or guide holds them. The output FIFO macros stand in
+two columns of two at the east edge, pins facing west. The ring node sits at the north edge beside the ring
+pins.
 
 .. table:: Pin edges
 
