@@ -32,7 +32,7 @@ failing test.
 | Static IR drop, VDD / VSS | <= 3% | 2.33% / 2.90% | sign-off `ir`, ee3e3eb |
 | Strap share, M6 / M7 | <= 30% | 17.3% / 7.0% | `scripts/strap_share.tcl`, ee3e3eb |
 | No shape above M7 | none | none | `scripts/check_gds_layers.py`, 83b26ab |
-| DRC and LVS | no error beyond a stock block's | pass | sign-off `drc`, `lvs`, ee3e3eb |
+| DRC and LVS | no error beyond a stock block's | pass, with DRC run on 72 of the die's 360 windows (36,762 markers in 14 rules that stock blocks break too, not judged) and LVS tracing the GDS's metal and vias to the cells' pins with no device extracted and the SRAM macros as black boxes | sign-off `drc`, `lvs`, ee3e3eb and abb0eac |
 | SLVT share | <= 25% | 2.47% | `scripts/slvt_share.py`, ee3e3eb |
 | Outline | 1.6 : 1 at 48% starting utilization | 237.222 x 148.500 um die (35,227 um2), 48.00% | `make place`, 9704517 |
 | Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | testbench `workload`, ee3e3eb |
