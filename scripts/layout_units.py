@@ -226,30 +226,32 @@ def attribute_units(design, synthesized_names, macros):
         elif component.synthesized and not re.fullmatch(r"_\d+_", component.name):
             component.unit = unit_of(component.name)
 
-    # neighbours over small signal nets
-    neighbours = defaultdict(set)
+    # Neighbours over small signal nets, each weighted by how few other cells the net reaches.
+    neighbours = defaultdict(lambda: defaultdict(float))
     for pins in design.nets.values():
-        members = [inst for inst, pin in pins
-                   if inst in components and pin not in SKIPPED_PINS and components[inst].kind in ("cell", "flow")]
+        members = sorted({inst for inst, pin in pins
+                          if inst in components and pin not in SKIPPED_PINS and components[inst].kind in ("cell", "flow")})
         if len(members) < 2 or len(members) > MAX_ATTRIBUTION_FANOUT:
             continue
+        weight = 1.0 / (len(members) - 1)
         for inst in members:
-            neighbours[inst].update(members)
+            for other in members:
+                if other != inst:
+                    neighbours[inst][other] += weight
 
     # Spread the units outward from the named cells, one netlist step at a time, and let each
-    # cell take the most common unit among the neighbours reached in earlier steps.
-    frontier = [name for name, component in components.items() if component.unit and component.kind != "macro"]
+    # cell take the unit with the heaviest ties among the neighbours reached in earlier steps.
+    frontier = sorted(name for name, component in components.items() if component.unit and component.kind != "macro")
     while frontier:
-        votes = defaultdict(Counter)
+        votes = defaultdict(lambda: defaultdict(float))
         for name in frontier:
             unit = components[name].unit
-            for other in neighbours[name]:
+            for other, weight in neighbours[name].items():
                 if components[other].unit is None:
-                    votes[other][unit] += 1
-        frontier = []
-        for name, counter in votes.items():
-            components[name].unit = counter.most_common(1)[0][0]
-            frontier.append(name)
+                    votes[other][unit] += weight
+        frontier = sorted(votes)
+        for name in frontier:
+            components[name].unit = max(votes[name].items(), key=lambda item: (round(item[1], 6), item[0]))[0]
 
     for component in components.values():
         if component.unit is None:

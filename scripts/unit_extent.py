@@ -207,7 +207,8 @@ def name_groups(group):
             return f"{c.unit} logic"
         return re.sub(r"\[\d+\]", "", c.name.split("$")[0])
     names = Counter(group_name(c) for c in group)
-    return ", ".join(f"{name} {count}" for name, count in names.most_common(4))
+    ordered = sorted(names.items(), key=lambda item: (-item[1], item[0]))
+    return ", ".join(f"{name} {count}" for name, count in ordered[:4])
 
 
 write_data = [c for c in cells if re.match(r"u_evaluator\.vtx_wr_data\[", c.name)]
@@ -247,7 +248,7 @@ cone_cells = [components[name] for name in cone]
 by_source_unit = defaultdict(list)
 for c in source_cells:
     by_source_unit[whole_unit(c.unit)].append(c)
-for unit, group in sorted(by_source_unit.items(), key=lambda item: -len(item[1])):
+for unit, group in sorted(by_source_unit.items(), key=lambda item: (-len(item[1]), item[0])):
     path_group(f"source registers in {unit}", group)
     say(f"  {'':38s} {name_groups(group)}")
 path_group("logic between sources and write data", [c for c in cone_cells if c.kind == "cell"])
