@@ -81,10 +81,10 @@ if tightest:
 
 # legend
 over = sum(overflow for _, _, overflow, _ in first)
-entries = [(first_layer, f"global route: {len(first)} edges over by {over}")]
+entries = [(first_layer, f"global route: {len(first)} edges, {over} tracks over adjusted capacity")]
 if args.repaired:
     over = sum(overflow for _, _, overflow, _ in repaired)
-    entries.append((repaired_layer, f"after repair: {len(repaired)} edges over by {over}"))
+    entries.append((repaired_layer, f"after repair: {len(repaired)} edges, {over} tracks"))
 if tightest:
     entries.append((tightest_layer, f"tightest area, {tightest[1]}% full"))
 entries.append((None, "markers not to scale"))

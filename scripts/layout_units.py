@@ -285,6 +285,7 @@ class MapDrawing:
         if upright:
             region = region.transformed(db.Trans(db.Trans.R90))
         self.top.shapes(layer).insert(region.moved(db.Vector(int(x / self.layout.dbu), int(y / self.layout.dbu))))
+        return bounds.width() * self.layout.dbu
 
     def save(self, path, view_box, width):
         view = lay.LayoutView()
@@ -360,8 +361,8 @@ def draw_legend(drawing, design, entries, text_layer, title=""):
         y = die_y2 - (row + 1) * entry
         if layer is not None:
             drawing.box(layer, legend_x, y, legend_x + swatch, y + swatch)
-        drawing.text(text_layer, label, legend_x + 1.5 * swatch, y + 0.1 * swatch, 0.5 * entry)
-        legend_width = max(legend_width, 1.5 * swatch + len(label) * 0.5 * entry * 0.8)
+        text_width = drawing.text(text_layer, label, legend_x + 1.5 * swatch, y + 0.1 * swatch, 0.5 * entry)
+        legend_width = max(legend_width, 1.5 * swatch + text_width)
     top = die_y2
     if title:
         drawing.text(text_layer, title, die_x1, die_y2 + 0.4 * entry, 0.6 * entry)
