@@ -368,7 +368,7 @@ def draw_legend(drawing, design, entries, text_layer, title=""):
         drawing.text(text_layer, title, die_x1, die_y2 + 0.4 * entry, 0.6 * entry)
         top = die_y2 + 1.3 * entry
     margin = 0.02 * (die_x2 - die_x1)
-    return (die_x1 - margin, die_y1 - margin, legend_x + legend_width + margin, top + margin)
+    return (die_x1 - margin, die_y1 - margin, legend_x + legend_width + 2 * margin, top + margin)
 
 
 def default_lefs(platform):
