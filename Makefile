@@ -17,6 +17,7 @@ all: handoff
 include tools/tools.mk
 include flow/flow.mk
 -include flow/backend.mk
+-include scripts/pictures.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
 

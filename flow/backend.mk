@@ -5,9 +5,8 @@ include flow/flow.mk
 endif
 -include tools/backend.mk
 
-# Python with KLayout's module, and OpenROAD for pictures, which the layout tool does not draw
+# Python with KLayout's module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 FLOW_FINAL := $(FLOW_BUILD)/final
 HANDOFF_DIR ?= build/handoff
@@ -34,7 +33,7 @@ GDS_ALLOW_EMPTY := fake.*
 
 BACKEND_COMMON := $(FLOW_COMMON) $(FLOW_SHIFT_SDC) flow/settings/backend.tcl flow/settings/scan.tcl
 
-.PHONY: cts route eco final gds handoff pictures
+.PHONY: cts route eco final gds handoff
 
 cts: $(FLOW_REPORTS)/clock_cts.ok
 route: $(FLOW_BUILD)/route.odb
@@ -42,7 +41,6 @@ eco: $(FLOW_BUILD)/eco.odb
 final: $(FINAL_VIEWS) $(FLOW_REPORTS)/clock_final.ok
 gds: $(FINAL_GDS) $(FLOW_REPORTS)/gds_layers.ok
 handoff: $(HANDOFF_DIR)/MANIFEST
-pictures: $(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png
 
 # clock tree, timing repair and legalization
 FLOW_INPUTS_cts := $(BACKEND_COMMON) flow/cts.tcl flow/settings/backend_cts.tcl $(FLOW_BUILD)/scan_stitch.odb
@@ -142,11 +140,6 @@ $(HANDOFF_DIR)/tech/make_tech7.py: flow/tech/make_tech7.py
 $(HANDOFF_DIR)/MANIFEST: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(FLOW_REPORTS)/handoff_gds_layers.ok \
     $(FLOW_REPORTS)/handoff_abstract.ok scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --expect $(HANDOFF_VIEWS)
-
-# layout pictures of the final DEF
-$(FLOW_FINAL)/pictures/$(FLOW_TOP)_layout.png: $(FINAL_DEF) scripts/picture.tcl
-	$(call flow_logged,PICTURE_DEF=$(FINAL_DEF) PICTURE_OUT=$(FLOW_FINAL)/pictures/$(FLOW_TOP) \
-	    $(PICTURE_TOOL) scripts/picture.tcl,pictures)
 
 # sum each stage's inputs once they are made
 $(foreach step,cts route eco final gds handoff_abstract $(foreach corner,$(HANDOFF_CORNERS),handoff_$(corner)),\
