@@ -79,7 +79,7 @@ if tightest:
     grow = marker
     drawing.box(tightest_layer, x1 - grow, y1 - grow, x2 + grow, y2 + grow)
 
-# legend
+# add the legend
 over = sum(overflow for _, _, overflow, _ in first)
 entries = [(first_layer, f"global route: {len(first)} edges, {over} tracks over adjusted capacity")]
 if args.repaired:

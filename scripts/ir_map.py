@@ -94,7 +94,7 @@ for component, drop in sorted(macros, key=lambda item: -item[1]):
     print(f"    {component.name:32s} {drop:6.2f} mV")
 print(f"  limit {limit_mv:.1f} mV")
 
-# largest drop in each bin, over all layers
+# keep the largest drop in each bin, over all layers
 bins = defaultdict(float)
 for _, x, y, drop, _ in cells:
     key = (int(x // args.bin), int(y // args.bin))
@@ -125,7 +125,7 @@ marker = 0.015 * (design.die[2] - design.die[0])
 x, y = worst_cell[1], worst_cell[2]
 drawing.box(peak_layer, x - marker, y - marker, x + marker, y + marker)
 
-# legend, largest drop first
+# add the legend, largest drop first
 entries = []
 for level in reversed(range(len(PALETTE))):
     start = low + level * step

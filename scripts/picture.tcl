@@ -16,7 +16,7 @@ foreach lef [concat $SC_LEF $ADDITIONAL_LEFS] {
 }
 read_def $def_file
 
-# label places: macros by name, units at the centre of their named cells
+# place labels: macros by name, units at the centre of their named cells
 set macro_labels {}
 set unit_sums {}
 set unit_patterns {
@@ -101,7 +101,7 @@ proc save_views {} {
     save_image -width $width ${out}_clock.png
     puts "picture: wrote ${out}_clock.png"
 
-    # small view: macros and units named over faint signal routing
+    # draw a small view with the macros and units named over faint signal routing
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Nets/*" visible true

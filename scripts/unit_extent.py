@@ -96,7 +96,7 @@ say(f"Unit extents of {args.label or args.def_path}, written by scripts/unit_ext
 say(f"die {box_text(design.die)} um, cluster bins {args.bin:.0f} um")
 say()
 
-# reference objects
+# measure the macros and the constant buffer
 say("Macros (um)")
 for macro in sorted(macros, key=lambda m: m.name):
     say(f"  {macro.name:32s} ({macro.x:6.1f}, {macro.y:6.1f}) to ({macro.x + macro.width:6.1f}, {macro.y + macro.height:6.1f})")
@@ -114,7 +114,7 @@ say(f"  FIFO macros span {box_text(fifo_box)}")
 say(f"  constant buffer registers: centroid ({cb_centroid[0]:.0f}, {cb_centroid[1]:.0f}), 5-95% box {box_text(cb_core)}")
 say()
 
-# every unit
+# measure every unit
 say("Units: cells, area-weighted centroid, 5-95% box and full box of cell centres (um), clusters of more than 5% of the cells")
 say("(laneN counts its register file, which laneN_rf gives alone)")
 by_unit = defaultdict(list)
@@ -144,7 +144,7 @@ for unit in ["input", "walker", "cache", "setup", "sequencer", "lane0", "lane0_r
         split_units.append(unit)
 say()
 
-# lanes against the floorplan
+# place the lanes against the floorplan
 say("Lanes against the floorplan (um)")
 for lane in LANES:
     centroid, full, core = spread(by_unit[lane])
@@ -156,7 +156,7 @@ for lane in LANES:
 say()
 
 
-# store buses
+# check the store buses against the lanes
 def unit_pins(pins):
     return Counter(components[inst].unit for inst, _ in pins
                    if inst in components and components[inst].kind in ("cell", "flow"))
@@ -175,10 +175,10 @@ for pin, names in sorted(store_nets.items()):
     for name in names:
         pins = design.nets[name]
         units.update(unit_pins(pins))
-        points = [components[i].center for i, _ in pins if i in components] + \
-                 [design.pins[i] for i, _ in pins if i == "PIN" and i in design.pins]
-        x1 = min(p[0] for p in points); x2 = max(p[0] for p in points)
-        y1 = min(p[1] for p in points); y2 = max(p[1] for p in points)
+        points = [components[inst].center for inst, _ in pins if inst in components]
+        points += [design.pins[port] for inst, port in pins if inst == "PIN" and port in design.pins]
+        x1, x2 = min(p[0] for p in points), max(p[0] for p in points)
+        y1, y2 = min(p[1] for p in points), max(p[1] for p in points)
         for lane in LANES:
             if any(x1 <= (bx + 0.5) * args.bin <= x2 and y1 <= (by + 0.5) * args.bin <= y2 for bx, by in unit_bins[lane]):
                 crossing[(pin, lane)] += 1
@@ -187,7 +187,7 @@ for pin, names in sorted(store_nets.items()):
     say(f"  {pin:10s} {len(names):4d} nets  cell pins by unit: {top_units}  nets whose box covers a lane bin: {lane_text}")
 say()
 
-# vertex output path
+# trace the vertex output path
 say("Vertex output path: registers and pins, centroid, 5-95% box and full box (um)")
 
 
@@ -215,7 +215,7 @@ write_data = [c for c in cells if re.match(r"u_evaluator\.vtx_wr_data\[", c.name
 head_data = [c for c in cells if re.match(r"u_output\.head_data\[", c.name)]
 spare_data = [c for c in cells if re.match(r"u_output\.spare_data\[", c.name)]
 
-# sources of the write-data registers, back through logic to the first registers
+# trace the write-data registers back through logic to the first registers
 drivers = {}
 sinks = defaultdict(list)
 for name, pins in design.nets.items():
@@ -264,7 +264,7 @@ if out_pins:
     xs = [xy[0] for _, xy in out_pins]
     say(f"  {'vtx_out_data pins':38s} {len(out_pins):4d}  x {min(xs):.0f} to {max(xs):.0f}, y {min(ys):.0f} to {max(ys):.0f}")
 
-# what drives the FIFO write data and what the FIFO read data reaches
+# find what drives the FIFO write data and what its read data reaches
 fifo_drivers = []
 fifo_loads = []
 for name, pins in design.nets.items():

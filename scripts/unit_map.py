@@ -20,14 +20,14 @@ args = parser.parse_args()
 design = load_design(args.def_path, args.netlist, args.platform)
 drawing = MapDrawing()
 
-# cells by unit, then macros and die on top
+# draw the cells by unit, then the macros and die on top
 unit_layers = draw_units(drawing, design)
 outline_layer = drawing.layer(0x000000, hollow=True, width=2)
 text_layer = drawing.layer(0x000000)
 draw_macros(drawing, design, text_layer, outline_layer)
 drawing.box(outline_layer, *design.die)
 
-# legend
+# add the legend
 entries = [(unit_layers[unit], label) for unit, (label, _) in UNIT_STYLE.items()]
 entries.append((outline_layer, "macro"))
 view_box = draw_legend(drawing, design, entries, text_layer, args.title)
