@@ -176,19 +176,14 @@ Congestion
 .. image:: congestion_map.png
 
 The route stage's global route ends with 18 gcell edges over the adjusted capacity by one track each, all
-horizontal, and 13 after repair; the router reports that all of them have free tracks, so none is over the
-real capacity. The first routes, before the rip-up rounds, had 7,192 tracks over on 5,142 edges.
-
-::
-
-    [INFO GRT-9038] Overflow of the first routes: 7192 tracks on 5142 gcell edges, 1653 edges short of tracks.
-    [INFO GRT-9010] 18 gcell edges exceed the adjusted capacity by 18 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (196.1, 96.9) (198.4, 99.2) um: 92% of what detailed routing can fill; 0.0% of the die is above 100%.
+horizontal, and 13 after repair. The route log says that all of them still have free tracks, so none is over
+the real capacity. The first routes, before the rip-up rounds, were 7,192 tracks over on 5,142 edges. Usage
+over the whole die was 21% of the derated tracks (M4 30%, M6 29%).
 
 The congested edges form two groups. Fourteen lie in the east half of the constant buffer, between store
 columns 4 and 7 (x = 66 to 89 um, y = 66 to 100 um). Four lie in lane 0's register file (x = 180 to 186 um,
-y = 111 to 115 um). The tightest area is at the pin edge of FIFO 0, where the output path meets the FIFO
-pins. Usage over the whole die was 21% of the derated tracks (M4 30%, M6 29%).
+y = 111 to 115 um). The log gives the tightest area, at 92% of what detailed routing can fill, at the pin
+edge of FIFO 0 (x = 196 to 198 um, y = 97 to 99 um), where the output path meets the FIFO pins.
 
 IR drop
 -------

@@ -15,7 +15,6 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
 parser.add_argument("--report", required=True, help="congestion report of the first global route")
 parser.add_argument("--repaired", help="congestion report after repair and rerouting")
-parser.add_argument("--log", help="route log, for the tightest area")
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--title", default="")
@@ -48,14 +47,6 @@ def read_report(path):
 
 first = read_report(args.report)
 repaired = read_report(args.repaired) if args.repaired else []
-tightest = None
-if args.log:
-    with open(args.log) as log:
-        for line in log:
-            match = re.search(r"Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]+), ([\d.]+)\) um: (\d+)%", line)
-            if match:
-                tightest = (tuple(float(v) for v in match.groups()[:4]), int(match.group(5)))
-                break
 
 design = load_design(args.def_path, args.netlist, args.platform)
 drawing = MapDrawing()
@@ -69,15 +60,10 @@ drawing.box(outline_layer, *design.die)
 marker = 0.012 * (design.die[2] - design.die[0])
 first_layer = drawing.layer(0xd62728)
 repaired_layer = drawing.layer(0x1f3fbf, hollow=True, width=2)
-tightest_layer = drawing.layer(0xff8c00, hollow=True, width=3)
 for entries, layer, size in ((first, first_layer, marker), (repaired, repaired_layer, 1.6 * marker)):
     for _, _, _, (x1, y1, x2, y2) in entries:
         x, y = (x1 + x2) / 2, (y1 + y2) / 2
         drawing.box(layer, x - size / 2, y - size / 2, x + size / 2, y + size / 2)
-if tightest:
-    x1, y1, x2, y2 = tightest[0]
-    grow = marker
-    drawing.box(tightest_layer, x1 - grow, y1 - grow, x2 + grow, y2 + grow)
 
 # add the legend
 over = sum(overflow for _, _, overflow, _ in first)
@@ -85,8 +71,6 @@ entries = [(first_layer, f"global route: {len(first)} edges, {over} tracks over 
 if args.repaired:
     over = sum(overflow for _, _, overflow, _ in repaired)
     entries.append((repaired_layer, f"after repair: {len(repaired)} edges, {over} tracks"))
-if tightest:
-    entries.append((tightest_layer, f"tightest area, {tightest[1]}% full"))
 entries.append((None, "markers not to scale"))
 entries.append((None, "units faint as in the unit map"))
 view_box = draw_legend(drawing, design, entries, text_layer, args.title)

@@ -40,7 +40,7 @@ $(PICTURE_DIR)/unit_extent.txt: scripts/unit_extent.py $(MAP_COMMON)
 $(PICTURE_DIR)/congestion_map.png: scripts/congestion_map.py $(MAP_COMMON) $(FLOW_BUILD)/route.odb
 	$(KLAYOUT_PYTHON) scripts/congestion_map.py --def $(FINAL_DEF) --netlist $(SYNTH_NETLIST) \
 	    --report $(FLOW_REPORTS)/route_congestion.rpt --repaired $(FLOW_REPORTS)/route_congestion_repaired.rpt \
-	    --log $(FLOW_LOGS)/route.log --out $@ --title "gcell edges over capacity, $(MAP_SOURCE)"
+	    --out $@ --title "gcell edges over capacity, $(MAP_SOURCE)"
 
 # Static IR drop of each rail, from the sign-off run's own output, at the slow corner's supply
 # where sign-off judges it.
