@@ -31,7 +31,7 @@ def read_report(path):
             if match:
                 direction = match.group(1)
                 continue
-            match = re.search(r"capacity:(\d+) usage:(\d+) congestion:(\d+)", line)
+            match = re.search(r"capacity:(\d+) usage:(\d+) (?:congestion|overflow):(\d+)", line)
             if match:
                 capacity, overflow = int(match.group(1)), int(match.group(3))
                 continue
