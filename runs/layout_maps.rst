@@ -7,10 +7,12 @@ the north half and lane 1 below them, each in one piece. The 231-bit vertex outp
 
 Every picture and figure here comes from one build, the reference build of main at abb0eac with nothing
 added: its final DEF, its synthesized netlist, the route stage's congestion reports and log, and the IR
-output of its whole sign-off run, which ended in SIGNOFF PASS with all four steps of ``make signoff`` at 0. You make them again with ``make pictures maps`` after ``make signoff``,
-and copy them here with ``make doc-pictures``. ``MAP_SOURCE`` sets the build named in the titles, and
-``IR_DIR`` the folder of the sign-off run's IR output (``build/signoff/patch_evaluator/ir`` by default).
-``make doc-pictures`` on this build gave every committed picture and figure again, byte for byte.
+output of its whole sign-off run, which ended in SIGNOFF PASS with every step of ``make signoff`` passing.
+
+You make them again with ``make pictures maps`` after ``make signoff``, and copy them here with
+``make doc-pictures``. ``MAP_SOURCE`` sets the build named in the titles, and ``IR_DIR`` the folder of the
+sign-off run's IR output (``build/signoff/patch_evaluator/ir`` by default). ``make doc-pictures`` on this
+build gave every committed picture and figure again, byte for byte.
 
 .. list-table:: Pictures and figures
    :header-rows: 1

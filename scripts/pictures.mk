@@ -12,7 +12,7 @@ MAP_COMMON := scripts/layout_units.py $(FINAL_DEF) $(SYNTH_NETLIST)
 # the build that the maps' titles name
 MAP_SOURCE ?= commit $(shell git rev-parse --short HEAD)
 # IR-drop output of the whole sign-off run
-IR_DIR ?= build/signoff/$(FLOW_TOP)/ir
+IR_DIR ?= $(or $(BUILD),build)/signoff/$(FLOW_TOP)/ir
 
 PICTURE_VIEWS := layout routing placement rudy clock small
 MAPS := unit_map.png unit_extent.txt congestion_map.png ir_vdd.png ir_vss.png
