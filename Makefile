@@ -19,6 +19,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
 
 # Reference model self-tests
 model:

@@ -1,0 +1,34 @@
+# Reports on the final layout
+
+ifndef FLOW_FINAL
+include flow/backend.mk
+endif
+
+REPORT_OUT ?= $(BUILD)/reports
+REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
+# commit of the layout that the figures come from; set it where the build is older than the checkout
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
+    $(BACKEND_COMMON)
+
+.PHONY: reports clock-arrivals
+
+reports: clock-arrivals
+
+# one layout tool session for each mode and corner, with and without the port drivers
+define report_session
+$(REPORT_OUT)/$(1)_$(2)/summary.txt: scripts/report_timing.tcl $(REPORT_INPUTS)
+	$$(call flow_logged,REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_OUT=$(REPORT_OUT) \
+	    $$(call run_pnr,scripts/report_timing.tcl),report_$(1)_$(2))
+$(REPORT_OUT)/$(1)_$(2)_no_drivers/summary.txt: scripts/report_timing.tcl $(REPORT_INPUTS)
+	$$(call flow_logged,REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_OUT=$(REPORT_OUT) REPORT_NO_DRIVERS=1 \
+	    $$(call run_pnr,scripts/report_timing.tcl),report_$(1)_$(2)_no_drivers)
+endef
+$(foreach session,$(REPORT_SESSIONS),$(eval $(call report_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+REPORT_TIMING := $(foreach session,$(REPORT_SESSIONS),$(REPORT_OUT)/$(session)/summary.txt)
+
+# clock arrivals at the registers and macro clock pins
+clock-arrivals: $(REPORT_TIMING) $(REPORT_TIMING:/summary.txt=_no_drivers/summary.txt) \
+        scripts/clock_arrivals.py scripts/report_common.py
+	$(PYTHON) scripts/clock_arrivals.py --report $(REPORT_OUT) --layout-commit $(LAYOUT_COMMIT) \
+	    --doc doc/integration.rst
