@@ -11,9 +11,9 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
     $(BACKEND_COMMON)
 
-.PHONY: reports clock-arrivals
+.PHONY: reports clock-arrivals port-timing
 
-reports: clock-arrivals
+reports: clock-arrivals port-timing
 
 # one layout tool session for each mode and corner, with and without the port drivers
 define report_session
@@ -32,3 +32,10 @@ clock-arrivals: $(REPORT_TIMING) $(REPORT_TIMING:/summary.txt=_no_drivers/summar
         scripts/clock_arrivals.py scripts/report_common.py
 	$(PYTHON) scripts/clock_arrivals.py --report $(REPORT_OUT) --layout-commit $(LAYOUT_COMMIT) \
 	    --doc doc/integration.rst
+
+# port timing from the hand-off models, against the block's own timing
+port-timing: $(foreach corner,$(HANDOFF_CORNERS),$(REPORT_OUT)/func_$(corner)/summary.txt \
+        $(REPORT_OUT)/func_$(corner)_no_drivers/summary.txt $(HANDOFF_DIR)/$(FLOW_TOP)_$(corner).lib) \
+        scripts/port_timing.py scripts/report_common.py
+	$(PYTHON) scripts/port_timing.py --report $(REPORT_OUT) --models $(HANDOFF_DIR) \
+	    --layout-commit $(LAYOUT_COMMIT) --doc doc/integration.rst
