@@ -11,9 +11,9 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
     $(BACKEND_COMMON)
 
-.PHONY: reports clock-arrivals port-timing
+.PHONY: reports clock-arrivals port-timing scan-enable
 
-reports: clock-arrivals port-timing
+reports: clock-arrivals port-timing scan-enable
 
 # one layout tool session for each mode and corner, with and without the port drivers
 define report_session
@@ -39,3 +39,11 @@ port-timing: $(foreach corner,$(HANDOFF_CORNERS),$(REPORT_OUT)/func_$(corner)/su
         scripts/port_timing.py scripts/report_common.py
 	$(PYTHON) scripts/port_timing.py --report $(REPORT_OUT) --models $(HANDOFF_DIR) \
 	    --layout-commit $(LAYOUT_COMMIT) --doc doc/integration.rst
+
+# scan enable delay at SS
+$(REPORT_OUT)/scan_enable/scan_enable.txt: scripts/scan_enable_delay.tcl $(REPORT_INPUTS)
+	$(call flow_logged,REPORT_OUT=$(REPORT_OUT)/scan_enable $(call run_pnr,scripts/scan_enable_delay.tcl),report_scan_enable)
+
+scan-enable: $(REPORT_OUT)/scan_enable/scan_enable.txt scripts/scan_enable.py scripts/report_common.py
+	$(PYTHON) scripts/scan_enable.py --report $(REPORT_OUT)/scan_enable --layout-commit $(LAYOUT_COMMIT) \
+	    --doc doc/integration.rst
