@@ -8,12 +8,13 @@ REPORT_OUT ?= $(BUILD)/reports
 REPORT_SESSIONS := func_SS func_FF shift_SS shift_FF
 # commit of the layout that the figures come from; set it where the build is older than the checkout
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
     $(BACKEND_COMMON)
 
-.PHONY: reports clock-arrivals port-timing scan-enable
+.PHONY: reports paths clock-arrivals port-timing scan-enable
 
-reports: clock-arrivals port-timing scan-enable
+reports: paths clock-arrivals port-timing scan-enable
 
 # one layout tool session for each mode and corner, with and without the port drivers
 define report_session
@@ -26,6 +27,21 @@ $(REPORT_OUT)/$(1)_$(2)_no_drivers/summary.txt: scripts/report_timing.tcl $(REPO
 endef
 $(foreach session,$(REPORT_SESSIONS),$(eval $(call report_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
 REPORT_TIMING := $(foreach session,$(REPORT_SESSIONS),$(REPORT_OUT)/$(session)/summary.txt)
+
+# the same sessions on sign-off's own extraction of the layout, to compare the two
+define signoff_spef_session
+$(REPORT_OUT)/signoff_spef/$(1)_$(2)/summary.txt: scripts/report_timing.tcl $(SIGNOFF_OUT)/parasitics/$(2).spef $(FINAL_DB)
+	$$(call flow_logged,REPORT_MODE=$(1) REPORT_CORNER=$(2) REPORT_OUT=$(REPORT_OUT)/signoff_spef \
+	    REPORT_SPEF=$(SIGNOFF_OUT)/parasitics/$(2).spef $$(call run_pnr,scripts/report_timing.tcl),report_signoff_spef_$(1)_$(2))
+endef
+$(foreach session,$(REPORT_SESSIONS),$(eval $(call signoff_spef_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+SIGNOFF_SPEF_TIMING := $(foreach session,$(REPORT_SESSIONS),$(REPORT_OUT)/signoff_spef/$(session)/summary.txt)
+
+# worst paths and endpoints by unit, into the run records
+paths: $(REPORT_TIMING) $(SIGNOFF_SPEF_TIMING) scripts/signoff_paths.py scripts/report_common.py
+	$(PYTHON) scripts/signoff_paths.py --report $(REPORT_OUT) --layout-commit $(LAYOUT_COMMIT) \
+	    --database $(FINAL_DB) --signoff $(SIGNOFF_OUT)/report.json \
+	    --signoff-spef-report $(REPORT_OUT)/signoff_spef --out runs/signoff_paths.rst
 
 # clock arrivals at the registers and macro clock pins
 clock-arrivals: $(REPORT_TIMING) $(REPORT_TIMING:/summary.txt=_no_drivers/summary.txt) \
