@@ -12,9 +12,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
     $(BACKEND_COMMON)
 
-.PHONY: reports paths clock-arrivals port-timing scan-enable
+.PHONY: reports paths clock-arrivals port-timing scan-enable top-power
 
-reports: paths clock-arrivals port-timing scan-enable
+reports: paths clock-arrivals port-timing scan-enable top-power
 
 # one layout tool session for each mode and corner, with and without the port drivers
 define report_session
@@ -62,4 +62,9 @@ $(REPORT_OUT)/scan_enable/scan_enable.txt: scripts/scan_enable_delay.tcl $(REPOR
 
 scan-enable: $(REPORT_OUT)/scan_enable/scan_enable.txt scripts/scan_enable.py scripts/report_common.py
 	$(PYTHON) scripts/scan_enable.py --report $(REPORT_OUT)/scan_enable --layout-commit $(LAYOUT_COMMIT) \
+	    --doc doc/integration.rst
+
+# power of the block at the top level, from the sign-off run's power and drop checks
+top-power: scripts/top_power.py scripts/report_common.py
+	$(PYTHON) scripts/top_power.py --signoff $(SIGNOFF_OUT) --layout-commit $(LAYOUT_COMMIT) \
 	    --doc doc/integration.rst
