@@ -39,6 +39,9 @@ GROUPS = [
 # 5% derate puts back, so the comparison applies it.
 DERATE_LATE = 1.05
 DERATE_EARLY = 0.95
+# A model can't hold the resets' bound, which ignores clock latency, so their differences are
+# explained in the integration notes rather than judged.
+EXPLAINED = {"core_rst_n", "ring_rst_n"}
 REFERENCE_PORTS = {"core_clk": ("patch_in_valid", 500.0), "ring_clk": ("ring_in_valid", 4000.0)}
 
 
@@ -176,16 +179,21 @@ def main():
               "Model minus block, setup", "Model minus block, hold", "Sign-off setup", "Sign-off hold"]
     table = list_table("Port timing (ps)", header, rows)
     apart = [item for item in differences if abs(item[3]) > AGREE_PS]
-    within = max(abs(item[3]) for item in differences if abs(item[3]) <= AGREE_PS)
-    agreement = (f"Every other group agrees with the block's own timing within {within:.1f} ps."
-                 if apart else f"Every group agrees with the block's own timing within {within:.1f} ps.")
+    within = max((abs(item[3]) for item in differences if abs(item[3]) <= AGREE_PS), default=None)
+    if within is None:
+        agreement = "No group agrees with the block's own timing."
+    elif apart:
+        agreement = f"Every other group agrees with the block's own timing within {within:.1f} ps."
+    else:
+        agreement = f"Every group agrees with the block's own timing within {within:.1f} ps."
     if apart:
         listing = "\n".join(f"- {corner}, {label}, {check}: {value:+.1f} ps" for corner, label, check, value in apart)
         agreement = (f"These groups differ from the block's own timing by more than {AGREE_PS:.0f} ps:\n\n"
                      f"{listing}\n\n{agreement}")
     for corner, label, check, value in apart:
         print(f"port_timing: {corner} {label} {check}: model and block differ by {value:+.1f} ps")
-    print(f"port_timing: the other groups agree within {within:.1f} ps")
+    if within is not None:
+        print(f"port_timing: the other groups agree within {within:.1f} ps")
     if sram_groups:
         sram = "Marked [SRAM]: " + ", ".join(sorted(sram_groups)) + "."
     else:
@@ -201,7 +209,10 @@ Rerun it whenever the hand-off views change.
 
 {sram}"""
     replace_generated(args.doc, "port timing", paragraphs(text))
-    return 0
+    unexplained = [item for item in apart if item[1] not in EXPLAINED]
+    for corner, label, check, value in unexplained:
+        print(f"port_timing: FAIL {corner} {label} {check}: the model is {value:+.1f} ps from the block")
+    return 1 if unexplained else 0
 
 
 if __name__ == "__main__":
