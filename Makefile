@@ -20,6 +20,7 @@ include flow/flow.mk
 -include scripts/pictures.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
+-include scripts/reports.mk
 
 # Reference model self-tests
 model:
