@@ -55,10 +55,12 @@ ci:
 # Full sign-off from a clean checkout: the sign-off command, then the project's own checks on the final layout.
 # Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_STATUS := $(BUILD)/signoff/status
+# extra options of the whole run, such as --record or --release
+SIGNOFF_OPTIONS ?=
 
 signoff: gds
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(CONFIG) -j 8; echo $$? > $(SIGNOFF_STATUS)
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo $$? >> $(SIGNOFF_STATUS)
 	$(MAKE) flow-check; echo $$? >> $(SIGNOFF_STATUS)
 	python3 scripts/check_floorplan.py $(FLOW_BUILD); echo $$? >> $(SIGNOFF_STATUS)
