@@ -53,6 +53,7 @@ module pe_ring_agent (
   int tx_record [$];
   int foreign_percent = 0;
   bit auto_first_frame = 1;
+  bit hold_queue_in_reset = 0;
 
   // frame presented at the last edge
   bit sent_valid = 0;
@@ -305,7 +306,7 @@ module pe_ring_agent (
       sent_frame = {node_id, KIND_READ, 2'b00, 8'h00, 32'(next_random())};
       first_frames++;
       $display("ring cycle %0d: frame offered in the first cycle after the ring reset", cycle);
-    end else if (tx_frame.size() > 0) begin
+    end else if (tx_frame.size() > 0 && !(hold_queue_in_reset && !ring_sync2)) begin
       sent_valid = 1;
       sent_frame = tx_frame.pop_front();
       sent_record = tx_record.pop_front();

@@ -1070,6 +1070,96 @@ module pe_tb;
     check_counters(0, 0);
   endtask
 
+  // Offer reads of CONTROL back to back, each refused in place or reading 0
+  task automatic burst_control_reads(input int count, input string when);
+    int record [32];
+    int taken;
+    taken = 0;
+    for (int i = 0; i < count; i++) record[i] = ring.send(0, ADDRESS_CONTROL, 32'h0);
+    for (int i = 0; i < count; i++) begin
+      ring.wait_record(record[i]);
+      if (ring.record_ok[record[i]]) begin
+        taken++;
+        if (ring.record_data[record[i]] !== 32'h0)
+          fail($sformatf("CONTROL reads %h %s, so the old write acted", ring.record_data[record[i]], when));
+      end
+    end
+    $display("ring: %0d of %0d reads of CONTROL taken %s", taken, count, when);
+  endtask
+
+  // Offer a write of CONTROL so that the node takes it at the next ring edge
+  task automatic offer_control_write(output int record);
+    record = ring.send(1, ADDRESS_CONTROL, 32'h1);
+    do begin
+      @(negedge ring_clk);
+      #(1.0);
+    end while (ring.record_state[record] < RECORD_SENT);
+  endtask
+
+  task automatic test_reset_overlap();
+    int write;
+    int first;
+    ring.auto_first_frame = 0;
+    ring.hold_queue_in_reset = 1;
+    power_on();
+    wait_core_access("the resets");
+
+    // Both resets start as the node takes a write of CONTROL, and the ring reset ends first. A read of
+    // CONTROL waits for the first ring cycle after the ring reset and then keeps coming, while the core
+    // reset ends 0 to 5 ring cycles later.
+    for (int delay = 0; delay < 6; delay++) begin
+      offer_control_write(write);
+      core_rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      wait_ring(3);
+      first = ring.send(0, ADDRESS_CONTROL, 32'h0);
+      ring_rst_n = 1'b1;
+      while (ring.record_state[first] < RECORD_SENT) begin
+        @(negedge ring_clk);
+        #(1.0);
+      end
+      $display("ring cycle %0d: read of CONTROL in the first ring cycle, core reset ends %0d cycles later",
+               ring.cycle, delay);
+      fork
+        begin
+          wait_ring(delay);
+          core_rst_n = 1'b1;
+        end
+        begin
+          ring.wait_record(first);
+          if (ring.record_ok[first] || !ring.record_in_place[first])
+            fail("read of CONTROL in the first ring cycle not refused in place while the core is in reset");
+          burst_control_reads(32, "after the ring reset");
+        end
+      join
+      if (ring.record_state[write] != RECORD_LOST) fail("the write cut off by the ring reset was answered");
+      wait_core_access("both resets");
+      expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after both resets");
+    end
+
+    // A 5 ns core reset cuts off a write of CONTROL, and a second one comes 0 to 60 core cycles after the
+    // first, during the reset exchange with the ring side. The write is answered with an error.
+    for (int gap = 0; gap <= 60; gap += 6) begin
+      offer_control_write(write);
+      core_rst_n = 1'b0;
+      #(4.8);
+      core_rst_n = 1'b1;
+      fork
+        begin
+          wait_core(gap);
+          core_rst_n = 1'b0;
+          #(4.8);
+          core_rst_n = 1'b1;
+        end
+        burst_control_reads(32, $sformatf("around core resets %0d cycles apart", gap));
+      join
+      ring.wait_record(write);
+      if (ring.record_ok[write]) fail("write of CONTROL cut off by a core reset answered without an error");
+      wait_core_access("two core resets");
+      expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after two core resets");
+    end
+  endtask
+
   task automatic test_ring(input string list);
     int first;
     int second;
@@ -1311,6 +1401,7 @@ module pe_tb;
       "errors": test_errors(list);
       "reset_core": test_reset_core(list, second);
       "reset_ring": test_reset_ring(list);
+      "reset_overlap": test_reset_overlap();
       "ring": test_ring(list);
       "stall_fill": test_stall_fill(list);
       "workload": test_workload(list);
