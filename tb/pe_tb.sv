@@ -1068,6 +1068,7 @@ module pe_tb;
     wait_streams();
     ring.foreign_percent = 0;
     check_counters(0, 0);
+    overlapping_resets();
   endtask
 
   // Offer reads of CONTROL back to back, each refused in place or reading 0
@@ -1096,13 +1097,11 @@ module pe_tb;
     end while (ring.record_state[record] < RECORD_SENT);
   endtask
 
-  task automatic test_reset_overlap();
+  task automatic overlapping_resets();
     int write;
     int first;
     ring.auto_first_frame = 0;
     ring.hold_queue_in_reset = 1;
-    power_on();
-    wait_core_access("the resets");
 
     // Both resets start as the node takes a write of CONTROL, and the ring reset ends first. A read of
     // CONTROL waits for the first ring cycle after the ring reset and then keeps coming, while the core
@@ -1158,6 +1157,12 @@ module pe_tb;
       wait_core_access("two core resets");
       expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after two core resets");
     end
+  endtask
+
+  task automatic test_reset_overlap();
+    power_on();
+    wait_core_access("the resets");
+    overlapping_resets();
   endtask
 
   task automatic test_ring(input string list);
