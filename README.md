@@ -52,10 +52,15 @@ Open items and known weaknesses:
   strip point with two live row points. The reference model predicts each one.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path that touches a macro is an
   estimate.
-- Two mutants survive (of 50): a clock inverted at one FIFO macro's write clock, which moves a write half a
-  cycle earlier to an entry that is read only later, and a stuck release stage of the ring handshake's reset
-  coupling, which the ring side's own refusal of requests seems to make redundant. No test has shown either at
-  the ports, and neither was proved equivalent.
+- Two mutants survive (of 50, sign-off `mutants` at fedb7fd), and neither was proved equivalent. One ties the
+  release stage of the ring handshake's reset coupling to 0. The ring node raises a request at least one ring cycle
+  after it drops its answer to a core reset, so the core always sees the answer fall before the request arrives,
+  and the stage never holds anything back. The overlapping ring and core resets at the end of the testbench run
+  `reset_ring` pass with and without it, and the equivalence checker left it undecided at the specified clocks. The
+  other inverts the write clock of one output FIFO macro. Write enable, address and data come from registers on the
+  rising edge, so the falling edge writes the same word to the same entry half a cycle early. No zero-delay
+  simulation can show that, because an entry is read at the earliest one cycle after its write and rewritten only
+  after its vertex was accepted. See `runs/mutant_survivors.rst`.
 
 
 ## Layout of the repository
