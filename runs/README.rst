@@ -78,5 +78,35 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,328
      - ``signoff_pass.rst``
+   * - 7
+     - whole sign-off from an empty build folder, SIGNOFF PASS
+     - abb0eac
+     - +54
+     - 0
+     - +9.3
+     - 0 over real capacity
+     - 0
+     - 11,328
+     - ``layout_maps.rst``, ``signoff_paths.rst``
+   * - 8
+     - mutant survivors, overlapping resets (RTL only)
+     - d074787
+     - (RTL only)
+     -  
+     -  
+     -  
+     -  
+     -  
+     - ``mutant_survivors.rst``
+   * - 9
+     - top-level trial from the hand-off folder of run 7
+     - 7a18754
+     - (interfaces met)
+     -  
+     - +34.0 (FF, trial)
+     - 0 router violations
+     - not run
+     -  
+     - ``top_trial.rst``
 
 .. [1] From a trial global route outside the flow.

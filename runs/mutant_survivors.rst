@@ -88,7 +88,7 @@ Proof attempt
 
 The equivalence checker compared the core registers, the ring node and both reset synchronizers against a
 netlist of the same logic with the stage tied to 0, from a reset of both domains. The script is described in
-the tools folder's README, under Other files. The last two rows below ran through it at commit dce3bd4, and the
+the tools folder's README, under Other files. The last two rows below ran through it at commit 836f6ad, and the
 first undecided row ran by hand with the same harness and the checker's default for registers without a
 reset. The unchanged RTL, compared the same way with its own netlist, was proved equivalent in both clock
 forms.
@@ -140,7 +140,7 @@ Both runs are ``signoff run --only lock,design,bench,mutants -j 4``, with the sa
 
    * - Figure
      - Before, commit abb0eac
-     - After, commit fedb7fd
+     - After, commit d074787
    * - All modules, caught
      - 28 of 30 (93.3%), 1 proved equivalent
      - 28 of 30 (93.3%), 1 proved equivalent

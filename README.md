@@ -52,7 +52,7 @@ Open items and known weaknesses:
   strip point with two live row points. The reference model predicts each one.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path that touches a macro is an
   estimate.
-- Two mutants survive (of 50, sign-off `mutants` at fedb7fd), and neither was proved equivalent. One ties the
+- Two mutants survive (of 50, sign-off `mutants` at d074787), and neither was proved equivalent. One ties the
   release stage of the ring handshake's reset coupling to 0. The ring node raises a request at least one ring cycle
   after it drops its answer to a core reset, so the core always sees the answer fall before the request arrives,
   and the stage never holds anything back. The overlapping ring and core resets at the end of the testbench run
