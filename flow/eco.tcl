@@ -54,7 +54,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
 # Legalize with every unchanged cell locked, so that only new and resized cells move.
 set locked {}

@@ -33,7 +33,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
-repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN
+repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $REPORTS_DIR/route_congestion_repaired.rpt

@@ -26,6 +26,10 @@ set CLOCK_PORTS [list $CORE_CLOCK_PORT $RING_CLOCK_PORT]
 # platform's blended 51 ohm/um.
 set CLOCK_WIRE_LAYER M5
 
+# Options of the layout tool's own for every hold repair, from its make include. The repair
+# otherwise pads ends that already meet the hold margin.
+set HOLD_REPAIR_OPTIONS [expr {[info exists ::env(HOLD_TOOL_OPTIONS)] ? $::env(HOLD_TOOL_OPTIONS) : ""}]
+
 # parasitics and the routed database of the last stage, under build/flow/final
 set FINAL_DIR $FLOW_BUILD/final
 

@@ -21,7 +21,12 @@ set MACRO_CLOCK_PINS {clk rclk wclk}
 set MACRO_CLOCK_REACH 25
 # room between a macro and the buffer of its clock pin, in um
 set MACRO_CLOCK_BUFFER_GAP 1.0
+# Tree levels above the leaf buffer that a macro clock buffer is fed from. The SRAM inputs need
+# 50 ps of hold and level with their leaf the macros were the latest sinks, so they are clocked a
+# stage early. Paths into them had over 170 ps of setup slack at SS, and paths out of them gain.
+set MACRO_CLOCK_LEAD 1
 
-# repair aims, in ps
+# Repair aims, in ps. Hold is aimed 4 ps past the 8 ps of clock uncertainty that sign-off already
+# counts, enough for the 2 ps that hold slack lost on the way to global routes.
 set SETUP_MARGIN 15
-set HOLD_MARGIN 10
+set HOLD_MARGIN 4

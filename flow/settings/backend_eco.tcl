@@ -7,4 +7,4 @@ set ECO_HOLD_TRIGGER 0
 
 # repair aims, in ps
 set ECO_SETUP_MARGIN 5
-set ECO_HOLD_MARGIN 3
+set ECO_HOLD_MARGIN 2
