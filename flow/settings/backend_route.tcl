@@ -8,10 +8,10 @@ set PIN_EDGE_LAYER M5
 set PIN_EDGE_OUTSIDE 0.3
 set PIN_EDGE_INSIDE 0.4
 
-# Repair aims on global routes, in ps. Hold slack fell by about 1 ps from global routes to the
-# extracted wires, so 4 ps leaves some 3 ps at sign-off.
+# Repair aims on global routes, in ps. Hold slack fell by up to 3.3 ps from global routes to
+# sign-off's extraction, so hold is aimed 6 ps past the uncertainty here.
 set ROUTE_SETUP_MARGIN 10
-set ROUTE_HOLD_MARGIN 4
+set ROUTE_HOLD_MARGIN 6
 
 # Detailed routing starts only from a global route without overflow whose setup misses by less
 # than this, in ps.
