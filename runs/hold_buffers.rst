@@ -164,6 +164,34 @@ earliest sinks (214.1 to 249.6 ps at SS against a register mean of 252.0 ps), wh
 figure to 57.1 ps of its 80 ps bound. Sign-off's clock check, which looks at the registers, passed with
 16.0 ps of port skew at SS.
 
+A run with the macro clock buffers on the leaf's input net as before (``MACRO_CLOCK_LEAD`` 0) and the other
+changes kept, in a scratch folder of this branch's build, shows what the lead trades. Its figures are the flow's
+own timing of the final database, since sign-off was not run on it.
+
+.. list-table:: Macro clock lead, flow timing of the final database
+   :header-rows: 1
+
+   * - Figure
+     - Lead 0
+     - Lead 1
+   * - Hold buffers (scan hop / port / SRAM)
+     - 1,018 (35 / 229 / 754)
+     - 474 (34 / 344 / 93)
+   * - Setup WNS at SS (ps)
+     - +38.6
+     - +32.9
+   * - Hold WNS at FF (ps)
+     - +2.9
+     - +4.5
+   * - Clock skew at SS (ps)
+     - 42.1
+     - 57.1
+
+The lead takes 661 buffers off the SRAM inputs and puts 115 on the ports. The branches that now feed the
+macro buffers carry more load, which moves the clocks of the registers under them, but the port registers were
+not traced further. The lead also costs 5.7 ps of the flow's setup slack. With the macro
+buffers back on the leaf nets, the rest of the changes still cut the buffers from 3,353 to 1,018.
+
 Not run
 -------
 
