@@ -91,7 +91,7 @@ Results
 -------
 
 Both columns are final databases of the whole back-end flow. Before is the reference build of main, whose
-flow files are those of abb0eac, and after is this branch at 88e8ecb. Buffer counts and cell area are from the report above, slack and power from the sign-off command
+flow files are those of abb0eac, and after is commit fb0d383. Buffer counts and cell area are from the report above, slack and power from the sign-off command
 (the whole run for before, ``--only slack,electrical,power,clocks`` for after, all four passing), and the
 insertion delay and skew from the flow's clock report.
 
