@@ -310,13 +310,20 @@ for the sustained workload.
 Floorplan
 ---------
 
-The block is a rectangle 1.6 times as wide as tall. The core area is set from the synthesized cell area and
-the macro area at 48% starting utilization. The store banks stand along the north and south edges in the west
-part, bank pair k in column k, with their pins facing east. The patch input, slot allocator, walker, cache
-logic and tag macros fill the west middle band. The three lanes, their register files, the sequencer and the
-constant buffer are placed by the placer, and no region or guide holds them. The output FIFO macros stand in
-two columns of two at the east edge, pins facing west. The ring node sits at the north edge beside the ring
-pins.
+The block is a rectangle 1.6 times as wide as tall. Its outline was derived at RTL freeze from 48% starting
+utilization (see RTL freeze) and is fixed from then on, so that a netlist change moves neither the pins nor the
+supply straps. The store banks stand along the north and south edges in the west part, bank pair k in column k,
+with their pins facing east. The tag macros stand in the west middle band, with the patch input and slot
+allocator between them and the west edge. The output FIFO macros stand in two columns of two at the east edge,
+pins facing west.
+
+No region or guide holds the logic. The placer fills the channel between the store rows with the setup logic
+and the constant buffer, and puts the three lanes east of the store columns, each lane in one piece with its
+register file: two lanes side by side in the north half, the eastern one reaching the FIFO macros, and the
+third below them in the middle and south. The walker and the cache logic lie along the south edge under the
+lanes. The vertex output path stays in a strip about 50 um wide at the east edge, from the lanes' staging
+registers to the FIFO macros and the east pins. The run record Layout maps gives the measured position of
+every unit and lane.
 
 .. table:: Pin edges
 

@@ -30,22 +30,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Solve (aspect * h - 2 mx) (h - 2 my) = core area for the die height h, then round the core to
-# whole row pairs and sites.
-set core_target [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set a $DIE_ASPECT
-set b [expr {-(2.0 * $CORE_MARGIN_X + 2.0 * $a * $CORE_MARGIN_Y)}]
-set c [expr {4.0 * $CORE_MARGIN_X * $CORE_MARGIN_Y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2.0 * $CORE_MARGIN_Y) / $ROW_PAIR) * $ROW_PAIR}]
-set core_width [expr {round(($core_target / $core_height) / $SITE_WIDTH) * $SITE_WIDTH}]
-set die_width [expr {$core_width + 2.0 * $CORE_MARGIN_X}]
-set die_height [expr {$core_height + 2.0 * $CORE_MARGIN_Y}]
+# check that the frozen core lies on whole row pairs and sites
+set core_width [expr {$DIE_WIDTH - 2.0 * $CORE_MARGIN_X}]
+set core_height [expr {$DIE_HEIGHT - 2.0 * $CORE_MARGIN_Y}]
+foreach {size step} [list $core_width $SITE_WIDTH $core_height $ROW_PAIR] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "floorplan: core size $size um is not a whole number of $step um steps"
+    }
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # make the die, rows and tracks
 initialize_floorplan -site $PLACE_SITE \
-    -die_area [list 0 0 $die_width $die_height] \
+    -die_area [list 0 0 $DIE_WIDTH $DIE_HEIGHT] \
     -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y [expr {$CORE_MARGIN_X + $core_width}] [expr {$CORE_MARGIN_Y + $core_height}]]
 source $TECH_DIR/make_tracks.tcl
 
@@ -54,13 +51,12 @@ set report [open $REPORTS_DIR/floorplan.txt w]
 foreach {label value} [list \
         "standard cell area um2" [format %.1f $cell_area] \
         "macro area um2" [format %.1f $macro_area] \
-        "core target um2" [format %.1f $core_target] \
-        "die um" [format "%.3f x %.3f" $die_width $die_height] \
+        "die um" [format "%.3f x %.3f" $DIE_WIDTH $DIE_HEIGHT] \
         "core um" [format "%.3f x %.3f" $core_width $core_height] \
-        "die aspect" [format %.3f [expr {$die_width / $die_height}]] \
-        "utilization pct" [format %.2f $utilization]] {
-    puts [format "floorplan: %-22s %s" $label $value]
-    puts $report [format "%-22s %s" $label $value]
+        "die aspect" [format %.3f [expr {$DIE_WIDTH / $DIE_HEIGHT}]] \
+        "starting utilization pct" [format %.2f $utilization]] {
+    puts [format "floorplan: %-26s %s" $label $value]
+    puts $report [format "%-26s %s" $label $value]
 }
 close $report
 

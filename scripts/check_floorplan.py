@@ -5,10 +5,14 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 TOP_LAYER = "M7"
+# outline frozen at RTL freeze, in um
+FROZEN_DIE = (237.222, 148.500)
+FROZEN_CORE = (232.902, 144.180)
 DEF_ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -130,6 +134,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", nargs="?", default="build/flow")
     parser.add_argument("--settings", default="flow/settings")
+    parser.add_argument("--limits", default="signoff/patch_evaluator.limits.toml")
     args = parser.parse_args()
     build = Path(args.build)
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -142,8 +147,8 @@ def main():
             faults.append(text)
 
     # flow settings
-    need(float(config["CORE_UTILIZATION"]) == 48.0, f"starting utilization set to {config['CORE_UTILIZATION']}%")
-    need(float(config["DIE_ASPECT"]) == 1.6, f"die aspect set to {config['DIE_ASPECT']}")
+    need((float(config["DIE_WIDTH"]), float(config["DIE_HEIGHT"])) == FROZEN_DIE,
+         f"die set to {config['DIE_WIDTH']} x {config['DIE_HEIGHT']} um")
     routing = settings(build / "tech")
     top = routing.get("MAX_ROUTING_LAYER", "?")
     need(top in LAYER_ORDER and LAYER_ORDER.index(top) <= LAYER_ORDER.index(TOP_LAYER), f"top routing layer {top}")
@@ -156,18 +161,22 @@ def main():
     sizes, directions = lef_macros(lefs)
     macro_masters = {"fakeram_256x64", "fakeram7_64x21", "fakeregfile_128x64"}
 
-    # starting utilization and outline from the floorplan
+    # frozen outline, and the starting utilization that the netlist reaches on it
     floorplan = build / "floorplan.def"
     units, die = def_header(floorplan)
     rows = rows_box(floorplan)
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
-    core_area = (core[2] - core[0]) / units * ((core[3] - core[1]) / units + 0.27)
+    width, height = round((die[2] - die[0]) / units, 3), round((die[3] - die[1]) / units, 3)
+    need(die[:2] == [0, 0] and (width, height) == FROZEN_DIE,
+         f"die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    core_size = (round((core[2] - core[0]) / units, 3), round((core[3] - core[1]) / units + 0.27, 3))
+    need(core_size == FROZEN_CORE, f"core {core_size[0]:.3f} x {core_size[1]:.3f} um, frozen {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um")
+    goal = next(entry for entry in tomllib.loads(Path(args.limits).read_text())["goal"] if entry["figure"] == "die_area_um2")
+    need(goal["min"] <= width * height <= goal["max"], f"die area {width * height:.1f} um2, goal {goal['min']} to {goal['max']}")
+    core_area = core_size[0] * core_size[1]
     start_cells = components(floorplan)
     start_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in start_cells.values())
-    utilization = 100.0 * start_area / core_area
-    need(abs(utilization - float(config["CORE_UTILIZATION"])) <= 0.5, f"starting utilization {utilization:.2f}%")
-    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
-    need(abs(width / height - float(config["DIE_ASPECT"])) <= 0.02, f"die {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
+    print(f"check_floorplan: info starting utilization {100.0 * start_area / core_area:.2f}% on the frozen core")
 
     # macros of the placed design
     placed = build / "scan_stitch.def"
