@@ -102,6 +102,34 @@ Top-level trial
 registers, a top grid on its straps, routing on M2 to M7 and interface timing at SS and FF. It runs outside
 continuous integration. The run record Top-level trial gives its figures.
 
+Pins
+----
+
+Every bus stands in bit order on its edge, one pin on every sixth routing track (0.288 um), with
+its valid and ready pins in the middle of the bus, between the lower and the upper half of the
+data bits. The pins of the west and east edges are on M4, those of the north and south edges on
+M5. The order and the pitch are set by the flow and do not follow the netlist, so you can route to
+them once. The scan pins are the exception: each stands below the first or last register of its
+chain, so their places can change with a new layout.
+
+.. table:: Buses
+
+   =======================================  ======  ================================================
+   Bus                                      Edge    Place
+   =======================================  ======  ================================================
+   ``patch_in_data``, valid, ready          west    centred between the store rows
+   ``vtx_out_data``, valid, ready           east    centred on the FIFO columns
+   ``tri_out_data``, valid, ready           east    centred between the FIFOs and the north edge
+   ``ring_in_frame``, ``ring_in_valid``     north   from 3 um east of the store
+   ``ring_out_frame``, ``ring_out_valid``   north   1 um east of the ring input
+   =======================================  ======  ================================================
+
+The table below gives the centre of every pin along its edge, from the south end of the west and
+east edges and from the west end of the north and south edges. It is generated from the final DEF
+by ``scripts/pin_table.py``, and its header names the build.
+
+.. include:: pin_table.rst
+
 Clocks
 ------
 

@@ -6,3 +6,8 @@ set IO_PLACER_V M5
 set PIN_MIN_DISTANCE 2
 # core reset beside the clock at the middle of the south edge
 set RESET_OFFSET 4.0
+# bus pins in bit order at this pitch, 6 tracks of M4 and of M5
+set BUS_PIN_PITCH 0.288
+# ring frames from this far east of the store, with a gap between the input and the output
+set RING_PIN_OFFSET 3.0
+set RING_BUS_GAP 1.0
