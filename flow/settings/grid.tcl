@@ -11,8 +11,10 @@ set M5_WIDTH 0.12
 set M5_SPACING 0.072
 set M5_PITCH 5.4
 set M5_OFFSET 0.3
-# M6 horizontal straps
-set M6_WIDTH 0.288
+# M6 horizontal straps at the widest width of the kit's width table. Near a macro, M6 carries the
+# current up to 9 um to the nearest M7 strap of each rail, and at 0.288 um that stretch took more
+# than half of the worst static drop.
+set M6_WIDTH 0.544
 set M6_SPACING 0.096
 set M6_PITCH 5.4
 set M6_OFFSET 0.513
