@@ -72,8 +72,10 @@ The layouts of both trials have the ordered bus pins, so their placement differs
 straps left the route clean (0 router violations) with a worst setup slack of +31.6 ps at SS in the final
 timing report and 494,658 um of detailed-route wire.
 
-Not checked
------------
+Other checks
+------------
 
-Only the ``ir`` check ran on the new layouts (it also runs the workload for the activity and the power that it
-needs). The whole sign-off, with DRC and LVS of the wider M6 straps, has not run on this grid.
+The sign-off command's ``grid``, ``routing``, ``lvs`` and ``drc`` checks then passed on the layout with the wider
+straps (``--only drc,lvs,routing,grid -j 4``). The DRC deck ran on 72 of the die's 360 windows, and 47,167
+markers fell in the 13 rules that stock blocks also break, against 36,762 in the sign-off of main's layout. The
+other checks, timing, power and equivalence among them, have not run on this grid.
