@@ -249,7 +249,8 @@ Test modes
 ----------
 
 The block has sixteen scan chains on ``core_clk`` and one on ``ring_clk``, so no chain mixes clocks. Scan
-flip-flops are swapped in and the chains are stitched by location during layout. ASAP7 scan flip-flops have only
+flip-flops are swapped in during layout, and the chains are stitched by location after placement and again by
+clock-tree leaf once the tree is built. ASAP7 scan flip-flops have only
 an inverted output, so each chain inverts at every stage. Scan shift runs at 100 MHz on both clocks.
 
 Scan enable timing

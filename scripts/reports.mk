@@ -12,7 +12,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
     $(BACKEND_COMMON)
 
-.PHONY: reports paths clock-arrivals port-timing scan-enable top-power
+.PHONY: reports paths clock-arrivals port-timing scan-enable top-power hold-report
 
 reports: paths clock-arrivals port-timing scan-enable top-power
 
@@ -68,3 +68,8 @@ scan-enable: $(REPORT_OUT)/scan_enable/scan_enable.txt scripts/scan_enable.py sc
 top-power: scripts/top_power.py scripts/report_common.py
 	$(PYTHON) scripts/top_power.py --signoff $(SIGNOFF_OUT) --layout-commit $(LAYOUT_COMMIT) \
 	    --doc doc/integration.rst
+
+# hold buffers of the final layout by class, mode and corner
+hold-report: $(FLOW_REPORTS)/hold_buffers.rpt
+$(FLOW_REPORTS)/hold_buffers.rpt: scripts/hold_buffers.tcl $(REPORT_INPUTS)
+	$(call flow_logged,HOLD_REPORT_FILE=$@ $(call run_pnr,scripts/hold_buffers.tcl),hold_buffers) || { rm -f $@; exit 1; }
