@@ -108,5 +108,25 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - not run
      -  
      - ``top_trial.rst``
+   * - 10
+     - final database, hold buffers by class, chains restitched by leaf
+     - fb0d383
+     - +47.3
+     - 0
+     - +3.8
+     - not recorded
+     - not run
+     - 11,116.7
+     - ``hold_buffers.rst``
+   * - 11
+     - final database, bus pins in bit order, M6 straps 0.544 um
+     - 3b037bb
+     - +31.6 (flow)
+     - 0
+     - not run
+     - 30 edges at global route, 0 over real capacity
+     - 0 (router), sign-off ``drc`` passed
+     - not recorded
+     - ``ir_drop.rst``
 
 .. [1] From a trial global route outside the flow.
