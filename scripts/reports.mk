@@ -12,9 +12,9 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 REPORT_INPUTS := $(FINAL_DB) $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_FINAL)/$(FLOW_TOP)_$(corner).spef) \
     $(BACKEND_COMMON)
 
-.PHONY: reports paths clock-arrivals port-timing scan-enable top-power hold-report
+.PHONY: reports paths clock-arrivals port-timing scan-enable top-power hold-report pin-table
 
-reports: paths clock-arrivals port-timing scan-enable top-power
+reports: paths clock-arrivals port-timing scan-enable top-power pin-table
 
 # one layout tool session for each mode and corner, with and without the port drivers
 define report_session
@@ -73,3 +73,7 @@ top-power: scripts/top_power.py scripts/report_common.py
 hold-report: $(FLOW_REPORTS)/hold_buffers.rpt
 $(FLOW_REPORTS)/hold_buffers.rpt: scripts/hold_buffers.tcl $(REPORT_INPUTS)
 	$(call flow_logged,HOLD_REPORT_FILE=$@ $(call run_pnr,scripts/hold_buffers.tcl),hold_buffers) || { rm -f $@; exit 1; }
+
+# pin table of the integration notes, from the final DEF
+pin-table: $(FINAL_DEF) scripts/pin_table.py
+	python3 scripts/pin_table.py $(FINAL_DEF) --build "make gds at $(LAYOUT_COMMIT)" --out doc/pin_table.rst
