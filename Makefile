@@ -63,6 +63,7 @@ signoff: gds
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)
 	$(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo $$? >> $(SIGNOFF_STATUS)
 	$(MAKE) flow-check; echo $$? >> $(SIGNOFF_STATUS)
+	$(MAKE) final; echo $$? >> $(SIGNOFF_STATUS)
 	python3 scripts/check_floorplan.py $(FLOW_BUILD); echo $$? >> $(SIGNOFF_STATUS)
 	! grep -qv '^0$$' $(SIGNOFF_STATUS)
 
