@@ -258,9 +258,9 @@ Scan enable timing
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, so sign-off never times a change of it. It
 must settle at every scan register's SE pin and every clock gate's test enable before the first clock edge of the
-new mode. On the final layout of commit abb0eac (the reference build of that commit, with the flow's extracted
-parasitics at SS), the delay from the pin is at most 290 ps to a scan register and 253 ps to a clock gate. Timed
-with the 500 ps budget of a core input, every SE pin meets setup with 127 ps and hold with 48 ps to spare, so
+new mode. On the final layout of commit 9d6e863 (with the flow's extracted parasitics at SS), the delay from the
+pin is at most 311 ps to a scan register and 263 ps to a clock gate. Timed with the 500 ps budget of a core
+input, every SE pin meets setup with 91 ps and hold with 71 ps to spare, so
 ``scan_en`` can be driven like any other core input. The integration notes give the measurement and how to
 repeat it.
 

@@ -5,9 +5,16 @@ In the final layout the placer put the three lanes east of the store columns, la
 the north half and lane 1 below them, each in one piece. The 231-bit vertex output path stays in a strip
 50 um wide at the east edge, around the FIFO macros. No unit guide was needed.
 
-Every picture and figure here comes from one build, the reference build of main at abb0eac with nothing
-added: its final DEF, its synthesized netlist, the route stage's congestion reports and log, and the IR
-output of its whole sign-off run, which ended in SIGNOFF PASS with every step of ``make signoff`` passing.
+The figures in the text below come from the reference build of main at abb0eac with nothing added: its final
+DEF, its synthesized netlist, the route stage's congestion reports and log, and the IR output of its whole
+sign-off run, which ended in SIGNOFF PASS with every step of ``make signoff`` passing.
+
+The committed pictures and ``runs/unit_extent.txt`` were made again on the layout of commit 9d6e863 (bus pins
+in bit order, M6 straps of 0.544 um, chains restitched by clock-tree leaf, hold repair by need), after the whole
+sign-off run of that commit passed. The placer put every unit where it was at abb0eac, within a few um: lane 2
+in the north centre (centroid 135, 111 um), lane 0 east of it reaching the FIFO macros (178, 114 um), lane 1
+below both (147, 55 um), each in one piece, and no store bus covers a lane. The vertex output path still stays
+between x 184 and 237 um, with 290 hold buffers between the lanes' staging registers and the FIFO write data.
 
 You make them again with ``make pictures maps`` after ``make signoff``, and copy them here with
 ``make doc-pictures``. ``MAP_SOURCE`` sets the build named in the titles, and ``IR_DIR`` the folder of the
