@@ -128,5 +128,25 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 (router), sign-off ``drc`` passed
      - not recorded
      - ``ir_drop.rst``
+   * - 12
+     - whole sign-off of the merged changes, SIGNOFF PASS
+     - 76a72d2
+     - +44.0
+     - 0
+     - +0.4
+     - 41 edges at global route, 0 over real capacity
+     - 0
+     - 11,129.2
+     - ``closure_signoff.rst``
+   * - 13
+     - hold ECO to 6 ps, whole sign-off recorded, SIGNOFF PASS
+     - 9d6e863
+     - +44.0
+     - 0
+     - +4.1
+     - 41 edges at global route, 0 over real capacity
+     - 0
+     - 11,130.6
+     - ``closure_signoff.rst``
 
 .. [1] From a trial global route outside the flow.

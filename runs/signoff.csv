@@ -3,17 +3,17 @@ patch_evaluator,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator,bench_fma_lanes,3
 patch_evaluator,bench_triangle_cycles_per_vertex,38.66
 patch_evaluator,bicubic_lane_cycles_per_vertex,182.16
-patch_evaluator,cell_area_um2,11328
+patch_evaluator,cell_area_um2,11130.6
 patch_evaluator,core_area_um2,33579.8
 patch_evaluator,die_area_um2,35227.5
 patch_evaluator,excepted_endpoints,308
 patch_evaluator,exceptions,14
-patch_evaluator,hold_slack_ns,0.009286
+patch_evaluator,hold_slack_ns,0.00413
 patch_evaluator,max_delays_ns,1.111
 patch_evaluator,period_ns,1.111
-patch_evaluator,power_mw,91.4802
-patch_evaluator,setup_slack_ns,0.054
+patch_evaluator,power_mw,91.3418
+patch_evaluator,setup_slack_ns,0.04403
 patch_evaluator,synth_cells,58459
 patch_evaluator,timed_endpoints,67782
 patch_evaluator,triangle_lane_cycles_per_vertex,115.98
-patch_evaluator,wire_length_um,473722
+patch_evaluator,wire_length_um,490629
