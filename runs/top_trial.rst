@@ -174,6 +174,25 @@ the hand-off netlist and each corner's SPEF, with the SRAMs left out:
 Every pin of every group was timed and met both checks. The tightest is hold on the vertex port at FF (34.0 ps),
 where the block's outputs go straight into the domain shader's flops.
 
+Run again on the signed-off layout
+----------------------------------
+
+``make handoff`` and ``make trial`` ran again on the final database of commit 9d6e863 (the closure sign-off, run
+13), in the main build folder, with the trial's scripts unchanged. It passed with the same checks: 3,187 of 3,187
+pins reached (530 of 530 on the block; the neighbours' flops changed with the ordered bus pins), 23 of 23 straps
+joined, no wiring fault, no router violation, both grids connected and no shape above M7 in either GDS.
+
+.. code-block:: text
+
+   core_clk  SS registers  16063  mean   238.5 ps  earliest   225.6  latest   259.3
+   core_clk  FF registers  16063  mean   136.5 ps  earliest   123.4  latest   147.6
+   SS  patch_in   to      129    129      531.7      194.4       0
+   SS  vertex     from    232    232      778.5       77.1       0
+   FF  vertex     from    232    232      928.7       35.4       0
+   FF  ring       from     49     49     9873.5       39.5       0
+
+Every group met setup and hold at both corners. The worst hold is again on the vertex port at FF, at 35.4 ps.
+
 What the hand-off lacked
 ------------------------
 

@@ -8,39 +8,42 @@ macros, at 900 MHz at the slow corner, on a metal stack cut to seven layers. The
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout from `make gds` at commit 83b26ab: store banks north and south in the west, tag macros in the
-west middle, the lanes in the centre and east, output FIFO macros at the east edge.*
+*Final layout of commit 9d6e863 (`make doc-pictures`): store banks S0 to S7 north and south in the west, tag
+macros T0 and T1 in the west middle, the lanes east of the store columns, output FIFO macros F0 to F3 at the east
+edge. The unit, congestion and IR-drop maps are in `runs/layout_maps.rst`.*
 
 ## Status
 
-**Signed off.** The whole sign-off run at commit ee3e3eb gave SIGNOFF PASS (29 checks passed, 5 not applicable,
-the figures within 2% of `runs/signoff.csv`), and the project's own checks passed on the same final layout; see
-`runs/signoff_pass.rst`. `make signoff` in a fresh clone of commit b604080 rebuilt the layout from the RTL
-(its final DEF equal byte for byte to the one signed off), gave SIGNOFF PASS again and passed every own check,
-in 37 minutes. The hand-off views are built by `make handoff` and have not yet been tried at the
-chip's top level.
+**Signed off.** The whole sign-off run at commit 9d6e863 (run 13, `make signoff SIGNOFF_OPTIONS=--record`) gave
+SIGNOFF PASS (28 checks passed, 6 not applicable), and every own check of `make signoff` passed on the same final
+layout; see `runs/closure_signoff.rst`. Its figures are the record in `runs/signoff.csv`. That layout has the
+frozen outline as settings, the bus pins in bit order, M6 straps of 0.544 um, scan chains restitched by clock-tree
+leaf and hold repair by need. The hand-off views (`make handoff`) were tried in a top-level trial (`make trial`,
+`runs/top_trial.rst`), which reached every pin, joined every supply strap and met every interface at SS and FF.
+Release 1.0 and its runs are described in `doc/release_notes.rst`.
 
 RTL freeze: the RTL is frozen at commit 79fb269. Later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. The outline is frozen with it (237.222 x 148.500 um).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.111 ns, both modes | slack >= 0 | +54 ps | sign-off `slack`, ee3e3eb |
-| Hold at FF (and SS) | slack >= 0 | +9.3 ps | sign-off `slack`, ee3e3eb |
-| Insertion delay at SS | <= 350 ps | 272.7 ps (sign-off mean arrival 230 ps) | `scripts/clock_report.tcl`, 83b26ab |
-| Skew at SS | <= 80 ps | 42.1 ps (sign-off 34.9 ps) | `scripts/clock_report.tcl`, 83b26ab |
-| Static IR drop, VDD / VSS | <= 3% | 2.33% / 2.90% | sign-off `ir`, ee3e3eb |
-| Strap share, M6 / M7 | <= 30% | 17.3% / 7.0% | `scripts/strap_share.tcl`, ee3e3eb |
-| No shape above M7 | none | none | `scripts/check_gds_layers.py`, 83b26ab |
-| DRC and LVS | no error beyond a stock block's | pass, with DRC run on 72 of the die's 360 windows (36,762 markers in 14 rules that stock blocks break too, not judged) and LVS tracing the GDS's metal and vias to the cells' pins with no device extracted and the SRAM macros as black boxes | sign-off `drc`, `lvs`, ee3e3eb and abb0eac |
-| SLVT share | <= 25% | 2.47% | `scripts/slvt_share.py`, ee3e3eb |
-| Outline | 1.6 : 1 at 48% starting utilization | 237.222 x 148.500 um die (35,227 um2), 48.00% | `make place`, 9704517 |
-| Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | testbench `workload`, ee3e3eb |
-| Triangle lane-cycles per vertex | <= 128 | 115.98 (38.66 cycles, 3 lanes) | testbench `workload`, ee3e3eb |
-| Cells | about 50,000, at most 100,000 | 58,459 synthesized | sign-off `size`, ee3e3eb |
-| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | sign-off `coverage`, 6a4e01e |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | sign-off `mutants`, ee3e3eb |
-| Power on the workload | (reported) | 91.5 mW at SS | sign-off `power`, ee3e3eb |
+| Setup at SS, 1.111 ns, functional / shift | slack >= 0 | +44.0 ps / +384.8 ps | sign-off `slack`, 9d6e863 |
+| Hold at FF, both modes | slack >= 0 | +4.1 ps | sign-off `slack`, 9d6e863 |
+| Hold at SS, both modes | slack >= 0 | +24.8 ps | sign-off `slack`, 9d6e863 |
+| Insertion delay at SS | <= 350 ps | 282.3 ps (sign-off mean arrival 237.5 ps) | `scripts/clock_report.tcl`, 9d6e863 |
+| Skew at SS, registers and macro clock pins | <= 80 ps | 70.7 ps (sign-off 34.5 ps at registers) | `scripts/clock_report.tcl`, 9d6e863 |
+| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | sign-off `ir`, 9d6e863 |
+| Strap share, M6 / M7 | <= 30% | 26.9% / 7.0% | `scripts/strap_share.tcl`, 9d6e863 |
+| No shape above M7, final and hand-off GDS | none | none | `scripts/check_gds_layers.py`, 9d6e863 |
+| DRC and LVS | no error beyond a stock block's | pass, with DRC run on 72 of the die's 360 windows (47,411 markers in 13 rules that stock blocks break too, not judged) and LVS tracing the GDS's metal and vias to the cells' pins with no device extracted and the SRAM macros as black boxes | sign-off `drc`, `lvs`, 9d6e863 |
+| SLVT share | <= 25% | 1.74% | `scripts/slvt_share.py`, 9d6e863 |
+| Outline | frozen, 35,227 to 35,228 um2 | 237.222 x 148.500 um die (35,227.5 um2), 48.00% starting utilization | sign-off `goals`, `scripts/check_floorplan.py`, 9d6e863 |
+| Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | testbench `workload`, 9d6e863 |
+| Triangle lane-cycles per vertex | <= 128 | 115.98 (38.66 cycles, 3 lanes) | testbench `workload`, 9d6e863 |
+| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed (742 hold buffers) | sign-off `size`, `make hold-report`, 9d6e863 |
+| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | sign-off `coverage`, 9d6e863 |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | sign-off `mutants`, 9d6e863 |
+| Power on the workload | (reported) | 91.3 mW at SS | sign-off `power`, 9d6e863 |
 
 Open items and known weaknesses:
 
@@ -52,6 +55,11 @@ Open items and known weaknesses:
   strip point with two live row points. The reference model predicts each one.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path that touches a macro is an
   estimate.
+- Hold at FF has 4.1 ps of slack. A top level that times the block flat may read hold inside it a few ps
+  worse, so it should check the block's paths once flat. The skew of the project's clock report, 70.7 ps of the
+  80 ps allowed, comes from the macro clock pins, which now hang one tree level above their leaves.
+- The hand-off timing models carry no derate on their clock-to-output arcs and no bound on the reset pins; the
+  integration notes say how the port timing table allows for both.
 - Two mutants survive (of 50, sign-off `mutants` at d074787), and neither was proved equivalent. One ties the
   release stage of the ring handshake's reset coupling to 0. The ring node raises a request at least one ring cycle
   after it drops its answer to a core reset, so the core always sees the answer fall before the request arrives,
@@ -89,18 +97,30 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs the model's self-tests, the unit benches, the sign-off command's function checks (lock, design,
-testbench, mutants, coverage), the flow through placement with its floorplan check, the equivalence check of
-the placed netlist, and the sign-off command's early checks on the placed design. It takes about 15 minutes.
+It checks that the four tools are on PATH, then runs the model's self-tests, the unit benches, the sign-off
+command's function checks (lock, design, testbench, mutants, coverage), the flow through placement with its
+floorplan check, the equivalence check of the placed netlist, and the sign-off command's early checks on the placed
+design. It takes about 15 minutes.
 
-Other targets: `make place` (synthesis to scan-stitched placement), `make gds` (to the final GDS), `make
-handoff` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC), and `make signoff` (everything from a clean
-checkout, the whole sign-off run and the project's own checks). A stage is redone only when the content of its
-inputs changes.
+Other targets:
+
+| Target | What it builds |
+|---|---|
+| `make place` | synthesis to the scan-stitched placement |
+| `make gds` | the final database, DEF, netlist, SPEF per corner and GDS |
+| `make signoff` | everything from a clean checkout, the whole sign-off run (`SIGNOFF_OPTIONS=--record` or `--release` passes options to it) and the project's own checks |
+| `make handoff` | the hand-off folder `build/handoff/` with its manifest (see the integration notes) |
+| `make trial` | the top-level trial from the hand-off folder alone, outside CI |
+| `make reports` | the clock arrival, port timing, scan enable, top-level power and pin tables of the integration notes, and the path record `runs/signoff_paths.rst`, after `make signoff` and `make handoff` |
+| `make hold-report` | the hold buffers of the final layout by class, mode and corner |
+| `make maps doc-pictures` | the README picture and the unit, congestion and IR-drop maps in `runs/` |
+
+A stage is redone only when the content of its inputs changes.
 
 ## Sign-off
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` on top of the
 locked limits. Only its verdict SIGNOFF PASS signs the block off. The project's own scripts cover what the
 command does not measure: the four-state reset run, the scan shift through every chain, the SLVT share, the
-outline and utilization, insertion delay and skew, the strap share and the absence of shapes above M7.
+outline and utilization, insertion delay and skew, the strap share and the absence of shapes above M7, on the
+final GDS and on the handed-over copy.
