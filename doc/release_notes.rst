@@ -11,9 +11,10 @@ What is signed off
 
 The layout is signed off by run 13 (commit 9d6e863, ``make signoff SIGNOFF_OPTIONS=--record``): SIGNOFF PASS with
 28 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults and record, each with the sign-off
-command's reason), and every own check of ``make signoff`` passing. The release runs at the release commit are
-run 14, the whole sign-off with ``--release``, and run 15, ``make signoff`` from a fresh clone with an empty build
-folder. The runs table gives their outcome.
+command's reason), and every own check of ``make signoff`` passing. The release commit is 1f893d4. At that commit
+the whole sign-off with ``--release`` (run 14) gave SIGNOFF PASS with 29 checks passed, the record check among
+them, and ``make signoff`` from a fresh clone with an empty build folder (run 15) rebuilt the same final DEF, byte
+for byte, gave SIGNOFF PASS again and passed every own check, in 37 minutes.
 
 .. list-table:: Main figures of run 13
    :header-rows: 1

@@ -148,5 +148,25 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,130.6
      - ``closure_signoff.rst``
+   * - 14
+     - release 1.0, whole sign-off with ``--release``, SIGNOFF PASS
+     - 1f893d4
+     - +44.0
+     - 0
+     - +4.1
+     - (layout of run 13)
+     - 0
+     - 11,130.6
+     - ``closure_signoff.rst``
+   * - 15
+     - release 1.0, ``make signoff`` from a fresh clone, SIGNOFF PASS
+     - 1f893d4
+     - +44.0
+     - 0
+     - +4.1
+     - 41 edges at global route, 0 over real capacity
+     - 0
+     - 11,130.6
+     - ``closure_signoff.rst``
 
 .. [1] From a trial global route outside the flow.

@@ -112,9 +112,26 @@ them margin only). The clock report's skew rose from 42.1 to 70.7 ps, because ea
 one tree level above its leaf, which makes the macro clock pins the earliest sinks (211.5 ps against a mean
 of 260.3 ps); it stays within the 80 ps of the specification.
 
+Release runs
+------------
+
+Run 14 ran the whole sign-off with ``--release`` at commit 1f893d4, the release commit (tag ``v1.0``), on the
+layout of run 13 in the main build folder (``signoff run signoff/patch_evaluator.toml --release -j 6``). No flow
+input changed between 9d6e863 and 1f893d4.
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS patch_evaluator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 15 was ``make signoff`` in a fresh clone of 1f893d4 with an empty build folder. It rebuilt the layout from
+the RTL in 2,194 s (37 minutes), gave the same verdict (29 passed, the record within 2%), and passed every own
+check, the clock report included (282.3 ps insertion, 70.7 ps skew). Its final DEF is equal byte for byte to
+that of run 13, and every figure of its sign-off report equals run 13's but the testbench's run time. The two
+GDS files differ in 1,542 bytes, all within the first 3.6 MB of 102 MB; they were compared no further.
+
 Not run
 -------
 
-Run 12's clock report and SLVT count were not run. Neither run was repeated from a fresh clone here; the
-release record gives that run. Flat timing of the block inside a top level was not run; the top-level trial
+Run 12's clock report and SLVT count were not run. Flat timing of the block inside a top level was not run; the top-level trial
 times the block through its timing models.
