@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 below was shown with a failing case, and the plan was changed. A second reading of the plan added cases R1 to
 R5. The changed plan (every vertex looked up, three constant-buffer ports, exact interpolation, setup with its
 own FMA) was reviewed again in the same way from the requirements and the specification alone, which added
-cases C1 to C6. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
+cases C1 to C6. The plan of release 1.1, which makes shared edges match in both directions (case C3), was
+reviewed in the same way, which added cases 16 to 19. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
 shows the fault is gone.
 
 .. list-table:: Findings
@@ -129,8 +130,8 @@ shows the fault is gone.
    * - C3
      - A shared edge run the other way by the neighbour differs in the last bit (coordinate rounding, the t = 1/2 choice, the order of a triangle's terms).
      - serious
-     - None yet: listed as an open weakness. Floor-rounded coordinates, the choice at t = 1/2 and the order of the triangle's terms would all have to be made symmetric.
-     - not covered
+     - Fixed in release 1.1: symmetric coordinates t(a) + t(n - a) = 1.0, an orientation bit per quad edge that picks the start point at t = 1/2 by the corner keys, and a triangle corner order by key applied to the constant buffer's point field and the lane weights. The exceptions are listed in the specification (Shared edges). Release 1.0 still has the fault.
+     - ``shared_edge`` (every edge pairing and both directions, quad and triangle, edge factors 1, 2, 3, 8, 63 and 64, vertices of both patches compared bit for bit); model self-test
    * - C4
      - Small patches miss the throughput figures, because a partial group costs a full one (quad factor 2: 58 cycles per vertex with the four lanes of the plan; with the three lanes built, bicubic factor 1 takes 272 lane-cycles per vertex).
      - minor
@@ -146,3 +147,23 @@ shows the fault is gone.
      - minor
      - The specification names the factor along the strip.
      - walker unit bench
+   * - 16
+     - Setup reads all sixteen points in its first four cycles, but a triangle's corner order is known only after three key compares, so a permuted load of the constant buffer must wait or hold 1,536 bits of points.
+     - serious
+     - The constant buffer is loaded in the input order, and the corner order is applied to the point field of its read address and to the lane weights. It switches with the patch and is known before the patch's first group issues.
+     - ``shared_edge`` (triangle patches back to back in every corner order, outputs ready); ``workload`` figures against release 1.0
+   * - 17
+     - A reciprocal rounded down (2^15 / 6 as 5461) gives t(3, 6) = 0x3FFF, so the tie rule never fires and a triangle's w = 0 edge gets w = 2 LSB.
+     - minor
+     - The specification states t = 0x4000 when 2a = n. The walker's table is rounded up and gives the exact floor.
+     - model self-test (t(a, n) against the exact floor and t(a, n) + t(n - a, n) = 2^15 for every a and n up to 64); walker unit bench at even factors
+   * - 18
+     - A quad whose rows 0 and 1 hold x = -2e38 and +2e38 gets d = +inf in a column interpolation, and fma(0, inf, r0) = NaN at v = 0, while a neighbour with small inner rows gets -2e38 on the shared edge.
+     - minor
+     - Control points whose differences overflow are among the specification's exceptions. The random shared-edge cases keep their points in a range where no difference overflows.
+     - ``shared_edge``; the specification's exception list
+   * - 19
+     - Keys that compare raw bit patterns put a corner (+0, 1, 2) and its neighbour's copy (-0, 1, 2) on opposite sides of (3, 4, 5), so the two patches start from different corners.
+     - minor
+     - A field of -0 counts as +0 in the key.
+     - ``shared_edge`` (a corner with -0 in one patch and +0 in the other)

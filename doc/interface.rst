@@ -132,21 +132,29 @@ Domain points
 Each domain point of a patch has a 14-bit domain index and 1.15 coordinates, and the vertex-reuse cache is keyed
 by the patch slot and the index. The specification gives the walk order and the cache's set function, and with
 them the sequence numbers and slots on both ports follow from the input beats alone. A point at step a of n has
-the coordinate f(a, n) = floor(a x 32768 / n).
+the coordinate t(a, n) = floor(a x 32768 / n) when 2a <= n, and t(a, n) = 32768 - t(n - a, n) when 2a > n, so
+t(a, n) + t(n - a, n) = 32768 (the specification, Domain walk).
 
 .. table:: Domain index
 
    ==========================  =================================  ==================================================
    Point                       Index                              Coordinates (u, v)
    ==========================  =================================  ==================================================
-   inner, row r, column c      {00, r[5:0], c[5:0]}               (f(c + 1, iu), f(r + 1, iv)); triangle: i for both
-   edge k, step a (0 < a < e)  {01, 0000, k[1:0], a[5:0]}         quad edge 0 (f(a, e0), 0), 1 (1, f(a, e1)),
-                                                                  2 (f(a, e2), 1), 3 (0, f(a, e3)); triangle edge 0
-                                                                  (f(a, e0), 0), 1 (1 - f(a, e1), f(a, e1)),
-                                                                  2 (0, f(a, e2))
+   inner, row r, column c      {00, r[5:0], c[5:0]}               (t(c + 1, iu), t(r + 1, iv)); triangle: i for both
+   edge k, step a (0 < a < e)  {01, 0000, k[1:0], a[5:0]}         quad edge 0 (t(a, e0), 0), 1 (1, t(a, e1)),
+                                                                  2 (t(a, e2), 1), 3 (0, t(a, e3)); triangle edge 0
+                                                                  (t(a, e0), 0), 1 (1 - t(a, e1), t(a, e1)),
+                                                                  2 (0, t(a, e2))
    corner k                    {10, 0000000000, k[1:0]}           quad (0, 0), (1, 0), (1, 1), (0, 1); triangle
                                                                   (0, 0), (1, 0), (0, 1)
    ==========================  =================================  ==================================================
+
+Release 1.0 gave every point the coordinate floor(a x 32768 / n). Release 1.1 differs from it only at a step
+a with 2a > n where a x 32768 / n is not an integer: there the coordinate is one LSB higher, since it is now
+rounded up. This holds for u and for v of inner points and of quad edge points. On triangle edge 1, where
+v = t(a, e1) and u = 32768 - v, such a step has v one LSB higher and u one LSB lower. Corners, the middle of an
+even factor, and every factor that divides 32768 (1, 2, 4, 8, 16, 32 and 64) keep the coordinates of release 1.0.
+A domain-shading unit that recomputes u and v from the factors must use t(a, n).
 
 Register ring
 -------------

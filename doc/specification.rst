@@ -75,14 +75,23 @@ Domain walk
 -----------
 
 Coordinates are unsigned 1.15 fixed point (0x8000 is 1.0). A point at step ``a`` of ``n`` has the coordinate
-f(a, n) = floor(a x 32768 / n), so the ends of every edge are exact. For a triangle, w = 1 - u - v is formed in
-fixed point, so it is exact too.
+
+- t(a, n) = floor(a x 32768 / n) when 2a <= n, and
+- t(a, n) = 32768 - t(n - a, n) when 2a > n.
+
+The ends of every edge are exact, the middle step of an even factor is exactly 0x4000, and t(a, n) + t(n - a, n)
+= 32768 at every step, so a point and its mirror image along an edge get weights that sum to exactly 1.0. The
+walker forms the floor with a reciprocal table that is rounded up, which gives the exact floor for every n up to
+64. For a triangle, w = 1 - u - v is formed in fixed point, so it is exact too.
+
+Release 1.0 used floor(a x 32768 / n) at every step. Release 1.1 gives the same coordinate wherever 2a <= n or
+a x 32768 / n is an integer, and one LSB more elsewhere (the interface specification lists the points).
 
 Quad domains
 ~~~~~~~~~~~~
 
 A quad has edge factors e0 (v = 0), e1 (u = 1), e2 (v = 1) and e3 (u = 0), and inside factors iu and iv. The
-inner grid has (iu - 1) x (iv - 1) points at (f(c + 1, iu), f(r + 1, iv)) for column c and row r. The ring
+inner grid has (iu - 1) x (iv - 1) points at (t(c + 1, iu), t(r + 1, iv)) for column c and row r. The ring
 between the outer edges and the inner grid is cut into four strips, one per edge, each stitched from the edge's
 e + 1 points to the matching side of the inner grid.
 
@@ -91,7 +100,7 @@ Triangle domains
 
 A triangle has corners (0, 0), (1, 0) and (0, 1) in (u, v), edge factors e0 (v = 0), e1 (w = 0) and e2 (u = 0),
 and one inside factor i. The inner triangle holds the points whose three barycentric steps are all at least 1,
-so its rows r = 0 to i - 3 hold i - 2 - r points at (f(c + 1, i), f(r + 1, i)). The outer ring is cut into three
+so its rows r = 0 to i - 3 hold i - 2 - r points at (t(c + 1, i), t(r + 1, i)). The outer ring is cut into three
 strips, one per edge.
 
 Stitching
@@ -103,7 +112,7 @@ emits one triangle. The walker advances the outer side when the inner side is ex
 every strip of a triangle). A tie
 is an inner step. A strip therefore has m + n triangles, and the two sides meet in order of their coordinates.
 The ends of an edge (steps 0 and m) are the domain's corners and take the corner's domain index. On triangle
-edge 1 the coordinates are u = 0x8000 - f(a, e1) and v = f(a, e1).
+edge 1 the coordinates are u = 0x8000 - t(a, e1) and v = t(a, e1), so u = t(e1 - a, e1).
 
 Band order
 ~~~~~~~~~~
@@ -181,11 +190,13 @@ Interpolation
 
 lerp(a, b, t) takes d = fma(a, -1, b) and returns fma(s, d, b) when hi is set and fma(s, d, a) otherwise. It
 returns a exactly at t = 0 and b exactly at t = 1, so the corners of a patch are its corner control points and
-the vertices on a patch edge depend only on that edge's control points. Two patches that run a shared edge in
-the same direction therefore give identical vertices along it. Where the neighbour runs the edge the other way,
-the coordinates (rounded down), the choice at t = 1/2 and the order of the triangle's terms can differ in the
-last bit; this is listed as an open weakness. The first level of a bicubic patch uses
+the vertices on a patch edge depend only on that edge's control points. The first level of a bicubic patch uses
 the same form with d computed once per patch by setup, so it issues in one cycle.
+
+Because the lane interpolates from the nearer end point, and fma(a, -1, b) is the exact negative of
+fma(b, -1, a), lerp(a, b, t) equals lerp(b, a, 1 - t) bit for bit whenever t is not 1/2. At t = 1/2 the result
+depends on the end point that the lane starts from. hi is therefore set at t = 0x4000 only on a patch edge whose
+orientation bit says so (see Shared edges).
 
 Bicubic patches
 ~~~~~~~~~~~~~~~
@@ -212,6 +223,81 @@ tri(Pw, Pu, Pv) = fma(v, Pv, fma(u, Pu, fma(w, Pw, +0))), which is exact at the 
 (six, three and one steps per coordinate) give the position. The normal is the quadratic PN normal of
 equation 2.5, accumulated in the order n200 w^2, n020 u^2, n002 v^2, n110 wu, n011 uv, n101 wv from products
 formed once per vertex. A vertex takes 114 operations.
+
+Shared edges
+~~~~~~~~~~~~
+
+A vertex on a patch edge gets the same position, bit for bit, as the vertex at the same point of any neighbour
+of the same patch type whose edge holds the same four control points, in either order and on any of its edges, at
+every edge factor from 1 to 64. Three rules give this. The symmetric coordinates above make a point's two edge
+weights sum to exactly 1.0 in both patches. The orientation bits make both quads start every interpolation at
+t = 1/2 from the same end. The triangle's corner order makes both triangles round the terms of the same corner
+first.
+
+The key of a control point is the 96-bit unsigned number formed by the bit patterns of x, y and z, x in the most
+significant word. A field that holds -0 (0x80000000) counts as +0 (0x00000000). Keys are compared as unsigned
+numbers, and the sign bit has no other meaning in them.
+
+A quad edge has a first corner at parameter 0 and a last corner at parameter 1, with the inner points between
+them in the same order:
+
+.. table:: Quad edges in parameter order
+
+   ======  =============  ============  ===========  ======================
+   Edge    Parameter      First corner  Last corner  Inner points
+   ======  =============  ============  ===========  ======================
+   0       u, at v = 0    P[0][0]       P[0][3]      P[0][1], P[0][2]
+   1       v, at u = 1    P[0][3]       P[3][3]      P[1][3], P[2][3]
+   2       u, at v = 1    P[3][0]       P[3][3]      P[3][1], P[3][2]
+   3       v, at u = 0    P[0][0]       P[3][0]      P[1][0], P[2][0]
+   ======  =============  ============  ===========  ======================
+
+Setup gives each quad edge k an orientation bit o_k. It is 1 when the first corner's key is larger than the last
+corner's. When the two corner keys are equal, it is 1 when the first inner point's key is larger than the second
+inner point's. When both pairs are equal the edge is a palindrome, which reads the same in both directions, and
+o_k is 0. The lane's hi bits are then
+
+- hi_u = (t_u > 0x4000), or t_u = 0x4000 and either (t_v = 0 and o_0) or (t_v = 0x8000 and o_2), and
+- hi_v = (t_v > 0x4000), or t_v = 0x4000 and either (t_u = 0x8000 and o_1) or (t_u = 0 and o_3).
+
+At t = 1/2 on an edge both patches therefore start each interpolation from the corner with the smaller key (or,
+with equal corners, from the end whose inner point has the smaller key). Away from the patch edges, and on
+triangles, hi is (t > 0x4000) as before.
+
+A triangle's corners are C0 = b300 (weight w), C1 = b030 (u) and C2 = b003 (v). Setup decides, for each pair of
+corners, which one comes first: the one with the smaller key. When the keys are equal, the corner whose
+neighbouring inner point on their common edge has the smaller key comes first. The inner points next to the
+corners are b210 (C0) and b120 (C1) on edge C0-C1, b021 (C1) and b012 (C2) on edge C1-C2, and b102 (C2) and
+b201 (C0) on edge C2-C0. When those are equal too, the edge is a palindrome and the corner with the lower index
+comes first. The three decisions give the order (c0, c1, c2) of the corners. If they form a cycle, which needs
+three equal corner keys, the order is C0, C1, C2.
+
+The triangle is then evaluated with its corners relabelled: c0 takes the place of the w corner, c1 of the u
+corner and c2 of the v corner. Control point b_ijk of the program reads the point whose weights are
+c0^i c1^j c2^k in the patch as loaded, and normal point n_ijk likewise, so every chain of the program runs
+unchanged on relabelled points. The constant buffer is loaded in the order of the input, and the relabelling is
+applied to the point field of its read address. Each lane takes the weights (w, u, v) of (c0, c1, c2) in the
+same way. On a shared edge both triangles then round the term of the corner with the smaller key first, and
+the third corner's weight is zero.
+
+The orientation bits and the corner order are computed by setup while the points stream in, with one 96-bit
+comparator, and they switch with the constant buffer, so they apply to every group of their patch. The
+evaluation chains, their length and the throughput are those of release 1.0.
+
+The rule does not cover these cases, in which a shared edge can still differ in the last bit:
+
+- a zero coordinate may be +0 in one patch and -0 in the other, because a product of +0 turns a -0 addend into +0
+  and the two patches add in different orders;
+- control points that are not finite, or whose differences overflow, because infinity times a weight of zero
+  gives NaN at one end;
+- a quad edge shared with a triangle edge, because the two patch types use different operations;
+- normals, which depend on the control points off the edge;
+- a triangle whose three corner keys are equal and whose inner points order its corners in a cycle, which falls
+  back to the order C0, C1, C2.
+
+Positions away from the edges and every normal can differ in the last bits from release 1.0, because the
+coordinates, the start point at t = 1/2 and the triangle's term order have changed. The reference model gives
+them exactly.
 
 Evaluation hardware
 -------------------
