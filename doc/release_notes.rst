@@ -3,7 +3,7 @@ Release notes, patch evaluator 1.0
 
 Release 1.0 is the first hand-off of the patch evaluator to chip integration: one flat ASAP7 block of 58,459
 synthesized cells (64,580 placed) and 14 SRAM macros, 237.222 x 148.500 um, at 900 MHz on the seven-layer
-stack. The release commit carries the tag ``v1.0``. Its RTL is the one frozen at commit 79fb269, and its layout
+stack. The release commit is 1f893d4. Its RTL is the one frozen at commit 79fb269, and its layout
 is the one of commit 9d6e863, because no flow input changed after that commit.
 
 What is signed off

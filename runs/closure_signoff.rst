@@ -115,7 +115,7 @@ of 260.3 ps); it stays within the 80 ps of the specification.
 Release runs
 ------------
 
-Run 14 ran the whole sign-off with ``--release`` at commit 1f893d4, the release commit (tag ``v1.0``), on the
+Run 14 ran the whole sign-off with ``--release`` at commit 1f893d4, the release commit, on the
 layout of run 13 in the main build folder (``signoff run signoff/patch_evaluator.toml --release -j 6``). No flow
 input changed between 9d6e863 and 1f893d4.
 

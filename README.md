@@ -20,7 +20,7 @@ layout; see `runs/closure_signoff.rst`. Its figures are the record in `runs/sign
 frozen outline as settings, the bus pins in bit order, M6 straps of 0.544 um, scan chains restitched by clock-tree
 leaf and hold repair by need. The hand-off views (`make handoff`) were tried in a top-level trial (`make trial`,
 `runs/top_trial.rst`), which reached every pin, joined every supply strap and met every interface at SS and FF.
-Release 1.0 is commit 1f893d4 (tag `v1.0`): there the whole sign-off with `--release` gave SIGNOFF PASS (29
+Release 1.0 is commit 1f893d4: there the whole sign-off with `--release` gave SIGNOFF PASS (29
 passed, the record check among them), and `make signoff` from a fresh clone with an empty build folder rebuilt the
 same final DEF, byte for byte, gave SIGNOFF PASS and passed every own check in 37 minutes (runs 14 and 15). See
 `doc/release_notes.rst`. The table's figures are those of run 13, which runs 14 and 15 repeated.
