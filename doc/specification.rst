@@ -292,6 +292,9 @@ The rule does not cover these cases, in which a shared edge can still differ in 
   gives NaN at one end;
 - a quad edge shared with a triangle edge, because the two patch types use different operations;
 - normals, which depend on the control points off the edge;
+- a triangle edge whose two corners have equal keys and whose two inner points have equal keys (a palindrome),
+  because each patch then puts its own lower-index corner first, and the terms of the two equal corners are
+  rounded in opposite orders when the neighbour runs the edge the other way (a quad palindrome matches);
 - a triangle whose three corner keys are equal and whose inner points order its corners in a cycle, which falls
   back to the order C0, C1, C2.
 
