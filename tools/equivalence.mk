@@ -8,13 +8,16 @@ EQUIV_TOOL ?= eqcheck
 EQUIV_BUILD ?= build/equiv
 EQUIV_RUN := $(EQUIV_BUILD)/run
 EQUIV_BAD := $(EQUIV_BUILD)/bad
+EQUIV_FMA := $(EQUIV_BUILD)/fma
 EQUIV_TOP ?= $(FLOW_TOP)
 EQUIV_RTL ?= $(FLOW_RTL)
 EQUIV_DB ?= $(FLOW_BUILD)/scan_stitch.odb
 EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
 EQUIV_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_TOP).v
+EQUIV_FMA_NETLIST ?= $(EQUIV_RUN)/in/$(EQUIV_TOP).v
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
+EQUIV_FMA_BUDGET_S ?= 3600
 EQUIV_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # Scan is held off and its outputs leave both designs, because the RTL ties scan_out low
@@ -37,10 +40,11 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
 # in the resolved folder and reads everything from in/ below it.
 equiv_real = $$(mkdir -p $(1)/in && realpath $(1))
 
-.PHONY: equiv equiv-bad equiv-clean
+.PHONY: equiv equiv-bad equiv-fma equiv-clean
 
 equiv: $(EQUIV_DB) $(EQUIV_RUN)/summary.txt
 equiv-bad: $(EQUIV_BAD)/summary.txt
+equiv-fma: $(EQUIV_FMA)/summary.txt
 equiv-clean:
 	rm -rf $(EQUIV_BUILD)
 
@@ -94,3 +98,10 @@ $(EQUIV_BAD)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v t
 	cp $$run/job.yaml $$work/job.yaml && \
 	python3 tools/eqcheck_mutant.py $$run/in/$(EQUIV_TOP).v $$work/in/$(EQUIV_TOP).v
 	$(call equiv_check,$(EQUIV_BAD),1)
+
+# Each pe_fma instance is cut from the netlist at its operand registers and compared with the
+# RTL of pe_fma, every register brought out as an output on both sides. A gate swapped before
+# one partial-product register must then be found.
+$(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) rtl/pe_fma.sv tools/eqcheck_fma.py
+	python3 tools/eqcheck_fma.py --netlist $(EQUIV_FMA_NETLIST) --work $(EQUIV_FMA) \
+	    --threads $(EQUIV_THREADS) --budget $(EQUIV_FMA_BUDGET_S) --summary $@.new && mv $@.new $@
