@@ -168,5 +168,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,130.6
      - ``closure_signoff.rst``
+   * - 16
+     - FMA units against ``pe_fma``, register by register, placed and final netlists
+     - d85ccfe
+     - (equivalence only)
+     -  
+     -  
+     -  
+     -  
+     -  
+     - ``fma_equivalence.rst``
 
 .. [1] From a trial global route outside the flow.
