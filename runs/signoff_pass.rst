@@ -70,8 +70,9 @@ Notes the command printed, which are not failures: paths that touch the SRAM mac
 timing views and are estimates; one set of RC rules serves the slow and the fast corner; the DRC deck ran on 72
 of the die's 360 windows and 36,762 markers fell in rules that stock blocks also break; LVS traced metal and vias
 to the cells' pins with no device extracted, and took the SRAM macros as black boxes; equivalence and the RTL
-comparison held ``scan_en`` at 0, and 479 of 50,244 RTL compare points (FMA partial products) rest on 20,000
-random cycles instead of a proof.
+comparison held ``scan_en`` at 0, and 479 of 50,244 RTL compare points rest on 20,000 random cycles instead of
+a proof. On the later layout of release 1.0 the same check leaves 471 points, of which 306 are FMA registers,
+125 lane operand registers, 38 walker products and 2 sequencer parameters (the record FMA equivalence).
 
 The project's own checks on the same final layout (``make own-checks CHECK_DEF=build/flow/final/patch_evaluator.def``)
 passed: the four-state reset run on the RTL and on the final netlist (three seeds each), the scan shift through
