@@ -170,7 +170,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - ``closure_signoff.rst``
    * - 16
      - FMA units against ``pe_fma``, register by register, placed and final netlists
-     - d85ccfe
+     - 9213229
      - (equivalence only)
      -  
      -  

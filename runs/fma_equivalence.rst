@@ -50,7 +50,7 @@ behind them. The setup FMA unit takes its operands from the point store and -1.0
 Unit check
 ----------
 
-``make equiv-fma`` (commit d85ccfe) proves each FMA unit against the RTL of ``pe_fma`` register by register. It
+``make equiv-fma`` (commit 9213229) proves each FMA unit against the RTL of ``pe_fma`` register by register. It
 cuts each instance out of the netlist at its operand registers, ``fma_in_valid`` and the core reset
 synchronizer, holds scan off by tying the scan pins of its flip-flops low, and brings every register out as an
 output on both sides. Each of the 448 register bits is then a compare point, so the RTL must start in the
