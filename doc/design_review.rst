@@ -6,7 +6,8 @@ below was shown with a failing case, and the plan was changed. A second reading 
 R5. The changed plan (every vertex looked up, three constant-buffer ports, exact interpolation, setup with its
 own FMA) was reviewed again in the same way from the requirements and the specification alone, which added
 cases C1 to C6. The plan of release 1.1, which makes shared edges match in both directions (case C3), was
-reviewed in the same way, which added cases 16 to 19. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
+reviewed in the same way, which added cases 16 to 19. In release 1.1 the tests ``directed_quad`` and
+``directed_tri`` run together as the run ``directed``, and ``shared_edge`` is a run of its own. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
 shows the fault is gone.
 
 .. list-table:: Findings
