@@ -280,8 +280,14 @@ applied to the point field of its read address. Each lane takes the weights (w, 
 same way. On a shared edge both triangles then round the term of the corner with the smaller key first, and
 the third corner's weight is zero.
 
-The orientation bits and the corner order are computed by setup while the points stream in, with one 96-bit
-comparator, and they switch with the constant buffer, so they apply to every group of their patch. The
+Setup computes the orientation bits and the corner order with one 96-bit comparator while the points stream
+in. Its operands come from the store's read data and from the constant buffer's first points, which are loaded
+a cycle after each row is read. A quad's compares end before setup hands the patch to the walker. A
+triangle's order is ready two cycles after the hand-over, which is the earliest cycle in which a group of its
+misses can issue. An assertion in the sequencer checks this in every simulation. The sequencer takes the order
+with each group as it issues, so a quad's last group and the next triangle's first can overlap in the
+pipeline. The triangle's weights follow the order through the program word's parameter selects, and port A of
+the constant buffer reads through one relabelling table per order, ahead of the read stage's register. The
 evaluation chains, their length and the throughput are those of release 1.0.
 
 The rule does not cover these cases, in which a shared edge can still differ in the last bit:
