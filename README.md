@@ -61,6 +61,11 @@ Open items and known weaknesses:
 - Hold at FF has 4.1 ps of slack. A top level that times the block flat may read hold inside it a few ps
   worse, so it should check the block's paths once flat. The skew of the project's clock report, 70.7 ps of the
   80 ps allowed, comes from the macro clock pins, which now hang one tree level above their leaves.
+- The project's own equivalence step (`make equiv`, run by CI) proves the outputs, the macro pins and the clock
+  gates of the placed netlist, but pairs no register, so it lets the RTL start in any state that matches. The
+  sign-off command's `rtl` check pairs every register and leaves 471 of 50,244 points on random runs. `make
+  equiv-fma` proves the 306 of them inside the FMA units register by register; the 165 lane operand, walker and
+  sequencer points stay on random runs (`runs/fma_equivalence.rst`).
 - The hand-off timing models carry no derate on their clock-to-output arcs and no bound on the reset pins; the
   integration notes say how the port timing table allows for both.
 - Two mutants survive (of 50, sign-off `mutants` at d074787), and neither was proved equivalent. One ties the
