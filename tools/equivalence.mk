@@ -10,6 +10,7 @@ EQUIV_RUN := $(EQUIV_BUILD)/run
 EQUIV_BAD := $(EQUIV_BUILD)/bad
 EQUIV_FMA := $(EQUIV_BUILD)/fma
 EQUIV_TOP ?= $(FLOW_TOP)
+EQUIV_DESIGN ?= design.json
 EQUIV_RTL ?= $(FLOW_RTL)
 EQUIV_DB ?= $(FLOW_BUILD)/scan_stitch.odb
 EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
@@ -18,7 +19,7 @@ EQUIV_FMA_NETLIST ?= $(EQUIV_RUN)/in/$(EQUIV_TOP).v
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 EQUIV_FMA_BUDGET_S ?= 3600
-EQUIV_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+EQUIV_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(EQUIV_DESIGN)"))["clocks"]))')
 
 # Scan is held off and its outputs leave both designs, because the RTL ties scan_out low
 # and the chains only exist after stitching.
@@ -49,7 +50,7 @@ equiv-clean:
 	rm -rf $(EQUIV_BUILD)
 
 # reference from the RTL
-$(EQUIV_RUN)/in/$(EQUIV_TOP).ref.v: $(EQUIV_RTL) design.json tools/equivalence.mk
+$(EQUIV_RUN)/in/$(EQUIV_TOP).ref.v: $(EQUIV_RTL) $(EQUIV_DESIGN) tools/equivalence.mk
 	work=$(call equiv_real,$(EQUIV_RUN)); \
 	$(SYNTH_TOOL) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
