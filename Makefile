@@ -21,6 +21,7 @@ include flow/flow.mk
 -include tools/equivalence.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
+-include flow/eco.mk
 
 # Reference model self-tests
 model:
