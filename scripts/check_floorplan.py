@@ -75,7 +75,9 @@ def nets(path):
     connections = {}
     for statement in statements(path, "NETS"):
         name = statement.split()[1]
-        connections[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        # the pins come before the first option, such as the wires of a routed net
+        head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        connections[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     return connections
 
 
@@ -135,6 +137,7 @@ def main():
     parser.add_argument("build", nargs="?", default="build/flow")
     parser.add_argument("--settings", default="flow/settings")
     parser.add_argument("--limits", default="signoff/patch_evaluator.limits.toml")
+    parser.add_argument("--placed", help="placed or routed DEF to check (default: the build's scan_stitch.def)")
     args = parser.parse_args()
     build = Path(args.build)
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -179,7 +182,7 @@ def main():
     print(f"check_floorplan: info starting utilization {100.0 * start_area / core_area:.2f}% on the frozen core")
 
     # macros of the placed design
-    placed = build / "scan_stitch.def"
+    placed = Path(args.placed) if args.placed else build / "scan_stitch.def"
     print(f"check_floorplan: reading {placed}")
     cells = components(placed)
     macros = {name: entry for name, entry in cells.items() if entry[0] in macro_masters}
@@ -272,6 +275,27 @@ def main():
             net = net_of.get((owner, inputs[0]))
         return None
 
+    # A routed layout has port buffers, hold buffers and the inverter pairs of repair between
+    # the flops of a chain, which the trace passes through.
+    def chain_next(net, scan_out):
+        queue, seen_nets = [net], set()
+        while queue:
+            current = queue.pop(0)
+            if current is None or current in seen_nets:
+                continue
+            seen_nets.add(current)
+            terminals = connections.get(current, [])
+            if ("PIN", scan_out) in terminals:
+                return "PIN"
+            following = [owner for owner, pin in terminals if pin == "SI"]
+            if following:
+                return following[0] if len(following) == 1 else None
+            for owner, pin in terminals:
+                master = cells.get(owner, ("",))[0]
+                if owner != "PIN" and re.match(r"(BUF|HB|INV)", master) and directions[master].get(pin) == "INPUT":
+                    queue.append(net_of.get((owner, "Y")))
+        return None
+
     scan_flops = {name for name, entry in cells.items() if entry[0].startswith("SDFH")}
     seen = set()
     chains = sorted(int(m.group(1)) for m in (re.match(r"scan_in\[(\d+)\]", name) for name in ports) if m)
@@ -279,15 +303,16 @@ def main():
     for chain in chains:
         net = ports[f"scan_in[{chain}]"]["net"]
         flops = []
+        ended = False
         while net is not None and len(flops) <= len(scan_flops):
-            if ("PIN", f"scan_out[{chain}]") in connections.get(net, []):
+            following = chain_next(net, f"scan_out[{chain}]")
+            if following == "PIN":
+                ended = True
                 break
-            following = [owner for owner, pin in connections.get(net, []) if pin == "SI"]
-            if len(following) != 1:
+            if following is None:
                 break
-            flops.append(following[0])
-            net = net_of.get((following[0], "QN"))
-        ended = net is not None and ("PIN", f"scan_out[{chain}]") in connections.get(net, [])
+            flops.append(following)
+            net = net_of.get((following, "QN"))
         clocks = {clock_of(flop) for flop in flops}
         expected = "ring_clk" if chain == 16 else "core_clk"
         need(ended and flops, f"chain {chain}: {len(flops)} flops from scan_in[{chain}] to scan_out[{chain}]")
