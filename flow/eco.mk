@@ -110,6 +110,13 @@ $(ECO_FINAL_GDS): $(ECO_BUILD)/gds.sum
 	$(call eco_logged,$(KLAYOUT_PYTHON) flow/gds.py --def $(ECO_FINAL_DEF) --top $(FLOW_TOP) --tech $(PLATFORM_LYT) \
 	    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@,gds)
 
+# Frozen table of the change's sign-off, from the final DEFs of release 1.0 and of the change.
+# The table is committed, so that the exceptions can be read with their reasons.
+ECO_FROZEN := signoff/patch_evaluator_eco.frozen.toml
+.PHONY: eco-frozen
+eco-frozen: $(ECO_FINAL_DEF) $(FINAL_DEF)
+	$(PYTHON) flow/eco/frozen.py --start $(FINAL_DEF) --final $(ECO_FINAL_DEF) --out $(ECO_FROZEN)
+
 # Project checks on the change's layout. Each runs even when an earlier one fails, and the
 # target fails if any of them did.
 ECO_CHECKS := eco-scan-shift eco-xprop eco-xprop-netlist eco-slvt eco-clock eco-straps eco-gds-layers \
