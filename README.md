@@ -122,6 +122,10 @@ Other targets:
 | `make reports` | the clock arrival, port timing, scan enable, top-level power and pin tables of the integration notes, and the path record `runs/signoff_paths.rst`, after `make signoff` and `make handoff` |
 | `make hold-report` | the hold buffers of the final layout by class, mode and corner |
 | `make maps doc-pictures` | the README picture and the unit, congestion and IR-drop maps in `runs/` |
+| `make eco-src`, `make eco-synth` | the ECO of release 1.1: the sources with the patches of `eco/` applied, in `build/eco/src/`, and their netlist |
+| `make eco` | the ECO's layout on the routed 1.0 database, to its final views and GDS in `build/eco/final/` (see `flow/README.rst`) |
+| `make eco-checks` | the project's own checks on the ECO's layout, and the equivalence of its netlist and the patched RTL |
+| `make eco-frozen` | the frozen table of the ECO's sign-off configuration, `signoff/patch_evaluator_eco.frozen.toml` |
 
 A stage is redone only when the content of its inputs changes.
 
