@@ -34,7 +34,20 @@ timing_summary eco_groute
 # route in detail, with the macros' pin edges blocked as in the first route
 set pin_edge_blockages [block_macro_pin_edges]
 set_thread_count $DETAILED_ROUTE_THREADS
-detailed_route -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
+set failed [catch {detailed_route -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1} message]
+
+# The route of changed nets between old wires can stop on a pin that it finds no access to, on a
+# net that the change did not touch (DRT-1231 in OpenROAD), or end with violations. Every signal
+# wire then goes, and the whole design is routed again on the global routes.
+if {$failed || [detailed_route_num_drvs] > 0} {
+    puts "route: the route of the changed nets failed ([expr {$failed ? $message : "[detailed_route_num_drvs] violations"}]), routing every net again"
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $REPORTS_DIR/route_drc.rpt -verbose 1
+}
 foreach blockage $pin_edge_blockages {
     odb::dbObstruction_destroy $blockage
 }
