@@ -69,6 +69,59 @@ def point_of(text, golden):
     return None
 
 
+def run_job(args, workdir, tag, extra):
+    """Run eqcheck on in/golden.v and in/candidate.v, and return its exit code and report."""
+    constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.constant))
+    quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
+    lines = [
+        "input_paths:",
+        "  - ['in/golden.v']",
+        "  - ['in/candidate.v']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(args.lib)}",
+        "registers: paired",
+        "mode: strict",
+        f"clock: {quoted(args.clock)}",
+        "max_reported_differences: 100000",
+        f"threads: {args.threads}",
+        f"budget_wall_s: {args.budget}",
+        f"report_json: {tag}.json",
+        f"log_file: {tag}.log",
+    ] + extra
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
+    if constants:
+        lines.append(f"constants: {{{constants}}}")
+    (workdir / f"{tag}.yaml").write_text("\n".join(lines) + "\n")
+    (workdir / f"{tag}.json").unlink(missing_ok=True)
+    with open(workdir / f"{tag}.out", "w") as handle:
+        status = subprocess.run(["eqcheck", "--config", f"{tag}.yaml"], cwd=workdir, stdout=handle,
+                                stderr=subprocess.STDOUT).returncode
+    try:
+        report = json.loads((workdir / f"{tag}.json").read_text())
+    except (OSError, ValueError):
+        report = {}
+    return status, report
+
+
+def fail(report, status, workdir, tag):
+    for reason in report.get("reasons", []):
+        say(f"  {str(reason)[:300]}")
+    sys.exit(f"eqcheck_changes: FAIL, exit {status} ({VERDICTS.get(status, 'unknown')}), see {workdir / (tag + '.out')}")
+
+
+def new_points(texts, golden, opened):
+    """The flow's points of the checker's point names that are not open yet."""
+    fresh = []
+    for text in texts:
+        points = point_of(text, golden)
+        if points is None:
+            sys.exit(f"eqcheck_changes: FAIL, cannot place the point {text}")
+        fresh += [point for point in points if point not in opened and point not in fresh]
+    return fresh
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
@@ -123,62 +176,33 @@ def main():
         write_verilog(golden, workdir / "in" / "golden.v", args.top)
         write_verilog(candidate, workdir / "in" / "candidate.v", args.top)
 
-        # job
-        constants = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in args.constant))
-        quoted = lambda items: "[" + ", ".join(f"'{item}'" for item in items) + "]"
-        lines = [
-            "input_paths:",
-            "  - ['in/golden.v']",
-            "  - ['in/candidate.v']",
-            f"verilog_design1_top: '{args.top}'",
-            f"verilog_design2_top: '{args.top}'",
-            f"liberty_files: {quoted(args.lib)}",
-            "registers: paired",
-            "mode: strict",
-            f"clock: {quoted(args.clock)}",
-            "max_reported_differences: 100000",
-            f"threads: {args.threads}",
-            f"budget_wall_s: {args.budget}",
-            "report_json: report.json",
-            "log_file: eqcheck.log",
-        ]
-        if len(args.clock) > 1:
-            lines.append("control_rule: off")
-        if constants:
-            lines.append(f"constants: {{{constants}}}")
-        (workdir / "job.yaml").write_text("\n".join(lines) + "\n")
-
-        # run
-        say(f"round {round_number}: {len(opened)} points open, running eqcheck in {workdir}")
-        (workdir / "report.json").unlink(missing_ok=True)
-        with open(workdir / f"round{round_number}.out", "w") as handle:
-            status = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=workdir, stdout=handle,
-                                    stderr=subprocess.STDOUT).returncode
-        say(f"round {round_number}: exit {status} ({VERDICTS.get(status, 'unknown')}) after {time.time() - started:.0f} s")
+        # A sweep (search: points) lists in seconds every point that seems to differ or stays
+        # undecided; all of them are opened. Once a sweep lists none, the full proof must pass.
+        say(f"round {round_number}: {len(opened)} points open, sweeping in {workdir}")
+        status, report = run_job(args, workdir, f"round{round_number}_sweep", ["search: points"])
+        listed = [text.split(None, 1) for reason in report.get("reasons", []) if reason.get("code") == "points-left"
+                  for text in reason.get("objects", [])]
+        if status == 2 and listed:
+            fresh = new_points([text for _, text in listed], golden_base, opened)
+            say(f"round {round_number}: the sweep lists {len(listed)} points, {len(fresh)} of them new")
+            if fresh:
+                opened += fresh
+                continue
+        elif status not in (0, 1, 2):
+            fail(report, status, workdir, f"round{round_number}_sweep")
+        status, report = run_job(args, workdir, f"round{round_number}", [])
+        say(f"round {round_number}: proof exit {status} ({VERDICTS.get(status, 'unknown')}) "
+            f"after {time.time() - started:.0f} s")
         if status == 0:
             break
-        try:
-            report = json.loads((workdir / "report.json").read_text())
-        except (OSError, ValueError) as error:
-            sys.exit(f"eqcheck_changes: FAIL, no report after exit {status}: {error}")
 
         # Differences are changed points. No answer fails, since an undecided point may differ.
         if status != 1:
-            for reason in report.get("reasons", []):
-                say(f"  {reason}")
-            sys.exit(f"eqcheck_changes: FAIL, exit {status} (see {workdir / f'round{round_number}.out'})")
-        found = [item["golden"] for item in report.get("comparison", {}).get("differences", [])]
-        fresh = []
-        for text in found:
-            points = point_of(text, golden_base)
-            if points is None:
-                sys.exit(f"eqcheck_changes: FAIL, cannot place the point {text}")
-            fresh += [point for point in points if point not in opened and point not in fresh]
+            fail(report, status, workdir, f"round{round_number}")
+        fresh = new_points([item["golden"] for item in report.get("comparison", {}).get("differences", [])],
+                           golden_base, opened)
         if not fresh:
-            for reason in report.get("reasons", []):
-                say(f"  {reason}")
-            sys.exit(f"eqcheck_changes: FAIL, exit {status} with no new point to open "
-                     f"(see {workdir / f'round{round_number}.out'})")
+            fail(report, status, workdir, f"round{round_number}")
         say(f"round {round_number}: {len(fresh)} more points differ")
         opened += fresh
     else:
