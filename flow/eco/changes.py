@@ -196,7 +196,10 @@ def main():
     # every other point equal, only the points that it found to differ stay changed.
     if args.differ:
         differ = {line.strip() for line in Path(args.differ).read_text().splitlines() if line.strip()}
-        unknown = differ - {point_text(key) for key in changed}
+        # The checker compares a clock gate's enable and test pins as one point.
+        gates = {key[1] for key in changed if key[0] == "clock_gate"}
+        unknown = {text for text in differ - {point_text(key) for key in changed}
+                   if not (text.startswith("clock_gate ") and text.split()[1] in gates)}
         if unknown:
             sys.exit(f"eco_changes: FAIL, the checker found differences in points of equal structure: "
                      f"{sorted(unknown)[:5]}")
