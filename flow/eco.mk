@@ -94,11 +94,11 @@ $(ECO_BUILD)/%.odb: PNR_THREADS := $(ECO_THREADS)
 $(ECO_BUILD)/%.odb:
 	$(call eco_logged,$(call run_eco_pnr,flow/eco/$*.tcl),$*)
 
-# timing repair on extracted wires and the final views, by the first layout's own stages
-ECO_INPUTS_eco := $(BACKEND_COMMON) $(ECO_TECH_FILES) flow/eco.tcl flow/settings/backend_route.tcl \
-    flow/settings/backend_eco.tcl $(ECO_BUILD)/route.odb
+# timing repair on extracted wires, then the final views by the first layout's own stages
+ECO_INPUTS_eco := $(ECO_COMMON) $(BACKEND_COMMON) flow/eco/repair.tcl flow/settings/backend_route.tcl \
+    $(ECO_BUILD)/route.odb
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.sum
-	$(call eco_logged,$(call run_eco_pnr,flow/eco.tcl),eco)
+	$(call eco_logged,$(call run_eco_pnr,flow/eco/repair.tcl),repair)
 
 ECO_INPUTS_final := $(BACKEND_COMMON) $(ECO_TECH_FILES) flow/final.tcl $(ECO_BUILD)/eco.odb
 $(ECO_FINAL_VIEWS): PNR_THREADS := $(ECO_THREADS)

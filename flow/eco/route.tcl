@@ -29,7 +29,88 @@ puts "route: [llength $unrouted] nets to route"
 # sound wires that are there and routes the rest.
 global_route -congestion_report_file $REPORTS_DIR/route_congestion.rpt
 estimate_parasitics -global_routing
+timing_summary eco_groute_first
+
+# record each cell's master and place and each net's pins, to find what the repair touches
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets [$net getName] [net_pins $net]
+    }
+}
+
+# Repair limits, setup and hold on the global routes, as the first route does. The new cones come
+# from synthesis, which sized them for wires by fanout alone. Cells of the first layout are held
+# as they are and locked in place, so that the repair sizes and buffers the change alone and moves
+# no old cell to make room for a buffer.
+set new_cells {}
+foreach name [eco_read_names $ECO_BUILD/cones_added.txt] {
+    dict set new_cells $name 1
+}
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
+        lappend held [$inst getName]
+    }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN {*}$ECO_SETUP_REPAIR_OPTIONS
+repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+foreach name $held {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setDoNotTouch 0
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Legalize with every cell of an unchanged master locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} continue
+    if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# the nets whose pins the repair changed or moved lose their wires, and are routed globally again
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        eco_touch [$iterm getNet]
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+        eco_touch $net
+    }
+}
+puts "route: repair touched [eco_unroute_touched $block] nets"
+global_route -end_incremental -congestion_report_file $REPORTS_DIR/route_congestion_repaired.rpt
+estimate_parasitics -global_routing
 timing_summary eco_groute
+report_checks -path_delay max -group_path_count 5 -digits 1 > $REPORTS_DIR/groute_paths.rpt
 
 # route in detail, with the macros' pin edges blocked as in the first route
 set pin_edge_blockages [block_macro_pin_edges]
