@@ -290,7 +290,8 @@ proc clock_root {source name} {
     }
     error "clock source $source $name is neither a port nor a clock gate"
 }
-set hung 0
+set groups {}
+set tree_leaves {}
 foreach edit $edits {
     lassign $edit kind name
     if {$kind eq "register"} {
@@ -308,14 +309,138 @@ foreach edit $edits {
     if {$leaf eq ""} {
         error "no leaf of $source $root for [$inst getName]"
     }
+    dict lappend groups [$leaf getName] $inst
+    dict set tree_leaves [$leaf getName] $leaves
+}
+
+proc hang {inst net} {
     set clock_pin [$inst findITerm CLK]
     eco_touch [$clock_pin getNet]
     $clock_pin disconnect
-    $clock_pin connect $leaf
-    eco_touch $leaf
-    incr hung
+    $clock_pin connect $net
+    eco_touch $net
 }
-puts "cones: $hung registers hung on clock leaves"
+
+# Cut a group of registers in halves across its longer side until each part fits a leaf.
+proc clusters {insts size} {
+    if {[llength $insts] <= $size} {
+        return [list $insts]
+    }
+    set xs [lmap inst $insts {lindex [eco_center $inst] 0}]
+    set ys [lmap inst $insts {lindex [eco_center $inst] 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap item [lsort -integer -index 0 [lmap inst $insts {list [lindex [eco_center $inst] $index] $inst}]] {
+        lindex $item 1
+    }]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+}
+
+# Leaf buffer nearest to a point, among the drivers of a clock's leaves.
+proc nearest_leaf_buffer {leaves x y} {
+    set best ""
+    set best_distance ""
+    foreach net $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [eco_center [$driver getInst]] buffer_x buffer_y
+        set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$driver getInst]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# A leaf takes its new registers while it stays within the tree's cluster size. Beyond that the
+# new registers are cut into compact clusters of that size, each on a leaf buffer of its own: a
+# twin of the nearest leaf buffer of the same clock, fed from that buffer's net, so that it clocks
+# them at the same level of the tree.
+set hung 0
+set clock_buffers 0
+set new_leaves {}
+dict for {leaf_name insts} $groups {
+    set leaf [$block findNet $leaf_name]
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    set driver [$leaf getFirstOutput]
+    if {$sinks + [llength $insts] <= $ECO_LEAF_SINKS_ADDED || $driver eq "NULL"
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        foreach inst $insts {
+            hang $inst $leaf
+            incr hung
+        }
+        continue
+    }
+    foreach chunk [clusters $insts $ECO_LEAF_SINKS] {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $chunk {
+            lassign [eco_center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $chunk]}]
+        set y [expr {$sum_y / [llength $chunk]}]
+        set twin [nearest_leaf_buffer [dict get $tree_leaves $leaf_name] $x $y]
+        set feed [[$twin getFirstInput] getNet]
+        incr clock_buffers
+        set buffer [odb::dbInst_create $block [$twin getMaster] "${ECO_PREFIX}clock_buffer_$clock_buffers"]
+        set net [odb::dbNet_create $block "${ECO_PREFIX}clock_$clock_buffers"]
+        $net setSigType CLOCK
+        [$buffer getFirstInput] connect $feed
+        [$buffer getFirstOutput] connect $net
+        eco_touch $feed
+        foreach inst $chunk {
+            hang $inst $net
+            incr hung
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        dict lappend new_leaves [$feed getName] $buffer
+    }
+}
+
+# A net above the leaves that takes more than a few new leaf buffers would clock all its leaves
+# late. Those new buffers then get a branch of their own: a twin of the net's driver, fed from the
+# net above it, so that the new leaves stay at the depth of the old ones.
+set branches 0
+dict for {feed_name buffers} $new_leaves {
+    if {[llength $buffers] <= $ECO_FEED_ADDED} continue
+    set feed [$block findNet $feed_name]
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set twin [$driver getInst]
+    set above [[$twin getFirstInput] getNet]
+    incr branches
+    set branch [odb::dbInst_create $block [$twin getMaster] "${ECO_PREFIX}clock_branch_$branches"]
+    set net [odb::dbNet_create $block "${ECO_PREFIX}clock_branch_$branches"]
+    $net setSigType CLOCK
+    [$branch getFirstInput] connect $above
+    [$branch getFirstOutput] connect $net
+    eco_touch $above
+    set sum_x 0
+    set sum_y 0
+    foreach buffer $buffers {
+        set input [$buffer getFirstInput]
+        $input disconnect
+        $input connect $net
+        lassign [eco_center $buffer] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $branch setLocation [expr {$sum_x / [llength $buffers]}] [expr {$sum_y / [llength $buffers]}]
+    $branch setPlacementStatus PLACED
+    lappend added $branch
+}
+puts "cones: $hung registers hung on clock leaves, $clock_buffers new leaf buffers on $branches new branches"
 
 # supply pins, wires of the touched nets, and the lists for the later stages
 global_connect
