@@ -15,6 +15,8 @@ PATH_KEYS = ["files", "inc", "spec", "model"]
 BENCH_PATH_KEYS = ["files", "inc", "data"]
 # the testbench reads its cases from here unless +case_dir names another folder
 CASE_FOLDER = "tests/cases"
+# writes every case of the testbench from the reference model, into the copy's own case folder
+CASE_GENERATOR = "model/gen_cases.py"
 
 
 def say(text):
@@ -69,6 +71,18 @@ def main():
     for patch in map(Path, args.patches):
         say(f"applying {patch}")
         apply(patch, out)
+
+    # The cases are the model's output, so a patch carries the model and its generator but not the
+    # cases. They are written again from the patched model; on the 1.0 sources this gives the
+    # committed cases unchanged.
+    generator = out / CASE_GENERATOR
+    if generator.exists():
+        say(f"writing the cases with {generator}")
+        result = subprocess.run([sys.executable, str(generator)], capture_output=True, text=True)
+        if result.returncode != 0:
+            print(result.stdout[-2000:], result.stderr[-2000:])
+            sys.exit(f"eco_sources: FAIL, {generator} exited {result.returncode}")
+        say(f"  {len(result.stdout.splitlines())} lines from the generator, cases in {out / CASE_FOLDER}")
 
     # Point the design's paths into the copy, so that a run from the project's root reads the
     # patched RTL and testbench. The testbench gets the patched cases through +case_dir, since it
