@@ -421,7 +421,7 @@ dict for {feed_name buffers} $new_leaves {
     set above [[$twin getFirstInput] getNet]
     incr branches
     set branch [odb::dbInst_create $block [$twin getMaster] "${ECO_PREFIX}clock_branch_$branches"]
-    set net [odb::dbNet_create $block "${ECO_PREFIX}clock_branch_$branches"]
+    set net [odb::dbNet_create $block "${ECO_PREFIX}clock_trunk_$branches"]
     $net setSigType CLOCK
     [$branch getFirstInput] connect $above
     [$branch getFirstOutput] connect $net
