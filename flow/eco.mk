@@ -49,8 +49,10 @@ eco: $(ECO_FINAL_GDS) $(ECO_REPORTS)/gds_layers.ok
 eco-clean:
 	rm -rf $(ECO_BUILD)
 
-# Run a step with its output on the screen and in a log, and keep its exit status.
-eco_logged = mkdir -p $(ECO_LOGS); { $(1) 2>&1; echo $$? > $(ECO_LOGS)/$(2).status; } | tee $(ECO_LOGS)/$(2).log; \
+# Run a step with its output on the screen and in a log, with its run time, and keep its exit status.
+eco_logged = mkdir -p $(ECO_LOGS); start=$$(date +%s); \
+    { $(1) 2>&1; echo $$? > $(ECO_LOGS)/$(2).status; } | tee $(ECO_LOGS)/$(2).log; \
+    echo "eco: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/$(2).log; \
     test "$$(cat $(ECO_LOGS)/$(2).status)" = 0
 
 # A stage runs again only when the content of its inputs changes, as in the first layout.

@@ -64,7 +64,7 @@ def main():
     groups = [
         ("Cells of the old cones that no changed point reads any more, and registers that the patched RTL "
          "no longer has, are removed; a removed register also leaves its clock leaf.", removed),
-        ("Cells that timing repair resized moved to a free place.", moved),
+        ("Cells of the first layout that legalization moved to make room for the change.", moved),
         ("New registers hang on the nearest leaf of their clock.", new_registers),
     ]
     lines = [
