@@ -2,6 +2,7 @@
 """Frozen table of the ECO's sign-off"""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -47,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="final DEF of release 1.0")
     parser.add_argument("--final", required=True, help="final DEF of the ECO")
+    parser.add_argument("--clock-cells", default="eco_clock_*", help="names of the change's new clock tree cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -55,9 +57,10 @@ def main():
     moved = sorted(name for name, cell in start.items() if name in final and not FILL.match(cell[0])
                    and final[name][1:] != cell[1:])
     new_registers = sorted(name for name, cell in final.items() if name not in start and REGISTER.match(cell[0]))
+    new_clock_cells = sorted(name for name in final if name not in start and fnmatch.fnmatchcase(name, args.clock_cells))
     removed_registers = [name for name in removed if REGISTER.match(start[name][0])]
     print(f"eco_frozen: {len(removed)} cells removed ({len(removed_registers)} registers), {len(moved)} moved, "
-          f"{len(new_registers)} new registers")
+          f"{len(new_registers)} new registers, {len(new_clock_cells)} new clock tree cells")
 
     # Fill is placed again around the new cells, which the check does not count. Each group of
     # names has its reason.
@@ -65,7 +68,8 @@ def main():
         ("Cells of the old cones that no changed point reads any more, and registers that the patched RTL "
          "no longer has, are removed; a removed register also leaves its clock leaf.", removed),
         ("Cells of the first layout that legalization moved to make room for the change.", moved),
-        ("New registers hang on the nearest leaf of their clock.", new_registers),
+        ("New registers hang on new leaves of their clock, at the depth of the old ones.", new_registers),
+        ("New leaf buffers and branches of the clock tree clock the new registers.", new_clock_cells),
     ]
     lines = [
         "# Frozen parts of the ECO layout",
