@@ -178,5 +178,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      -  
      -  
      - ``fma_equivalence.rst``
+   * - 17
+     - ECO of ``shared_edge.patch`` on the 1.0 layout, partial sign-off (frozen, slack, electrical, design, bench)
+     - 04e0bb2
+     - +44.2
+     - 0
+     - +4.2
+     - not recorded
+     - 0 (router)
+     - about 11,380 (+250)
+     - ``eco_shared_edge.rst``
 
 .. [1] From a trial global route outside the flow.
