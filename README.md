@@ -136,3 +136,8 @@ locked limits. Only its verdict SIGNOFF PASS signs the block off. The project's 
 command does not measure: the four-state reset run, the scan shift through every chain, the SLVT share, the
 outline and utilization, insertion delay and skew, the strap share and the absence of shapes above M7, on the
 final GDS and on the handed-over copy.
+
+The ECO of release 1.1 is signed off with `signoff/patch_evaluator_eco.toml`, on the same locked limits, with
+the patched sources of `build/eco/src/`, the ECO's final views and a frozen table against the 1.0 layout
+(`make eco-frozen`). `make eco-checks` runs the project's own checks on the ECO's layout. See `flow/README.rst`
+and `runs/eco_shared_edge.rst`.
