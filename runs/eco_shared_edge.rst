@@ -32,16 +32,16 @@ and were stitched into chains 3 to 7 (29, 6, 11, 1 and 2 flops), which now hold 
 Routing
 -------
 
-The new cells moved 1.1 um on average and 7.6 um at most when legalized. The copied cones missed setup
-at SS by 215 ps on global routes, and repair there with the 1.0 cells held (123 buffers and 12 hold
-buffers added, 1,151 of the change's own cells resized) left +17.9 ps. The route of the 4,015 changed nets stopped with 2,168
-violations in a few places where the new cells stand closest:
+The new cells moved 1.1 um on average and 7.6 um at most when legalized. The copied cones missed setup at SS
+by 215 ps on global routes, and repair there with the 1.0 cells held (123 buffers and 12 hold buffers added,
+1,151 of the change's own cells resized) left +17.9 ps. The route of the 4,015 changed nets ended with 2,168
+violations after five rounds, in a few places about 3 um across near (60, 88) um, where the new cells stand
+closest and more nets cross than there are tracks:
 
 .. code-block:: text
 
-   118 at ( 59.00 89.23 ) - ( 60.48 90.86 ): more nets than tracks
-   106 at ( 60.42 86.40 ) - ( 62.02 87.82 ): more nets than tracks
-   [WARNING DRT-9910] 2168 violations are left after 5 rounds; this call does not close the route.
+   route: 4015 nets to route
+   route: repair touched 1957 nets
    route: the route of the changed nets failed (2168 violations), routing every net again
    route: 0 router violations
 
@@ -91,8 +91,8 @@ Results
 
 The frozen check passed: ports, pins, pin order, outline, placement and clock tree are as in 1.0 but
 for the 494 exceptions of ``signoff/patch_evaluator_eco.frozen.toml``. The design and bench checks passed
-on the patched sources (16 of 16 runs, 60.72 and 38.66 cycles a vertex), and lock passed on a copy of the
-project beside ``../shared/lock``.
+on the patched sources (16 of 16 runs, 60.72 and 38.66 cycles a vertex). Lock has nothing to compare in the
+work tree, and passed on a copy of the project placed beside the locked files.
 
 ``make eco-checks`` passed every check: the scan shift through all 17 chains (16,280 flops), the four-state
 reset runs on the patched RTL and on the final netlist, the SLVT share, the clock report, the strap share,
