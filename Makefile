@@ -59,14 +59,21 @@ SIGNOFF_STATUS := $(BUILD)/signoff/status
 # extra options of the whole run, such as --record or --release
 SIGNOFF_OPTIONS ?=
 
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+# Release 1.0 first, then the ECO of release 1.1 on its routed database, one sign-off run at a time.
 signoff: gds
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo $$? > $(SIGNOFF_STATUS)
-	$(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo $$? >> $(SIGNOFF_STATUS)
-	$(MAKE) flow-check; echo $$? >> $(SIGNOFF_STATUS)
-	$(MAKE) final; echo $$? >> $(SIGNOFF_STATUS)
-	python3 scripts/check_floorplan.py $(FLOW_BUILD); echo $$? >> $(SIGNOFF_STATUS)
-	! grep -qv '^0$$' $(SIGNOFF_STATUS)
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.0 signoff $$?" > $(SIGNOFF_STATUS)
+	$(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo "1.0 own-checks $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) flow-check; echo "1.0 flow-check $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) final; echo "1.0 clock-report $$?" >> $(SIGNOFF_STATUS)
+	python3 scripts/check_floorplan.py $(FLOW_BUILD); echo "1.0 floorplan $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) eco; echo "1.1 eco $$?" >> $(SIGNOFF_STATUS)
+	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.1 signoff $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) eco-checks; echo "1.1 eco-checks $$?" >> $(SIGNOFF_STATUS)
+	cat $(SIGNOFF_STATUS)
+	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 clean:
 	rm -rf $(BUILD)/*
