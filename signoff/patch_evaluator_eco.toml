@@ -22,6 +22,10 @@ model = ["sim/models/fakeram7_64x21.v"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# Activity for power comes from the sustained workload
+[power]
+workload = "test=workload"
+
 # Seven-layer technology, derived from the kit at build time (flow/tech/make_tech7.py)
 [platform]
 lef = ["build/flow/tech/tech7.lef",
