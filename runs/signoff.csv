@@ -17,3 +17,21 @@ patch_evaluator,synth_cells,58459
 patch_evaluator,timed_endpoints,67782
 patch_evaluator,triangle_lane_cycles_per_vertex,115.98
 patch_evaluator,wire_length_um,490629
+patch_evaluator-eco,bench_bicubic_cycles_per_vertex,60.72
+patch_evaluator-eco,bench_fma_lanes,3
+patch_evaluator-eco,bench_triangle_cycles_per_vertex,38.66
+patch_evaluator-eco,bicubic_lane_cycles_per_vertex,182.16
+patch_evaluator-eco,cell_area_um2,11380.4
+patch_evaluator-eco,core_area_um2,33579.8
+patch_evaluator-eco,die_area_um2,35227.5
+patch_evaluator-eco,excepted_endpoints,308
+patch_evaluator-eco,exceptions,14
+patch_evaluator-eco,hold_slack_ns,0.00416
+patch_evaluator-eco,max_delays_ns,1.111
+patch_evaluator-eco,period_ns,1.111
+patch_evaluator-eco,power_mw,91.5392
+patch_evaluator-eco,setup_slack_ns,0.044217
+patch_evaluator-eco,synth_cells,59318
+patch_evaluator-eco,timed_endpoints,67978
+patch_evaluator-eco,triangle_lane_cycles_per_vertex,115.98
+patch_evaluator-eco,wire_length_um,532164
