@@ -189,4 +189,25 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - about 11,380 (+250)
      - ``eco_shared_edge.rst``
 
+   * - 18
+     - release 1.0 configuration again with sign-off 1.6d, SIGNOFF PASS (29 checks)
+     - 0c66445
+     - +44.0
+     - 0
+     - +4.1
+     - (layout of run 13)
+     - 0
+     - 11,130.6
+     - ``eco_shared_edge.rst``
+   * - 19
+     - ECO of ``shared_edge.patch``, whole sign-off with ``--record``, SIGNOFF PASS (29 checks)
+     - 487f145
+     - +44.2
+     - 0
+     - +4.16
+     - not recorded (whole design routed again)
+     - 0
+     - 11,380.4
+     - ``eco_shared_edge.rst``
+
 .. [1] From a trial global route outside the flow.

@@ -99,9 +99,82 @@ reset runs on the patched RTL and on the final netlist, the SLVT share, the cloc
 no shape above M7, the floorplan check of the final DEF, and the equivalence of the final netlist and the
 patched RTL (2,265 points of the RTL in 26 s; like ``make equiv`` it pairs no register).
 
-Not run
--------
+Whole sign-off
+--------------
 
-The whole sign-off was not run. Of its checks, gatesim, coverage, mutants, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks,
-goals and record remain to be run on this layout.
+``signoff run signoff/patch_evaluator_eco.toml -j 8 --record`` on the ECO's layout (commit 487f145, the same
+final DEF as above, byte for byte) gave SIGNOFF PASS with 29 checks passed and antenna, rebuilt, levels, faults
+and record not applicable. Its 18 figures are now the ECO's rows of ``runs/signoff.csv``. The configuration of
+release 1.0 ran again the same day with the same sign-off command (1.6d) at commit 0c66445, on the 1.0 layout, and
+gave SIGNOFF PASS with 29 checks and the figures of its record, so the two columns below come from the same
+command.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 311 s
+   PASS  slack        36 of 36 items passed, 577 s
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1744 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS patch_evaluator-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Whole sign-off, release 1.0 layout against the ECO's layout
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - ECO
+   * - Setup at SS, functional / shift
+     - +44.0 ps / +384.8 ps
+     - +44.2 ps / +384.4 ps
+   * - Setup at FF, functional
+     - +326.6 ps
+     - +322.9 ps
+   * - Hold at FF / SS, both modes
+     - +4.13 ps / +24.8 ps
+     - +4.16 ps / +24.8 ps
+   * - Skew at the registers (sign-off), port skew
+     - 34.5 ps, 16.5 ps
+     - 44.2 ps, 18.9 ps
+   * - Static IR drop, VDD / VSS
+     - 1.76% / 2.12%
+     - 1.76% / 2.12%
+   * - Power on the workload at SS
+     - 91.34 mW
+     - 91.54 mW
+   * - Synthesized cells, placed cells
+     - 58,459, 64,580
+     - 59,318, 66,916
+   * - Standard-cell area
+     - 11,130.6 um2
+     - 11,380.4 um2
+   * - Cells added, removed, resized, moved
+     -
+     - 2,765, 429, 0, 0
+   * - Nets rerouted
+     -
+     - 29,931
+   * - DRC errors, markers in stock rules (72 of 360 windows)
+     - 0, 47,411
+     - 0, 52,303
+   * - Coverage, lines / branches
+     - 99.65% / 99.57%
+     - 99.67% / 99.59%
+   * - Mutants caught, all / control
+     - 93.3% / 100%
+     - 93.3% / 100%
+   * - Lane-cycles per vertex, bicubic / triangle
+     - 182.16 / 115.98
+     - 182.16 / 115.98
+
+The drop peaks where it did in 1.0: VDD at the east FIFO macro bank 3, VSS at tag way 0. The power rises by
+0.2 mW, of which the clock takes 0.07 mW. The markers in the stock rules rose by 4,892 because the whole
+design was routed again (see Routing); the deck found no error beyond them. The ``rtl`` check leaves 471 of 50,391
+compare points on 20,000 random cycles, as it left 471 of 50,244 for 1.0. ``make eco-equiv-fma`` proves the four FMA units (306 of those points) of the
+ECO's final netlist register by register (449 of 449 points in each), since the change leaves them as they were.
+
+What was not run
+----------------
+
+The ECO's hand-off views and the top-level trial on them have a record of their own. The detailed route of
+only the changed nets failed, and the layout rests on the full reroute that followed.
