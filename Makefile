@@ -22,6 +22,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/reports.mk
 -include flow/eco.mk
+-include flow/eco_handoff.mk
 
 # Reference model self-tests
 model:
