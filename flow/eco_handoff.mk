@@ -11,7 +11,7 @@ ECO_HANDOFF_DIR ?= build/handoff_eco
 ECO_HANDOFF_ENV := $(ECO_ENV) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 ECO_HANDOFF_COMMON := $(BACKEND_COMMON) $(ECO_TECH_FILES)
 
-.PHONY: eco-handoff eco-abstract-compare
+.PHONY: eco-handoff eco-abstract-compare eco-trial
 eco-handoff: $(ECO_HANDOFF_DIR)/MANIFEST
 
 # abstract, netlist and constraints
@@ -77,6 +77,11 @@ eco-abstract-compare: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(ECO_HANDOFF_DIR)/$(FLOW_T
     signoff/feed_points.toml scripts/compare_abstract.py
 	$(call eco_logged,python3 scripts/compare_abstract.py $(HANDOFF_DIR)/$(FLOW_TOP).lef $(ECO_HANDOFF_DIR)/$(FLOW_TOP).lef \
 	    --feed-points signoff/feed_points.toml $(ECO_REPORTS)/feed_points.toml,abstract_compare)
+
+# top-level trial of the hand-off views of release 1.1, outside continuous integration
+ECO_TRIAL_BUILD := build/trial_eco
+eco-trial: $(ECO_HANDOFF_DIR)/MANIFEST
+	$(MAKE) --no-print-directory trial TRIAL_HANDOFF=$(ECO_HANDOFF_DIR) TRIAL_BUILD=$(ECO_TRIAL_BUILD)
 
 # sum each stage's inputs once they are made
 $(foreach step,handoff_abstract $(foreach corner,$(HANDOFF_CORNERS),handoff_$(corner)),\

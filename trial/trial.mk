@@ -3,6 +3,7 @@
 -include tools/trial.mk
 
 TRIAL_BUILD ?= build/trial
+TRIAL_HANDOFF ?= $(HANDOFF_DIR)
 TRIAL_TOP := trial_top
 TRIAL_CORNERS := SS FF
 TRIAL_LOGS := $(TRIAL_BUILD)/logs
@@ -10,11 +11,13 @@ TRIAL_CELL_LIBS := $(foreach group,INVBUF_RVT_SS_nldm_220122.lib.gz SIMPLE_RVT_S
     AO_RVT_SS_nldm_211120.lib.gz OA_RVT_SS_nldm_211120.lib.gz SEQ_RVT_SS_nldm_220123.lib,\
     $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))
 TRIAL_LAYOUT := $(TRIAL_BUILD)/$(TRIAL_TOP).odb $(TRIAL_BUILD)/$(TRIAL_TOP).def $(TRIAL_BUILD)/$(TRIAL_TOP).spef
-TRIAL_GDS_LEFS := $(HANDOFF_DIR)/tech/tech7.lef \
-    $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(HANDOFF_DIR)/$(FLOW_TOP).lef
+TRIAL_GDS_LEFS := $(TRIAL_HANDOFF)/tech/tech7.lef \
+    $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TRIAL_HANDOFF)/$(FLOW_TOP).lef
 TRIAL_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-    $(HANDOFF_DIR)/$(FLOW_TOP).gds
+    $(TRIAL_HANDOFF)/$(FLOW_TOP).gds
 export TRIAL_BUILD
+# the trial's scripts read the folder as HANDOFF_DIR
+trial_pnr = HANDOFF_DIR=$(TRIAL_HANDOFF) $(call run_pnr,$(1))
 
 # Run a step with its output on the screen and in a log, and keep its exit status.
 trial_logged = mkdir -p $(TRIAL_LOGS); { $(1) 2>&1; echo $$? > $(TRIAL_LOGS)/$(2).status; } | tee $(TRIAL_LOGS)/$(2).log; \
@@ -25,22 +28,22 @@ trial_logged = mkdir -p $(TRIAL_LOGS); { $(1) 2>&1; echo $$? > $(TRIAL_LOGS)/$(2
 trial: $(TRIAL_BUILD)/summary.txt
 
 # The trial reads the hand-off folder only after it matches its manifest.
-$(TRIAL_BUILD)/handoff.ok: $(HANDOFF_DIR)/MANIFEST scripts/handoff_manifest.py
-	$(call trial_logged,python3 scripts/handoff_manifest.py $(HANDOFF_DIR) --check,handoff)
+$(TRIAL_BUILD)/handoff.ok: $(TRIAL_HANDOFF)/MANIFEST scripts/handoff_manifest.py
+	$(call trial_logged,python3 scripts/handoff_manifest.py $(TRIAL_HANDOFF) --check,handoff)
 	touch $@
 
 # netlist of the top around the block
 $(TRIAL_BUILD)/$(TRIAL_TOP).v: trial/$(TRIAL_TOP).v trial/$(TRIAL_TOP).sdc $(TRIAL_BUILD)/handoff.ok
-	$(call trial_logged,$(call run_trial_synth,$(TRIAL_TOP),$(TRIAL_CELL_LIBS) $(HANDOFF_DIR)/$(FLOW_TOP)_SS.lib,\
+	$(call trial_logged,$(call run_trial_synth,$(TRIAL_TOP),$(TRIAL_CELL_LIBS) $(TRIAL_HANDOFF)/$(FLOW_TOP)_SS.lib,\
 	    $(FLOW_TOP),trial/$(TRIAL_TOP).sdc,$@,trial/$(TRIAL_TOP).v),synth)
 
 # floorplan, grid, placement, routing and extraction
 $(TRIAL_LAYOUT) &: $(TRIAL_BUILD)/$(TRIAL_TOP).v trial/layout.tcl trial/settings.tcl trial/$(TRIAL_TOP).sdc
-	$(call trial_logged,$(call run_pnr,trial/layout.tcl),layout)
+	$(call trial_logged,$(call trial_pnr,trial/layout.tcl),layout)
 
 # pins reached and supplies joined
 $(TRIAL_BUILD)/connections.txt: $(TRIAL_LAYOUT) trial/connections.tcl trial/settings.tcl $(TRIAL_WIRING_HOOK)
-	$(call trial_logged,TRIAL_WIRING_HOOK=$(TRIAL_WIRING_HOOK) $(call run_pnr,trial/connections.tcl),connections)
+	$(call trial_logged,TRIAL_WIRING_HOOK=$(TRIAL_WIRING_HOOK) $(call trial_pnr,trial/connections.tcl),connections)
 
 # GDS of the top with the block's own, and the layer check on it
 $(TRIAL_BUILD)/$(TRIAL_TOP).gds: $(TRIAL_BUILD)/$(TRIAL_TOP).def flow/gds.py $(TRIAL_GDS_LEFS) $(TRIAL_GDS_CELLS)
@@ -54,9 +57,9 @@ $(TRIAL_BUILD)/gds_layers.txt: $(TRIAL_BUILD)/$(TRIAL_TOP).gds scripts/check_gds
 # the block's mean register arrival and the interface timing, each corner in a session of its own
 define trial_corner
 $(TRIAL_BUILD)/clock_arrival_$(1).tcl: $(TRIAL_BUILD)/handoff.ok trial/clock_arrival.tcl trial/settings.tcl
-	$$(call trial_logged,TRIAL_CORNER=$(1) $$(call run_pnr,trial/clock_arrival.tcl),clock_arrival_$(1))
+	$$(call trial_logged,TRIAL_CORNER=$(1) $$(call trial_pnr,trial/clock_arrival.tcl),clock_arrival_$(1))
 $(TRIAL_BUILD)/interface_$(1).txt: $(TRIAL_BUILD)/clock_arrival_$(1).tcl $(TRIAL_LAYOUT) trial/timing.tcl trial/settings.tcl
-	$$(call trial_logged,TRIAL_CORNER=$(1) $$(call run_pnr,trial/timing.tcl),timing_$(1))
+	$$(call trial_logged,TRIAL_CORNER=$(1) $$(call trial_pnr,trial/timing.tcl),timing_$(1))
 endef
 $(foreach corner,$(TRIAL_CORNERS),$(eval $(call trial_corner,$(corner))))
 
