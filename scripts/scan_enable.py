@@ -40,6 +40,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True, type=pathlib.Path, help="folder of the measuring session")
     parser.add_argument("--layout-commit", required=True)
+    parser.add_argument("--target", default="make scan-enable", help="the make target named in the text")
     parser.add_argument("--doc", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -55,7 +56,7 @@ def main():
     setup = min(slack for (delay, _), (slack, _) in slacks.items() if delay == "max")
     hold = min(slack for (delay, _), (slack, _) in slacks.items() if delay == "min")
     text = f"""Both modes hold ``scan_en`` constant, so sign-off never times a change of it. Its delay was measured
-separately by ``scripts/scan_enable_delay.tcl`` and ``scripts/scan_enable.py`` (``make scan-enable``), on the final database of commit {args.layout_commit} with the flow's extracted SS parasitics,
+separately by ``scripts/scan_enable_delay.tcl`` and ``scripts/scan_enable.py`` (``{args.target}``), on the final database of commit {args.layout_commit} with the flow's extracted SS parasitics,
 in functional mode with the case analysis on ``scan_en`` removed. Each delay counts from the input of the BUFx4
 that drives the pin in the sign-off set-up, so it includes that buffer's few ps.
 
