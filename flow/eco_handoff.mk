@@ -11,7 +11,7 @@ ECO_HANDOFF_DIR ?= build/handoff_eco
 ECO_HANDOFF_ENV := $(ECO_ENV) HANDOFF_DIR=$(ECO_HANDOFF_DIR)
 ECO_HANDOFF_COMMON := $(BACKEND_COMMON) $(ECO_TECH_FILES)
 
-.PHONY: eco-handoff eco-abstract-compare eco-trial
+.PHONY: eco-handoff eco-abstract-compare eco-trial eco-reports
 eco-handoff: $(ECO_HANDOFF_DIR)/MANIFEST
 
 # abstract, netlist and constraints
@@ -82,6 +82,24 @@ eco-abstract-compare: $(HANDOFF_DIR)/$(FLOW_TOP).lef $(ECO_HANDOFF_DIR)/$(FLOW_T
 ECO_TRIAL_BUILD := build/trial_eco
 eco-trial: $(ECO_HANDOFF_DIR)/MANIFEST
 	$(MAKE) --no-print-directory trial TRIAL_HANDOFF=$(ECO_HANDOFF_DIR) TRIAL_BUILD=$(ECO_TRIAL_BUILD)
+
+# Tables of the integration notes and the path record from the ECO's layout, its hand-off models
+# and its sign-off run, then their comparison with the tables of release 1.0 at its release commit.
+RELEASE_10_COMMIT := 1f893d4
+ECO_REPORT_OUT := $(BUILD)/reports_eco
+ECO_REPORT_GOALS ?= reports
+ECO_REPORT_VARIABLES := REPORT_BUILD=$(ECO_BUILD) REPORT_FINAL=$(ECO_FINAL) REPORT_MODELS=$(ECO_HANDOFF_DIR) \
+    REPORT_OUT=$(ECO_REPORT_OUT) REPORT_DOC=doc/integration.rst REPORT_PIN_TABLE=doc/pin_table.rst \
+    SIGNOFF_OUT=$(BUILD)/signoff/$(TOP)-eco FLOW_LOGS=$(ECO_LOGS) \
+    REPORT_PATHS=runs/eco_signoff_paths.rst REPORT_PATHS_TITLE='Worst paths of the ECO layout' \
+    REPORT_LAYOUT_TARGET='make eco' REPORT_TARGET='make eco-reports'
+eco-reports: $(ECO_HANDOFF_DIR)/MANIFEST
+	$(MAKE) --no-print-directory $(ECO_REPORT_GOALS) $(ECO_REPORT_VARIABLES)
+	mkdir -p $(ECO_REPORT_OUT)
+	git show $(RELEASE_10_COMMIT):doc/integration.rst > $(ECO_REPORT_OUT)/integration_1.0.rst
+	git show $(RELEASE_10_COMMIT):doc/pin_table.rst > $(ECO_REPORT_OUT)/pin_table_1.0.rst
+	$(PYTHON) scripts/release_compare.py --before $(ECO_REPORT_OUT)/integration_1.0.rst $(ECO_REPORT_OUT)/pin_table_1.0.rst \
+	    --after doc/integration.rst doc/pin_table.rst --names 1.0 1.1 --doc doc/integration.rst
 
 # sum each stage's inputs once they are made
 $(foreach step,handoff_abstract $(foreach corner,$(HANDOFF_CORNERS),handoff_$(corner)),\
