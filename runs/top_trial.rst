@@ -193,6 +193,114 @@ joined, no wiring fault, no router violation, both grids connected and no shape 
 
 Every group met setup and hold at both corners. The worst hold is again on the vertex port at FF, at 35.4 ps.
 
+Release 1.1
+-----------
+
+``make eco-handoff`` and ``make eco-trial`` ran on the ECO's final views (layout of commit 557e1ab, copied from the
+main build and not redone), with the trial's scripts as for 1.0 and the hand-off folder ``build/handoff_eco``.
+The manifest check passed on all 14 files. The trial took 47 s and passed every check, as 1.0 did:
+
+.. list-table:: Checks, 1.0 (9d6e863) and 1.1 (557e1ab)
+   :header-rows: 1
+
+   * - Check
+     - 1.0
+     - 1.1
+   * - Pins reached by a wire of their own net
+     - 3,187 of 3,187 (530 of 530 on the block)
+     - 3,187 of 3,187 (530 of 530 on the block)
+   * - Highest signal wire layer
+     - M7
+     - M7
+   * - Wiring faults, router violations
+     - 0, 0
+     - 0, 0
+   * - Block M7 straps covered by a top strap
+     - 23 of 23
+     - 23 of 23
+   * - Supply connectivity, VDD and VSS
+     - connected
+     - connected
+   * - Shapes above M7, trial and hand-off GDS
+     - none
+     - none
+
+The block's abstract is the same file as 1.0's, so the top's floorplan, grid and routing are the same too. The
+timing models and the netlist are new. The neighbours are clocked at the block's mean register arrival, which
+moved by 1.1 ps at SS and 0.3 ps at FF, while the 49 new registers widen the spread:
+
+.. code-block:: text
+
+   1.0  core_clk  SS registers  16063  mean   238.5 ps  earliest   225.6  latest   259.3
+   1.1  core_clk  SS registers  16112  mean   239.6 ps  earliest   218.6  latest   264.5
+   1.0  core_clk  FF registers  16063  mean   136.5 ps  earliest   123.4  latest   147.6
+   1.1  core_clk  FF registers  16112  mean   136.8 ps  earliest   123.5  latest   152.4
+
+``ring_clk`` kept its 168 registers, within 0.1 ps.
+
+.. list-table:: Worst interface slack, ps, 1.0 / 1.1
+   :header-rows: 1
+
+   * - Interface
+     - Direction
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - Patch input
+     - into the block
+     - 531.7 / 536.6
+     - 194.4 / 195.6
+     - 816.1 / 819.0
+     - 81.2 / 79.1
+   * - Patch input
+     - ``patch_in_ready`` out
+     - 866.2 / 865.0
+     - 132.8 / 134.0
+     - 975.9 / 974.0
+     - 56.5 / 58.2
+   * - Vertex port
+     - out of the block
+     - 778.5 / 770.1
+     - 77.1 / 76.6
+     - 928.7 / 923.3
+     - 35.4 / 35.4
+   * - Vertex port
+     - ``vtx_out_ready`` in
+     - 559.1 / 554.7
+     - 188.6 / 186.5
+     - 824.2 / 822.0
+     - 78.5 / 76.9
+   * - Triangle port
+     - out of the block
+     - 784.1 / 792.5
+     - 111.1 / 112.9
+     - 940.0 / 941.2
+     - 52.0 / 53.1
+   * - Triangle port
+     - ``tri_out_ready`` in
+     - 492.9 / 491.5
+     - 199.2 / 202.1
+     - 801.1 / 801.7
+     - 78.3 / 78.5
+   * - Register ring
+     - into the block
+     - 8,913.0 / 8,931.7
+     - 135.0 / 138.4
+     - 9,459.3 / 9,467.5
+     - 57.1 / 58.7
+   * - Register ring
+     - out of the block
+     - 9,767.0 / 9,763.9
+     - 95.8 / 95.8
+     - 9,873.5 / 9,871.8
+     - 39.5 / 39.6
+
+Every pin of every group was timed and met setup and hold at both corners. The largest changes are at SS, 18.7 ps
+more setup slack on the ring inputs and 8.4 ps less on the vertex outputs. The tightest figure is again hold on
+the vertex port at FF, 35.4 ps as in 1.0.
+What the trial leaves unchecked for 1.1 is the same as for 1.0 (see `What was not checked`_).
+
 What the hand-off lacked
 ------------------------
 
