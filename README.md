@@ -119,13 +119,17 @@ Other targets:
 | `make signoff` | everything from a clean checkout, the whole sign-off run (`SIGNOFF_OPTIONS=--record` or `--release` passes options to it) and the project's own checks |
 | `make handoff` | the hand-off folder `build/handoff/` with its manifest (see the integration notes) |
 | `make trial` | the top-level trial from the hand-off folder alone, outside CI |
-| `make reports` | the clock arrival, port timing, scan enable, top-level power and pin tables of the integration notes, and the path record `runs/signoff_paths.rst`, after `make signoff` and `make handoff` |
+| `make reports` | release 1.0's clock arrival, port timing, scan enable, top-level power and pin tables, in a copy of the integration notes in `build/reports/`, and the path record `runs/signoff_paths.rst`, after `make signoff` and `make handoff` |
 | `make hold-report` | the hold buffers of the final layout by class, mode and corner |
 | `make maps doc-pictures` | the README picture and the unit, congestion and IR-drop maps in `runs/` |
 | `make eco-src`, `make eco-synth` | the ECO of release 1.1: the sources with the patches of `eco/` applied, in `build/eco/src/`, and their netlist |
 | `make eco` | the ECO's layout on the routed 1.0 database, to its final views and GDS in `build/eco/final/` (see `flow/README.rst`) |
 | `make eco-checks` | the project's own checks on the ECO's layout, and the equivalence of its netlist and the patched RTL |
 | `make eco-frozen` | the frozen table of the ECO's sign-off configuration, `signoff/patch_evaluator_eco.frozen.toml` |
+| `make eco-handoff` | the hand-off folder of release 1.1, `build/handoff_eco/`, from the ECO's final views, with the views and checks of `make handoff` |
+| `make eco-abstract-compare` | the comparison of the ECO's abstract and feed points with release 1.0's, which fails on any difference |
+| `make eco-trial` | the top-level trial from `build/handoff_eco/` alone, in `build/trial_eco/` |
+| `make eco-reports` | the tables of the integration notes from the ECO's layout, models and sign-off run, their change from release 1.0, and the path record `runs/eco_signoff_paths.rst` |
 
 A stage is redone only when the content of its inputs changes.
 
