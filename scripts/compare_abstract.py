@@ -90,7 +90,7 @@ def main():
     for key in ("MACRO",) + OUTLINE_KEYS:
         if outline_before[key] != outline_after[key]:
             faults["outline"].append(f"{key} {outline_before[key]} before, {outline_after[key]} after")
-    print(f"compare_abstract: outline {outline_after['SIZE']}, origin {outline_after['ORIGIN']}")
+    print(f"compare_abstract: outline {outline_after['SIZE']}, class {outline_after['CLASS']}")
 
     # pins by name, direction, use, layer and shape
     for name in sorted(set(pins_before) - set(pins_after)):
