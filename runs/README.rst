@@ -189,17 +189,6 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - about 11,380 (+250)
      - ``eco_shared_edge.rst``
    * - 18
-     - hand-off views, abstract comparison, integration tables and top-level trial of release 1.1
-     - 557e1ab
-     - (hand-off only)
-     -  
-     -  
-     -  
-     - 0 (trial router)
-     -  
-     - ``eco_handoff.rst``
-
-   * - 18
      - release 1.0 configuration again with sign-off 1.6d, SIGNOFF PASS (29 checks)
      - 0c66445
      - +44.0
@@ -219,5 +208,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,380.4
      - ``eco_shared_edge.rst``
+   * - 20
+     - hand-off views, abstract comparison, integration tables and top-level trial of release 1.1
+     - 557e1ab
+     - (hand-off only)
+     -  
+     -  
+     -  
+     - 0 (trial router)
+     -  
+     - ``eco_handoff.rst``
 
 .. [1] From a trial global route outside the flow.
