@@ -180,3 +180,11 @@ eco-equiv-fma: $(ECO_FINAL_VIEWS)
 
 # sum each step's inputs once they are made
 $(foreach step,src synth changes $(ECO_STAGES) eco final gds,$(eval $(ECO_BUILD)/$(step).sum: $$(ECO_INPUTS_$(step))))
+
+# picture of the cells that the ECO added and removed, into the run records
+ECO_MAP_SOURCE ?= commit $(shell git rev-parse --short HEAD)
+.PHONY: eco-map
+eco-map: runs/eco_cells.png
+runs/eco_cells.png: scripts/eco_map.py scripts/layout_units.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_SYNTH)
+	$(KLAYOUT_PYTHON) scripts/eco_map.py --start $(FINAL_DEF) --def $(ECO_FINAL_DEF) --netlist $(ECO_SYNTH) \
+	    --out $@ --title "cells added and removed by the ECO, $(ECO_MAP_SOURCE)"

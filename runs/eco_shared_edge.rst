@@ -29,6 +29,12 @@ cones: 2,524 cells, 49 of them registers. 429 cells of the old cones were swept,
 removed. The new registers hang on 14 new leaf buffers below 2 new branches of the core clock's tree,
 and were stitched into chains 3 to 7 (29, 6, 11, 1 and 2 flops), which now hold 996 to 1,023 flops.
 
+.. figure:: eco_cells.png
+
+   Cells added (red) and removed (blue) by the ECO over the faded 1.0 layout (``make eco-map``, layout of
+   commit 487f145). The key comparator lies in the setup area between the store columns, the walker's
+   coordinate logic and the sequencer's changes south of the lanes.
+
 Routing
 -------
 
