@@ -32,8 +32,8 @@ and were stitched into chains 3 to 7 (29, 6, 11, 1 and 2 flops), which now hold 
 .. figure:: eco_cells.png
 
    Cells added (red) and removed (blue) by the ECO over the faded 1.0 layout (``make eco-map``, layout of
-   commit 487f145). The key comparator lies in the setup area between the store columns, the walker's
-   coordinate logic and the sequencer's changes south of the lanes.
+   commit 487f145). Most added cells lie in the setup and constant-buffer area between the store columns
+   (the key comparator) and in the walker's area at the south middle (its coordinates and lookup entries).
 
 Routing
 -------
