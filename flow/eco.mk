@@ -188,3 +188,13 @@ eco-map: runs/eco_cells.png
 runs/eco_cells.png: scripts/eco_map.py scripts/layout_units.py $(FINAL_DEF) $(ECO_FINAL_DEF) $(ECO_SYNTH)
 	$(KLAYOUT_PYTHON) scripts/eco_map.py --start $(FINAL_DEF) --def $(ECO_FINAL_DEF) --netlist $(ECO_SYNTH) \
 	    --out $@ --title "cells added and removed by the ECO, $(ECO_MAP_SOURCE)"
+
+# layout pictures of the ECO's final DEF, and the small one for the README
+ECO_PICTURES := $(ECO_BUILD)/pictures
+.PHONY: eco-pictures
+eco-pictures: doc/layout_1_1.png
+$(ECO_PICTURES)/$(FLOW_TOP)_small.png: $(ECO_FINAL_DEF) scripts/picture.tcl
+	$(call eco_logged,PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_OUT=$(ECO_PICTURES)/$(FLOW_TOP) \
+	    $(PICTURE_TOOL) scripts/picture.tcl,pictures)
+doc/layout_1_1.png: $(ECO_PICTURES)/$(FLOW_TOP)_small.png
+	cp $< $@

@@ -3,67 +3,95 @@
 The patch evaluator turns bicubic and cubic PN-triangle patches from the hull-shader output buffer into
 deduplicated vertices and triangles for domain shading. It walks each patch's tessellated domain with integer
 partitioning, looks every vertex up in a 128-entry reuse cache, and evaluates each new vertex by de Casteljau
-on three FP32 fused multiply-add lanes. It is one flat ASAP7 block of 58,459 synthesized cells and 14 SRAM
+on three FP32 fused multiply-add lanes. It is one flat ASAP7 block of about 59,000 synthesized cells and 14 SRAM
 macros, at 900 MHz at the slow corner, on a metal stack cut to seven layers. The chip holds twelve of them.
 
-![Routed layout](doc/layout.png)
+Release 1.1 makes a vertex on a shared patch edge match its neighbour's bit for bit in both directions, as a
+functional ECO on the signed-off layout of release 1.0 (the specification, Shared edges).
 
-*Final layout of commit 9d6e863 (`make doc-pictures`): store banks S0 to S7 north and south in the west, tag
-macros T0 and T1 in the west middle, the lanes east of the store columns, output FIFO macros F0 to F3 at the east
-edge. The unit, congestion and IR-drop maps are in `runs/layout_maps.rst`.*
+![Routed layout](doc/layout_1_1.png)
+
+*Final layout of release 1.1, commit 487f145 (`make eco-pictures`): store banks S0 to S7 north and south in the
+west, tag macros T0 and T1 in the west middle, the lanes east of the store columns, output FIFO macros F0 to F3 at
+the east edge. The ECO's added and removed cells are drawn in `runs/eco_cells.png`, and the unit, congestion and
+IR-drop maps of release 1.0 in `runs/layout_maps.rst`.*
 
 ## Status
 
-**Signed off.** The whole sign-off run at commit 9d6e863 (run 13, `make signoff SIGNOFF_OPTIONS=--record`) gave
-SIGNOFF PASS (28 checks passed, 6 not applicable), and every own check of `make signoff` passed on the same final
-layout; see `runs/closure_signoff.rst`. Its figures are the record in `runs/signoff.csv`. That layout has the
-frozen outline as settings, the bus pins in bit order, M6 straps of 0.544 um, scan chains restitched by clock-tree
-leaf and hold repair by need. The hand-off views (`make handoff`) were tried in a top-level trial (`make trial`,
-`runs/top_trial.rst`), which reached every pin, joined every supply strap and met every interface at SS and FF.
-Release 1.0 is commit 1f893d4: there the whole sign-off with `--release` gave SIGNOFF PASS (29
-passed, the record check among them), and `make signoff` from a fresh clone with an empty build folder rebuilt the
-same final DEF, byte for byte, gave SIGNOFF PASS and passed every own check in 37 minutes (runs 14 and 15). See
-`doc/release_notes.rst`. The table's figures are those of run 13, which runs 14 and 15 repeated.
+**Release 1.1 is signed off at commit 487f145.** `make eco` takes the source patch `eco/shared_edge.patch` to a
+new routed layout on the final database of release 1.0: 2,765 cells added and 429 removed, no cell of 1.0 moved or
+resized, pins, outline and clock tree kept but for the listed exceptions. The whole sign-off of its configuration
+`signoff/patch_evaluator_eco.toml` (run 19, `--record`) gave SIGNOFF PASS with 29 checks, the frozen check
+among them, and every own check of `make eco-checks` passed on the same layout (`runs/eco_shared_edge.rst`).
+The shared-edge pair check fails on release 1.0 (129 of 432 pairs) and passes on 1.1 (`runs/shared_edge.rst`).
+The hand-off abstract is identical to 1.0's, and the top-level trial passed on 1.1's views
+(`runs/eco_handoff.rst`). The release runs of 1.1 are still to be made.
 
-RTL freeze: the RTL is frozen at commit 79fb269. Later RTL changes need a reason from a report, a review or a
-failing test. The outline is frozen with it (237.222 x 148.500 um).
+**Release 1.0 is signed off at commit 9d6e863** (run 13, SIGNOFF PASS, every own check passed), and its release
+commit is 1f893d4: there the whole sign-off with `--release` gave SIGNOFF PASS (29 passed, the record check among
+them), and `make signoff` from a fresh clone with an empty build folder rebuilt the same final DEF, byte for byte,
+gave SIGNOFF PASS and passed every own check in 37 minutes (runs 14 and 15, `runs/closure_signoff.rst`). The
+1.0 configuration gave SIGNOFF PASS again with the current sign-off command at commit 0c66445 (run 18). `make`
+still rebuilds the 1.0 database from its frozen RTL and scripts, and the ECO starts from it. See
+`doc/release_notes.rst`.
 
-| Target | Required | Measured | Run, commit |
+RTL freeze: the 1.0 RTL is frozen at commit 79fb269 and stays as it is. Release 1.1's RTL is 1.0's with
+`eco/shared_edge.patch` applied. The outline is frozen with the RTL (237.222 x 148.500 um).
+
+| Target | Required | Release 1.0, layout of 9d6e863 | Release 1.1, layout of 487f145 |
 |---|---|---|---|
-| Setup at SS, 1.111 ns, functional / shift | slack >= 0 | +44.0 ps / +384.8 ps | sign-off `slack`, 9d6e863 |
-| Hold at FF, both modes | slack >= 0 | +4.1 ps | sign-off `slack`, 9d6e863 |
-| Hold at SS, both modes | slack >= 0 | +24.8 ps | sign-off `slack`, 9d6e863 |
-| Insertion delay at SS | <= 350 ps | 282.3 ps (sign-off mean arrival 237.5 ps) | `scripts/clock_report.tcl`, 9d6e863 |
-| Skew at SS, registers and macro clock pins | <= 80 ps | 70.7 ps (sign-off 34.5 ps at registers) | `scripts/clock_report.tcl`, 9d6e863 |
-| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | sign-off `ir`, 9d6e863 |
-| Strap share, M6 / M7 | <= 30% | 26.9% / 7.0% | `scripts/strap_share.tcl`, 9d6e863 |
-| No shape above M7, final and hand-off GDS | none | none | `scripts/check_gds_layers.py`, 9d6e863 |
-| DRC and LVS | no error beyond a stock block's | pass, with DRC run on 72 of the die's 360 windows (47,411 markers in 13 rules that stock blocks break too, not judged) and LVS tracing the GDS's metal and vias to the cells' pins with no device extracted and the SRAM macros as black boxes | sign-off `drc`, `lvs`, 9d6e863 |
-| SLVT share | <= 25% | 1.74% | `scripts/slvt_share.py`, 9d6e863 |
-| Outline | frozen, 35,227 to 35,228 um2 | 237.222 x 148.500 um die (35,227.5 um2), 48.00% starting utilization | sign-off `goals`, `scripts/check_floorplan.py`, 9d6e863 |
-| Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | testbench `workload`, 9d6e863 |
-| Triangle lane-cycles per vertex | <= 128 | 115.98 (38.66 cycles, 3 lanes) | testbench `workload`, 9d6e863 |
-| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed (742 hold buffers) | sign-off `size`, `make hold-report`, 9d6e863 |
-| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | sign-off `coverage`, 9d6e863 |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | sign-off `mutants`, 9d6e863 |
-| Power on the workload | (reported) | 91.3 mW at SS | sign-off `power`, 9d6e863 |
+| Setup at SS, 1.111 ns, functional / shift | slack >= 0 | +44.0 ps / +384.8 ps | +44.2 ps / +384.4 ps |
+| Hold at FF, both modes | slack >= 0, 1.1 at least 1.0's | +4.1 ps | +4.2 ps |
+| Hold at SS, both modes | slack >= 0 | +24.8 ps | +24.8 ps |
+| Insertion delay at SS (`scripts/clock_report.tcl`) | <= 350 ps | 282.3 ps | 287.5 ps |
+| Skew at SS, registers and macro clock pins (`scripts/clock_report.tcl`) | <= 80 ps | 70.7 ps (sign-off 34.5 ps at registers) | 76.1 ps (sign-off 44.2 ps) |
+| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | 1.76% / 2.12% |
+| Strap share, M6 / M7 (`scripts/strap_share.tcl`) | <= 30% | 26.9% / 7.0% | 26.9% / 7.0% |
+| No shape above M7, final and hand-off GDS | none | none | none |
+| DRC and LVS | no error beyond a stock block's | pass [1] | pass [1] |
+| SLVT share (`scripts/slvt_share.py`) | <= 25% | 1.74% | 2.21% |
+| Outline | frozen, 35,227 to 35,228 um2 | 237.222 x 148.500 um (35,227.5 um2) | the same |
+| Bicubic lane-cycles per vertex | <= 224 | 182.16 (60.72 cycles, 3 lanes) | 182.16 |
+| Triangle lane-cycles per vertex | <= 128 | 115.98 (38.66 cycles, 3 lanes) | 115.98 |
+| Shared edges in both directions (`shared_edge`) | match bit for bit but for the listed exceptions | 129 of 432 pairs differ | 0 of 432 differ |
+| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed | 59,318 synthesized, 66,916 placed |
+| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | 99.67% / 99.59% |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% |
+| Power on the workload | (reported) | 91.3 mW at SS | 91.5 mW at SS |
+
+All figures come from the whole sign-off runs (run 13 for 1.0, run 19 for 1.1) and the own checks on the same
+layouts, except the shared-edge row, which is the testbench run `shared_edge` on each release's RTL.
+
+[1] DRC ran on 72 of the die's 360 windows, with 47,411 (1.0) and 52,303 (1.1) markers in 13 rules that stock
+blocks break too, not judged. LVS traced the GDS's metal and vias to the cells' pins with no device extracted
+and the SRAM macros as black boxes.
 
 Open items and known weaknesses:
 
-- A patch edge that the neighbouring patch runs in the other direction can differ in the last bit (design
-  review case C3). Edges run in the same direction, and every corner, are exact.
+- Release 1.0 still has design review case C3: a patch edge that the neighbouring patch runs in the other
+  direction can differ in the last bit. Release 1.1 removes it but for the exceptions that the specification
+  lists (a zero of either sign, non-finite points or overflowing differences, a quad edge against a triangle
+  edge, normals, a triangle palindrome edge and a cyclic corner order). Positions away from the edges and
+  normals differ in the last bits from 1.0's, and u and v move by one LSB at the points the interface
+  specification lists.
+- In release 1.1 a triangle's corner order is ready two cycles after setup hands the patch over, which is the
+  earliest a group can issue. No hold stops an earlier issue; a simulation assertion checks it in every run.
+- The ECO's detailed route of only the changed nets failed in one congested spot, so the whole design was routed
+  again on its global routes (29,931 nets). Cells of 1.0 stayed in place, but their wires moved.
 - Small patches (bicubic factor 1, triangle factors 1 to 3) cost more lane-cycles per vertex than the required
   figures, which apply to the sustained workload (`doc/factor_figures.csv`).
 - Quads at uniform factors 44 to 63 send a few vertices twice (19 in all), where the cache set function puts a
   strip point with two live row points. The reference model predicts each one.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path that touches a macro is an
   estimate.
-- Hold at FF has 4.1 ps of slack. A top level that times the block flat may read hold inside it a few ps
-  worse, so it should check the block's paths once flat. The skew of the project's clock report, 70.7 ps of the
-  80 ps allowed, comes from the macro clock pins, which now hang one tree level above their leaves.
+- Hold at FF has 4.1 ps of slack in 1.0 and 4.2 ps in 1.1. A top level that times the block flat may read
+  hold inside it a few ps worse, so it should check the block's paths once flat. The skew of the project's clock report, 70.7 ps (1.0) and
+  76.1 ps (1.1) of the 80 ps allowed, comes from the macro clock pins, which hang one tree level above their
+  leaves, and in 1.1 also from the ECO's new registers on leaf buffers of their own.
 - The project's own equivalence step (`make equiv`, run by CI) proves the outputs, the macro pins and the clock
   gates of the placed netlist, but pairs no register, so it lets the RTL start in any state that matches. The
-  sign-off command's `rtl` check pairs every register and leaves 471 of 50,244 points on random runs. `make
+  sign-off command's `rtl` check pairs every register and leaves 471 of 50,244 points (1.1: 471 of 50,391) on
+  random runs. `make
   equiv-fma` proves the 306 of them inside the FMA units register by register; the 165 lane operand, walker and
   sequencer points stay on random runs (`runs/fma_equivalence.rst`).
 - The hand-off timing models carry no derate on their clock-to-output arcs and no bound on the reset pins; the
@@ -76,7 +104,11 @@ Open items and known weaknesses:
   other inverts the write clock of one output FIFO macro. Write enable, address and data come from registers on the
   rising edge, so the falling edge writes the same word to the same entry half a cycle early. No zero-delay
   simulation can show that, because an entry is read at the earliest one cycle after its write and rewritten only
-  after its vertex was accepted. See `runs/mutant_survivors.rst`.
+  after its vertex was accepted. See `runs/mutant_survivors.rst`. The same two survive in release 1.1. An extra
+  draw with `--seed 2` on the 1.1 sources left seven survivors, for which no test was added
+  (`runs/shared_edge.rst`).
+- The ECO flow handles changed logic and new registers. A patch that adds or removes a clock gate or a macro, or
+  moves a clock gate to another clock, stops its changed-point stage.
 
 
 ## Layout of the repository
