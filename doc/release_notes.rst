@@ -1,5 +1,137 @@
-Release notes, patch evaluator 1.0
-==================================
+Release notes, patch evaluator
+==============================
+
+Release 1.1
+-----------
+
+Release 1.1 makes a vertex on a shared patch edge match the neighbouring patch's vertex bit for bit when the
+neighbour runs the edge in the other direction, which release 1.0 did not (design review case C3). It is a
+functional ECO on the signed-off layout of release 1.0: the block's ports, outline, pins, supply straps, feed
+points, constraints and LEF abstract are those of 1.0, so a top level built for 1.0 takes 1.1 in its place.
+
+What now matches exactly
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A vertex on a patch edge gets the same position as the vertex at the same point of any neighbour of the same
+patch type whose edge holds the same four control points, in either order and on any of its edges, at every edge
+factor from 1 to 64. Three changes give this (the specification, Domain walk and Shared edges):
+
+- Coordinates are symmetric: t(a, n) = floor(a x 32768 / n) for 2a <= n and 32768 - t(n - a, n) above, so a point
+  and its mirror image sum to exactly 1.0.
+- Each quad edge has an orientation bit from its corner keys, which picks the start point of every
+  interpolation at t = 1/2 on that edge, so both patches start from the corner with the smaller key.
+- A triangle's corners are ordered by key, and the order relabels the control points (through the constant
+  buffer's read address) and the lane weights, so both patches round the smaller-key corner's term first.
+
+The throughput is that of 1.0 (182.16 and 115.98 lane-cycles per bicubic and triangle vertex on the workload).
+
+The exceptions, in which a shared edge can still differ in the last bit, are: a zero coordinate that is +0 in
+one patch and -0 in the other; control points that are not finite or whose differences overflow; a quad edge
+shared with a triangle edge; normals; a triangle edge that is a palindrome (equal corner keys and equal inner
+points); and a triangle whose three equal corner keys are ordered in a cycle by their inner points.
+
+What changes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The words and the protocol are those of 1.0, and so are the vertex and triangle counts and the order of both
+streams. The vertex port's u and v are one LSB higher than 1.0's at a step a with 2a > n where a x 32768 / n is
+not an integer; on triangle edge 1, u is one LSB lower there. Corners, the middle of an even factor and the
+factors 1, 2, 4, 8, 16, 32 and 64 keep 1.0's coordinates. The interface specification lists the points.
+Positions at the changed coordinates, at t = 1/2 on quad edges and of triangles whose corners are not in key
+order differ from 1.0's in the last bits, and so do their normals. On the generated cases 2,583 of 13,541
+vertices change u or v.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+``make eco`` applies ``eco/shared_edge.patch`` to a copy of the 1.0 sources, synthesizes it, finds the points
+that changed with the equivalence checker (158 changed points and 49 new registers), copies their cones into the
+final database of 1.0, sweeps the dead gates, stitches the new scan registers into the chains, places the new
+cells with every 1.0 cell locked, routes, repairs and writes the final views: 2,765 cells added and 429 removed,
+no 1.0 cell moved or resized. The detailed route of only the changed nets failed in one congested spot, so every
+net was routed again on its global routes.
+
+The whole sign-off of the ECO's configuration (``signoff/patch_evaluator_eco.toml``, run 19 at commit 487f145,
+``--record``) gave SIGNOFF PASS with 29 checks, the frozen check among them, and ``make eco-checks`` passed on
+the same layout: scan shift through all 17 chains, four-state reset runs on the patched RTL and the netlist, SLVT
+share, clock report, strap share, no shape above M7, floorplan, the equivalence of the netlist with the patched
+RTL, and the FMA units register by register.
+
+.. list-table:: Main figures, release 1.0 (run 13) and release 1.1 (run 19)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 1.0
+     - 1.1
+   * - Setup slack at SS, functional / shift
+     - >= 0
+     - +44.0 ps / +384.8 ps
+     - +44.2 ps / +384.4 ps
+   * - Hold slack at FF / SS, both modes
+     - >= 0, 1.1 at least 1.0's
+     - +4.1 ps / +24.8 ps
+     - +4.2 ps / +24.8 ps
+   * - Insertion delay / skew at SS
+     - 350 / 80 ps
+     - 282.3 / 70.7 ps
+     - 287.5 / 76.1 ps
+   * - Static IR drop, VDD / VSS
+     - 3%
+     - 1.76% / 2.12%
+     - 1.76% / 2.12%
+   * - Strap share, M6 / M7
+     - 30%
+     - 26.9% / 7.0%
+     - 26.9% / 7.0%
+   * - SLVT share
+     - 25%
+     - 1.74%
+     - 2.21%
+   * - Bicubic / triangle lane-cycles per vertex
+     - 224 / 128
+     - 182.16 / 115.98
+     - 182.16 / 115.98
+   * - Shared-edge pairs that differ (``shared_edge``)
+     - 0
+     - 129 of 432
+     - 0 of 432
+   * - Power on the sustained workload at SS
+     - (reported)
+     - 91.3 mW
+     - 91.5 mW
+   * - Coverage, lines / branches
+     - 90%
+     - 99.65% / 99.57%
+     - 99.67% / 99.59%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - 93.3% / 100%
+     - 93.3% / 100%
+
+Hand-off views of 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-handoff`` writes release 1.1's views into ``build/handoff_eco/`` with the same checks as ``make
+handoff``. The LEF abstract, both SDC files and the technology copies are those of 1.0, byte for byte, and
+``make eco-abstract-compare`` found no difference in outline, pins, obstructions or feed points. The netlist,
+the Liberty models, the SPEF and the GDS are new. The integration notes give 1.1's clock arrivals, port timing,
+``scan_en`` delay, power and pin tables, and how far each moved from 1.0. ``make eco-trial`` built the top-level
+trial from 1.1's views alone: every pin reached, every strap joined, every interface met at SS and FF.
+
+What was not run for 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Everything listed below for 1.0 holds for 1.1 too: typical-only SRAM views, DRC on 72 of 360 windows, LVS
+  without devices, an ideal-clock trial in functional mode only, no flat timing in a top level.
+- The exceptions above have no test for non-finite points and for quad edges against triangle edges.
+- A triangle's corner order is ready two cycles after setup hands the patch over, the earliest cycle in which
+  a group can issue; a simulation assertion checks it, and no hardware hold stops an earlier issue.
+- The ``rtl`` check leaves 471 of 50,391 compare points on random runs; the 306 of them in the FMA units are
+  proved by ``make eco-equiv-fma``.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of the patch evaluator to chip integration: one flat ASAP7 block of 58,459
 synthesized cells (64,580 placed) and 14 SRAM macros, 237.222 x 148.500 um, at 900 MHz on the seven-layer
@@ -7,7 +139,7 @@ stack. The release commit is 1f893d4. Its RTL is the one frozen at commit 79fb26
 is the one of commit 9d6e863, because no flow input changed after that commit.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The layout is signed off by run 13 (commit 9d6e863, ``make signoff SIGNOFF_OPTIONS=--record``): SIGNOFF PASS with
 28 checks passed and 6 not applicable (frozen, antenna, rebuilt, levels, faults and record, each with the sign-off
@@ -54,7 +186,7 @@ for byte, gave SIGNOFF PASS again and passed every own check, in 37 minutes.
      - 93.3% / 100%
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views into ``build/handoff/``, with a manifest of every file's sha256 and the commit
 it was built from: the technology copies (seven-layer LEF, RC values, tracks, routing layers and the script that
@@ -67,7 +199,7 @@ left no router violation and no shape above M7, and met every interface at SS an
 on the vertex port).
 
 What was not run, and what rests on estimates
----------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - SRAM timing and power rest on the kit's typical-only macro views. Every path that touches a macro is an
   estimate, and so is the SRAM share of the power (78.6 mW of the 91.3 mW).
@@ -83,7 +215,7 @@ What was not run, and what rests on estimates
   integration notes say how the port timing table allows for both.
 
 Open weaknesses
----------------
+~~~~~~~~~~~~~~~
 
 - A patch edge that the neighbouring patch runs in the other direction can differ in the last bit (design review
   case C3). Edges run in the same direction, and every corner, are exact.
