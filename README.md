@@ -137,10 +137,13 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It checks that the four tools are on PATH, then runs the model's self-tests, the unit benches, the sign-off
-command's function checks (lock, design, testbench, mutants, coverage), the flow through placement with its
-floorplan check, the equivalence check of the placed netlist, and the sign-off command's early checks on the placed
-design. It takes about 15 minutes.
+It runs two sequences side by side. The first checks that the four tools are on PATH, then runs release 1.0's
+model self-tests, unit benches, the sign-off command's function checks (lock, design, testbench, mutants,
+coverage), the flow through placement with its floorplan check, the equivalence check of the placed netlist and
+of its FMA units, and the sign-off command's early checks on the placed design. The second writes release 1.1's
+patched sources (`make eco-src`) and runs their model self-tests, their unit benches and the sign-off command's
+function checks on the ECO's configuration. It passes when all 13 steps pass, in about 12 minutes in a fresh
+clone with an empty HOME (commit 38ffc9d).
 
 Other targets:
 
