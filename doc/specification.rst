@@ -451,7 +451,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 79fb269, after the first full layout and sign-off runs. A later RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test, and is made as an ECO: the frozen RTL stays as it is, and the
+change is a patch in ``eco/`` that the build applies to a copy. Release 1.1's RTL is the frozen RTL with
+``eco/shared_edge.patch`` applied, for review case C3. Its layout is made on the routed layout of release 1.0,
+with the same outline, pins and supply straps.
 
 The outline was derived once from the synthesized design and is now fixed. The synthesized standard cells took
 9,253.9 um2 and the macros 6,864.9 um2, so a starting utilization of 48% asks for a core of 33,580.8 um2. At an
