@@ -162,3 +162,42 @@ Not run
 
 The coverage check, the rest of the sign-off run and the CI script were not run after the change. No test and no
 proof was tried for mutant 21, and the timing of a netlist with the inverted write clock was not analysed.
+
+Release 1.1, and a second draw
+------------------------------
+
+On release 1.1's sources (``eco/shared_edge.patch``), the default draw catches the same 48 of 50, and mutants 15
+and 21 survive as before. A second draw with ``--seed 2`` caught 26 of 30 and 17 of 20 at first, and left seven
+survivors. Two of them now fail a run, through two testbench changes that are part of the patch:
+
+- ``ring_hold`` stuck at 0 (seed 2, mutant 11) answered a core register read in the first ring cycle after a
+  ring reset alone. The run ``reset_ring`` now gives the ring short resets of 2 to 6 cycles on their own and
+  expects such a read to be refused in place, since the ring side must hold its half of the handshake until the
+  core reports back (the specification, Clocks and resets).
+- ``alloc_blocked`` inverted (mutant 7) issues partial groups too early and ran the workload at 60.83 and 39.21
+  cycles per vertex, within the lane-cycle limits. The run ``workload`` now fails when it is slower than the
+  specification's throughput table (60.72 and 38.66 cycles per vertex), which it repeats to the cycle.
+
+After them the second draw catches 28 of 30 and 17 of 20. Five survive, and no test was found for them:
+
+- Mutants 1 and 100 change clock-gate enables of the lane register files: 1 also writes lane 1's entry 43
+  whenever entry 11 is written, and 100 writes lane 0's entry 0 in every cycle without a register file write.
+  In the microprogram, at the issue distance of 7, none of the 10 bicubic and 8 triangle reads of entry 0 and
+  the 2 bicubic reads of entry 43 comes after such an extra write and before the program's own write, and each
+  program writes these entries at least 7 cycles after it starts, after the previous program's last writes.
+  No read sees the wrong data, so no port can show them.
+- Mutant 96 lets the store's write ready ignore reset, which writes one point in the first reset cycle. A slot
+  is read only after all 16 of its points were written since it was allocated, so that point is overwritten
+  before any read.
+- Mutant 105 (``writing_fetch`` stuck at 0) fetches a vertex that is written while the output waits for it one
+  cycle later. The workload takes 91,503 cycles instead of 91,502, still 60.72 cycles per vertex. No document
+  fixes a vertex latency, so a test would have to hold a recorded cycle count that any legitimate timing
+  change would also break.
+- Mutant 2 sets the cache's ``blocked_q`` after hits instead of after blocked misses. It loses the signal that
+  the output has no room, so while the vertex port is stalled the last partial group is evaluated only after
+  the port resumes. The 128 vertices ahead of it take at least 256 cycles to send, longer than the group's 181,
+  so the ports do not show it, and the workload's cycle counts are unchanged. Its effect on the per-factor
+  figures of ``doc/factor_figures.csv`` was not measured.
+
+These arguments were reasoned from the microprogram and the specification; none was proved by the
+equivalence checker. Coverage stayed at 99.67% of lines and 99.59% of branches.

@@ -118,10 +118,11 @@ in an extra draw.
 
 The 1.1 figures come from ``signoff run --only lock,design,bench,mutants,coverage`` on the patched sources
 before they became the patch. The two survivors are those of release 1.0 (record Mutant survivors). An extra
-draw with ``--seed 2`` caught 26 of 30 and 16 of 20. Its survivors in the lane register file's address compare,
-the cache's ``blocked_q``, ``alloc_blocked`` (which only costs throughput: 182.5 and 117.6 lane-cycles), the ring's
-``ring_hold``, the store's ``wr_ready``, a register file gate enable and the output's ``writing_fetch`` are
-not caught by any run, and no test was added for them in this change.
+draw with ``--seed 2`` caught 26 of 30 and 17 of 20 at first. Two of its seven survivors (``ring_hold`` and
+``alloc_blocked``) now fail the runs ``reset_ring`` and ``workload``; the other five could not be shown at the
+ports (record Mutant survivors, section Release 1.1). With those two tests in the patch, the bench, gate-level
+simulation, coverage and mutant checks passed again on the ECO's configuration, with 28 of 30 and 20 of 20 in the
+default draw and coverage unchanged.
 
 Range of the read addresses
 ---------------------------
