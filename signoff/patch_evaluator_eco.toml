@@ -22,9 +22,8 @@ model = ["sim/models/fakeram7_64x21.v"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
-# Activity for power comes from the sustained workload
-[power]
-workload = "test=workload"
+# Activity for power comes from the sustained workload, the run whose name holds "workload". The
+# runs of the patched copy carry +case_dir in their names, so the configuration names none.
 
 # Seven-layer technology, derived from the kit at build time (flow/tech/make_tech7.py)
 [platform]
