@@ -218,5 +218,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 (trial router)
      -  
      - ``eco_handoff.rst``
+   * - 21
+     - releases 1.0 and 1.1, ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone: 1.0 SIGNOFF PASS, both final DEFs as before, own checks passed, the ECO's sign-off failed (power workload named in its configuration)
+     - 29215fe
+     - +44.2
+     - 0
+     - +4.16
+     - (layouts of runs 13 and 19)
+     - 0
+     - 11,380.4
+     - ``eco_shared_edge.rst``
 
 .. [1] From a trial global route outside the flow.

@@ -179,6 +179,28 @@ design was routed again (see Routing); the deck found no error beyond them. The 
 compare points on 20,000 random cycles, as it left 471 of 50,244 for 1.0. ``make eco-equiv-fma`` proves the four FMA units (306 of those points) of the
 ECO's final netlist register by register (449 of 449 points in each), since the change leaves them as they were.
 
+Release runs
+------------
+
+Run 21 was ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone of commit 29215fe, with an empty build
+folder and an empty HOME. It took 4,572 s. It rebuilt release 1.0 and the ECO from the checkout, and both final
+DEFs came out byte for byte as in runs 13 and 19 (sha256 ``1bd2bf816677ad78...`` and ``fccd490fde0668e0...``).
+Release 1.0's whole sign-off with ``--release`` gave SIGNOFF PASS with 29 checks, the record check among them,
+and every own check of 1.0 and ``make eco-checks`` passed. The ECO's sign-off failed:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 282 s
+           error run: power.workload is plusargs, or one of the bench's runs: test=directed,case_dir=cases, ...
+   FAIL  record       18 of 19 items passed, 0 s
+           fail measured: 1 recorded figures were not measured: power_mw
+   SIGNOFF FAIL patch_evaluator-eco (not signed off): 27 passed; failed: power, ir, record
+
+Commit 557e1ab, after run 19 had started, had named the workload run in the ECO's configuration as
+``test=workload``, the way release 1.0's configuration does. The runs of the patched copy carry ``+case_dir`` in
+their names, so the name matched no run, and power and drop stopped without a figure. Run 19 had taken the
+default, the run whose name holds ``workload``. Commit 1a25086 returns to the default.
+
 What was not run
 ----------------
 

@@ -143,7 +143,7 @@ coverage), the flow through placement with its floorplan check, the equivalence 
 of its FMA units, and the sign-off command's early checks on the placed design. The second writes release 1.1's
 patched sources (`make eco-src`) and runs their model self-tests, their unit benches and the sign-off command's
 function checks on the ECO's configuration. It passes when all 13 steps pass, in about 12 minutes in a fresh
-clone with an empty HOME (commit 38ffc9d).
+clone with an empty HOME (commits 38ffc9d and 0b6bab5, 12 and 14 minutes).
 
 Other targets:
 
