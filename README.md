@@ -142,8 +142,8 @@ model self-tests, unit benches, the sign-off command's function checks (lock, de
 coverage), the flow through placement with its floorplan check, the equivalence check of the placed netlist and
 of its FMA units, and the sign-off command's early checks on the placed design. The second writes release 1.1's
 patched sources (`make eco-src`) and runs their model self-tests, their unit benches and the sign-off command's
-function checks on the ECO's configuration. It passes when all 13 steps pass, in about 12 minutes in a fresh
-clone with an empty HOME (commits 38ffc9d and 0b6bab5, 12 and 14 minutes).
+function checks on the ECO's configuration. It passes when all 13 steps pass. In fresh clones with an empty
+HOME it passed in 12 minutes at commit 38ffc9d and in 14 minutes at 0b6bab5, on a machine busy with other runs.
 
 Other targets:
 
