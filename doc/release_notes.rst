@@ -51,9 +51,13 @@ cells with every 1.0 cell locked, routes, repairs and writes the final views: 2,
 no 1.0 cell moved or resized. The detailed route of only the changed nets failed in one congested spot, so every
 net was routed again on its global routes.
 
-The whole sign-off of the ECO's configuration (``signoff/patch_evaluator_eco.toml``, run 19 at commit 487f145,
-``--record``) gave SIGNOFF PASS with 29 checks, the frozen check among them, and ``make eco-checks`` passed on
-the same layout: scan shift through all 17 chains, four-state reset runs on the patched RTL and the netlist, SLVT
+The release commit is 1a25086. The whole sign-off of the ECO's configuration (``signoff/patch_evaluator_eco.toml``,
+run 19 at commit 487f145, ``--record``) gave SIGNOFF PASS with 29 checks, the frozen check among them. ``make
+signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of 29215fe (run 21) rebuilt both layouts byte for byte and
+passed release 1.0 and every own check of both, and failed the ECO's sign-off on a workload name in its
+configuration that matched no run. Commit 1a25086 removes it, and the ECO's whole sign-off with ``--release`` on
+that fresh build gave SIGNOFF PASS with 30 checks, the record check among them (run 22). ``make eco-checks``
+passed on the same layout: scan shift through all 17 chains, four-state reset runs on the patched RTL and the netlist, SLVT
 share, clock report, strap share, no shape above M7, floorplan, the equivalence of the netlist with the patched
 RTL, and the FMA units register by register.
 

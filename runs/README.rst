@@ -228,5 +228,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,380.4
      - ``eco_shared_edge.rst``
+   * - 22
+     - release 1.1, the ECO's whole sign-off with ``--release`` on the fresh build of run 21, SIGNOFF PASS (30 checks)
+     - 1a25086
+     - +44.2
+     - 0
+     - +4.16
+     - (layout of run 19)
+     - 0
+     - 11,380.4
+     - ``eco_shared_edge.rst``
 
 .. [1] From a trial global route outside the flow.

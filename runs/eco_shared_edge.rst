@@ -201,6 +201,25 @@ Commit 557e1ab, after run 19 had started, had named the workload run in the ECO'
 their names, so the name matched no run, and power and drop stopped without a figure. Run 19 had taken the
 default, the run whose name holds ``workload``. Commit 1a25086 returns to the default.
 
+Run 22 pulled commit 1a25086 into the same fresh clone. ``make eco-src`` wrote the patched copy again, now with
+the two testbench changes of commit 0b6bab5, and ``make eco`` ran no layout stage again, since no stage's inputs
+had changed. ``signoff run signoff/patch_evaluator_eco.toml -j 8 --release`` then gave SIGNOFF PASS with 30
+checks passed, the record check among them, in 1,638 s:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 240 s
+   PASS  ir           2 of 2 items passed, 1600 s
+   PASS  mutants      2 of 2 items passed, 1622 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS patch_evaluator-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal run 19's (setup +44.2 ps at SS, hold +4.16 ps at FF, drop 1.76% / 2.12%, 91.54 mW, 2,765 cells
+added and 429 removed). Release 1.1 is commit 1a25086. ``make signoff`` as a whole was not run again at that
+commit: its 1.0 part, the ECO's layout and every own check come from run 21 at 29215fe, and the ECO's sign-off
+from run 22.
+
 What was not run
 ----------------
 

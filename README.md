@@ -25,7 +25,15 @@ resized, pins, outline and clock tree kept but for the listed exceptions. The wh
 among them, and every own check of `make eco-checks` passed on the same layout (`runs/eco_shared_edge.rst`).
 The shared-edge pair check fails on release 1.0 (129 of 432 pairs) and passes on 1.1 (`runs/shared_edge.rst`).
 The hand-off abstract is identical to 1.0's, and the top-level trial passed on 1.1's views
-(`runs/eco_handoff.rst`). The release runs of 1.1 are still to be made.
+(`runs/eco_handoff.rst`).
+
+**Release 1.1 is commit 1a25086.** `make signoff SIGNOFF_OPTIONS=--release` from a fresh clone of 29215fe with an
+empty build folder (run 21) rebuilt both layouts byte for byte, gave SIGNOFF PASS for release 1.0 and passed
+every own check of both releases, but the ECO's sign-off failed there: a workload name that commit 557e1ab had put
+into its configuration matched none of its runs, so power and drop stopped. Commit 1a25086 removes that line, and
+on the same fresh build the ECO's whole sign-off with `--release` gave SIGNOFF PASS with 30 checks, the record
+check among them (run 22). `make signoff` as a whole was not run again at 1a25086. Later commits change only
+records and documents.
 
 **Release 1.0 is signed off at commit 9d6e863** (run 13, SIGNOFF PASS, every own check passed), and its release
 commit is 1f893d4: there the whole sign-off with `--release` gave SIGNOFF PASS (29 passed, the record check among
