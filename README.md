@@ -18,7 +18,7 @@ IR-drop maps of release 1.0 in `runs/layout_maps.rst`.*
 
 ## Status
 
-**Release 1.1 is signed off at commit 487f145.** `make eco` takes the source patch `eco/shared_edge.patch` to a
+**Release 1.1 is signed off, on the layout of commit 487f145.** `make eco` takes the source patch `eco/shared_edge.patch` to a
 new routed layout on the final database of release 1.0: 2,765 cells added and 429 removed, no cell of 1.0 moved or
 resized, pins, outline and clock tree kept but for the listed exceptions. The whole sign-off of its configuration
 `signoff/patch_evaluator_eco.toml` (run 19, `--record`) gave SIGNOFF PASS with 29 checks, the frozen check
@@ -27,7 +27,7 @@ The shared-edge pair check fails on release 1.0 (129 of 432 pairs) and passes on
 The hand-off abstract is identical to 1.0's, and the top-level trial passed on 1.1's views
 (`runs/eco_handoff.rst`).
 
-**Release 1.1 is commit 1a25086.** `make signoff SIGNOFF_OPTIONS=--release` from a fresh clone of 29215fe with an
+**Its release commit is 1a25086.** `make signoff SIGNOFF_OPTIONS=--release` from a fresh clone of 29215fe with an
 empty build folder (run 21) rebuilt both layouts byte for byte, gave SIGNOFF PASS for release 1.0 and passed
 every own check of both releases, but the ECO's sign-off failed there: a workload name that commit 557e1ab had put
 into its configuration matched none of its runs, so power and drop stopped. Commit 1a25086 removes that line, and
