@@ -56,8 +56,10 @@ run 19 at commit 487f145, ``--record``) gave SIGNOFF PASS with 29 checks, the fr
 signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of 29215fe (run 21) rebuilt both layouts byte for byte and
 passed release 1.0 and every own check of both, and failed the ECO's sign-off on a workload name in its
 configuration that matched no run. Commit 1a25086 removes it, and the ECO's whole sign-off with ``--release`` on
-that fresh build gave SIGNOFF PASS with 30 checks, the record check among them (run 22). ``make eco-checks``
-passed on the same layout: scan shift through all 17 chains, four-state reset runs on the patched RTL and the netlist, SLVT
+that fresh build gave SIGNOFF PASS with 30 checks, the record check among them (run 22). At commit bb166ab, which
+differs from the release commit only in records and documents, ``make signoff SIGNOFF_OPTIONS=--release`` from a
+fresh clone passed as a whole in 47 minutes, with SIGNOFF PASS for both releases and the same final DEFs (run 23).
+``make eco-checks`` passed on the same layout: scan shift through all 17 chains, four-state reset runs on the patched RTL and the netlist, SLVT
 share, clock report, strap share, no shape above M7, floorplan, the equivalence of the netlist with the patched
 RTL, and the FMA units register by register.
 

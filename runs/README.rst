@@ -238,5 +238,15 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,380.4
      - ``eco_shared_edge.rst``
+   * - 23
+     - releases 1.0 and 1.1, ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone, both SIGNOFF PASS (29 and 30 checks), both final DEFs as before, every own check passed
+     - bb166ab
+     - +44.2
+     - 0
+     - +4.16
+     - (layouts of runs 13 and 19)
+     - 0
+     - 11,380.4
+     - ``eco_shared_edge.rst``
 
 .. [1] From a trial global route outside the flow.

@@ -216,9 +216,19 @@ checks passed, the record check among them, in 1,638 s:
    SIGNOFF PASS patch_evaluator-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Its figures equal run 19's (setup +44.2 ps at SS, hold +4.16 ps at FF, drop 1.76% / 2.12%, 91.54 mW, 2,765 cells
-added and 429 removed). Release 1.1 is commit 1a25086. ``make signoff`` as a whole was not run again at that
-commit: its 1.0 part, the ECO's layout and every own check come from run 21 at 29215fe, and the ECO's sign-off
-from run 22.
+added and 429 removed). Release 1.1 is commit 1a25086.
+
+Run 23 was ``make signoff SIGNOFF_OPTIONS=--release`` again, in a fresh clone of commit bb166ab with an empty
+build folder and an empty HOME. That commit differs from 1a25086 only in records and documents. It passed in
+2,805 s: release 1.0's sign-off gave SIGNOFF PASS with 29 checks, the ECO's gave SIGNOFF PASS with 30 checks, the
+record check among them in both, every own check of both releases passed, and both final DEFs came out byte for
+byte as in runs 13 and 19.
+
+.. code-block:: text
+
+   SIGNOFF PASS patch_evaluator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   make signoff exit 0 after 2805 s
 
 What was not run
 ----------------

@@ -32,8 +32,9 @@ empty build folder (run 21) rebuilt both layouts byte for byte, gave SIGNOFF PAS
 every own check of both releases, but the ECO's sign-off failed there: a workload name that commit 557e1ab had put
 into its configuration matched none of its runs, so power and drop stopped. Commit 1a25086 removes that line, and
 on the same fresh build the ECO's whole sign-off with `--release` gave SIGNOFF PASS with 30 checks, the record
-check among them (run 22). `make signoff` as a whole was not run again at 1a25086. Later commits change only
-records and documents.
+check among them (run 22). Later commits change only records and documents. At one of them, bb166ab, `make
+signoff SIGNOFF_OPTIONS=--release` from a fresh clone with an empty build folder passed as a whole in 47 minutes:
+SIGNOFF PASS for both releases, both final DEFs byte for byte as before, every own check passed (run 23).
 
 **Release 1.0 is signed off at commit 9d6e863** (run 13, SIGNOFF PASS, every own check passed), and its release
 commit is 1f893d4: there the whole sign-off with `--release` gave SIGNOFF PASS (29 passed, the record check among
