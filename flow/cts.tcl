@@ -1,8 +1,8 @@
 # Clock tree
 
 source flow/load.tcl
-source flow/settings/backend.tcl
-source flow/settings/backend_cts.tcl
+source_settings backend
+source_settings backend_cts
 load_backend $FLOW_BUILD/scan_stitch.odb 0
 
 set block [ord::get_db_block]

@@ -1,9 +1,9 @@
 # Timing repair on the routed database
 
 source flow/load.tcl
-source flow/settings/backend.tcl
-source flow/settings/backend_route.tcl
-source flow/settings/backend_eco.tcl
+source_settings backend
+source_settings backend_route
+source_settings backend_eco
 load_backend $FLOW_BUILD/route.odb
 free_scan_enable
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER

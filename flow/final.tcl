@@ -1,7 +1,7 @@
 # Final database, parasitics and timing
 
 source flow/load.tcl
-source flow/settings/backend.tcl
+source_settings backend
 load_backend $FLOW_BUILD/eco.odb
 file mkdir $FINAL_DIR
 

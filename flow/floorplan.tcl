@@ -1,7 +1,7 @@
 # Floorplan
 
 source flow/load.tcl
-source flow/settings/floorplan.tcl
+source_settings floorplan
 
 # read the design
 read_lef $TECH_LEF

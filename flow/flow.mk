@@ -7,17 +7,22 @@ endif
 FLOW_BUILD ?= build/flow
 FLOW_TOP := patch_evaluator
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/patch_evaluator_func.sdc
+FLOW_SDC ?= constraints/patch_evaluator_func.sdc
 FLOW_SHIFT_SDC := constraints/patch_evaluator_shift.sdc
 FLOW_TECH := $(FLOW_BUILD)/tech
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
-export FLOW_BUILD
+# A grade's own settings folder, whose files the stages read after the first layout's of the same
+# name (flow/load.tcl); release 1.0 has none.
+FLOW_SETTINGS ?=
+FLOW_SETTINGS_FILES := $(if $(FLOW_SETTINGS),$(sort $(wildcard $(FLOW_SETTINGS)/*.tcl)))
+export FLOW_BUILD FLOW_SDC FLOW_SETTINGS
 
 PLACED_DEF := $(FLOW_BUILD)/scan_stitch.def
 FLOW_STAGES := floorplan macros pins grid scan_swap place scan_stitch
-FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(FLOW_SDC) $(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl
+FLOW_COMMON := flow/load.tcl flow/settings/common.tcl $(FLOW_SETTINGS_FILES) $(FLOW_SDC) $(FLOW_TECH)/tech7.lef \
+    $(FLOW_TECH)/setRC.tcl
 
 .PHONY: synth floorplan place flow-tech flow-check flow-clean FORCE
 

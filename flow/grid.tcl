@@ -1,7 +1,7 @@
 # Taps and power grid
 
 source flow/load.tcl
-source flow/settings/grid.tcl
+source_settings grid
 load_stage $FLOW_BUILD/pins.odb
 
 # place taps and endcaps

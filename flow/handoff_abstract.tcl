@@ -1,7 +1,7 @@
 # Abstract, netlist and constraints for integration
 
 source flow/load.tcl
-source flow/settings/backend.tcl
+source_settings backend
 load_backend $FINAL_DIR/$DESIGN_NAME.odb
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 file mkdir $handoff_dir

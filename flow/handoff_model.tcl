@@ -1,7 +1,7 @@
 # Timing model of one corner
 
 source flow/load.tcl
-source flow/settings/backend.tcl
+source_settings backend
 set corner $::env(HANDOFF_CORNER)
 set model_sdc $::env(HANDOFF_MODEL_SDC)
 set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]

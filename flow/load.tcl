@@ -1,6 +1,20 @@
 # Stage start-up
 
-source flow/settings/common.tcl
+# Read a stage's settings: flow/settings/NAME.tcl, then the file of the same name in the folder that
+# FLOW_SETTINGS names, if there is one. Release 1.0 names no such folder; a grade names its own, whose
+# files set only what differs.
+proc source_settings {name} {
+    uplevel #0 [list source flow/settings/$name.tcl]
+    if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+        set grade_file $::env(FLOW_SETTINGS)/$name.tcl
+        if {[file exists $grade_file]} {
+            puts "settings: $grade_file after flow/settings/$name.tcl"
+            uplevel #0 [list source $grade_file]
+        }
+    }
+}
+
+source_settings common
 file mkdir $REPORTS_DIR
 
 proc load_stage {previous} {

@@ -1,7 +1,7 @@
 # Macro placement
 
 source flow/load.tcl
-source flow/settings/macros.tcl
+source_settings macros
 load_stage $FLOW_BUILD/floorplan.odb
 
 set block [ord::get_db_block]

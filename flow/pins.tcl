@@ -1,8 +1,8 @@
 # Pin placement
 
 source flow/load.tcl
-source flow/settings/pins.tcl
-source flow/settings/macros.tcl
+source_settings pins
+source_settings macros
 load_stage $FLOW_BUILD/macros.odb
 
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # Global placement
 
 source flow/load.tcl
-source flow/settings/place.tcl
+source_settings place
 load_stage $FLOW_BUILD/scan_swap.odb
 
 # routing layers for the congestion estimate

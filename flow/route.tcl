@@ -1,8 +1,8 @@
 # Global and detailed routing
 
 source flow/load.tcl
-source flow/settings/backend.tcl
-source flow/settings/backend_route.tcl
+source_settings backend
+source_settings backend_route
 load_backend $FLOW_BUILD/cts.odb
 free_scan_enable
 

@@ -1,8 +1,8 @@
 # Scan chain stitching
 
 source flow/load.tcl
-source flow/settings/scan.tcl
-source flow/settings/pins.tcl
+source_settings scan
+source_settings pins
 load_stage $FLOW_BUILD/place.odb
 
 set block [ord::get_db_block]

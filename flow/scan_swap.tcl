@@ -1,7 +1,7 @@
 # Scan flop swap
 
 source flow/load.tcl
-source flow/settings/scan.tcl
+source_settings scan
 load_stage $FLOW_BUILD/grid.odb
 
 set db [ord::get_db]
