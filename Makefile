@@ -23,6 +23,7 @@ include flow/flow.mk
 -include scripts/reports.mk
 -include flow/eco.mk
 -include flow/eco_handoff.mk
+-include flow/grade.mk
 
 # Reference model self-tests
 model:
