@@ -8,7 +8,7 @@ set corner $::env(REPORT_CORNER)
 set out_dir $::env(REPORT_OUT)/${mode}_$corner
 set database [expr {[info exists ::env(REPORT_DB)] ? $::env(REPORT_DB) : "$FINAL_DIR/$DESIGN_NAME.odb"}]
 set spef [expr {[info exists ::env(REPORT_SPEF)] ? $::env(REPORT_SPEF) : "$FINAL_DIR/${DESIGN_NAME}_$corner.spef"}]
-set sdc [dict get {func constraints/patch_evaluator_func.sdc shift constraints/patch_evaluator_shift.sdc} $mode]
+set sdc [dict get [list func $SDC_FILE shift $SHIFT_SDC_FILE] $mode]
 puts "report_timing: $mode mode at $corner from $database"
 
 # Drop the port drivers where the figures are to be compared with the hand-off models, which

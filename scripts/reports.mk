@@ -100,3 +100,19 @@ $(FLOW_REPORTS)/hold_buffers.rpt: scripts/hold_buffers.tcl $(REPORT_INPUTS)
 # pin table of the integration notes, from the final DEF
 pin-table: $(REPORT_DEF) scripts/pin_table.py
 	python3 scripts/pin_table.py $(REPORT_DEF) --build "$(REPORT_LAYOUT_TARGET) at $(LAYOUT_COMMIT)" --out $(REPORT_PIN_TABLE)
+
+# worst setup paths of the core clock broken down into data, clock, credit, setup, uncertainty
+# and derate, after placement (ideal clocks) and on the final layout (extracted wires)
+BREAKDOWN_OUT := $(FLOW_BUILD)/breakdown
+BREAKDOWN_COUNT ?= 200
+.PHONY: breakdown
+breakdown: $(BREAKDOWN_OUT)/placed.rst $(BREAKDOWN_OUT)/final.rst
+$(BREAKDOWN_OUT)/placed.rst: $(PLACED_DEF) scripts/path_breakdown.tcl scripts/path_breakdown.py $(FLOW_COMMON)
+	$(call flow_logged,BREAKDOWN_DB=$(FLOW_BUILD)/scan_stitch.odb BREAKDOWN_OUT=$(BREAKDOWN_OUT)/placed \
+	    BREAKDOWN_COUNT=$(BREAKDOWN_COUNT) $(call run_pnr,scripts/path_breakdown.tcl),breakdown_placed)
+	$(PYTHON) scripts/path_breakdown.py $(BREAKDOWN_OUT)/placed --title "After placement, ideal clocks" --out $@
+$(BREAKDOWN_OUT)/final.rst: $(FINAL_VIEWS) scripts/path_breakdown.tcl scripts/path_breakdown.py $(BACKEND_COMMON)
+	$(call flow_logged,BREAKDOWN_DB=$(FINAL_DB) BREAKDOWN_SPEF=$(FLOW_FINAL)/$(FLOW_TOP)_SS.spef \
+	    BREAKDOWN_OUT=$(BREAKDOWN_OUT)/final BREAKDOWN_COUNT=$(BREAKDOWN_COUNT) \
+	    $(call run_pnr,scripts/path_breakdown.tcl),breakdown_final)
+	$(PYTHON) scripts/path_breakdown.py $(BREAKDOWN_OUT)/final --title "Final layout, extracted wires" --out $@
