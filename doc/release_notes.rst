@@ -152,7 +152,8 @@ The layout is signed off by run 13 (commit 9d6e863, ``make signoff SIGNOFF_OPTIO
 command's reason), and every own check of ``make signoff`` passing. The release commit is 1f893d4. At that commit
 the whole sign-off with ``--release`` (run 14) gave SIGNOFF PASS with 29 checks passed, the record check among
 them, and ``make signoff`` from a fresh clone with an empty build folder (run 15) rebuilt the same final DEF, byte
-for byte, gave SIGNOFF PASS again and passed every own check, in 37 minutes.
+for byte, gave SIGNOFF PASS again and passed every own check, in 37 minutes. The same configuration gave SIGNOFF
+PASS with 29 checks under sign-off 1.6d at commit 0c66445 (run 18).
 
 .. list-table:: Main figures of run 13
    :header-rows: 1

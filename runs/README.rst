@@ -250,3 +250,11 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - ``eco_shared_edge.rst``
 
 .. [1] From a trial global route outside the flow.
+
+Continuous integration
+----------------------
+
+The test command ``bash .ci/run`` runs two sequences side by side and passes when all 13 steps pass. The first
+checks release 1.0 through placement, and the second checks the function of release 1.1 on its patched sources.
+In fresh clones with an empty HOME it passed in 12 minutes at commit 38ffc9d and in 14 minutes at commit
+0b6bab5, on a machine busy with other runs.
