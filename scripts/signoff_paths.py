@@ -9,6 +9,8 @@ import sys
 from report_common import fmt, list_table, number, paragraphs, read_tsv, unit_of
 
 NEAR_PS = {"setup": 50.0, "hold": 20.0}
+# A report prints every figure rounded to 0.1 ps, so each term of a sum can be 0.05 ps off.
+ROUNDING_PS = 0.05
 CASES = [
     ("setup", "func", "SS", "setup_path"),
     ("setup", "shift", "SS", "setup_path"),
@@ -31,21 +33,93 @@ def worst_check(folder, stem):
 
 
 def excerpt(block, keep=4):
-    """Start, end, the first and last lines of the data path, and the slack."""
+    """Start, end, the ends of the data path, every line of the required time, and the slack."""
     lines = block.rstrip().splitlines()
     head = [line for line in lines[:6] if line.strip() and not line.startswith(("Path Group", "Path Type"))]
     try:
         start = next(i for i, line in enumerate(lines) if line.startswith("-----")) + 1
-        stop = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+        arrival = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+        required = next(i for i in range(arrival + 1, len(lines)) if lines[i].strip().endswith("data required time"))
     except StopIteration:
-        raise SystemExit("a path report without its data path: " + lines[0])
-    body = lines[start:stop + 1]
+        raise SystemExit("a path report without its data path or required time: " + lines[0])
+    body = lines[start:arrival + 1]
     if len(body) > 2 * keep + 1:
         body = body[:keep] + [f"    ... {len(body) - 2 * keep} lines ..."] + body[-keep:]
-    tail = [line for line in lines[stop + 1:] if "required time" in line or "slack" in line
-            or "setup time" in line or "hold time" in line or "max_delay" in line or "uncertainty" in line]
-    tail = [line for index, line in enumerate(tail) if index == 0 or line != tail[index - 1]]
-    return head + [""] + body + [""] + tail[-5:]
+    capture = [line for line in lines[arrival + 1:required + 1] if line.strip()]
+    slack = [line for line in lines[required + 1:] if "slack" in line]
+    return head + [""] + body + [""] + capture + slack[-1:]
+
+
+def figures_of(line):
+    """The figures at the start of a report line, and the text after them."""
+    tokens = line.split()
+    values = []
+    for index, token in enumerate(tokens):
+        try:
+            values.append(float(token))
+        except ValueError:
+            return values, " ".join(tokens[index:])
+    return values, ""
+
+
+def check_excerpt(name, check, lines):
+    """Fail unless the printed lines of the required time add up to it, and the slack to both times."""
+    def fail(reason):
+        raise SystemExit(f"signoff_paths: {name}: {reason}")
+
+    arrival_index = next((i for i, line in enumerate(lines) if line.strip().endswith("data arrival time")), None)
+    if arrival_index is None:
+        fail("the excerpt has no data arrival time")
+    arrival = figures_of(lines[arrival_index])[0][0]
+
+    # add up the required time line by line
+    total = 0.0
+    terms = []
+    required = None
+    for line in lines[arrival_index + 1:]:
+        values, label = figures_of(line)
+        if not line.strip():
+            continue
+        if label == "data required time":
+            required = values[0]
+            break
+        if label.startswith(("^ ", "v ")) and len(values) == 1:
+            if abs(values[0] - total) > ROUNDING_PS * (len(terms) + 1) + 1e-6:
+                fail(f"the capture pin is at {values[0]:.1f} ps, but the lines above it add up to {total:.1f} ps")
+            continue
+        if len(values) < 2:
+            fail(f"a line of the required time without an increment: {line.strip()}")
+        total += values[-2]
+        terms.append((label, values[-2]))
+        if abs(values[-1] - total) > ROUNDING_PS * (len(terms) + 1) + 1e-6:
+            fail(f"'{label}' shows {values[-1]:.1f} ps, but the lines up to it add up to {total:.1f} ps")
+    if required is None:
+        fail("the excerpt has no data required time")
+    if abs(required - total) > ROUNDING_PS * (len(terms) + 1) + 1e-6:
+        fail(f"the required time is {required:.1f} ps, but its lines add up to {total:.1f} ps")
+
+    # the terms that a required time is made of
+    labels = [label for label, _ in terms]
+    if not labels or not (labels[0].startswith("clock ") and labels[0].endswith("edge)")
+                          or labels[0] in ("max_delay", "min_delay")):
+        fail("the required time does not start at the capture clock edge or a path delay")
+    if labels[0].startswith("clock "):
+        for term in ("clock network delay", "clock uncertainty", "clock reconvergence pessimism"):
+            if not any(label.startswith(term) for label in labels):
+                fail(f"the required time has no '{term}' line")
+    if not any(label.startswith((f"library {check} time", "output external delay")) for label in labels):
+        fail(f"the required time has no {check} time")
+
+    # slack from the two times
+    slack_lines = [line for line in lines if "slack" in line]
+    if not slack_lines:
+        fail("the excerpt has no slack")
+    slack = figures_of(slack_lines[-1])[0][0]
+    expected = required - arrival if check == "setup" else arrival - required
+    if abs(slack - expected) > 3 * ROUNDING_PS + 1e-6:
+        fail(f"the slack is {slack:.1f} ps, but the two times give {expected:.1f} ps")
+    sums = f"{terms[0][1]:.1f}" + "".join(f" {'-' if value < 0 else '+'} {abs(value):.1f}" for _, value in terms[1:])
+    print(f"signoff_paths: {name}: required time {required:.1f} ps = {sums}, slack {slack:+.1f} ps, checked")
 
 
 def endpoint_table(report):
@@ -115,7 +189,9 @@ def main():
         text = [title, "-" * len(title), "",
                 paragraphs(f"Slack {slack:+.1f} ps, from ``{start}`` ({unit_of(start)}) to ``{end}`` "
                            f"({unit_of(end)}), path group {path['path_group']}.{sram}"), "", "::", ""]
-        text += ["    " + line if line else "" for line in excerpt(block)]
+        lines = excerpt(block)
+        check_excerpt(f"{check} {mode} {corner}", check, lines)
+        text += ["    " + line if line else "" for line in lines]
         sections.append("\n".join(text))
 
     header = ["Unit"]
@@ -167,7 +243,11 @@ def main():
 final database of commit {args.layout_commit} (``{args.database}``) and the parasitics that the flow extracted for
 each corner. Each mode and corner is timed in a layout tool session of its own, with one corner's Liberty, that
 corner's SPEF, the committed constraints of the mode and propagated clocks, as sign-off times them. Setup is shown
-at SS and hold at FF, in ps.""")
+at SS and hold at FF, in ps. Each excerpt gives the launch clock, the first and last stages of the data path and
+then every line of the required time: the capture clock edge, its network delay, the uncertainty, the common-path
+credit (clock reconvergence pessimism) and the library's setup or hold time, or the path delay where a path has
+one. The script stops if these lines do not add up to the required time, or the slack does not follow from the
+two times.""")
     document = f"""{args.title}
 {"=" * len(args.title)}
 
