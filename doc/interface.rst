@@ -14,7 +14,7 @@ Ports
    ==================  =====  =====  =========  =====================================================
    Port                Dir    Bits   Clock      Meaning
    ==================  =====  =====  =========  =====================================================
-   core_clk            in     1                 core clock, 1.111 ns
+   core_clk            in     1                 core clock, 1.111 ns (release 2.0: 1.000 ns)
    core_rst_n          in     1      async      core reset, active low
    ring_clk            in     1                 ring clock, 10 ns, asynchronous to core_clk
    ring_rst_n          in     1      async      ring reset, active low
@@ -40,16 +40,23 @@ Ports
 A transfer happens at a rising edge where valid and ready are both high. Once valid is high it stays high, and
 the data stays unchanged, until the transfer. Every output is driven from a register.
 
-.. table:: Port timing, counted from the mean clock arrival at the registers
+The budgets outside the block are counted from the mean clock arrival at the registers. They are the
+neighbouring blocks' clock-to-output and wire delays, so release 2.0 keeps them in ns, and each port path inside
+the block has 111 ps less at 1.000 ns. The inside figures include the block's uncertainty and setup time. The
+reset pins have no budget but a bound of one core period from the pin to the first synchronizer stage, timed
+without clock latency.
 
-   =========================================  ==============================
-   Interface                                  Budget outside the block
-   =========================================  ==============================
-   Patch input (valid, data, ready)           500 ps
-   Vertex port (valid, data, ready)           555 ps
-   Triangle port (valid, data, ready)         445 ps
-   Register ring (all ring ports)             4.0 ns each way
-   =========================================  ==============================
+.. table:: Port timing
+
+   =========================================  ================  ====================  ====================
+   Interface                                  Outside           Inside at 1.111 ns    Inside at 1.000 ns
+   =========================================  ================  ====================  ====================
+   Patch input (valid, data, ready)           500 ps            611 ps                500 ps
+   Vertex port (valid, data, ready)           555 ps            556 ps                445 ps
+   Triangle port (valid, data, ready)         445 ps            666 ps                555 ps
+   Register ring (all ring ports)             4.0 ns each way   6.0 ns                6.0 ns
+   ``core_rst_n``, ``ring_rst_n``             none              bound of 1,111 ps     bound of 1,000 ps
+   =========================================  ================  ====================  ====================
 
 Patch beats
 -----------

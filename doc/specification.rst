@@ -5,8 +5,9 @@ The patch evaluator sits between the hull-shader output buffer and domain shadin
 geometry engines. It takes bicubic quad patches and cubic PN-triangle patches, walks their tessellated domain,
 evaluates every new domain point with FP32 fused multiply-add (FMA) lanes, and emits deduplicated vertices and
 triangles. It is one flat block, ``patch_evaluator``, on ASAP7 with the metal stack cut to M1 to M7, clocked at
-900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C). The ports, words and registers are specified in
-the interface specification (``doc/interface.rst``), which you need to drive or check the block.
+900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C). Release 2.0 runs the same function at 1.0 GHz (see
+Release 2.0: the 1.0 GHz grade). The ports, words and registers are specified in the interface specification
+(``doc/interface.rst``), which you need to drive or check the block.
 
 The evaluation follows the de Casteljau method and the PN-triangle normal patch of *PN Triangle Generation
 Unit Based on the de Casteljau Algorithm* (section 2.3, equations 2.4 and 2.5, and section 3.2).
@@ -326,9 +327,9 @@ buffer is loaded for the next patch once the last group of the current patch has
 Clocks and resets
 -----------------
 
-``core_clk`` (1.111 ns) clocks everything but the ring node, which runs on ``ring_clk`` (10 ns). The clocks
-are asynchronous. Each reset pin is synchronized by two registers in its own domain, and every register resets
-synchronously, so every register can be a scan register.
+``core_clk`` (1.111 ns, and 1.000 ns in release 2.0) clocks everything but the ring node, which runs on
+``ring_clk`` (10 ns). The clocks are asynchronous. Each reset pin is synchronized by two registers in its own
+domain, and every register resets synchronously, so every register can be a scan register.
 
 A reset of one domain alone clears that domain. It is also synchronized into the other domain, which clears its
 half of the ring handshake and reports back. The domain that was reset keeps its handshake logic in reset until
@@ -461,3 +462,199 @@ The outline was derived once from the synthesized design and is now fixed. The s
 aspect of 1.6 with a 2.16 um margin and whole rows and sites, the core is 232.902 x 144.180 um (33,580 um2) and
 the die 237.222 x 148.500 um (35,227 um2), at 48.00% starting utilization. The die area is the figure to hold
 from here on (``die_area_um2`` in the sign-off figures).
+
+Release 2.0: the 1.0 GHz grade
+------------------------------
+
+The chip's faster grade runs its geometry engines at 1.0 GHz. Release 2.0 is the patch evaluator of that grade,
+with ``core_clk`` at 1.000 ns at SS (0.63 V, 100 C) with the 5% derates, and it drops into the place of release
+1.1 in the top level. It is a new layout of release 1.1's function, not an ECO. The function, the three lanes,
+the microprogram, the memories and the ports are those of release 1.1, and every target that the table below does
+not name stays as it is. Release 1.1 remains the signed-off 900 MHz release.
+
+.. list-table:: Targets of the two grades
+   :header-rows: 1
+
+   * - Target
+     - 900 MHz (releases 1.0 and 1.1)
+     - 1.0 GHz (release 2.0)
+   * - ``core_clk`` in functional mode
+     - 1.111 ns
+     - 1.000 ns
+   * - ``ring_clk``, and both clocks in shift mode
+     - 10 ns
+     - 10 ns
+   * - Clock uncertainty, setup / hold
+     - 33 / 8 ps
+     - 33 / 8 ps
+   * - External delays of the patch input, vertex port, triangle port and ring
+     - 500, 555 and 445 ps, 4.0 ns
+     - the same, in ns
+   * - Reset pins to the first synchronizer stage
+     - 1,111 ps
+     - 1,000 ps
+   * - Insertion delay / skew at SS
+     - 350 / 80 ps
+     - 350 / 80 ps
+   * - SLVT share of the cells
+     - 25%
+     - 25%
+   * - Static IR drop per rail from the M7 feed points
+     - 3%
+     - 3%
+   * - Lane-cycles per vertex, bicubic / triangle
+     - 224 / 128
+     - 224 / 128
+   * - Outline, pins and feed points
+     - 237.222 x 148.500 um
+     - those of release 1.1
+   * - Sign-off configuration
+     - ``signoff/patch_evaluator.toml``, ``signoff/patch_evaluator_eco.toml``
+     - ``signoff/patch_evaluator_1ghz.toml`` with its locked limits
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The grade's RTL is release 1.1's, the frozen RTL with ``eco/shared_edge.patch``, with a second patch
+``grade/1ghz.patch`` applied after it to a copy (``make ghz-src``). That patch may change RTL files and, in the
+design file, the list of RTL files and the core clock's period. It may change nothing else, because a speed
+grade changes no function. The model, the testbench and the test cases are release 1.1's. The frozen RTL, the
+shared-edge patch and the builds of releases 1.0 and 1.1 are left as they are, so ``make`` still rebuilds both
+databases byte for byte.
+
+The grade runs the stages of the first layout in a build folder of its own (``make ghz-TARGET``), with its own
+functional constraints at 1.000 ns, the shift constraints of release 1.1 and settings of its own for a stage that
+needs them. It has its own hand-off views, integration tables and a top-level trial at 1.0 GHz. Its abstract must
+have the outline, pins and feed points of release 1.1.
+
+Port paths
+~~~~~~~~~~
+
+The external delays are the neighbouring blocks' own clock-to-output and wire delays, which a faster clock does
+not shorten. They stay in ns, so every port path inside the block loses the whole 111 ps (the interface
+specification gives the budgets). The table shows what remains at 1.000 ns if each group keeps the delay that it
+has in release 1.1.
+
+.. list-table:: Port paths at SS (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Inside at 1.111 ns
+     - Inside at 1.000 ns
+     - Release 1.1, sign-off setup slack
+     - Left at 1.000 ns
+   * - Patch input valid and data
+     - 611
+     - 500
+     - +172.0
+     - +61
+   * - ``patch_in_ready``
+     - 611
+     - 500
+     - +317.8
+     - +207
+   * - Vertex valid and data
+     - 556
+     - 445
+     - +164.4
+     - +53
+   * - ``vtx_out_ready``
+     - 556
+     - 445
+     - +123.7
+     - +13
+   * - Triangle valid and data
+     - 666
+     - 555
+     - +294.7
+     - +184
+   * - ``tri_out_ready``
+     - 666
+     - 555
+     - +169.8
+     - +59
+
+The ring ports keep their 6.0 ns, because ``ring_clk`` does not change. The scan ports take the patch input's
+budget in functional mode and keep more than 200 ps. Setup at FF binds no port, since every port setup slack of
+release 1.1 at FF is above +300 ps.
+
+``vtx_out_ready`` must end at registers beside the east pins and must not reach the enable of a clock gate. In
+release 1.1 it fans out to about 232 loads. It can't simply be registered at the pin, because the vertex that is
+presented in the cycle of a transfer must change in that same cycle, or it transfers twice. A two-entry output
+buffer whose read pointer and valid register take the ready, with the vertex data leaving through a 2:1
+multiplexer on that pointer, meets the rule. It costs the vertex data one multiplexer out of its +53 ps and
+gives the ready most of its 445 ps.
+
+Reset pins
+~~~~~~~~~~
+
+The reset pins carry a bound of one core period, 1,000 ps, from the pin to the first synchronizer stage, timed
+without clock latency. Release 1.1's sign-off slacks against its 1,111 ps bound are +1,049.7 ps (``core_rst_n``)
+and +1,053.0 ps (``ring_rst_n``) at SS, and +1,079.9 ps and +1,081.4 ps at FF. The reset paths therefore take
+less than 65 ps, and more than 900 ps remain at both corners. Note that the hand-off models' figures for the
+reset pins (+166.4 ps at SS and +89.1 ps at FF for ``core_rst_n``) are their difference from the block, not
+slacks.
+
+Tag lookup
+~~~~~~~~~~
+
+The tag lookup stays within one cycle, from the tag macro's read through the 20-bit compare and the hit decision
+to the walker's response. The read takes 218 ps on the macro's typical-only view and 240 ps with the 10% derate
+that the constraints give the macros. After the 33 ps uncertainty and the capturing register's setup time,
+about 690 ps of the 1.000 ns remain for the compare, the hit decision and the response.
+
+FMA first stage
+~~~~~~~~~~~~~~~
+
+The worst path of release 1.1 at SS runs from a lane's operand register to the partial-product registers of the
+FMA's first stage. It has +44.2 ps at sign-off and +28.8 ps on the flow's parasitics. Its data takes 994 ps from
+the launch clock at the register (261.7 ps) to the D pin, and its capture clock, with the common-path credit,
+arrives 23.4 ps earlier than the launch clock (run record Worst paths of the ECO layout). At 1.000 ns the data,
+the 31.5 ps setup time and the 33 ps uncertainty need 1,059 ps even with no skew, so the path misses by about
+60 ps however the clock is balanced.
+
+The period less the uncertainty and the setup time leaves about 935 ps. With about 20 ps kept for the difference
+between launch and capture clocks, the FMA's first stage is budgeted at about 915 ps of data delay at SS with
+derates, about 80 ps less than in release 1.1. Every stage of the lane pipeline is budgeted against that figure
+from the first trial placement on.
+
+Recovery order
+~~~~~~~~~~~~~~
+
+The worst paths of the first trial placement are broken down into data, clock, derate, common-path credit and
+parasitics before a lever is chosen. The levers are then applied at their causes, in this order:
+
+1. RTL. Logic moves between the FMA's five stages (for example the last reduction levels of the first stage into
+   the second), or between a read stage and its user, with no change of latency. The microprogram's schedule and
+   the per-vertex figures then stay as they are, which matters because the triangle figure has only about 10%
+   headroom (115.98 of 128). A change of latency is the last resort. It needs a new schedule, a new measurement
+   of both figures and its reason in this specification.
+2. Cells. The lanes, the constant buffer's read and the walker's lookup take LVT cells as their base and SLVT
+   cells on their critical cones, within the 25% SLVT share (release 1.1 uses 2.21%). LVT cells are not limited.
+   Both raise leakage, and the power is reported.
+3. Clock. The launch and capture registers of the lane pipeline hang on the same gate level with balanced leaves,
+   which recovers the few tens of ps that a path such as the one above loses to skew. Balancing moves slack
+   between neighbouring stages and creates none, so it is judged on the paths of both stages. The skew bound and
+   the insertion cap stay, so no useful skew is used that would break them.
+
+``vtx_out_ready`` is not one of these levers. Its registers beside the east pins (see Port paths) are part of the
+grade from the start.
+
+Hold, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The shorter period changes no hold check, but faster cells and moved clock leaves do. Release 1.1 has +4.2 ps
+at FF (a scan hop inside a lane register file) and +24.8 ps at SS, and a lane leaf moved by 25 ps at SS can take
+the whole SS margin of a neighbouring hop. Hold is therefore repaired at both corners, the scan chains are
+ordered so that the two registers of a hop share a clock branch, and hold at FF and at SS is reported beside
+release 1.1's.
+
+The logic part of release 1.1's 91.5 mW scales with the clock, while the specified SRAM power (33.2 mW) does
+not. The grade is therefore expected near 98 mW before the added leakage of LVT cells, about 100 mW in all. The
+static drop then stays near 2.3% on VSS, within the 3% limit, and the strap plan is unchanged.
+
+Changes and results
+~~~~~~~~~~~~~~~~~~~
+
+Each RTL change of ``grade/1ghz.patch`` is listed here with the path report that calls for it. So far the patch
+changes only the core clock's period. Results of the grade's closure are in the run records.
