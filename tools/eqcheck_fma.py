@@ -198,17 +198,22 @@ def probe_reference(source, target):
     return probes
 
 
-def mutate(source, target, register):
-    # swap the gate that drives one register's data pin for its dual
+def mutate(source, target, registers):
+    # swap the gate that drives a register's data pin for its dual, at the first register that has one
     text = open(source).read()
-    data = re.search(rf"{re.escape(escaped(register).strip())}\s+\(.*?\.D\((.*?)\)", text).group(1)
-    for match in re.finditer(r"^  ((\w+?)(x\w+_ASAP7_75t_\w+)) (\S+)\s+\((.*)\);$", text, re.M):
-        if f".Y({data})" in match.group(5) and match.group(2) in SWAPS:
-            line = match.group(0).replace(match.group(1), SWAPS[match.group(2)] + match.group(3), 1)
-            with open(target, "w") as handle:
-                handle.write(text.replace(match.group(0), line))
-            return f"{match.group(4)} {match.group(1)} -> {SWAPS[match.group(2)]}{match.group(3)}"
-    sys.exit(f"eqcheck_fma: no gate to swap before {register}")
+    for register in registers:
+        found = re.search(rf"{re.escape(escaped(register).strip())}\s+\(.*?\.D\((.*?)\)", text)
+        if not found:
+            continue
+        data = found.group(1)
+        for match in re.finditer(r"^  ((\w+?)(x\w+_ASAP7_75t_\w+)) (\S+)\s+\((.*)\);$", text, re.M):
+            if f".Y({data})" in match.group(5) and match.group(2) in SWAPS:
+                line = match.group(0).replace(match.group(1), SWAPS[match.group(2)] + match.group(3), 1)
+                with open(target, "w") as handle:
+                    handle.write(text.replace(match.group(0), line))
+                return f"{register}: {match.group(4)} {match.group(1)} -> {SWAPS[match.group(2)]}{match.group(3)}"
+        log(f"no gate to swap before {register}, trying the next register")
+    sys.exit(f"eqcheck_fma: no gate to swap before any of {len(registers)} registers")
 
 
 def quoted(items):
@@ -305,8 +310,10 @@ def main():
             constants = {f"y[{bit}]": (SETUP_Y >> bit) & 1 for bit in range(32)}
         results.append(check(work, unit, libs, args.budget, args.threads, constants))
 
-    # self-test: a swapped gate before s1_part0[10] of the first lane must be found
-    swapped = mutate(f"{inputs_dir}/lane0.v", f"{inputs_dir}/lane0_mutant.v", "s1_part0[10]")
+    # self-test: a swapped gate before a first-stage register of the first lane must be found,
+    # from s1_part0[10] on
+    candidates = [f"s1_part0[{bit}]" for bit in list(range(10, 64)) + list(range(10))]
+    swapped = mutate(f"{inputs_dir}/lane0.v", f"{inputs_dir}/lane0_mutant.v", candidates)
     log(f"mutant: {swapped}")
     mutant = check(work, "lane0_mutant", libs, args.budget, args.threads, {})
 
