@@ -51,3 +51,65 @@ ghz-src-refusal:
 # every other target of the first layout, on the grade
 ghz-%: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $* $(GRADE_VARIABLES)
+
+# Project checks on the grade's final layout. Each runs even when an earlier one fails, and the
+# target fails if any of them did.
+GRADE_FINAL := $(GRADE_BUILD)/final
+GRADE_FINAL_DEF := $(GRADE_FINAL)/$(FLOW_TOP).def
+GRADE_FINAL_DB := $(GRADE_FINAL)/$(FLOW_TOP).odb
+GRADE_CHECKS := ghz-scan-shift ghz-xprop ghz-xprop-netlist ghz-slvt ghz-clock ghz-straps ghz-gds-layers \
+    ghz-floorplan ghz-tech ghz-equiv-final ghz-equiv-fma-final
+GRADE_CHECK_STATUS := $(GRADE_BUILD)/checks.status
+GRADE_CHECK_VARIABLES = CHECK_DEF=$(GRADE_FINAL_DEF) CHECK_CHAINS=$(GRADE_BUILD)/scan_chains.tsv \
+    SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop
+.PHONY: ghz-checks $(GRADE_CHECKS)
+
+ghz-checks:
+	rm -f $(GRADE_CHECK_STATUS)
+	for check in $(GRADE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check; echo "$$check $$?" >> $(GRADE_CHECK_STATUS); \
+	done
+	@cat $(GRADE_CHECK_STATUS)
+	! grep -qv ' 0$$' $(GRADE_CHECK_STATUS)
+
+# shift through every chain, and the four-state reset run, on the netlist of the final DEF
+ghz-scan-shift ghz-xprop-netlist: ghz-%: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $* $(GRADE_CHECK_VARIABLES)
+
+# four-state reset run on the grade's RTL and the macros' models
+ghz-xprop: $(GRADE_DESIGN)
+	mkdir -p $(GRADE_BUILD)/xprop
+	printf '%s\n' $(GRADE_RTL) $(sort $(wildcard $(GRADE_SRC)/sim/models/*.v)) > $(GRADE_BUILD)/xprop/rtl.f
+	$(PYTHON) scripts/xprop.py --files $(GRADE_BUILD)/xprop/rtl.f --out $(GRADE_BUILD)/xprop/rtl
+
+ghz-slvt:
+	$(PYTHON) scripts/slvt_share.py $(GRADE_FINAL_DEF)
+
+# insertion delay and skew at SS on the extracted wires, as the final stage reports them
+ghz-clock: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory final $(GRADE_VARIABLES)
+	cat $(GRADE_BUILD)/reports/clock_final.rpt | head -8
+
+ghz-straps:
+	FLOW_BUILD=$(GRADE_BUILD) STRAP_DB=$(GRADE_FINAL_DB) $(call run_pnr,scripts/strap_share.tcl)
+
+ghz-gds-layers: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_BUILD)/reports/gds_layers.ok $(GRADE_VARIABLES)
+
+# the frozen outline, macros and pins of the grade's limits, on the final DEF
+ghz-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(GRADE_BUILD) --limits signoff/patch_evaluator_1ghz.limits.toml \
+	    --placed $(GRADE_FINAL_DEF)
+
+# the seven-layer technology copy of the grade against the kit's
+ghz-tech:
+	$(PYTHON) scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GRADE_BUILD)/tech/tech7.lef \
+	    --also $(GRADE_BUILD)/tech/setRC.tcl $(GRADE_BUILD)/tech/make_tracks.tcl $(GRADE_BUILD)/tech/routing_layers.tcl
+
+# equivalence of the final netlist and the grade's RTL, and of its FMA units register by register
+ghz-equiv-final: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory equiv $(GRADE_VARIABLES) EQUIV_BUILD=$(GRADE_BUILD)/equiv_final \
+	    EQUIV_DB=$(GRADE_FINAL_DB)
+ghz-equiv-fma-final: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory equiv-fma $(GRADE_VARIABLES) EQUIV_BUILD=$(GRADE_BUILD)/equiv_final \
+	    EQUIV_FMA_NETLIST=$(GRADE_FINAL)/$(FLOW_TOP).v

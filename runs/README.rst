@@ -248,6 +248,26 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,380.4
      - ``eco_shared_edge.rst``
+   * - 24
+     - 1.0 GHz grade, trial: synthesis at 1.000 ns through the final layout, release 1.0's floorplan and settings
+     - a1830eb
+     - +22.4
+     - 0
+     - +6.4
+     - 0 (100 over the adjusted capacity)
+     - (run 25)
+     - 11,312
+     - ``ghz_trial.rst``
+   * - 25
+     - 1.0 GHz grade, whole sign-off of run 24: every layout check passed, SIGNOFF FAIL on run ``reset_core`` of the testbench and the missing record row
+     - a1830eb
+     - +33.7
+     - 0
+     - +5.1
+     - (layout of run 24)
+     - 0
+     - 11,312
+     - ``ghz_trial.rst``
 
 .. [1] From a trial global route outside the flow.
 
