@@ -63,7 +63,8 @@ SIGNOFF_OPTIONS ?=
 
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database, one sign-off run at a time.
+# Release 1.0 first, then the ECO of release 1.1 on its routed database, then the 1.0 GHz grade of
+# release 2.0, one sign-off run at a time.
 signoff: gds
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.0 signoff $$?" > $(SIGNOFF_STATUS)
@@ -74,6 +75,9 @@ signoff: gds
 	$(MAKE) eco; echo "1.1 eco $$?" >> $(SIGNOFF_STATUS)
 	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.1 signoff $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) eco-checks; echo "1.1 eco-checks $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) ghz-gds; echo "2.0 layout $$?" >> $(SIGNOFF_STATUS)
+	$(SIGNOFF) run $(GRADE_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "2.0 signoff $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) ghz-checks; echo "2.0 checks $$?" >> $(SIGNOFF_STATUS)
 	cat $(SIGNOFF_STATUS)
 	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
