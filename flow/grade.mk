@@ -57,8 +57,8 @@ ghz-%: $(GRADE_DESIGN)
 GRADE_FINAL := $(GRADE_BUILD)/final
 GRADE_FINAL_DEF := $(GRADE_FINAL)/$(FLOW_TOP).def
 GRADE_FINAL_DB := $(GRADE_FINAL)/$(FLOW_TOP).odb
-GRADE_CHECKS := ghz-scan-shift ghz-xprop ghz-xprop-netlist ghz-slvt ghz-clock ghz-straps ghz-gds-layers \
-    ghz-floorplan ghz-tech ghz-equiv-final ghz-equiv-fma-final
+GRADE_CHECKS := ghz-rtl-same ghz-bench-4state ghz-bench-4state-netlist ghz-scan-shift ghz-xprop ghz-xprop-netlist ghz-slvt \
+    ghz-clock ghz-straps ghz-gds-layers ghz-floorplan ghz-tech ghz-equiv-final ghz-equiv-fma-final
 GRADE_CHECK_STATUS := $(GRADE_BUILD)/checks.status
 GRADE_CHECK_VARIABLES = CHECK_DEF=$(GRADE_FINAL_DEF) CHECK_CHAINS=$(GRADE_BUILD)/scan_chains.tsv \
     SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop
@@ -71,6 +71,20 @@ ghz-checks:
 	done
 	@cat $(GRADE_CHECK_STATUS)
 	! grep -qv ' 0$$' $(GRADE_CHECK_STATUS)
+
+# The grade's RTL files against release 1.1's patched copy: coverage and mutants of release 1.1 hold
+# for the grade only while its patch changes no RTL file.
+ghz-rtl-same: $(GRADE_DESIGN) $(ECO_DESIGN)
+	diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl && echo "ghz-rtl-same: the grade's RTL is release 1.1's, byte for byte"
+
+# Every run of the locked testbench at 1.000 ns in the four-state simulator, on the grade's RTL and
+# on the netlist of its final DEF. These stand in for the sign-off command's testbench runs, whose
+# simulator loses a ring clock edge in run reset_core at this period (runs/ring_reset_phase.rst).
+ghz-bench-4state: $(GRADE_DESIGN)
+	$(PYTHON) scripts/bench_4state.py --design $(GRADE_DESIGN) --out $(GRADE_BUILD)/bench_4state/rtl
+ghz-bench-4state-netlist: $(GRADE_DESIGN) ghz-scan-shift
+	$(PYTHON) scripts/bench_4state.py --design $(GRADE_DESIGN) --netlist $(GRADE_BUILD)/scan/stitched.v \
+	    --out $(GRADE_BUILD)/bench_4state/netlist
 
 # shift through every chain, and the four-state reset run, on the netlist of the final DEF
 ghz-scan-shift ghz-xprop-netlist: ghz-%: $(GRADE_DESIGN)
