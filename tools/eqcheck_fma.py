@@ -198,16 +198,35 @@ def probe_reference(source, target):
     return probes
 
 
-def mutate(source, target, register):
-    # swap the gate that drives one register's data pin for its dual
+def mutate(source, target, register, outputs):
+    # Swap the gate nearest to one register's data pin, searching back through its fan-in, for its
+    # dual. Synthesis may drive the pin from a cell that has no dual, such as a full adder.
     text = open(source).read()
     data = re.search(rf"{re.escape(escaped(register).strip())}\s+\(.*?\.D\((.*?)\)", text).group(1)
+    drivers = {}
     for match in re.finditer(r"^  ((\w+?)(x\w+_ASAP7_75t_\w+)) (\S+)\s+\((.*)\);$", text, re.M):
-        if f".Y({data})" in match.group(5) and match.group(2) in SWAPS:
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(5))}
+        for pin, net in pins.items():
+            if pin in outputs.get(match.group(1), ()):
+                drivers[net] = (match, pins)
+    queue = [data.strip()]
+    seen = set(queue)
+    while queue:
+        net = queue.pop(0)
+        if net not in drivers:
+            continue
+        match, pins = drivers[net]
+        if match.group(2) in SWAPS:
             line = match.group(0).replace(match.group(1), SWAPS[match.group(2)] + match.group(3), 1)
             with open(target, "w") as handle:
                 handle.write(text.replace(match.group(0), line))
             return f"{match.group(4)} {match.group(1)} -> {SWAPS[match.group(2)]}{match.group(3)}"
+        if "CLK" in pins:
+            continue
+        for pin, source_net in pins.items():
+            if pin not in outputs.get(match.group(1), ()) and source_net not in seen:
+                seen.add(source_net)
+                queue.append(source_net)
     sys.exit(f"eqcheck_fma: no gate to swap before {register}")
 
 
@@ -259,6 +278,7 @@ def check(work, name, libs, budget, threads, constants):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="netlist of the layout, scan outputs removed")
+    parser.add_argument("--rtl", default="rtl/pe_fma.sv", help="RTL of pe_fma")
     parser.add_argument("--work", default="build/equiv/fma")
     parser.add_argument("--budget", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
@@ -278,7 +298,7 @@ def main():
     # reference of pe_fma, every register an output
     command = ["gatesyn", "ref", "--top", "pe_fma", *[word for lib in libs for word in ("--lib", lib)],
                "--threads", str(args.threads), "--findings", f"{inputs_dir}/pe_fma.ref.findings",
-               "-o", f"{inputs_dir}/pe_fma.ref.v", os.path.join(root, "rtl/pe_fma.sv")]
+               "-o", f"{inputs_dir}/pe_fma.ref.v", os.path.join(root, args.rtl)]
     log(f"gatesyn ref --top pe_fma > {work}/pe_fma.ref.log")
     with open(f"{work}/pe_fma.ref.log", "w") as handle:
         if subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT).returncode:
@@ -306,7 +326,7 @@ def main():
         results.append(check(work, unit, libs, args.budget, args.threads, constants))
 
     # self-test: a swapped gate before s1_part0[10] of the first lane must be found
-    swapped = mutate(f"{inputs_dir}/lane0.v", f"{inputs_dir}/lane0_mutant.v", "s1_part0[10]")
+    swapped = mutate(f"{inputs_dir}/lane0.v", f"{inputs_dir}/lane0_mutant.v", "s1_part0[10]", outputs)
     log(f"mutant: {swapped}")
     mutant = check(work, "lane0_mutant", libs, args.budget, args.threads, {})
 

@@ -16,6 +16,7 @@ EQUIV_DB ?= $(FLOW_BUILD)/scan_stitch.odb
 EQUIV_STAGES ?= $(FLOW_BUILD)/synth/stages
 EQUIV_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 EQUIV_FMA_NETLIST ?= $(EQUIV_RUN)/in/$(EQUIV_TOP).v
+EQUIV_FMA_RTL ?= $(filter %/pe_fma.sv,$(EQUIV_RTL))
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 EQUIV_FMA_BUDGET_S ?= 3600
@@ -103,6 +104,6 @@ $(EQUIV_BAD)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v t
 # Each pe_fma instance is cut from the netlist at its operand registers and compared with the
 # RTL of pe_fma, every register brought out as an output on both sides. A gate swapped before
 # one partial-product register must then be found.
-$(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) rtl/pe_fma.sv tools/eqcheck_fma.py
-	python3 tools/eqcheck_fma.py --netlist $(EQUIV_FMA_NETLIST) --work $(EQUIV_FMA) \
+$(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) $(EQUIV_FMA_RTL) tools/eqcheck_fma.py
+	python3 tools/eqcheck_fma.py --netlist $(EQUIV_FMA_NETLIST) --rtl $(EQUIV_FMA_RTL) --work $(EQUIV_FMA) \
 	    --threads $(EQUIV_THREADS) --budget $(EQUIV_FMA_BUDGET_S) --summary $@.new && mv $@.new $@
