@@ -6,8 +6,8 @@ BUILD    ?= build
 TOP      := patch_evaluator
 CONFIG   := signoff/$(TOP).toml
 SIGNOFF  ?= signoff
-
-RTL      := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# output folder of bench, mutants and early
+SIGNOFF_DIR ?= $(BUILD)/signoff
 
 .PHONY: all test ci model unit lint bench mutants early check-floorplan signoff handoff clean
 
@@ -35,21 +35,21 @@ unit:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wno-fatal -Wall --top-module $(TOP) $(RTL) sim/models/*.v
+	verilator --lint-only -Wno-fatal -Wall --top-module $(TOP) $(FLOW_RTL) sim/models/*.v
 
 # Top-level testbench, RTL only
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/mutants
 
 # Constraint and tap checks on the placed database
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j 8 --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) -j 8 --out $(SIGNOFF_DIR)/early
 
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow
+	$(check_floorplan)
 
 # Continuous integration
 ci:

@@ -34,9 +34,14 @@ flow-check: $(FLOW_REPORTS)/place_summary.txt
 	python3 scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH)/tech7.lef \
 	    --also $(FLOW_TECH)/setRC.tcl $(FLOW_TECH)/make_tracks.tcl $(FLOW_TECH)/routing_layers.tcl
 	$(call flow_logged,$(call run_pnr,scripts/strap_share.tcl),strap_share)
-	python3 scripts/check_floorplan.py $(FLOW_BUILD)
+	$(check_floorplan)
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# floorplan and scan check of the placed design, on the settings and limits that the layout was made with
+FLOW_LIMITS ?= signoff/patch_evaluator.limits.toml
+check_floorplan = python3 scripts/check_floorplan.py $(FLOW_BUILD) --limits $(FLOW_LIMITS) \
+    --settings flow/settings $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
 
 # Run a command with its output on the screen and in a log, and keep its exit status.
 flow_logged = mkdir -p $(FLOW_LOGS); { $(1) 2>&1; echo $$? > $(FLOW_LOGS)/$(2).status; } | tee $(FLOW_LOGS)/$(2).log; \

@@ -12,6 +12,7 @@ GRADE_BASE_PATCHES := eco/shared_edge.patch
 GRADE_SDC := constraints/patch_evaluator_1ghz_func.sdc
 GRADE_SETTINGS := flow/settings/1ghz
 GRADE_CONFIG := signoff/patch_evaluator_1ghz.toml
+GRADE_LIMITS := signoff/patch_evaluator_1ghz.limits.toml
 GRADE_HANDOFF := build/handoff_1ghz
 GRADE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(GRADE_DESIGN) 2>/dev/null)
@@ -20,7 +21,8 @@ GRADE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 GRADE_VARIABLES = FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
     FLOW_RTL="$(GRADE_RTL)" HANDOFF_DIR=$(GRADE_HANDOFF) EQUIV_BUILD=$(GRADE_BUILD)/equiv \
     EQUIV_DESIGN=$(GRADE_DESIGN) SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop \
-    CONFIG=$(GRADE_CONFIG) PICTURE_DIR=$(GRADE_BUILD)/pictures
+    CONFIG=$(GRADE_CONFIG) PICTURE_DIR=$(GRADE_BUILD)/pictures SIGNOFF_DIR=$(GRADE_BUILD)/signoff \
+    FLOW_LIMITS=$(GRADE_LIMITS) XPROP_DESIGN=$(GRADE_DESIGN)
 
 .PHONY: ghz-src ghz-src-refusal
 

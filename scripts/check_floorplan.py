@@ -135,14 +135,17 @@ def settings(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", nargs="?", default="build/flow")
-    parser.add_argument("--settings", default="flow/settings")
+    parser.add_argument("--settings", action="append",
+                        help="settings folder, repeated for a grade's own folder read after it (default: flow/settings)")
     parser.add_argument("--limits", default="signoff/patch_evaluator.limits.toml")
     parser.add_argument("--placed", help="placed or routed DEF to check (default: the build's scan_stitch.def)")
     args = parser.parse_args()
     build = Path(args.build)
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     faults = []
-    config = settings(args.settings)
+    config = {}
+    for folder in args.settings or ["flow/settings"]:
+        config.update(settings(folder))
 
     def need(condition, text):
         print(f"check_floorplan: {'ok  ' if condition else 'FAIL'} {text}")

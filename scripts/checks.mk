@@ -8,20 +8,22 @@ PYTHON ?= python3
 CHECKS_BUILD ?= build
 
 # layout under test: the stitched DEF and the chain list written by the stitching
-CHECK_DEF ?= $(CHECKS_BUILD)/flow/scan_stitch.def
-CHECK_CHAINS ?= $(CHECKS_BUILD)/flow/scan_chains.tsv
+FLOW_BUILD ?= $(CHECKS_BUILD)/flow
+CHECK_DEF ?= $(FLOW_BUILD)/scan_stitch.def
+CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 SCAN_OUT ?= $(CHECKS_BUILD)/scan
 CHECK_NETLIST ?= $(SCAN_OUT)/stitched.v
 XPROP_OUT ?= $(CHECKS_BUILD)/xprop
+XPROP_DESIGN ?= design.json
 SLVT_DESIGN ?= $(CHECK_DEF)
 
 .PHONY: own-checks xprop xprop-netlist scan-shift slvt
 
 own-checks: xprop xprop-netlist scan-shift slvt
 
-# four-state reset run on the RTL of design.json
+# four-state reset run on the RTL of the design file
 xprop:
-	$(PYTHON) scripts/xprop.py --out $(XPROP_OUT)/rtl
+	$(PYTHON) scripts/xprop.py --design $(XPROP_DESIGN) --out $(XPROP_OUT)/rtl
 
 # the same on the netlist of the layout, in functional mode
 xprop-netlist: $(CHECK_NETLIST)

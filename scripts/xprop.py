@@ -22,8 +22,8 @@ def say(text):
     print(f"xprop: {text}", flush=True)
 
 
-def design_files(root):
-    design = json.loads((root / "design.json").read_text())
+def design_files(root, path):
+    design = json.loads(path.read_text())
     return [root / name for name in design["files"]]
 
 
@@ -101,7 +101,8 @@ def simulate(template, files_list, top, seed, plusargs, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--files", help="file list of the design (default: RTL of design.json and sim/models)")
+    parser.add_argument("--files", help="file list of the design (default: RTL of the design file and sim/models)")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL is simulated")
     parser.add_argument("--netlist", help="gate-level netlist, simulated with the kit's cell models")
     parser.add_argument("--out", default="build/xprop")
     parser.add_argument("--runs", type=int, default=len(RUNS), help="how many of the seeds to run")
@@ -120,9 +121,9 @@ def main():
         variable = "SIM_4STATE"
         say(f"file list {args.files}, {len(files)} files")
     else:
-        files = design_files(root) + model_files(root)
+        files = design_files(root, root / args.design) + model_files(root)
         variable = "SIM_4STATE"
-        say(f"RTL of design.json, {len(files)} files")
+        say(f"RTL of {args.design}, {len(files)} files")
     template = os.environ.get(variable)
     if not template:
         sys.exit(f"xprop: FAIL, {variable} names no simulator command (see tools/sim.mk)")
