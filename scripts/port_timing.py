@@ -13,11 +13,14 @@ CORNERS = ("SS", "FF")
 AGREE_PS = 2.0
 PORT_LOAD_FF = 4.0
 
-# clocks as the functional constraints set them: period, setup and hold uncertainty
-CLOCKS = {"core_clk": (1111.0, 33.0, 8.0), "ring_clk": (10000.0, 33.0, 8.0)}
+# clocks as the functional constraints set them: period, setup and hold uncertainty; the core
+# clock's period is given on the command line
+CORE_PERIOD_PS = 1111.0
+RING_CLOCK = (10000.0, 33.0, 8.0)
+CORE_UNCERTAINTY = (33.0, 8.0)
 
 # Port groups: label, name pattern, direction, clock and the budget outside the block. The resets
-# carry a bound from the pin instead of a budget.
+# carry a bound of one core period from the pin instead of a budget.
 GROUPS = [
     ("patch input valid and data", r"patch_in_(valid|data\[\d+\])", "input", "core_clk", 500.0),
     ("patch_in_ready", r"patch_in_ready", "output", "core_clk", 500.0),
@@ -32,8 +35,8 @@ GROUPS = [
     ("scan_out, chains 0 to 15", r"scan_out\[(\d|1[0-5])\]", "output", "core_clk", 500.0),
     ("scan_out, chain 16", r"scan_out\[16\]", "output", "ring_clk", 500.0),
     ("scan_en", r"scan_en", "input", "core_clk", 500.0),
-    ("core_rst_n", r"core_rst_n", "reset", "core_clk", 1111.0),
-    ("ring_rst_n", r"ring_rst_n", "reset", "ring_clk", 1111.0),
+    ("core_rst_n", r"core_rst_n", "reset", "core_clk", None),
+    ("ring_rst_n", r"ring_rst_n", "reset", "ring_clk", None),
 ]
 # The models' clock-to-output arcs carry no on-chip variation derate, which the top level's own
 # 5% derate puts back, so the comparison applies it.
@@ -77,8 +80,11 @@ def corner_rows(corner, args, rows, differences, sram_groups):
     for clock, (port, budget) in REFERENCE_PORTS.items():
         reference[clock] = (number(block[port]["arrival_max"]) - budget, number(block[port]["arrival_min"]))
 
+    clocks = {"core_clk": (args.core_period,) + CORE_UNCERTAINTY, "ring_clk": RING_CLOCK}
     for label, pattern, direction, clock, budget in GROUPS:
-        period, setup_uncertainty, hold_uncertainty = CLOCKS[clock]
+        period, setup_uncertainty, hold_uncertainty = clocks[clock]
+        if budget is None:
+            budget = args.core_period
         late_reference, early_reference = reference[clock]
         mean = (late_reference + early_reference) / 2
         ports = [name for name in block if re.fullmatch(pattern, name)]
@@ -165,7 +171,10 @@ def main():
     parser.add_argument("--layout-commit", required=True)
     parser.add_argument("--target", default="make port-timing", help="the make target named in the text")
     parser.add_argument("--doc", required=True, type=pathlib.Path)
+    parser.add_argument("--core-period", type=float, default=CORE_PERIOD_PS,
+                        help="core_clk period and reset bound of the functional constraints, in ps")
     args = parser.parse_args()
+    print(f"port_timing: core_clk at {args.core_period:.0f} ps, reset bound {args.core_period:.0f} ps")
 
     rows = []
     differences = []

@@ -72,12 +72,15 @@ clock-arrivals: $(REPORT_DOC) $(REPORT_TIMING) $(REPORT_TIMING:/summary.txt=_no_
 	$(PYTHON) scripts/clock_arrivals.py --report $(REPORT_OUT) --layout-commit $(LAYOUT_COMMIT) \
 	    --target '$(call report_target,clock-arrivals)' --doc $(REPORT_DOC)
 
-# port timing from the hand-off models, against the block's own timing
+# Port timing from the hand-off models, against the block's own timing. A grade passes its own core
+# clock period, which is also the reset pins' bound.
+REPORT_CORE_PERIOD ?= 1111
 port-timing: $(REPORT_DOC) $(foreach corner,$(HANDOFF_CORNERS),$(REPORT_OUT)/func_$(corner)/summary.txt \
         $(REPORT_OUT)/func_$(corner)_no_drivers/summary.txt $(REPORT_MODELS)/$(FLOW_TOP)_$(corner).lib) \
         scripts/port_timing.py scripts/report_common.py
 	$(PYTHON) scripts/port_timing.py --report $(REPORT_OUT) --models $(REPORT_MODELS) \
-	    --layout-commit $(LAYOUT_COMMIT) --target '$(call report_target,port-timing)' --doc $(REPORT_DOC)
+	    --layout-commit $(LAYOUT_COMMIT) --target '$(call report_target,port-timing)' --doc $(REPORT_DOC) \
+	    --core-period $(REPORT_CORE_PERIOD)
 
 # scan enable delay at SS
 $(REPORT_OUT)/scan_enable/scan_enable.txt: scripts/scan_enable_delay.tcl $(REPORT_INPUTS)
