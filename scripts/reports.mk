@@ -91,9 +91,10 @@ scan-enable: $(REPORT_DOC) $(REPORT_OUT)/scan_enable/scan_enable.txt scripts/sca
 	    --target '$(call report_target,scan-enable)' --doc $(REPORT_DOC)
 
 # power of the block at the top level, from the sign-off run's power and drop checks
+REPORT_LIMITS ?= signoff/$(TOP).limits.toml
 top-power: $(REPORT_DOC) scripts/top_power.py scripts/report_common.py
 	$(PYTHON) scripts/top_power.py --signoff $(SIGNOFF_OUT) --layout-commit $(LAYOUT_COMMIT) \
-	    --target '$(call report_target,top-power)' --doc $(REPORT_DOC)
+	    --target '$(call report_target,top-power)' --doc $(REPORT_DOC) --limits $(REPORT_LIMITS)
 
 # hold buffers of the final layout by class, mode and corner
 hold-report: $(FLOW_REPORTS)/hold_buffers.rpt

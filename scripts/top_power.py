@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--layout-commit", required=True)
     parser.add_argument("--target", default="make top-power", help="the make target named in the text")
     parser.add_argument("--doc", required=True, type=pathlib.Path)
+    parser.add_argument("--limits", type=pathlib.Path, default=LIMITS, help="the locked limits of the design")
     args = parser.parse_args()
 
     report = json.loads((args.signoff / "report.json").read_text())
@@ -93,7 +94,7 @@ def main():
     for name in ("power_mw", "macro_power_mw", "leakage_power_mw"):
         if name not in figures:
             raise SystemExit(f"sign-off's report has no figure {name}")
-    setting = tomllib.loads(LIMITS.read_text())["power"].get("corner")
+    setting = tomllib.loads(args.limits.read_text())["power"].get("corner")
     corner, libraries = session_libraries(args.signoff / "power" / "power.tcl")
     print(f"top_power: sign-off's power setting names {setting}, its session read the {corner} Liberty files")
     if corner != CORNER or setting != CORNER:
@@ -106,7 +107,7 @@ def main():
 
     # Split the macros' power into what their Liberty views give at the workload's activity and what
     # sign-off adds to each from the specification.
-    specified_mw = tomllib.loads(LIMITS.read_text())["power"]["macro_mw"]
+    specified_mw = tomllib.loads(args.limits.read_text())["power"]["macro_mw"]
     with open(args.signoff / "power" / "instances.tsv", newline="") as handle:
         instances = list(csv.DictReader(handle, delimiter="\t"))
     macros = [row for row in instances if row["cell"] in specified_mw]
