@@ -79,6 +79,8 @@ def main():
     parser.add_argument("after", help="abstract of the new release")
     parser.add_argument("--feed-points", nargs=2, metavar=("BEFORE", "AFTER"), required=True,
                         help="feed point files of the two releases, as scripts/feed_points.py writes them")
+    parser.add_argument("--listed", nargs="*", default=[], choices=("obstructions",),
+                        help="kinds of difference that are listed but do not fail")
     args = parser.parse_args()
 
     print(f"compare_abstract: {args.before} against {args.after}")
@@ -124,15 +126,26 @@ def main():
         print(f"compare_abstract: {net} {len(new)} feed points")
 
     failed = 0
+    listed = 0
     for kind, found in faults.items():
+        verdict = "LISTED" if kind in args.listed else "FAIL"
         for text in found[:20]:
-            print(f"compare_abstract: FAIL {kind}: {text}")
+            print(f"compare_abstract: {verdict} {kind}: {text}")
         if len(found) > 20:
-            print(f"compare_abstract: FAIL {kind}: {len(found) - 20} more differences")
-        failed += len(found)
+            print(f"compare_abstract: {verdict} {kind}: {len(found) - 20} more differences")
+        if kind in args.listed:
+            listed += len(found)
+        else:
+            failed += len(found)
     if failed:
         print(f"compare_abstract: FAIL {failed} differences")
         return 1
+    if listed:
+        judged = [kind for kind in faults if kind not in args.listed]
+        judged = ", ".join(judged[:-1]) + " and " + judged[-1] if len(judged) > 1 else "".join(judged)
+        print(f"compare_abstract: PASS {judged} are the same, with {listed} differences of "
+              f"{', '.join(args.listed)} listed above")
+        return 0
     print("compare_abstract: PASS outline, pins, obstructions and feed points are the same")
     return 0
 
