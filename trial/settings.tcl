@@ -6,7 +6,7 @@ set BLOCK_INSTANCE u_block
 set PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7
 set HANDOFF_DIR [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
 set TRIAL_BUILD [expr {[info exists ::env(TRIAL_BUILD)] ? $::env(TRIAL_BUILD) : "build/trial"}]
-set TRIAL_SDC trial/trial_top.sdc
+set TRIAL_SDC [expr {[info exists ::env(TRIAL_SDC)] ? $::env(TRIAL_SDC) : "trial/trial_top.sdc"}]
 
 # technology from the hand-off folder, cells and SRAM views from the kit
 set TECH_LEF $HANDOFF_DIR/tech/tech7.lef

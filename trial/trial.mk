@@ -4,6 +4,8 @@
 
 TRIAL_BUILD ?= build/trial
 TRIAL_HANDOFF ?= $(HANDOFF_DIR)
+# constraints of the top, whose core clock is that of the grade under trial
+TRIAL_SDC ?= trial/trial_top.sdc
 TRIAL_TOP := trial_top
 TRIAL_CORNERS := SS FF
 TRIAL_LOGS := $(TRIAL_BUILD)/logs
@@ -15,7 +17,7 @@ TRIAL_GDS_LEFS := $(TRIAL_HANDOFF)/tech/tech7.lef \
     $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TRIAL_HANDOFF)/$(FLOW_TOP).lef
 TRIAL_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
     $(TRIAL_HANDOFF)/$(FLOW_TOP).gds
-export TRIAL_BUILD
+export TRIAL_BUILD TRIAL_SDC
 # the trial's scripts read the folder as HANDOFF_DIR
 trial_pnr = HANDOFF_DIR=$(TRIAL_HANDOFF) $(call run_pnr,$(1))
 
@@ -33,12 +35,12 @@ $(TRIAL_BUILD)/handoff.ok: $(TRIAL_HANDOFF)/MANIFEST scripts/handoff_manifest.py
 	touch $@
 
 # netlist of the top around the block
-$(TRIAL_BUILD)/$(TRIAL_TOP).v: trial/$(TRIAL_TOP).v trial/$(TRIAL_TOP).sdc $(TRIAL_BUILD)/handoff.ok
+$(TRIAL_BUILD)/$(TRIAL_TOP).v: trial/$(TRIAL_TOP).v $(TRIAL_SDC) $(TRIAL_BUILD)/handoff.ok
 	$(call trial_logged,$(call run_trial_synth,$(TRIAL_TOP),$(TRIAL_CELL_LIBS) $(TRIAL_HANDOFF)/$(FLOW_TOP)_SS.lib,\
-	    $(FLOW_TOP),trial/$(TRIAL_TOP).sdc,$@,trial/$(TRIAL_TOP).v),synth)
+	    $(FLOW_TOP),$(TRIAL_SDC),$@,trial/$(TRIAL_TOP).v),synth)
 
 # floorplan, grid, placement, routing and extraction
-$(TRIAL_LAYOUT) &: $(TRIAL_BUILD)/$(TRIAL_TOP).v trial/layout.tcl trial/settings.tcl trial/$(TRIAL_TOP).sdc
+$(TRIAL_LAYOUT) &: $(TRIAL_BUILD)/$(TRIAL_TOP).v trial/layout.tcl trial/settings.tcl $(TRIAL_SDC)
 	$(call trial_logged,$(call trial_pnr,trial/layout.tcl),layout)
 
 # pins reached and supplies joined
