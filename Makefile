@@ -24,6 +24,7 @@ include flow/flow.mk
 -include flow/eco.mk
 -include flow/eco_handoff.mk
 -include flow/grade.mk
+-include flow/grade_handoff.mk
 
 # Reference model self-tests
 model:
