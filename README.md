@@ -100,7 +100,7 @@ redone only when the content of its inputs changes.
 
 ## Documents
 
-`doc/` holds the specification, the interface, the integration notes, the pin table, the design review and the
-release notes, which give each release's figures, views and what was not run. `runs/README.rst` is the run table,
-`flow/README.rst` describes the layout flow and the ECO, and `tools/README.rst` gives the tools' versions and
-which tool runs each step.
+`doc/` holds the specification, the interface, the integration notes and pin tables of releases 1.1 and 2.0, the
+design review and the release notes, which give each release's figures, views and what was not run.
+`runs/README.rst` is the run table, `flow/README.rst` describes the layout flow and the ECO, and
+`tools/README.rst` gives the tools' versions and which tool runs each step.
