@@ -16,7 +16,7 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # A grade's own settings folder, whose files the stages read after the first layout's of the same
 # name (flow/load.tcl); release 1.0 has none.
 FLOW_SETTINGS ?=
-FLOW_SETTINGS_FILES := $(if $(FLOW_SETTINGS),$(sort $(wildcard $(FLOW_SETTINGS)/*.tcl)))
+FLOW_SETTINGS_FILES := $(if $(FLOW_SETTINGS),$(sort $(wildcard $(FLOW_SETTINGS)/*.tcl $(FLOW_SETTINGS)/*.tsv)))
 export FLOW_BUILD FLOW_SDC FLOW_SETTINGS
 
 PLACED_DEF := $(FLOW_BUILD)/scan_stitch.def

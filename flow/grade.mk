@@ -129,3 +129,9 @@ ghz-equiv-final: $(GRADE_DESIGN)
 ghz-equiv-fma-final: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory equiv-fma $(GRADE_VARIABLES) EQUIV_BUILD=$(GRADE_BUILD)/equiv_final \
 	    EQUIV_FMA_NETLIST=$(GRADE_FINAL)/$(FLOW_TOP).v
+
+# Pin places of the grade, from release 1.1's final DEF; the file is committed with this generator.
+.PHONY: ghz-pin-places
+ghz-pin-places: $(ECO_FINAL_DEF) scripts/pin_places.py
+	$(PYTHON) scripts/pin_places.py $(ECO_FINAL_DEF) --source "release 1.1's final DEF (make eco)" \
+	    --out $(GRADE_SETTINGS)/pin_places.tsv

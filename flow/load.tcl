@@ -15,6 +15,19 @@ proc source_settings {name} {
 }
 
 source_settings common
+
+# Read a list of pin places (name, layer, x and y in um) into a dict by pin name.
+proc pin_places {file} {
+    set places [dict create]
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        lassign [split $line \t] name layer x y
+        dict set places $name [list $layer $x $y]
+    }
+    close $handle
+    return $places
+}
 file mkdir $REPORTS_DIR
 
 proc load_stage {previous} {

@@ -135,6 +135,16 @@ set_io_pin_constraint -region bottom:* -pin_names [ports_like scan_*]
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks \
     {*}$bus_spans
 
+# Where the settings give a list of places, every listed pin goes to its place, so that a new layout keeps
+# the pins of an earlier one.
+if {[info exists PIN_PLACES_FILE] && $PIN_PLACES_FILE ne ""} {
+    dict for {name place} [pin_places $PIN_PLACES_FILE] {
+        lassign $place layer x y
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+    puts "pins: [dict size [pin_places $PIN_PLACES_FILE]] pins placed from $PIN_PLACES_FILE"
+}
+
 # report each port's edge
 set report [open $REPORTS_DIR/pins.txt w]
 foreach bterm [$block getBTerms] {

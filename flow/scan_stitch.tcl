@@ -111,7 +111,11 @@ foreach bterm [$block getBTerms] {
     }
 }
 proc place_scan_pin {name x} {
-    global taken dbu IO_PLACER_V
+    global taken dbu IO_PLACER_V PIN_PLACES_FILE
+    # a pin from the settings' list of places stays where the pin stage put it
+    if {[info exists PIN_PLACES_FILE] && $PIN_PLACES_FILE ne "" && [dict exists [pin_places $PIN_PLACES_FILE] $name]} {
+        return
+    }
     set step [expr {$dbu / 2}]
     set clear 0
     while {!$clear} {
