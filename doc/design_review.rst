@@ -7,7 +7,7 @@ R5. The changed plan (every vertex looked up, three constant-buffer ports, exact
 own FMA) was reviewed again in the same way from the requirements and the specification alone, which added
 cases C1 to C6. The plan of release 1.1, which makes shared edges match in both directions (case C3), was
 reviewed in the same way, which added cases 16 to 19. The plan of release 2.0, the 1.0 GHz grade, was reviewed
-against its budgets at 1.000 ns, which added cases 20 to 23. In release 1.1 the tests ``directed_quad`` and
+against its budgets at 1.000 ns, which added cases 20 to 23, and the grade's first sign-off added case 24. In release 1.1 the tests ``directed_quad`` and
 ``directed_tri`` run together as the run ``directed``, and ``shared_edge`` is a run of its own. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
 shows the fault is gone.
 
@@ -173,12 +173,12 @@ shows the fault is gone.
      - The worst path of release 1.1 takes 994 ps of data from its launch clock to the D pin of an FMA first-stage register. At 1.000 ns it needs 994 + 31.5 (setup) + 33 (uncertainty) = 1,059 ps with no skew at all, so it misses by about 60 ps however the clock is balanced. The plan had put the clock first.
      - serious
      - The FMA's first stage is budgeted at about 915 ps of data delay at SS with derates. RTL rebalancing among the five stages without a change of latency comes first, then LVT and SLVT cells, then clock balance judged on both neighbouring stages. The worst paths of the first trial are broken down into data, clock, derate, common-path credit and parasitics before a lever is chosen.
-     - grade trial placement at 1.000 ns with its worst paths broken down in its run record; sign-off setup at SS
+     - runs 24 and 25 (run record Trial of the 1.0 GHz grade): synthesis at 1.000 ns built the first stage with 883.5 ps of data on the final layout, so no RTL rebalancing or clock balance was needed; sign-off setup +33.7 ps at SS
    * - 21
      - ``vtx_out_ready`` keeps about +13 ps at 1.0 GHz (+123.7 - 111). Registering it at the pin breaks the handshake, because the vertex of a transfer would stay presented one more cycle and transfer twice. Left as it is, the ready still reaches about 232 loads or a clock gate's enable.
      - serious
      - ``vtx_out_ready`` drives only the read pointer and valid register of a two-entry output buffer beside the east pins and no clock gate's enable. The data leaves through a 2:1 multiplexer on that pointer, which costs one multiplexer of the vertex data's +53 ps.
-     - grade port timing table at 1.000 ns; the testbench runs in which ``vtx_out_ready`` is drawn at random every cycle (``directed`` at 70% in its triangle half, ``random`` at 20 to 100%), with every vertex compared with the model, so that none may leave twice
+     - Not built. The grade's port timing table at 1.000 ns gives ``vtx_out_ready`` more than 50 ps at SS with release 1.1's skid, where it still reaches the output clock gate's enable. Run 26 built the buffer: the ready gained 44.5 ps and the vertex data lost 65 ps, and the grade's RTL would no longer be release 1.1's (run record Levers of the 1.0 GHz grade). The testbench runs in which ``vtx_out_ready`` is drawn at random every cycle (``directed`` at 70% in its triangle half, ``random`` at 20 to 100%) compare every vertex with the model, so that none may leave twice; no run holds ready to a strict toggle, and the testbench is locked
    * - 22
      - The reset pins were said to keep +166.4 ps (SS) and +89.1 ps (FF) against a one-period bound, which would fail at FF by 21.9 ps at 1.000 ns.
      - not a fault
@@ -188,4 +188,9 @@ shows the fault is gone.
      - The period changes no hold check, but moving a lane's clock leaves by 25 to 50 ps at SS can take the whole +24.8 ps SS hold margin of a scan hop between a moved and an unmoved register, and LVT cells in the lanes shorten every hop. Hold had been budgeted at FF only.
      - minor
      - Hold is repaired at both corners, scan chains are ordered so that the two registers of a hop share a clock branch, and hold at FF and SS is reported beside release 1.1's.
-     - sign-off hold at SS and FF in both modes; scan shift simulation
+     - sign-off hold of the grade: +5.1 ps at FF and +22.5 ps at SS in both modes (release 1.1: +4.2 and +24.8 ps); scan shift through all 17 chains of the grade's final netlist (make ghz-checks)
+   * - 24
+     - At 1.000 ns the testbench's run ``reset_core`` offers a ring write in the cycle in which a 5 ns core reset ends, and the write is never answered (step -5 of its sweep).
+     - not a fault of the design
+     - None in the RTL. The sign-off command's simulator loses the ring clock's rising edge in that time step, so the node never samples the write. With the edge delivered, the write is answered with an error, as the interface specification requires. The grade's testbench, gate-level, coverage and mutant checks stand as tool rows in the open items, with the four-state runs standing in.
+     - run record Ring access unanswered at the 1.0 ns core clock; all twelve runs at 1.000 ns in the four-state simulator on the grade's RTL and final netlist (make ghz-checks)

@@ -58,6 +58,10 @@ without clock latency.
    ``core_rst_n``, ``ring_rst_n``             none              bound of 1,111 ps     bound of 1,000 ps
    =========================================  ================  ====================  ====================
 
+Release 2.0 changes nothing else at the ports. Its vertex port keeps release 1.1's output skid, so
+``vtx_out_ready`` still reaches the skid's clock gate enables inside the block, and its pins stand where release
+1.1 has them. The grade's measured port timing at 1.000 ns is in its integration notes.
+
 Patch beats
 -----------
 

@@ -578,12 +578,16 @@ The ring ports keep their 6.0 ns, because ``ring_clk`` does not change. The scan
 budget in functional mode and keep more than 200 ps. Setup at FF binds no port, since every port setup slack of
 release 1.1 at FF is above +300 ps.
 
-``vtx_out_ready`` must end at registers beside the east pins and must not reach the enable of a clock gate. In
-release 1.1 it fans out to about 232 loads. It can't simply be registered at the pin, because the vertex that is
-presented in the cycle of a transfer must change in that same cycle, or it transfers twice. A two-entry output
-buffer whose read pointer and valid register take the ready, with the vertex data leaving through a 2:1
-multiplexer on that pointer, meets the rule. It costs the vertex data one multiplexer out of its +53 ps and
-gives the ready most of its 445 ps.
+``vtx_out_ready`` is the tightest port by this estimate. In release 1.1 it reaches the output skid's valid
+registers, the transfer count and the enables of the skid's two clock gates. It can't simply be registered at
+the pin, because the vertex that is presented in the cycle of a transfer must change in that same cycle, or it
+transfers twice. A two-entry output buffer whose output pointer and valid bits take the ready, with the vertex
+data leaving through a 2:1 multiplexer on that pointer, would keep the ready away from every clock gate. It
+costs the vertex data that multiplexer.
+
+The grade keeps release 1.1's skid. On the grade's layout the ready keeps more than 50 ps at SS, and a trial of
+the two-entry buffer gained the ready 44.5 ps but took 65 ps from the vertex data (run record Levers of the
+1.0 GHz grade). The grade's port timing is in its integration notes.
 
 Reset pins
 ~~~~~~~~~~
@@ -637,8 +641,7 @@ parasitics before a lever is chosen. The levers are then applied at their causes
    between neighbouring stages and creates none, so it is judged on the paths of both stages. The skew bound and
    the insertion cap stay, so no useful skew is used that would break them.
 
-``vtx_out_ready`` is not one of these levers. Its registers beside the east pins (see Port paths) are part of the
-grade from the start.
+The output buffer of ``vtx_out_ready`` (see Port paths) is judged on the port paths in the same way.
 
 Hold, power and drop
 ~~~~~~~~~~~~~~~~~~~~
@@ -656,5 +659,13 @@ static drop then stays near 2.3% on VSS, within the 3% limit, and the strap plan
 Changes and results
 ~~~~~~~~~~~~~~~~~~~
 
-Each RTL change of ``grade/1ghz.patch`` is listed here with the path report that calls for it. So far the patch
-changes only the core clock's period. Results of the grade's closure are in the run records.
+``grade/1ghz.patch`` changes only the core clock's period, and the grade's RTL is release 1.1's. Given the
+1.000 ns clock, synthesis built the FMA's first stage with 883.5 ps of data on the final layout, within the
+budget above, by taking more LVT and SLVT cells (12.9% and 4.5% of the cells, against 8.1% and 1.7% in release
+1.0). No path report called for an RTL change, so no latency, schedule or per-vertex figure changed. The trial,
+the levers and the whole sign-off are in the run records Trial of the 1.0 GHz grade and Levers of the 1.0 GHz
+grade.
+
+The pins keep release 1.1's places, which the grade's pin settings list (``flow/settings/1ghz/pin_places.tsv``,
+written from release 1.1's final DEF). Without the list the scan pins follow the ends of the scan chains, which
+move with the placement.

@@ -268,6 +268,26 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,312
      - ``ghz_trial.rst``
+   * - 26
+     - 1.0 GHz grade with review case 21's two-entry output buffer (grade patch kept outside the repository), synthesis to the final stage; not adopted
+     - 630cce7
+     - -27.7 (final stage; +31.2 at the repair stage)
+     - -45.4
+     - +5.2
+     - 0 (9 over the adjusted capacity)
+     - not run
+     -  
+     - ``ghz_closure.rst``
+   * - 27
+     - 1.0 GHz grade with release 1.1's pin places, synthesis to the final views and hand-off; abstract, pins and feed points equal to 1.1's
+     - 5f562e8
+     - +23.7
+     - 0
+     - +6.1
+     - 0 (193 over the adjusted capacity)
+     - (run 28)
+     -  
+     - ``ghz_closure.rst``
 
 .. [1] From a trial global route outside the flow.
 

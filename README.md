@@ -87,8 +87,13 @@ link to a cache folder works too. The test command, which CI runs, is:
 
     bash .ci/run
 
-Its 13 steps run the model self-tests, unit benches and function checks of releases 1.0 and 1.1, and 1.0's flow
-through placement with its floorplan, equivalence and early sign-off checks.
+It runs three sequences side by side, one for each release, and passes when all 23 steps pass. Release 1.0's
+runs the model self-tests, unit benches and sign-off function checks, the flow through placement with its
+floorplan check, the equivalence of the placed netlist and of its FMA units, and the early sign-off checks.
+Release 1.1's writes its patched sources and runs their model self-tests, unit benches and function checks. The
+1.0 GHz grade's writes its patched sources, shows that the sources step refuses a patch that touches the
+testbench, and runs the layout, equivalence and early checks of 1.0 and the function checks of 1.1 on its own
+build folder and configuration. Its function checks end as SIGNOFF OPEN on the tool rows of `tb/pending`.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
