@@ -79,6 +79,7 @@ signoff: gds
 	$(MAKE) ghz-gds; echo "2.0 layout $$?" >> $(SIGNOFF_STATUS)
 	$(SIGNOFF) run $(GRADE_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "2.0 signoff $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) ghz-checks; echo "2.0 checks $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) ghz-abstract-compare; echo "2.0 abstract-compare $$?" >> $(SIGNOFF_STATUS)
 	cat $(SIGNOFF_STATUS)
 	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
