@@ -178,7 +178,7 @@ shows the fault is gone.
      - ``vtx_out_ready`` keeps about +13 ps at 1.0 GHz (+123.7 - 111). Registering it at the pin breaks the handshake, because the vertex of a transfer would stay presented one more cycle and transfer twice. Left as it is, the ready still reaches about 232 loads or a clock gate's enable.
      - serious
      - ``vtx_out_ready`` drives only the read pointer and valid register of a two-entry output buffer beside the east pins and no clock gate's enable. The data leaves through a 2:1 multiplexer on that pointer, which costs one multiplexer of the vertex data's +53 ps.
-     - Not built. The grade's port timing table at 1.000 ns gives ``vtx_out_ready`` more than 50 ps at SS with release 1.1's skid, where it still reaches the output clock gate's enable. Run 26 built the buffer: the ready gained 44.5 ps and the vertex data lost 65 ps, and the grade's RTL would no longer be release 1.1's (run record Levers of the 1.0 GHz grade). The testbench runs in which ``vtx_out_ready`` is drawn at random every cycle (``directed`` at 70% in its triangle half, ``random`` at 20 to 100%) compare every vertex with the model, so that none may leave twice; no run holds ready to a strict toggle, and the testbench is locked
+     - Not built. Run 26 built the buffer: the ready gained 44.5 ps and the vertex data lost 65 ps, and the grade's RTL would no longer be release 1.1's (run record Levers of the 1.0 GHz grade). With release 1.1's skid the ready still reaches the output clock gate's enable, and after the hold repair that path is the grade's worst setup path, +24.9 ps at SS in sign-off run 30; the grade's port timing table gives the port. The testbench runs in which ``vtx_out_ready`` is drawn at random every cycle (``directed`` at 70% in its triangle half, ``random`` at 20 to 100%) compare every vertex with the model, so that none may leave twice; no run holds ready to a strict toggle, and the testbench is locked
    * - 22
      - The reset pins were said to keep +166.4 ps (SS) and +89.1 ps (FF) against a one-period bound, which would fail at FF by 21.9 ps at 1.000 ns.
      - not a fault

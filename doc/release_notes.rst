@@ -5,26 +5,34 @@ Release 2.0
 -----------
 
 Release 2.0 is the patch evaluator of the chip's 1.0 GHz grade: release 1.1's function on a new layout, with
-``core_clk`` at 1.000 ns at SS (0.63 V, 100 C, 5% OCV). It is built from 1.1's sources with ``grade/1ghz.patch``
-(``make ghz-gds``) and takes 1.1's place in the top level of the faster grade, on the same outline, pins and feed
-points. Release 1.1 remains the signed-off 900 MHz release. Release 2.0 is not signed off yet, and every figure
-below that is marked open comes from its release run.
+``core_clk`` at 1.000 ns at SS (0.63 V, 100 C, 5% OCV). It is built from 1.1's sources with ``grade/1ghz.patch``,
+which changes only the core clock's period (``make ghz-gds``), and takes 1.1's place in the top level of the
+faster grade, on the same outline, pins and feed points. Its layout is that of commit c0d71c4. Release 1.1
+remains the signed-off 900 MHz release.
 
 What changes at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The words, the protocol and both output streams are those of 1.1. The core clock runs at 1.000 ns, and the reset
-pins' bound and the bound on paths between the two clocks follow it to 1,000 ps. The external delays keep their
-values in ps, so each port path inside the block has 111 ps less, and the block's neighbours keep their budgets.
-The integration notes of the 1.0 GHz grade give the constraints, the port timing, the clock arrivals, the power of
-each instance and how far each moved from 1.1.
+The words, the protocol and both output streams are those of 1.1, and so is the RTL, byte for byte. The core
+clock runs at 1.000 ns, and the reset pins' bound and the bound on paths between the two clocks follow it to
+1,000 ps. The external delays keep their values in ps, so each port path inside the block has 111 ps less, and
+the block's neighbours keep their budgets. The integration notes of the 1.0 GHz grade give the constraints, the
+port timing, the clock arrivals, the power of each instance and how far each moved from 1.1. Every pin stands
+where it stands in 1.1.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Nothing yet. The grade is signed off with ``signoff/patch_evaluator_1ghz.toml`` on its locked limits.
+Release 2.0 is not signed off. The whole sign-off of its layout (run 30, with ``--record``) passed every layout
+check, 24 in all, and ended SIGNOFF OPEN on four tool rows of ``tb/pending``: the testbench, gate-level, coverage
+and mutant checks. At 1.000 ns the sign-off command's simulator loses the ring clock's rising edge on which the
+testbench's run ``reset_core`` releases a short core reset, so a ring write offered in that cycle is never seen by
+the block (run record Ring access unanswered at the 1.0 ns core clock). All twelve runs of the locked testbench
+pass at 1.000 ns in the four-state simulator, on the RTL and on the final netlist (``make ghz-checks``), and the
+coverage and mutant figures of release 1.1 stand for the same RTL. A run with ``--release`` cannot pass while
+these rows are open.
 
-.. list-table:: Main figures, release 1.1 (run 19) and release 2.0
+.. list-table:: Main figures, release 1.1 (run 19) and release 2.0 (run 30)
    :header-rows: 1
 
    * - Figure
@@ -34,63 +42,61 @@ Nothing yet. The grade is signed off with ``signoff/patch_evaluator_1ghz.toml`` 
    * - Setup slack at SS, functional / shift
      - >= 0, ``core_clk`` 1.111 ns (2.0: 1.000 ns)
      - +44.2 ps / +384.4 ps
-     - open
+     - +24.9 ps / +409.8 ps
    * - Hold slack at FF / SS, both modes
      - >= 0
      - +4.2 ps / +24.8 ps
-     - open
+     - +6.1 ps / +27.4 ps
    * - Insertion delay / skew at SS
      - 350 / 80 ps
      - 287.5 / 76.1 ps
-     - open
+     - 282.4 / 40.2 ps
    * - Static IR drop, VDD / VSS
      - 3%
      - 1.76% / 2.12%
-     - open
+     - 1.91% / 2.33%
    * - Strap share, M6 / M7
      - 30%
      - 26.9% / 7.0%
-     - open
+     - 26.9% / 7.0%
    * - SLVT share
      - 25%
      - 2.21%
-     - open
+     - 3.97%
    * - Bicubic / triangle lane-cycles per vertex
      - 224 / 128
      - 182.16 / 115.98
-     - open
+     - 182.16 / 115.98
    * - Power on the sustained workload at SS
      - (reported)
      - 91.5 mW
-     - open
+     - 98.1 mW
    * - Outline, pins and feed points
      - those of 1.1 (``make ghz-abstract-compare``)
      - (1.1)
-     - open
+     - the same
 
 Hand-off views of 2.0
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``make ghz-handoff`` writes the grade's views into ``build/handoff_1ghz/`` with the same checks as ``make
 handoff``, and its Liberty models are written from the grade's functional SDC without its ``set_driving_cell``
-line. ``make ghz-abstract-compare`` fails unless the outline, the pins and the feed points are those of 1.1, and
-lists any other difference of the abstract. ``make ghz-reports`` writes the grade's integration tables and
-compares them with 1.1's, and ``make ghz-trial`` builds the top-level trial from the grade's views with the top's
-core clock at 1.0 GHz.
+line, one corner to a session. ``make ghz-abstract-compare`` fails unless the outline, the pins and the feed
+points are those of 1.1, and lists any other difference of the abstract. ``make ghz-reports`` writes the grade's
+integration tables and compares them with 1.1's, and ``make ghz-trial`` builds the top-level trial from the
+grade's views with the top's core clock at 1.0 GHz.
 
-On the grade's first layout (run record Hand-off of the 1.0 GHz grade), the views passed their checks and the
-trial passed at SS and FF with every pin reached and every interface met. The power and drop checks alone gave
-98.1 mW at SS and a static drop of 1.90% on VDD and 2.33% on VSS. The abstract comparison failed, because
-``scan_en`` and all 34 scan pins stand elsewhere on the south edge than in 1.1. The outline, every other pin, the
-obstructions and the feed points are those of 1.1.
+On the layout of c0d71c4 the views passed their checks, the abstract comparison found the outline, all 532 pins,
+the obstructions and the 161 feed points equal to 1.1's, and the trial passed at SS and FF with every pin reached
+and every interface met (run record Hand-off of the 1.0 GHz grade). ``vtx_out_ready`` has the least setup margin
+of the core ports, and its path to the output skid's clock gate is the grade's worst setup path.
 
 What is open for 2.0
 ~~~~~~~~~~~~~~~~~~~~
 
-- The grade's whole sign-off, and every figure marked open above.
-- The places of ``scan_en`` and the scan pins, which the grade's layout must take from 1.1.
-- The path record of the grade, which ``make ghz-reports GRADE_REPORT_GOALS=reports`` writes from the whole
-  sign-off run.
+- The four tool rows above, and the grade's own mutant draw, which no run has made.
+- ``vtx_out_ready`` still reaches a clock gate's enable (review case 21). The two-entry output buffer was tried
+  and not adopted (run record Levers of the 1.0 GHz grade).
 - Everything listed below as not run for 1.1 holds for 2.0 too.
 
 Release 1.1

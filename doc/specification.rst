@@ -585,9 +585,12 @@ transfers twice. A two-entry output buffer whose output pointer and valid bits t
 data leaving through a 2:1 multiplexer on that pointer, would keep the ready away from every clock gate. It
 costs the vertex data that multiplexer.
 
-The grade keeps release 1.1's skid. On the grade's layout the ready keeps more than 50 ps at SS, and a trial of
-the two-entry buffer gained the ready 44.5 ps but took 65 ps from the vertex data (run record Levers of the
-1.0 GHz grade). The grade's port timing is in its integration notes.
+The grade keeps release 1.1's skid. Before the final hold repair the ready kept +56.0 ps at SS on the flow's
+extraction, and a trial of the two-entry buffer gained the ready 44.5 ps but took 65 ps from the vertex data (run
+record Levers of the 1.0 GHz grade). The hold repair of the grade's ECO stage then put its delay on the ready
+too, and the ready's path to the skid's clock gate is the grade's worst setup path at sign-off, +24.9 ps at SS
+(run record Sign-off of the 1.0 GHz grade). The two-entry buffer remains the lever for the ready. The grade's
+port timing is in its integration notes.
 
 Reset pins
 ~~~~~~~~~~

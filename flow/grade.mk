@@ -135,3 +135,10 @@ ghz-equiv-fma-final: $(GRADE_DESIGN)
 ghz-pin-places: $(ECO_FINAL_DEF) scripts/pin_places.py
 	$(PYTHON) scripts/pin_places.py $(ECO_FINAL_DEF) --source "release 1.1's final DEF (make eco)" \
 	    --out $(GRADE_SETTINGS)/pin_places.tsv
+
+# layout pictures of the grade's final DEF, and the small one for the README
+.PHONY: ghz-pictures
+ghz-pictures: doc/layout_2_0.png
+doc/layout_2_0.png: $(GRADE_DESIGN) $(GRADE_FINAL_DEF) scripts/picture.tcl
+	$(MAKE) --no-print-directory pictures $(GRADE_VARIABLES)
+	cp $(GRADE_BUILD)/pictures/$(FLOW_TOP)_small.png $@

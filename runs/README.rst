@@ -288,6 +288,36 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - (run 28)
      -  
      - ``ghz_closure.rst``
+   * - 28
+     - 1.0 GHz grade, whole sign-off of run 27 with ``--record``: SIGNOFF OPEN, 24 passed, open only on the four tool rows
+     - 5f562e8
+     - +36.1
+     - 0
+     - +3.2
+     - (layout of run 27)
+     - 0
+     - 11,314.2
+     - ``ghz_signoff.rst``
+   * - 29
+     - 1.0 GHz grade, hold repaired to 10 ps by the ECO stage on run 27's routed database, final views and hand-off
+     - c0d71c4
+     - +22.3
+     - 0
+     - +10.1
+     - (layout of run 27)
+     - (run 30)
+     -  
+     - ``ghz_signoff.rst``
+   * - 30
+     - 1.0 GHz grade, whole sign-off of run 29 with ``--record``: SIGNOFF OPEN, 24 passed, open only on the four tool rows; own checks, abstract compare and top-level trial passed
+     - c0d71c4
+     - +24.9
+     - 0
+     - +6.1
+     - (layout of run 29)
+     - 0
+     - 11,319.7
+     - ``ghz_signoff.rst``
 
 .. [1] From a trial global route outside the flow.
 

@@ -194,12 +194,39 @@ integration notes, the pin table and the ECO's path record of 1.1 with no change
 trial summary unchanged, and ``make handoff`` with ``make trial`` gave 1.0's figures of the signed-off layout
 (mean ``core_clk`` arrival 238.5 ps at SS, vertex port hold 35.4 ps at FF).
 
+Final layout (runs 29 and 30)
+-----------------------------
+
+The pins were then placed from release 1.1's list (commit 5f562e8), and the ECO stage repaired hold to 10 ps
+(commit c0d71c4). On that layout ``make ghz-handoff`` wrote the views again, and ``make ghz-abstract-compare``
+passed:
+
+.. code-block:: text
+
+   compare_abstract: outline 237.222 BY 148.5, class BLOCK
+   compare_abstract: 532 pins in both, 553 pin shapes compared
+   compare_abstract: VDD 84 feed points
+   compare_abstract: VSS 77 feed points
+   compare_abstract: PASS outline, pins, obstructions and feed points are the same
+
+``make ghz-reports GRADE_REPORT_GOALS=reports`` wrote the integration tables, the pin table and the path record
+(``ghz_signoff_paths.rst``) from that layout, its models and sign-off run 30, and compared them with release 1.1's:
+every one of the 530 pins stands where it stood in 1.1. ``vtx_out_ready`` has the least setup margin of the core
+ports at SS, +39.9 ps on the flow's extraction (sign-off +24.9 ps), after the hold repair put delay on it. The
+reset pins keep +926.8 ps against their 1,000 ps bound at SS. Power is 98.1 mW, and the largest feed point current
+is the one of the earlier hand-off within 0.1 mA.
+
+``make ghz-trial`` passed on the new views: 3,187 of 3,187 pins reached, 23 of 23 straps joined, no wiring fault
+and no shape above M7, and every interface met at SS and FF. The tightest figure is hold on the vertex port at FF,
+16.3 ps, and the block's mean register arrival that clocks the neighbours is 246.1 ps at SS and 140.9 ps at FF.
+
 Not run
 -------
 
-- The grade's whole sign-off was not run for this record, so the path record (``make ghz-reports
-  GRADE_REPORT_GOALS=reports``) was not written and the sign-off columns of the port table come from the flow's
-  report sessions with the port drivers.
-- The grade's layout was not built again. Its stages were copied from the main build and their sums matched.
+- For the first hand-off, the grade's whole sign-off had not run, so the path record was not written then; it
+  was written on the final layout with sign-off run 30. The sign-off columns of the port table come from the
+  layout tool's report sessions, not from the sign-off command's own timing.
+- For the first hand-off, the grade's layout was not built again. Its stages were copied from the main build and
+  their sums matched.
 - The trial's limits are those of 1.0 and 1.1: ideal clocks, functional mode only, and no DRC, LVS or drop
   analysis of the trial top.
