@@ -324,7 +324,11 @@ estimated from placement. Area is the standard-cell area after the stage, withou
 Continuous integration
 ----------------------
 
-The test command ``bash .ci/run`` runs two sequences side by side and passes when all 13 steps pass. The first
-checks release 1.0 through placement, and the second checks the function of release 1.1 on its patched sources.
-In fresh clones with an empty HOME it passed in 12 minutes at commit 38ffc9d and in 14 minutes at commit
-0b6bab5, on a machine busy with other runs.
+Until release 1.1 the test command ``bash .ci/run`` ran two sequences side by side and passed when all 13 steps
+passed. The first checked release 1.0 through placement, and the second the function of release 1.1 on its
+patched sources. In fresh clones with an empty HOME it passed in 12 minutes at commit 38ffc9d and in 14 minutes at
+commit 0b6bab5, on a machine busy with other runs.
+
+With the 1.0 GHz grade it runs a third sequence for the grade, 23 steps in all. In a fresh clone of 9a12cfd with
+an empty HOME all 23 passed in 7 minutes 50 seconds. The grade's function checks ended SIGNOFF PARTIAL with bench,
+coverage and mutants open on their tool rows, which the step accepts.
