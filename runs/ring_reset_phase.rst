@@ -195,6 +195,17 @@ Not checked
 -----------
 
 No other Verilator version was tried, and the loss was not reported to its authors. Gate-level simulation was not
-run. It runs the same twelve runs in the same simulator, so it can be expected to fail in the same way. Core
+run for this record. The grade's whole sign-off (runs 25, 28 and 30) then failed its gate-level check on the same
+run, on both netlists and from every start, as expected. Core
 resets of other lengths than the testbench's 4.8 ns were covered only by the unit bench. The handshake has no
 formal proof, so its correctness at every phase rests on the simulations above.
+
+What stands in
+--------------
+
+The four checks that the loss stops (testbench, gate-level simulation, coverage and mutants of
+``patch_evaluator_1ghz``) are listed in ``tb/pending`` as rows whose reasons start with ``tool:``. ``make
+ghz-checks`` runs every run of the locked testbench at 1.000 ns in the four-state simulator on the grade's RTL
+(``make ghz-bench-4state``) and on the netlist of its final DEF (``make ghz-bench-4state-netlist``), and shows with
+``make ghz-rtl-same`` that the grade's RTL is release 1.1's byte for byte, whose coverage and mutants were measured
+at 1.111 ns. The four-state runs were seen to fail on run ``shared_edge`` with release 1.0's RTL.
