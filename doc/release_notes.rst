@@ -7,8 +7,8 @@ Release 2.0
 Release 2.0 is the patch evaluator of the chip's 1.0 GHz grade: release 1.1's function on a new layout, with
 ``core_clk`` at 1.000 ns at SS (0.63 V, 100 C, 5% OCV). It is built from 1.1's sources with ``grade/1ghz.patch``,
 which changes only the core clock's period (``make ghz-gds``), and takes 1.1's place in the top level of the
-faster grade, on the same outline, pins and feed points. Its layout is that of commit c0d71c4. Release 1.1
-remains the signed-off 900 MHz release.
+faster grade, on the same outline, pins and feed points. Its layout is that of commit c0d71c4, and the
+release commit is c5c904c. Release 1.1 remains the signed-off 900 MHz release.
 
 What changes at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -29,8 +29,10 @@ and mutant checks. At 1.000 ns the sign-off command's simulator loses the ring c
 testbench's run ``reset_core`` releases a short core reset, so a ring write offered in that cycle is never seen by
 the block (run record Ring access unanswered at the 1.0 ns core clock). All twelve runs of the locked testbench
 pass at 1.000 ns in the four-state simulator, on the RTL and on the final netlist (``make ghz-checks``), and the
-coverage and mutant figures of release 1.1 stand for the same RTL. A run with ``--release`` cannot pass while
-these rows are open.
+coverage and mutant figures of release 1.1 stand for the same RTL. ``make signoff`` with ``--release`` from a
+fresh clone of c5c904c (run 31) rebuilt the grade's final DEF byte for byte, passed every own check and the
+abstract comparison, and failed the grade's sign-off on these four rows alone (25 checks passed, the record
+among them), while releases 1.0 and 1.1 passed.
 
 .. list-table:: Main figures, release 1.1 (run 19) and release 2.0 (run 30)
    :header-rows: 1

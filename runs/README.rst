@@ -318,6 +318,16 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,319.7
      - ``ghz_signoff.rst``
+   * - 31
+     - releases 1.0, 1.1 and 2.0, ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone with an empty build and HOME, 71 minutes: 1.0 and 1.1 SIGNOFF PASS (29 and 30 checks), 2.0 SIGNOFF FAIL on its four tool rows alone (25 passed, record included), all three final DEFs as before, every own check and the abstract compare passed
+     - c5c904c
+     - +24.9
+     - 0
+     - +6.1
+     - (layouts of runs 13, 19 and 29)
+     - 0
+     - 11,319.7
+     - ``ghz_signoff.rst``
 
 .. [1] From a trial global route outside the flow.
 

@@ -91,5 +91,24 @@ final netlist with the RTL, and of the four FMA units register by register. ``ma
 outline, all 532 pins, the obstructions and the 161 feed points equal to release 1.1's, and ``make ghz-trial`` met
 every interface at SS and FF with all 3,187 pins reached (``ghz_handoff.rst``).
 
+Release run (run 31)
+--------------------
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran from a fresh clone of c5c904c with an empty build folder and an
+empty HOME, and exited 2 after 4,266 s. It rebuilt the final DEFs of releases 1.0, 1.1 and 2.0 byte for byte
+(``1bd2bf81``, ``fccd490f`` and ``b1a9b44b``). Releases 1.0 and 1.1 passed, and with ``--release`` the grade's
+four tool rows count as failures, so the grade's run failed on them and on nothing else:
+
+.. code-block:: text
+
+   SIGNOFF PASS patch_evaluator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL patch_evaluator_1ghz (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check of the three releases passed, and so did the grade's abstract comparison with 1.1 (status
+file: 1.0 signoff, own-checks, flow-check, clock-report and floorplan 0; 1.1 eco, signoff and eco-checks 0; 2.0
+layout 0, signoff 1, checks 0, abstract-compare 0).
+
 Not run here: a second placement seed, and the coverage and mutants of the grade's own RTL, which the open tool
 rows cover with release 1.1's figures on the same RTL.

@@ -34,7 +34,9 @@ of the whole sign-off (run 30, SIGNOFF OPEN, 24 passed) and every own check, and
 **not signed off**: the testbench, gate-level, coverage and mutant checks stay open as tool rows in `tb/pending`,
 because at 1.000 ns the sign-off command's simulator loses a ring clock edge in run `reset_core`. All twelve runs
 pass at 1.000 ns in the four-state simulator on the RTL and the final netlist instead
-(`runs/ring_reset_phase.rst`). Release 1.1 stays the signed-off release.
+(`runs/ring_reset_phase.rst`). Release 2.0 is commit c5c904c: `make signoff` with `--release` from a fresh clone
+of it (run 31, 71 minutes) rebuilt all three final DEFs byte for byte, passed releases 1.0 and 1.1 again and every
+own check, and failed the grade's sign-off on the four tool rows alone. Release 1.1 stays the signed-off release.
 
 | Target | Limit | 1.0 (run 13) | 1.1 (run 19) | 2.0 (run 30) |
 |---|---|---|---|---|
