@@ -118,7 +118,7 @@ The sign-off is the installed command `signoff`, configured in `signoff/patch_ev
 off. `make signoff` runs it from a clean checkout with the project's own checks (four-state reset, scan shift,
 SLVT share, outline, insertion delay and skew, strap share, no shape above M7). `make place`, `make gds`,
 `make handoff`, `make trial` and `make reports` build 1.0's placement, final views, hand-off folder, top-level
-trial and integration tables. The `eco-` targets do the same for 1.1 and the `ghz-` targets for 2.0. A stage is
+trial and integration tables, and `make` alone builds the hand-off folders of all three releases. The `eco-` targets do the same for 1.1 and the `ghz-` targets for 2.0. A stage is
 redone only when the content of its inputs changes.
 
 ## Documents
