@@ -663,11 +663,15 @@ Changes and results
 ~~~~~~~~~~~~~~~~~~~
 
 ``grade/1ghz.patch`` changes only the core clock's period, and the grade's RTL is release 1.1's. Given the
-1.000 ns clock, synthesis built the FMA's first stage with 883.5 ps of data on the final layout, within the
+1.000 ns clock, synthesis built the FMA's first stage with 883.5 ps of data on the trial's final layout, within the
 budget above, by taking more LVT and SLVT cells (12.9% and 4.5% of the cells, against 8.1% and 1.7% in release
 1.0). No path report called for an RTL change, so no latency, schedule or per-vertex figure changed. The trial,
-the levers and the whole sign-off are in the run records Trial of the 1.0 GHz grade and Levers of the 1.0 GHz
-grade.
+the levers and the whole sign-off are in the run records Trial of the 1.0 GHz grade, Levers of the 1.0 GHz
+grade and Sign-off of the 1.0 GHz grade.
+
+The grade's ECO stage repairs hold up to 10 ps on the flow's extraction (``flow/settings/1ghz/backend_eco.tcl``),
+which gives +6.1 ps at FF and +27.4 ps at SS at sign-off in both modes, against release 1.1's +4.2 and +24.8 ps.
+The grade draws 98.1 mW on the workload at SS, with a static drop of 1.91% on VDD and 2.33% on VSS.
 
 The pins keep release 1.1's places, which the grade's pin settings list (``flow/settings/1ghz/pin_places.tsv``,
 written from release 1.1's final DEF). Without the list the scan pins follow the ends of the scan chains, which
