@@ -340,5 +340,5 @@ patched sources. In fresh clones with an empty HOME it passed in 12 minutes at c
 commit 0b6bab5, on a machine busy with other runs.
 
 With the 1.0 GHz grade it runs a third sequence for the grade, 23 steps in all. In a fresh clone of 9a12cfd with
-an empty HOME all 23 passed in 7 minutes 50 seconds. The grade's function checks ended SIGNOFF PARTIAL with bench,
+an empty HOME all 23 passed in 7 minutes 50 seconds, and again at a74009f in 7 minutes 44 seconds. The grade's function checks ended SIGNOFF PARTIAL with bench,
 coverage and mutants open on their tool rows, which the step accepts.

@@ -111,7 +111,7 @@ Release 1.1's writes its patched sources and runs their model self-tests, unit b
 1.0 GHz grade's writes its patched sources, shows that the sources step refuses a patch that touches the
 testbench, and runs the layout, equivalence and early checks of 1.0 and the function checks of 1.1 on its own
 build folder and configuration. Its function checks end with bench, coverage and mutants open on the tool rows of
-`tb/pending`. All 23 steps passed in a fresh clone of 9a12cfd with an empty HOME in 8 minutes.
+`tb/pending`. All 23 steps passed in fresh clones of 9a12cfd and a74009f with an empty HOME in 8 minutes.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
