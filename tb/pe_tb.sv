@@ -223,6 +223,23 @@ module pe_tb;
     core_reset_previous <= core_reset_edge;
   end
 
+  // Fail on a clock edge that no process saw. A simulator that drops one would otherwise pass a run in
+  // which the design skipped a cycle unseen.
+  real core_last_rise = -1.0;
+  real ring_last_rise = -1.0;
+
+  always @(posedge core_clk) begin
+    if (core_last_rise >= 0.0 && $realtime - core_last_rise > 1.5 * core_period)
+      fail($sformatf("core clock rising edge missing between %0.3f and %0.3f ns", core_last_rise, $realtime));
+    core_last_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_last_rise >= 0.0 && $realtime - ring_last_rise > 1.5 * ring_period)
+      fail($sformatf("ring clock rising edge missing between %0.3f and %0.3f ns", ring_last_rise, $realtime));
+    ring_last_rise = $realtime;
+  end
+
   // clocks
   initial begin
     real high;
@@ -950,6 +967,10 @@ module pe_tb;
       core_rst_n = 1'b0;
       #(4.8);
       core_rst_n = 1'b1;
+
+      // Yield once before waiting on the ring clock. Verilator 5.046 drops a ring clock edge that falls in
+      // the same time step as the release when the next wait follows at once (1.000 ns core clock).
+      #0;
       ring.wait_record(record);
       outcome = ring.record_ok[record] ? "done" : ring.record_in_place[record] ? "refused in place" : "cut off";
       if (ring.record_ok[record]) answered++;
