@@ -5,7 +5,9 @@ source_settings backend
 source_settings backend_route
 source_settings backend_eco
 load_backend $FLOW_BUILD/route.odb
-free_scan_enable
+if {!$ECO_TIME_AS_SIGNOFF} {
+    free_scan_enable
+}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set block [ord::get_db_block]
 
@@ -22,12 +24,21 @@ foreach corner $CORNERS {
         read_spef -corner $scene $FLOW_BUILD/eco/route.spef
     }
 }
+
+# Read the constraints again on the extracted wires, so that the port budgets count from the
+# routed tree's mean arrival and the scan enable is held at 0, as sign-off has them.
+if {$ECO_TIME_AS_SIGNOFF} {
+    reread_constraints
+}
 timing_summary eco_before
 
 # find what is left to repair
 set scenes [lmap scene [get_scenes] {get_name $scene}]
 set setup [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack -max -scene $scene}]]
 set hold [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack -min -scene $scene}]]
+if {$ECO_TIME_AS_SIGNOFF} {
+    free_scan_enable
+}
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts [format "eco: worst setup %.1f ps, worst hold %.1f ps, %d limit violations" $setup $hold $limits]
 if {$setup >= $ECO_SETUP_TRIGGER && $hold >= $ECO_HOLD_TRIGGER && $limits == 0} {
@@ -53,6 +64,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design
+if {$ECO_TIME_AS_SIGNOFF} {
+    hold_scan_enable
+}
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 

@@ -36,6 +36,10 @@ foreach corner $CORNERS {
     }
 }
 
+# Read the constraints again, so that the port budgets count from the extracted tree's mean
+# clock arrival, as in sign-off.
+reread_constraints
+
 # timing at each scene
 timing_summary final
 foreach scene [lmap scene [get_scenes] {get_name $scene}] {

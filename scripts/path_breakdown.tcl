@@ -21,12 +21,10 @@ if {$spef eq ""} {
         read_liberty $lib
     }
     read_db $database
+    read_spef $spef
     set ::clock_tree_built 1
     read_sdc $SDC_FILE
-    source $TECH_DIR/setRC.tcl
-    set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
     set_propagated_clock [all_clocks]
-    read_spef $spef
     puts "path_breakdown: propagated clocks, wires from $spef"
 }
 

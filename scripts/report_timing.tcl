@@ -36,11 +36,14 @@ foreach lib $CORNER_LIBS($corner) {
     read_liberty $lib
 }
 read_db $database
+
+# Read the parasitics before the constraints, whose port budgets count from the registers' mean
+# clock arrival as the extracted wires give it.
+read_spef $spef
+puts "report_timing: parasitics from $spef"
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
-puts "report_timing: parasitics from $spef"
 
 proc write_lines {name lines} {
     global out_dir

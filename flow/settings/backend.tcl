@@ -3,7 +3,7 @@
 # Every stage from the clock tree on times the slow corner for setup and the fast one for hold
 # in one session. The macros have a single view, which serves both corners.
 set CORNERS {SS FF}
-set SHIFT_SDC_FILE constraints/patch_evaluator_shift.sdc
+set SHIFT_SDC_FILE [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "constraints/patch_evaluator_shift.sdc"}]
 foreach corner $CORNERS {
     set CORNER_LIBS($corner) {}
     foreach vt {LVT RVT SLVT} {
@@ -75,6 +75,13 @@ proc free_scan_enable {} {
     global SCAN_ENABLE_PORT
     set_mode func
     unset_case_analysis [get_ports $SCAN_ENABLE_PORT]
+}
+
+# Hold the scan enable at 0 in functional mode again, as the constraints have it.
+proc hold_scan_enable {} {
+    global SCAN_ENABLE_PORT
+    set_mode func
+    set_case_analysis 0 [get_ports $SCAN_ENABLE_PORT]
 }
 
 # Print and keep the worst setup and hold slack and their totals at each scene, in ps.

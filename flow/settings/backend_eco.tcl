@@ -9,3 +9,8 @@ set ECO_HOLD_TRIGGER 5
 # repair aims, in ps
 set ECO_SETUP_MARGIN 5
 set ECO_HOLD_MARGIN 6
+
+# Releases 1.0 and 1.1 time the routed database with the port budgets measured when the
+# database is read, before any wire is extracted, and with the scan enable free. They keep
+# that, so that they rebuild as released; a grade may time it as sign-off does instead.
+set ECO_TIME_AS_SIGNOFF 0
