@@ -8,7 +8,7 @@ FLOW_BUILD ?= build/flow
 FLOW_TOP := patch_evaluator
 FLOW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC ?= constraints/patch_evaluator_func.sdc
-FLOW_SHIFT_SDC := constraints/patch_evaluator_shift.sdc
+FLOW_SHIFT_SDC ?= constraints/patch_evaluator_shift.sdc
 FLOW_TECH := $(FLOW_BUILD)/tech
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_LOGS := $(FLOW_BUILD)/logs
@@ -17,7 +17,7 @@ FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 # name (flow/load.tcl); release 1.0 has none.
 FLOW_SETTINGS ?=
 FLOW_SETTINGS_FILES := $(if $(FLOW_SETTINGS),$(sort $(wildcard $(FLOW_SETTINGS)/*.tcl $(FLOW_SETTINGS)/*.tsv)))
-export FLOW_BUILD FLOW_SDC FLOW_SETTINGS
+export FLOW_BUILD FLOW_SDC FLOW_SHIFT_SDC FLOW_SETTINGS
 
 PLACED_DEF := $(FLOW_BUILD)/scan_stitch.def
 FLOW_STAGES := floorplan macros pins grid scan_swap place scan_stitch

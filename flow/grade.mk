@@ -10,6 +10,7 @@ GRADE_DESIGN := $(GRADE_SRC)/design.json
 GRADE_PATCH := grade/1ghz.patch
 GRADE_BASE_PATCHES := eco/shared_edge.patch
 GRADE_SDC := constraints/patch_evaluator_1ghz_func.sdc
+GRADE_SHIFT_SDC := constraints/patch_evaluator_1ghz_shift.sdc
 GRADE_SETTINGS := flow/settings/1ghz
 GRADE_CONFIG := signoff/patch_evaluator_1ghz.toml
 GRADE_LIMITS := signoff/patch_evaluator_1ghz.limits.toml
@@ -18,8 +19,8 @@ GRADE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
     $(GRADE_DESIGN) 2>/dev/null)
 
 # what the grade's runs of the first layout's targets are given
-GRADE_VARIABLES = FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SETTINGS=$(GRADE_SETTINGS) \
-    FLOW_RTL="$(GRADE_RTL)" HANDOFF_DIR=$(GRADE_HANDOFF) EQUIV_BUILD=$(GRADE_BUILD)/equiv \
+GRADE_VARIABLES = FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+    FLOW_SETTINGS=$(GRADE_SETTINGS) FLOW_RTL="$(GRADE_RTL)" HANDOFF_DIR=$(GRADE_HANDOFF) EQUIV_BUILD=$(GRADE_BUILD)/equiv \
     EQUIV_DESIGN=$(GRADE_DESIGN) SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop \
     CONFIG=$(GRADE_CONFIG) PICTURE_DIR=$(GRADE_BUILD)/pictures SIGNOFF_DIR=$(GRADE_BUILD)/signoff \
     FLOW_LIMITS=$(GRADE_LIMITS) XPROP_DESIGN=$(GRADE_DESIGN)

@@ -40,7 +40,7 @@ sdc = ["constraints/patch_evaluator_1ghz_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/patch_evaluator_shift.sdc"]
+sdc = ["constraints/patch_evaluator_1ghz_shift.sdc"]
 
 # The scan ports are unused in functional mode, but scan_out is driven by the last register of its
 # chain and scan_in reaches the first one, so they get the patch input's budget, like any other
