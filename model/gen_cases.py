@@ -15,7 +15,7 @@ import zlib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 from model.cache import VertexCache  # noqa: E402
-from model.fp32 import from_float  # noqa: E402
+from model.fp32 import CANONICAL_NAN, from_float  # noqa: E402
 from model.pe_model import run  # noqa: E402
 from model.walker import normalize, walk  # noqa: E402
 
@@ -322,6 +322,239 @@ def case_special_values(rng):
                    "give infinities, the one NaN 7fc00000, overflow to infinity and subnormals read as zero."]
 
 
+# Shared edges under the exceptions of the shared-edge rule. A rule word names two patches of the case by
+# their order among the patches with output, an edge of each, and what the specification says about the
+# pair (Patch evaluator specification, Shared edges and Arithmetic).
+RULE_CORNERS = 0
+RULE_NAN = 1
+RULE_COUNTED = 2
+
+# Release 1.0 matches a shared edge only where the neighbour runs it the same way (review case C3)
+REVERSED_EDGES_MATCH = False
+
+EDGE_POINTS = {QUAD: [(0, 1, 2, 3), (3, 7, 11, 15), (12, 13, 14, 15), (0, 4, 8, 12)],
+               TRIANGLE: [(0, 3, 4, 1), (1, 5, 6, 2), (0, 8, 7, 2)]}
+INFINITY = 0x7F800000
+SIGN_BIT = 0x80000000
+
+# Edge rules, by case, filled in by the builders that have them
+EDGE_RULES = {}
+
+
+def finite_value(rng):
+    # Magnitudes of 2^-6 to 2^13 keep every difference of two points finite
+    return f32(rng.choice((-1.0, 1.0)) * rng.uniform(1.0, 2.0) * 2.0 ** rng.randint(-6, 12))
+
+
+def finite_points(rng):
+    return [[finite_value(rng) for _ in range(3)] for _ in range(16)]
+
+
+class EdgeRuleCase:
+    """Patches of one case and the rules of the edges that they share."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.beats = []
+        self.patches = 0
+        self.rules = []
+
+    def add(self, kind, edges, inside, points):
+        self.beats += patch_beats(kind, edges, inside, points, self.rng)
+        self.patches += 1
+        return self.patches - 1
+
+    def rule(self, first, first_edge, second, second_edge, reverse, rule):
+        self.rules.append(first | (first_edge << 12) | (reverse << 14) | (second << 16) | (second_edge << 28)
+                          | (rule << 30))
+
+    def neighbour(self, first, first_kind, first_points, first_edge, kind, factor, reverse, rule, edge=None):
+        """A patch that holds an edge of the first patch, with small factors elsewhere."""
+        if edge is None:
+            edge = self.rng.randrange(4 if kind == QUAD else 3)
+        points = finite_points(self.rng)
+        values = [first_points[number] for number in EDGE_POINTS[first_kind][first_edge]]
+        if reverse:
+            values.reverse()
+        for number, value in zip(EDGE_POINTS[kind][edge], values):
+            points[number] = list(value)
+        edges = [self.rng.randint(1, 3) for _ in range(4 if kind == QUAD else 3)]
+        edges[edge] = factor
+        inside = [self.rng.randint(1, 3) for _ in range(2 if kind == QUAD else 1)]
+        second = self.add(kind, edges, inside, points)
+        self.rule(first, first_edge, second, edge, reverse, rule)
+
+
+def edge_positions(patch, edge, vertices):
+    """Positions of a patch's vertices on one of its edges, by step along the edge."""
+    factor = patch.edges[edge]
+    found = {}
+    for vertex in vertices:
+        u, v = vertex.u, vertex.v
+        if patch.patch_type == "quad":
+            on_edge = (v == 0, u == 0x8000, v == 0x8000, u == 0)[edge]
+            t = v if edge in (1, 3) else u
+        else:
+            on_edge = (v == 0, u + v == 0x8000, u == 0)[edge]
+            t = u if edge == 0 else v
+        if on_edge:
+            found[(t * factor + 0x4000) >> 15] = vertex.position
+    return factor, found
+
+
+def same_coordinate(first, second):
+    # Zeros of either sign count as equal, another exception of the shared-edge rule
+    return first == second or (first | second) & 0x7FFFFFFF == 0
+
+
+def rule_outcome(result, rules):
+    """For each rule: pairs, points compared, differing corners, differing inner points, coordinates that
+    differ with 7fc00000 on neither side, and pairs with any difference."""
+    by_patch = {}
+    for vertex in result.vertices:
+        by_patch.setdefault(vertex.patch.ordinal, []).append(vertex)
+    counts = {}
+    for word in rules:
+        first, second, rule = word & 0xFFF, (word >> 16) & 0xFFF, word >> 30
+        factor, first_found = edge_positions(result.patches[first], (word >> 12) & 3, by_patch[first])
+        _, second_found = edge_positions(result.patches[second], (word >> 28) & 3, by_patch[second])
+        count = counts.setdefault(rule, [0] * 6)
+        count[0] += 1
+        differs = False
+        for step in range(factor + 1):
+            a = first_found[step]
+            b = second_found[factor - step if word >> 14 & 1 else step]
+            count[1] += 1
+            wrong = [(x, y) for x, y in zip(a, b) if not same_coordinate(x, y)]
+            if not wrong:
+                continue
+            differs = True
+            count[2 if step in (0, factor) else 3] += 1
+            count[4] += sum(1 for x, y in wrong if CANONICAL_NAN not in (x, y))
+        count[5] += differs
+    return counts
+
+
+def outcome_notes(result, rules):
+    def non_finite(fields):
+        return any(field & 0x7F800000 == 0x7F800000 for field in fields)
+
+    positions = sum(1 for vertex in result.vertices if non_finite(vertex.position))
+    normals = sum(1 for vertex in result.vertices if non_finite(vertex.normal))
+    notes = ["The model gives %d of %d vertices a position, and %d a normal, with an infinite or NaN field."
+             % (positions, len(result.vertices), normals), "By rule of edge_rules.hex:"]
+    for rule, (pairs, points, corners, inner, plain, differing) in sorted(rule_outcome(result, rules).items()):
+        notes.append("- rule %d: %d pairs, %d points, %d corners and %d inner points differ (%d pairs)," % (
+            rule, pairs, points, corners, inner, differing))
+        notes.append("  %d coordinates differ with 7fc00000 on neither side." % plain)
+    return notes
+
+
+def case_quad_triangle(rng):
+    # One quad per factor with a triangle on each of its edges, on each triangle edge and in both directions
+    case = EdgeRuleCase(rng)
+    for factor in (1, 3, 8):
+        points = finite_points(rng)
+        first = case.add(QUAD, [factor] * 4, [rng.randint(1, 3), rng.randint(1, 3)], points)
+        for quad_edge in range(4):
+            for triangle_edge in range(3):
+                for reverse in (0, 1):
+                    case.neighbour(first, QUAD, points, quad_edge, TRIANGLE, factor, reverse, RULE_CORNERS,
+                                   triangle_edge)
+
+    # Factor 64 on two edges of a quad, against triangles
+    points = finite_points(rng)
+    first = case.add(QUAD, [64, 2, 64, 1], [2, 2], points)
+    for quad_edge in (0, 2):
+        for reverse in (0, 1):
+            case.neighbour(first, QUAD, points, quad_edge, TRIANGLE, 64, reverse, RULE_CORNERS)
+    EDGE_RULES["quad_triangle"] = case.rules
+    return case.beats, [
+        "Quads and cubic triangles that share an edge, which holds the same four control points in both patches",
+        "in the same or the opposite order. At edge factors 1, 3 and 8 a quad has a triangle neighbour for every",
+        "pairing of a quad edge with a triangle edge, in both directions, and at factor 64 a quad has four.",
+        "The two patch types use different operations, so the shared-edge rule does not cover the inner points",
+        "of such an edge (Patch evaluator specification, Shared edges). Its ends are corner control points of",
+        "both patches (Interpolation: a lerp returns a exactly at t = 0 and b at t = 1; Cubic triangles: exact",
+        "at the three corners), so the testbench requires equal corners (rule 0 of edge_rules.hex) and counts",
+        "the inner points that differ.",
+    ]
+
+
+def put_value(points, number, field, value):
+    # One field of a point, or all three
+    if field is None:
+        points[number] = [value, value, value]
+    else:
+        points[number][field] = value
+
+
+def non_finite_pair(case, kind, edge, factor, values, note, notes):
+    """A patch with special values and two neighbours that hold one of its edges, one in each direction."""
+    points = finite_points(case.rng)
+    for number, field, value in values:
+        put_value(points, number, field, value)
+    count = 4 if kind == QUAD else 3
+    edges = [case.rng.randint(2, 4) for _ in range(count)]
+    edges[edge] = factor
+    inside = [case.rng.randint(2, 3) for _ in range(2 if kind == QUAD else 1)]
+    first = case.add(kind, edges, inside, points)
+    for reverse in (0, 1):
+        rule = RULE_NAN if REVERSED_EDGES_MATCH or not reverse else RULE_COUNTED
+        case.neighbour(first, kind, points, edge, kind, factor, reverse, rule)
+    notes.append("Patches %d to %d: %s" % (first, first + 2, note))
+
+
+def case_nonfinite_edges(rng):
+    nan = 0x7FC00001
+    negative_nan = 0xFFFFFFFF
+    case = EdgeRuleCase(rng)
+    notes = ["Control points that are infinite or NaN, or whose differences overflow, in patches that share an edge",
+             "with a finite neighbour, which holds the edge once in the same and once in the opposite order. Such",
+             "points are among the cases that the shared-edge rule does not cover, because infinity times a weight",
+             "of zero gives NaN at one end (Patch evaluator specification, Shared edges), and every NaN result is",
+             "7fc00000 (same, Arithmetic). Rule 1 of edge_rules.hex lets a position coordinate of the two patches",
+             "differ only where one of them gives 7fc00000."]
+    if not REVERSED_EDGES_MATCH:
+        notes += ["Release 1.0 does not match an edge that the neighbour runs the other way (Design review, case C3),",
+                  "so its reversed pairs are only counted (rule 2)."]
+
+    # Quads
+    non_finite_pair(case, QUAD, 0, 4, [(5, None, INFINITY)], "quad with +inf in P[1][1], edge 0 shared.", notes)
+    non_finite_pair(case, QUAD, 1, 5, [(10, 0, nan), (9, 2, negative_nan)],
+                    "quad with NaN x in P[2][2] and negative NaN z in P[2][1], edge 1 shared.", notes)
+    non_finite_pair(case, QUAD, 1, 4, [(3, 0, INFINITY | SIGN_BIT)], "quad with -inf x in corner P[0][3] of the "
+                    "shared edge 1.", notes)
+    non_finite_pair(case, QUAD, 2, 3, [(13, 1, nan)], "quad with NaN y in P[3][1] on the shared edge 2.", notes)
+    rows = [(j, 0, f32(-2.0e38)) for j in range(4)] + [(4 + j, 0, f32(2.0e38)) for j in range(4)]
+    non_finite_pair(case, QUAD, 0, 4, rows, "quad whose rows 0 and 1 hold x = -2e38 and +2e38, edge 0 shared: the "
+                    "column differences overflow (Design review, case 18).", notes)
+    along = [(number, 0, f32(value)) for number, value in zip((0, 4, 8, 12), (-3.0e38, 3.0e38, -3.0e38, 3.0e38))]
+    non_finite_pair(case, QUAD, 3, 6, along, "quad with x = -3e38, +3e38, -3e38, +3e38 along the shared edge 3, "
+                    "whose differences overflow.", notes)
+    huge = [(number, None, f32(3.0e38)) for number in (5, 6)] + [(number, None, f32(-3.0e38)) for number in (9, 10)]
+    non_finite_pair(case, QUAD, 2, 4, huge, "quad with +3e38 in P[1][1] and P[1][2] and -3e38 in P[2][1] and "
+                    "P[2][2], edge 2 shared: the tangents and normals overflow.", notes)
+
+    # Triangles
+    non_finite_pair(case, TRIANGLE, 0, 4, [(9, None, INFINITY)], "triangle with +inf in b111, edge 0 shared.", notes)
+    non_finite_pair(case, TRIANGLE, 0, 5, [(2, 1, nan)], "triangle with NaN y in corner b003, off the shared "
+                    "edge 0.", notes)
+    non_finite_pair(case, TRIANGLE, 1, 4, [(5, 2, INFINITY | SIGN_BIT)], "triangle with -inf z in b021 on the "
+                    "shared edge 1.", notes)
+    non_finite_pair(case, TRIANGLE, 2, 3, [(0, 0, negative_nan)], "triangle with negative NaN x in corner b300 "
+                    "of the shared edge 2.", notes)
+    non_finite_pair(case, TRIANGLE, 0, 6, [(0, 0, f32(-3.0e38)), (3, 0, f32(3.0e38)), (4, 0, f32(-3.0e38)),
+                                           (1, 0, f32(3.0e38))], "triangle with x = -3e38, +3e38, -3e38, +3e38 "
+                    "along the shared edge 0.", notes)
+    non_finite_pair(case, TRIANGLE, 1, 4, [(10, None, INFINITY), (13, 1, nan), (15, None, f32(3.0e38))],
+                    "triangle with +inf in n200, NaN y in n110 and 3e38 in n101, edge 1 shared: normals only.",
+                    notes)
+    notes.append("edge_rules.hex lists %d pairs." % len(case.rules))
+    EDGE_RULES["nonfinite_edges"] = case.rules
+    return case.beats, notes
+
+
 CASE_BUILDERS = [
     ("uniform_quad", case_uniform_quad),
     ("uniform_triangle", case_uniform_triangle),
@@ -338,6 +571,8 @@ CASE_BUILDERS = [
     ("workload", case_workload),
     ("wide_factors", case_wide_factors),
     ("special_values", case_special_values),
+    ("quad_triangle", case_quad_triangle),
+    ("nonfinite_edges", case_nonfinite_edges),
 ]
 
 TOP_LINE = "// generated by model/gen_cases.py\n"
@@ -365,6 +600,10 @@ def write_case(name, beats, notes):
             result.hits, result.misses, result.culled, result.errors, result.accepted]
     write_lines(os.path.join(folder, "meta.hex"), ["%08x" % value for value in meta],
                 "beats vertices triangles bicubic_vertices triangle_vertices hits misses culled errors patches")
+    if name in EDGE_RULES:
+        write_lines(os.path.join(folder, "edge_rules.hex"), ["%08x" % word for word in EDGE_RULES[name]],
+                    "first patch 11:0, its edge 13:12, reversed 14, second patch 27:16, its edge 29:28, rule 31:30")
+        notes = notes + outcome_notes(result, EDGE_RULES[name])
     with open(os.path.join(folder, "checks.txt"), "w") as out:
         out.write("\n".join(notes) + "\n")
     print("%-18s beats %5d  vertices %5d  triangles %5d  hits %5d  culled %3d  errors 0x%x"

@@ -482,6 +482,39 @@ module pe_tb;
     parse_culled = 0;
   endfunction
 
+  // pairs of shared edges with the rule that applies to them, and the vertex words that the port gave
+  localparam int MAX_RULES = 256;
+  localparam int RULE_CORNERS = 0;
+  localparam int RULE_NAN = 1;
+  localparam int RULE_COUNTED = 2;
+  int rule_count = 0;
+  logic [31:0] rule_word [MAX_RULES];
+  int rule_first_patch [MAX_RULES];
+  logic [230:0] port_vertex [MAX_VERTICES];
+
+  task automatic load_edge_rules(input string name, input string directory, input int first_patch);
+    int handle;
+    int count;
+    string line;
+    logic [31:0] word;
+    handle = $fopen({directory, "/edge_rules.hex"}, "r");
+    if (handle == 0) return;
+    count = 0;
+    while ($fgets(line, handle) > 0) begin
+      if (line.len() < 8 || line.substr(0, 1) == "//") continue;
+      if ($sscanf(line, "%h", word) != 1 || rule_count == MAX_RULES) begin
+        fail($sformatf("case %s: edge_rules.hex line %0d not read", name, count + 1));
+        break;
+      end
+      rule_word[rule_count] = word;
+      rule_first_patch[rule_count] = first_patch;
+      rule_count++;
+      count++;
+    end
+    $fclose(handle);
+    $display("case %s: %0d pairs of shared edges with rules", name, count);
+  endtask
+
   // Append a case to the current epoch. Its streams follow on from the cases before it: the cache is
   // cleared at every patch, so only the slot numbers move, by the number of vertices already in the epoch.
   task automatic load_case(input string name);
@@ -527,6 +560,7 @@ module pe_tb;
     if (meta[META_BICUBIC_VERTICES] + meta[META_TRIANGLE_VERTICES] != meta[META_VERTICES]
         || meta[META_MISSES] != meta[META_VERTICES])
       fail($sformatf("case %s: meta counts disagree", name));
+    load_edge_rules(name, directory, patch_count);
     parse_beats(name, beat_count, meta[META_BEATS], meta);
 
     for (int i = 0; i < META_LINES; i++) begin
@@ -750,6 +784,7 @@ module pe_tb;
     triangle_held = tri_out_valid === 1'b1 && !tri_out_ready;
     triangle_held_data = tri_out_data;
     if (vertex_transfer) begin
+      if (vertex_next < MAX_VERTICES) port_vertex[vertex_next] = vtx_out_data;
       vertex_next++;
       vertices_accepted++;
       vertices_since_reset++;
@@ -922,6 +957,155 @@ module pe_tb;
       check_vertex_counter();
       wait_core(4000);
     end
+  endtask
+
+  // step of a vertex along a patch edge, or -1 off the edge; rounding finds a step whose coordinate is
+  // one LSB off
+  function automatic int step_on_edge(input int kind, input int edge_number, input int factor,
+                                      input logic [230:0] word);
+    int u;
+    int v;
+    bit on_edge;
+    int t;
+    u = int'(word[207:192]);
+    v = int'(word[223:208]);
+    if (kind == 1) begin
+      on_edge = edge_number == 0 ? v == 0 : edge_number == 1 ? u == 32768 : edge_number == 2 ? v == 32768 : u == 0;
+      t = edge_number == 1 || edge_number == 3 ? v : u;
+    end else begin
+      on_edge = edge_number == 0 ? v == 0 : edge_number == 1 ? u + v == 32768 : u == 0;
+      t = edge_number == 0 ? u : v;
+    end
+    return on_edge ? (t * factor + 16384) / 32768 : -1;
+  endfunction
+
+  function automatic int factor_of(input int patch, input int edge_number);
+    int factor;
+    factor = int'(beats[patch_header_beat[patch]][8 + 8 * edge_number +: 8]);
+    return factor > 64 ? 64 : factor;
+  endfunction
+
+  function automatic bit is_nan(input logic [31:0] value);
+    return value[30:23] == 8'hff && value[22:0] != 0;
+  endfunction
+
+  // Positions on the edge of one patch, by step
+  task automatic edge_positions(input int patch, input int edge_number, input int factor,
+                                output logic [95:0] position [65], output bit seen [65]);
+    int step;
+    for (int s = 0; s < 65; s++) seen[s] = 0;
+    for (int k = patch_first_vertex[patch]; k < patch_end_vertex[patch]; k++) begin
+      step = step_on_edge(patch_type[patch], edge_number, factor, port_vertex[k]);
+      if (step >= 0 && !seen[step]) begin
+        position[step] = port_vertex[k][95:0];
+        seen[step] = 1;
+      end
+    end
+  endtask
+
+  // Check the shared edges of the cases by their rules: a quad against a triangle has equal corners, and
+  // with non-finite or overflowing points a coordinate differs only where one patch gives 7fc00000. Every
+  // NaN at the port is 7fc00000.
+  task automatic check_edge_rules();
+    logic [95:0] first_position [65];
+    logic [95:0] second_position [65];
+    bit first_seen [65];
+    bit second_seen [65];
+    logic [31:0] word;
+    logic [31:0] a;
+    logic [31:0] b;
+    int first;
+    int second;
+    int factor;
+    int other;
+    int rule;
+    int wrong;
+    int pairs [3];
+    int points [3];
+    int corners [3];
+    int inner [3];
+    int differing_pairs [3];
+    int nans;
+    bit differs;
+    string place;
+    for (int r = 0; r < 3; r++) begin
+      pairs[r] = 0;
+      points[r] = 0;
+      corners[r] = 0;
+      inner[r] = 0;
+      differing_pairs[r] = 0;
+    end
+    for (int i = 0; i < rule_count; i++) begin
+      word = rule_word[i];
+      first = rule_first_patch[i] + int'(word[11:0]);
+      second = rule_first_patch[i] + int'(word[27:16]);
+      rule = int'(word[31:30]);
+      place = $sformatf("run patches %0d and %0d, edges %0d and %0d", first, second, word[13:12], word[29:28]);
+      if (word[14]) place = {place, " reversed"};
+      if (first >= patch_count || second >= patch_count || rule > RULE_COUNTED) begin
+        fail($sformatf("edge rule %h names no patch of the run or no rule", word));
+        continue;
+      end
+      factor = factor_of(first, int'(word[13:12]));
+      if (factor_of(second, int'(word[29:28])) != factor) begin
+        fail($sformatf("shared edge of %s: factors %0d and %0d", place, factor, factor_of(second, int'(word[29:28]))));
+        continue;
+      end
+      edge_positions(first, int'(word[13:12]), factor, first_position, first_seen);
+      edge_positions(second, int'(word[29:28]), factor, second_position, second_seen);
+      pairs[rule]++;
+      differs = 0;
+      for (int step = 0; step <= factor; step++) begin
+        other = word[14] ? factor - step : step;
+        if (!first_seen[step] || !second_seen[other]) begin
+          fail($sformatf("shared edge of %s: step %0d of %0d not found in both patches", place, step, factor));
+          continue;
+        end
+        points[rule]++;
+        wrong = 0;
+        nans = 0;
+        for (int c = 0; c < 3; c++) begin
+          a = first_position[step][32 * c +: 32];
+          b = second_position[other][32 * c +: 32];
+          if (a !== b && (a[30:0] != 0 || b[30:0] != 0)) begin
+            wrong++;
+            if (a == 32'h7fc0_0000 || b == 32'h7fc0_0000) nans++;
+          end
+        end
+        if (wrong == 0) continue;
+        differs = 1;
+        if (step == 0 || step == factor) corners[rule]++;
+        else inner[rule]++;
+        if ((rule == RULE_CORNERS && (step == 0 || step == factor)) || (rule == RULE_NAN && nans < wrong))
+          fail($sformatf("shared edge of %s, step %0d of %0d: %h %h %h against %h %h %h", place, step, factor,
+                         first_position[step][31:0], first_position[step][63:32], first_position[step][95:64],
+                         second_position[other][31:0], second_position[other][63:32], second_position[other][95:64]));
+      end
+      if (differs) differing_pairs[rule]++;
+    end
+    for (int r = 0; r < 3; r++) begin
+      // Pick the words with if, because string literals that meet in ?: are padded to one width
+      if (r == RULE_CORNERS) place = "quad against triangle, equal corners";
+      else if (r == RULE_NAN) place = "non-finite points, differ only by 7fc00000";
+      else place = "counted only";
+      if (pairs[r] > 0)
+        $display("edge rule %0d (%s): %0d pairs, %0d points, %0d corners and %0d inner points differ (%0d pairs)", r,
+                 place, pairs[r], points[r], corners[r], inner[r], differing_pairs[r]);
+    end
+    if (rule_count == 0) fail("no shared edges with rules in the cases");
+
+    // one NaN at the port
+    nans = 0;
+    for (int k = epoch_vertex_base[0]; k < vertex_next && k < epoch_vertex_end[0]; k++) begin
+      for (int c = 0; c < 6; c++) begin
+        if (is_nan(port_vertex[k][32 * c +: 32])) begin
+          nans++;
+          if (port_vertex[k][32 * c +: 32] != 32'h7fc0_0000)
+            fail($sformatf("vertex %0d field %0d is the NaN %h", k, c, port_vertex[k][32 * c +: 32]));
+        end
+      end
+    end
+    $display("edge rules: %0d NaN fields at the port, every other one listed above", nans);
   endtask
 
   // one epoch of traffic, then the counters
@@ -1388,13 +1572,13 @@ module pe_tb;
     case (test_name)
       "directed_quad": list = "uniform_quad,quad_64,crack";
       "directed_tri": list = "uniform_triangle,triangle_64";
-      "mixed": list = "mixed,edge64_inside2,walker_stall";
+      "mixed": list = "mixed,edge64_inside2,walker_stall,quad_triangle";
       "errors": list = "errors_header,errors_framing,culled_70";
       "reset_core": list = "random";
       "reset_ring": list = "mixed";
       "ring": list = "uniform_triangle";
       "stall_fill": list = "uniform_quad,random*2";
-      "wide": list = "wide_factors,special_values";
+      "wide": list = "wide_factors,special_values,nonfinite_edges";
       default: list = test_name;
     endcase
     second = "mixed";
@@ -1413,6 +1597,7 @@ module pe_tb;
       "mixed": begin
         traffic_shape(100, 100, 2, 0, 3000, 10);
         run_cases(list);
+        check_edge_rules();
       end
       "random": begin
         traffic_shape(random_range(20, 100), random_range(20, 100), random_range(0, 5), random_range(0, 5),
@@ -1423,6 +1608,7 @@ module pe_tb;
       "wide": begin
         traffic_shape(80, 80, 1, 1, 400, 10);
         run_cases(list);
+        check_edge_rules();
       end
       "errors": test_errors(list);
       "reset_core": test_reset_core(list, second);
