@@ -133,7 +133,7 @@ shows the fault is gone.
      - A shared edge run the other way by the neighbour differs in the last bit (coordinate rounding, the t = 1/2 choice, the order of a triangle's terms).
      - serious
      - Fixed in release 1.1: symmetric coordinates t(a) + t(n - a) = 1.0, an orientation bit per quad edge that picks the start point at t = 1/2 by the corner keys, and a triangle corner order by key applied to the constant buffer's point field and the lane weights. The exceptions are listed in the specification (Shared edges). Release 1.0 still has the fault.
-     - ``shared_edge`` (every edge pairing and both directions, quad and triangle, edge factors 1, 2, 3, 8, 63 and 64, vertices of both patches compared bit for bit); model self-test
+     - ``shared_edge`` (every edge pairing and both directions, quad and triangle, edge factors 1, 2, 3, 8, 63 and 64, vertices of both patches compared bit for bit); model self-test. Two of the exceptions have runs of their own: ``mixed`` (case ``quad_triangle``, 76 quad edges against triangle edges, corners equal in both releases) and ``wide`` (case ``nonfinite_edges``, see case 18)
    * - C4
      - Small patches miss the throughput figures, because a partial group costs a full one (quad factor 2: 58 cycles per vertex with the four lanes of the plan; with the three lanes built, bicubic factor 1 takes 272 lane-cycles per vertex).
      - minor
@@ -163,7 +163,7 @@ shows the fault is gone.
      - A quad whose rows 0 and 1 hold x = -2e38 and +2e38 gets d = +inf in a column interpolation, and fma(0, inf, r0) = NaN at v = 0, while a neighbour with small inner rows gets -2e38 on the shared edge.
      - minor
      - Control points whose differences overflow are among the specification's exceptions. The random shared-edge cases keep their points in a range where no difference overflows.
-     - ``shared_edge``; the specification's exception list
+     - ``wide`` (case ``nonfinite_edges``: these rows, and infinite, NaN and overflowing points in quads and triangles, each beside a finite neighbour in both directions; an edge differs only where one patch gives 7fc00000, in release 1.0 only in the same direction); the specification's exception list
    * - 19
      - Keys that compare raw bit patterns put a corner (+0, 1, 2) and its neighbour's copy (-0, 1, 2) on opposite sides of (3, 4, 5), so the two patches start from different corners.
      - minor

@@ -230,7 +230,9 @@ What was not run for 1.1
 
 - Everything listed below for 1.0 holds for 1.1 too: typical-only SRAM views, DRC on 72 of 360 windows, LVS
   without devices, an ideal-clock trial in functional mode only, no flat timing in a top level.
-- The exceptions above have no test for non-finite points and for quad edges against triangle edges.
+- Of the exceptions above, non-finite points and quad edges against triangle edges are tested in the runs
+  ``wide`` and ``mixed`` (run record Non-finite points and quad edges against triangle edges). The size of
+  the differences that the exceptions allow is not checked.
 - A triangle's corner order is ready two cycles after setup hands the patch over, the earliest cycle in which
   a group can issue; a simulation assertion checks it, and no hardware hold stops an earlier issue.
 - The ``rtl`` check leaves 471 of 50,391 compare points on random runs; the 306 of them in the FMA units are
