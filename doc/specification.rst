@@ -291,13 +291,17 @@ pipeline. The triangle's weights follow the order through the program word's par
 the constant buffer reads through one relabelling table per order, ahead of the read stage's register. The
 evaluation chains, their length and the throughput are those of release 1.0.
 
-The rule does not cover these cases, in which a shared edge can still differ in the last bit:
+The rule does not cover the cases below. In most of them a shared edge can still differ in the last bit. Two
+differ by more:
 
 - a zero coordinate may be +0 in one patch and -0 in the other, because a product of +0 turns a -0 addend into +0
   and the two patches add in different orders;
 - control points that are not finite, or whose differences overflow, because infinity times a weight of zero
-  gives NaN at one end;
-- a quad edge shared with a triangle edge, because the two patch types use different operations;
+  gives NaN at one end. A patch with such a point next to an edge can give NaN (7fc00000) on that edge, corners
+  included, where the neighbour gives a finite value;
+- a quad edge shared with a triangle edge, because the two patch types use different operations. The corners
+  match, and the inner points differ in the low bits. Where terms cancel this can be many units in the last place
+  of the coordinate (at most 32 units, and 7.1e-8 of the largest control point, in the generated cases);
 - normals, which depend on the control points off the edge;
 - a triangle edge whose two corners have equal keys and whose two inner points have equal keys (a palindrome),
   because each patch then puts its own lower-index corner first, and the terms of the two equal corners are
