@@ -89,8 +89,10 @@ and the SRAM macros as black boxes.
   checks in every run and no hardware hold enforces.
 - Small patches (bicubic factor 1, triangle factors 1 to 3) cost more lane-cycles per vertex than the workload's
   figures, and quads at uniform factors 44 to 63 send 19 vertices twice, as the reference model predicts.
-- Two mutants survive in both releases and five more in a second draw on the 1.1 sources, and none was proved
-  equivalent (`runs/mutant_survivors.rst`). `make equiv` pairs no register (`runs/fma_equivalence.rst`).
+- Two mutants survive the default draw in every release, the 1.0 GHz grade's own draw included, and five more a
+  second draw on the 1.1 sources (four on the grade's). None of them was proved equivalent, and none changes a
+  port in a way the specification rules out (`runs/mutant_survivors.rst`). `make equiv` pairs no register
+  (`runs/fma_equivalence.rst`).
 - The hand-off models carry no derate on their clock-to-output arcs and no bound on the reset pins, which the
   integration notes (Port timing) allow for.
 - The ECO flow stops on a patch that adds, removes or moves a clock gate or a macro.
