@@ -204,7 +204,8 @@ loads lane 1's entry 43 whenever entry 11 is written. Mutant 100 loads lane 0's 
 the write stage's address is 0, and the microprogram gives address 0 to every word without a register write
 (``model/microcode.py``, ``encode``). A word's result can be read by the word issued 7 slots later or after. A
 read goes wrong only if an extra load lands after the word that produced its value and at least 7 slots before
-the read. The ROM in ``rtl/pe_microcode.sv`` has no such case:
+the read. The ROM in ``rtl/pe_microcode.sv`` has no such case, which ``python3 scripts/rf_extra_loads.py``
+checks for every read of the two entries (it ends ``0 reads see an extra load`` on the ROM of every release):
 
 .. list-table:: Reads of the two entries, and the nearest extra load after their producer (program slots)
    :header-rows: 1
@@ -229,8 +230,7 @@ the read. The ROM in ``rtl/pe_microcode.sv`` has no such case:
 The triangle program neither reads nor writes entry 43. Both programs write entry 0 in slot 0 and the bicubic
 program writes entry 43 in slot 43, after every extra load left by the previous program, whose last words land
 before the new program's own writes. With either mutant, every run also passed with every vertex word equal to
-the reference model bit for bit. The table was read from the ROM with a scratch script, and the checker was not
-run on either mutant.
+the reference model bit for bit. The equivalence checker was not run on either mutant.
 
 Store write ready in reset (96)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,13 +366,14 @@ Probes
 The survivors of the second draw were run through the twelve runs of release 1.1 with the command's own mutant
 testbench (``build/so_11_seed2/mutants/bench0/obj/bench`` with ``+signoff_mutant=N``, as in its
 ``runs/N.log.cmd``), and the summary lines compared with the same binary without a mutant. Mutant 2's traffic
-shapes ran on a scratch copy of release 1.1's sources and testbench built with Verilator, and the register file
-table was read from the ROM by a scratch script. None of them is part of the project.
+shapes ran on a scratch copy of release 1.1's sources and testbench built with Verilator, which is not part of
+the project.
 
 Not run
 -------
 
 Gate-level simulation and the rest of the sign-off runs were not part of these runs. The equivalence checker was
-not run on any survivor this time, and the arguments for mutants 1, 2, 96, 100 and 105 are reasoned from the RTL
-and the microprogram, not proved. The factor sweep of ``doc/factor_figures.csv`` was not repeated with mutant 2,
+not run on any survivor this time. The arguments for mutants 2, 96 and 105 are reasoned from the RTL, and those
+for mutants 1 and 100 rest on the ROM check and on the issue distance of the microprogram's schedule, not on a
+proof of the lane pipeline. The factor sweep of ``doc/factor_figures.csv`` was not repeated with mutant 2,
 and no netlist with the inverted write clock of mutant 21 was timed.
