@@ -260,8 +260,9 @@ The mutant sets ``blocked_q`` after a hit instead of after a miss that waits for
 line 283). The sequencer then issues a waiting partial group when a hit finds the lanes free, which the
 specification does not list among the reasons to issue (Evaluation hardware), and it no longer issues one when a
 miss waits for room. Outputs keep their order and values. A miss waits for room only when 128 vertices are
-outstanding, and the partial group then holds the newest one or two of them, so the port still has at least
-126 vertices to send at one every other cycle (252 cycles), longer than the group's 181.
+outstanding, and the partial group then holds the newest one or two of them. The port still has at least 126
+vertices to send at one every other cycle (252 cycles, longer than the group's 181) before it needs them, and at
+worst it waits for them, with no change of order or value.
 
 The changed issue points cost lane cycles only when the lanes are idle with a group waiting, which happens
 after long output stalls. The workload with the outputs always ready is unchanged, so the specification's
