@@ -94,13 +94,26 @@ delays are replaced by one of 120.3 ns.
 Fix
 ---
 
-No RTL change was made, and the grade's patch still changes only the core clock period. A change to the ring
-node cannot bring back a clock edge that the simulator drops, and it could only hide the loss by answering a
-frame that the node never sampled. The testbench is locked, so the grade's testbench, coverage and mutant
-checks keep failing on this run for as long as the sign-off command simulates with this Verilator version.
+The first version of this record left the testbench as it was, because it was locked then. The testbench now
+yields once (``#0``) after each 5 ns release of the sweep, before it waits on the ring clock, with a comment that
+gives the reason. The release instants, the 24 steps and their phases are unchanged, since ``#0`` takes no time.
+Each step still waits for its answer, and the ring agent still checks the answer frame.
 
-Runs
-----
+The testbench also watches both clocks. A rising edge more than one and a half periods after the one before fails
+the run (``ring clock rising edge missing between ...``). A simulator that drops an edge for every process no
+longer passes or fails a run for another reason. The monitor was seen to fail: with the monitor and without the
+yield, run ``reset_core`` at 1.000 ns reports both lost edges.
+
+.. code-block:: text
+
+   BENCH FAIL core cycle 17220: ring clock rising edge missing between 17200.300 and 17220.300 ns
+   BENCH FAIL ring cycle 1922: no response to node 3 kind 1 address 01 data 00000001 after 200 ring cycles
+   BENCH FAIL core cycle 21950: ring clock rising edge missing between 21930.300 and 21950.300 ns
+
+No RTL change was made, and the grade's patch still changes only the core clock period.
+
+Runs before the change
+----------------------
 
 Every run below used the locked testbench with its twelve runs, wrapped in a module that counts the clock
 edges and reports any edge that comes more than one period after the one before. Only the row marked as a copy
@@ -191,6 +204,49 @@ SIGNOFF FAIL. Lock had nothing to compare and design passed. The testbench faile
 and coverage and mutants stopped because that run fails with no mutant on, so no mutant was drawn and no
 survivor is known.
 
+Runs after the change
+---------------------
+
+The grade's sources were built by ``make ghz-src`` from the testbench before (commit 8f6d32f) and after (commit
+0accc3d) the change. Run ``reset_core`` was built as the sign-off command builds it (Verilator 5.046,
+``--timing``) and in the four-state simulator (``scripts/bench_4state.py --only reset_core`` on a design file
+with the period set), with seed 1.
+
+.. list-table:: Run ``reset_core`` before and after the change
+   :header-rows: 1
+
+   * - Simulator
+     - Core period (ns)
+     - Before
+     - After
+     - Steps -5 and +5 after the change
+   * - Verilator
+     - 1.000
+     - fails, no response at ring cycle 1922
+     - passes
+     - error frame, error frame
+   * - Verilator
+     - 1.111
+     - passes
+     - passes
+     - error frame, completed
+   * - four-state simulator
+     - 1.000
+     - passes
+     - passes
+     - error frame, error frame
+   * - four-state simulator
+     - 1.111
+     - passes
+     - passes
+     - error frame, completed
+
+After the change both simulators give the same answer at each of the 24 steps, at both periods. At 1.000 ns
+22 steps end in an error frame and the last two complete, and at 1.111 ns 19 end in an error frame and 5
+complete. The sign-off command's testbench check on the grade then passed all 16 items (run 32,
+``signoff run signoff/patch_evaluator_1ghz.toml --only lock,design,bench``), and the four ``tool:`` rows were
+removed from ``tb/pending``.
+
 Not checked
 -----------
 
@@ -199,13 +255,3 @@ run for this record. The grade's whole sign-off (runs 25, 28 and 30) then failed
 run, on both netlists and from every start, as expected. Core
 resets of other lengths than the testbench's 4.8 ns were covered only by the unit bench. The handshake has no
 formal proof, so its correctness at every phase rests on the simulations above.
-
-What stands in
---------------
-
-The four checks that the loss stops (testbench, gate-level simulation, coverage and mutants of
-``patch_evaluator_1ghz``) are listed in ``tb/pending`` as rows whose reasons start with ``tool:``. ``make
-ghz-checks`` runs every run of the locked testbench at 1.000 ns in the four-state simulator on the grade's RTL
-(``make ghz-bench-4state``) and on the netlist of its final DEF (``make ghz-bench-4state-netlist``), and shows with
-``make ghz-rtl-same`` that the grade's RTL is release 1.1's byte for byte, whose coverage and mutants were measured
-at 1.111 ns. The four-state runs were seen to fail on run ``shared_edge`` with release 1.0's RTL.
