@@ -9,6 +9,7 @@ EQUIV_BUILD ?= build/equiv
 EQUIV_RUN := $(EQUIV_BUILD)/run
 EQUIV_BAD := $(EQUIV_BUILD)/bad
 EQUIV_FMA := $(EQUIV_BUILD)/fma
+EQUIV_REGISTERS := $(EQUIV_BUILD)/registers
 EQUIV_TOP ?= $(FLOW_TOP)
 EQUIV_DESIGN ?= design.json
 EQUIV_RTL ?= $(FLOW_RTL)
@@ -20,6 +21,7 @@ EQUIV_FMA_RTL ?= $(filter %/pe_fma.sv,$(EQUIV_RTL))
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 EQUIV_FMA_BUDGET_S ?= 3600
+EQUIV_POINTS ?=
 EQUIV_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(EQUIV_DESIGN)"))["clocks"]))')
 
 # Scan is held off and its outputs leave both designs, because the RTL ties scan_out low
@@ -42,11 +44,12 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220
 # in the resolved folder and reads everything from in/ below it.
 equiv_real = $$(mkdir -p $(1)/in && realpath $(1))
 
-.PHONY: equiv equiv-bad equiv-fma equiv-clean
+.PHONY: equiv equiv-bad equiv-fma equiv-registers equiv-clean
 
 equiv: $(EQUIV_DB) $(EQUIV_RUN)/summary.txt
 equiv-bad: $(EQUIV_BAD)/summary.txt
 equiv-fma: $(EQUIV_FMA)/summary.txt
+equiv-registers: $(EQUIV_REGISTERS)/summary.txt
 equiv-clean:
 	rm -rf $(EQUIV_BUILD)
 
@@ -107,3 +110,10 @@ $(EQUIV_BAD)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v t
 $(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) $(EQUIV_FMA_RTL) tools/eqcheck_fma.py
 	python3 tools/eqcheck_fma.py --netlist $(EQUIV_FMA_NETLIST) --rtl $(EQUIV_FMA_RTL) --work $(EQUIV_FMA) \
 	    --threads $(EQUIV_THREADS) --budget $(EQUIV_FMA_BUDGET_S) --summary $@.new && mv $@.new $@
+
+# Every register bit of both designs is brought out as an output, so that each one is a compare
+# point from the netlist's own state, and the whole-design job runs on that copy. The same check
+# with the data input of one register inverted must fail at that register.
+$(EQUIV_REGISTERS)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v tools/eqcheck_registers.py
+	python3 tools/eqcheck_registers.py --run $(EQUIV_RUN) --work $(EQUIV_REGISTERS) --budget $(EQUIV_BUDGET_S) \
+	    $(addprefix --points ,$(EQUIV_POINTS)) --summary $@.new && mv $@.new $@

@@ -1,0 +1,234 @@
+#!/usr/bin/env python3
+"""Register by register equivalence of the netlist with the RTL"""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from collections import Counter, defaultdict
+
+INVERTER = "INVx1_ASAP7_75t_R"
+FLOP = re.compile(r"^(\s*)(SDFH\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+VERDICTS = {0: "proved", 1: "disproved", 2: "undecided"}
+
+
+def log(message):
+    print(f"eqcheck_registers: {message}", flush=True)
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*", name) else "\\" + name + " "
+
+
+def plain(name):
+    return name.strip().lstrip("\\").strip()
+
+
+def reference_registers(text):
+    # every bit of every $dff of the reference, by the name that synthesis gives its flip-flop
+    ranges = {}
+    for match in re.finditer(r"^\s*wire\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", text, re.M):
+        ranges[plain(match.group(3))] = (int(match.group(1)), int(match.group(2))) if match.group(1) else None
+    bits = {}
+    for match in re.finditer(r"\\\$dff\s+#\(.*?\)\s+\S+\s+\((.*?)\);", text, re.S):
+        wire = plain(re.search(r"\.Q\((.*?)\)\s*$", match.group(1).strip(), re.S).group(1))
+        if ranges[wire] is None:
+            bits[wire] = escaped(wire)
+            continue
+        for index in range(min(ranges[wire]), max(ranges[wire]) + 1):
+            bits[f"{wire}[{index}]"] = f"{escaped(wire)}[{index}]"
+    return bits
+
+
+def add_ports(text, ports, wires=()):
+    # new outputs at the end of the module header, and new wires declared before any use
+    header_end = text.index(");")
+    declarations = "".join(f"  output {port};\n" for port in ports) + "".join(f"  wire {wire};\n" for wire in wires)
+    return text[:header_end].rstrip() + ",\n    " + ",\n    ".join(ports) + ");\n" + declarations \
+        + text[header_end + 2:].lstrip("\n")
+
+
+def add_lines(text, lines):
+    end = text.rindex("endmodule")
+    return text[:end] + "\n".join(lines) + "\n" + text[end:]
+
+
+def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None):
+    # Bring every register bit out as an output of both designs, so that each one is a compare
+    # point and the RTL can only start in the netlist's state.
+    reference = open(reference_in).read()
+    netlist = open(netlist_in).read()
+    golden = reference_registers(reference)
+    flops = {re.sub(r"\$_\w+$", "", plain(match.group(3))): match for match in FLOP.finditer(netlist)}
+    shared = sorted(set(golden) & set(flops))
+    alone = sorted(set(flops) - set(golden))
+    if alone:
+        sys.exit(f"eqcheck_registers: flip-flops without a register of the RTL: {alone[:8]}")
+    missing = sorted(set(golden) - set(flops))
+    log(f"{len(golden)} register bits in the RTL, {len(flops)} flip-flops in the netlist, "
+        f"{len(missing)} bits without a flip-flop")
+    ports = {name: f"register_{index}" for index, name in enumerate(shared)}
+
+    # RTL: each register bit drives its own output
+    reference = add_ports(reference, list(ports.values()))
+    reference = add_lines(reference, [f"  assign {ports[name]} = {golden[name]};" for name in shared])
+    with open(reference_out, "w") as handle:
+        handle.write(reference)
+
+    # netlist: each flip-flop's QN drives its output through an inverter
+    lines = []
+    wires = []
+    for index, name in enumerate(shared):
+        match = flops[name]
+        pins = match.group(4)
+        found = re.search(r"\.QN\(([^()]*)\)", pins)
+        net = found.group(1).strip() if found and found.group(1).strip() else None
+        if net is None:
+            net = f"register_qn_{index}"
+            wires.append(net)
+            pins = re.sub(r",?\s*\.QN\(\s*\)", "", pins).rstrip() + f",\n    .QN({net})"
+        if name == invert:
+            data = re.search(r"\.D\(([^()]*)\)", pins).group(1).strip()
+            pins = pins.replace(f".D({data})", ".D(register_bad_d)")
+            wires.append("register_bad_d")
+            lines.append(f" {INVERTER} register_bad (.A({data}), .Y(register_bad_d));")
+            log(f"data input of {name} inverted")
+        lines.append(f" {INVERTER} register_probe_{index} (.A({net}), .Y({ports[name]}));")
+        if pins != match.group(4):
+            netlist = netlist.replace(match.group(0), f"{match.group(1)}{match.group(2)} {match.group(3)} ({pins});", 1)
+    if invert and invert not in ports:
+        sys.exit(f"eqcheck_registers: no flip-flop {invert} to invert")
+    netlist = add_lines(add_ports(netlist, list(ports.values()), wires), lines)
+    with open(netlist_out, "w") as handle:
+        handle.write(netlist)
+    return ports, missing
+
+
+def unit_of(name):
+    # the innermost instance of a register: the path up to its last u_ part
+    parts = re.split(r"\.(?![^\[]*\])", name)
+    owners = [index for index, part in enumerate(parts[:-1]) if part.startswith("u_")]
+    return ".".join(parts[:owners[-1] + 1]) if owners else "(top)"
+
+
+def word_of(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def run(work, name, budget):
+    log(f"eqcheck --config job.yaml in {work} ({name})")
+    start = time.time()
+    with open(f"{work}/eqcheck.out", "w") as handle:
+        status = subprocess.run(["eqcheck", "--config", "job.yaml"], stdout=handle, stderr=subprocess.STDOUT,
+                                cwd=work).returncode
+    seconds = time.time() - start
+    try:
+        report = json.load(open(f"{work}/report.json"))
+    except (OSError, ValueError):
+        report = {}
+    golden = (report.get("designs") or [{}])[0].get("compare_points", {})
+    resources = report.get("resources", {})
+    result = {"run": name, "exit": status, "verdict": report.get("verdict", "no report"),
+              "compared": report.get("comparison", {}).get("compare_points_compared"),
+              "points": golden.get("collected"), "open": golden.get("open"),
+              "skipped": sum(golden.get("skipped", {}).values()) if golden else None,
+              "registers": report.get("counted", {}).get("stores"), "seconds": round(seconds, 1),
+              "cpu_s": resources.get("cpu_s"), "peak_mb": resources.get("peak_rss_mb"),
+              "budget_s": budget, "why": report.get("why", "")}
+    log(f"{name}: exit {status} {result['verdict']}, {result['compared']} of {result['points']} points compared, "
+        f"{result['open']} open, {seconds:.1f} s")
+    return result
+
+
+def prepare(work, source, job, budget):
+    # inputs one folder below the real work folder, since the checker refuses links and its own folder
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(f"{work}/in")
+    shutil.copytree(f"{source}/in/stages", f"{work}/in/stages")
+    text = open(job).read()
+    boxes = re.findall(r"'(in/[^']+\.boxes)'", text)
+    for path in set(boxes):
+        shutil.copy(f"{source}/{path}", f"{work}/{path}")
+    text = re.sub(r"^budget_wall_s: .*$", f"budget_wall_s: {budget}", text, flags=re.M)
+    with open(f"{work}/job.yaml", "w") as handle:
+        handle.write(text)
+    return re.findall(r"^\s*- \['(in/[^']+)'", text, re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run", required=True, help="folder of the whole-design check: job.yaml and in/")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--budget", type=int, default=1200)
+    parser.add_argument("--points", help="points.txt of the sign-off rtl check, to classify")
+    parser.add_argument("--invert", default="u_evaluator.g_lane[0].u_lane.y_q[3]",
+                        help="register bit whose data input is inverted in the self-test")
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    source = os.path.realpath(args.run)
+    os.makedirs(args.work, exist_ok=True)
+    work = os.path.realpath(args.work)
+    job = f"{source}/job.yaml"
+
+    # both designs with every register bit brought out
+    check = f"{work}/check"
+    reference, netlist = prepare(check, source, job, args.budget)
+    ports, missing = probe(f"{source}/{reference}", f"{source}/{netlist}", f"{check}/{reference}",
+                           f"{check}/{netlist}")
+    with open(f"{work}/registers.tsv", "w") as handle:
+        handle.write("".join(f"{port}\t{name}\n" for name, port in ports.items()))
+    result = run(check, "registers", args.budget)
+
+    # self-test: one register with its data input inverted must be found
+    bad = f"{work}/bad"
+    prepare(bad, source, job, args.budget)
+    probe(f"{source}/{reference}", f"{source}/{netlist}", f"{bad}/{reference}", f"{bad}/{netlist}", args.invert)
+    mutant = run(bad, "inverted", args.budget)
+    names = {port: name for name, port in ports.items()}
+    found = re.search(r"differ at (register_\d+)", mutant["why"])
+    mutant["found"] = names.get(found.group(1)) if found else None
+
+    # points by unit, and the sign-off's undecided points among them
+    status = VERDICTS.get(result["exit"], "undecided")
+    units = Counter(unit_of(name) for name in ports)
+    listed = defaultdict(Counter)
+    unknown = []
+    if args.points:
+        for line in open(args.points):
+            match = re.fullmatch(r"undecided registers (\S+)", line.strip())
+            if not match:
+                unknown.append(line.strip())
+                continue
+            name = match.group(1)
+            listed[unit_of(name)][(word_of(name), status if name in ports else "no flip-flop")] += 1
+
+    passed = result["exit"] == 0 and mutant["exit"] == 1 and mutant["found"] == args.invert and not unknown
+    lines = [json.dumps(result), json.dumps(mutant)]
+    lines.append(f"registers {len(ports)} compared, {status}; RTL bits without a flip-flop: "
+                 f"{', '.join(missing) or 'none'}")
+    for unit, count in sorted(units.items()):
+        lines.append(f"unit {unit}: {count} register bits, {status}")
+    for unit, words in sorted(listed.items()):
+        for (word, verdict), count in sorted(words.items()):
+            lines.append(f"point {word}: {count} bits ({unit}), {verdict}")
+    lines += [f"point not read: {line}" for line in unknown]
+    if args.points:
+        total = sum(sum(words.values()) for words in listed.values())
+        lines.append(f"points listed {total}, {status}: "
+                     f"{sum(count for words in listed.values() for (_, verdict), count in words.items() if verdict == status)}")
+    lines.append(f"inverted {args.invert}: exit {mutant['exit']} (1 expected), found at {mutant['found']}")
+    lines.append(f"result {'PASS' if passed else 'FAIL'}: {len(ports)} register bits {status}")
+    with open(args.summary, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    for line in lines[2:]:
+        log(line)
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
