@@ -122,7 +122,7 @@ eco-frozen: $(ECO_FINAL_DEF) $(FINAL_DEF)
 # Project checks on the change's layout. Each runs even when an earlier one fails, and the
 # target fails if any of them did.
 ECO_CHECKS := eco-scan-shift eco-xprop eco-xprop-netlist eco-slvt eco-clock eco-straps eco-gds-layers \
-    eco-floorplan eco-equiv eco-equiv-fma
+    eco-floorplan eco-equiv eco-equiv-fma eco-equiv-registers
 ECO_CHECK_STATUS := $(ECO_BUILD)/checks.status
 .PHONY: $(ECO_CHECKS)
 
@@ -177,6 +177,13 @@ eco-equiv: $(ECO_FINAL_DB) $(ECO_SYNTH)
 # the FMA units of the final netlist, register by register, since the ECO leaves them as they were
 eco-equiv-fma: $(ECO_FINAL_VIEWS)
 	$(MAKE) --no-print-directory equiv-fma EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_FMA_NETLIST=$(ECO_FINAL)/$(FLOW_TOP).v
+
+# every register of the final netlist against the patched RTL, with the points that the sign-off's
+# rtl check left open sorted by unit
+eco-equiv-registers: $(ECO_FINAL_DB) $(ECO_SYNTH)
+	$(MAKE) --no-print-directory equiv-registers EQUIV_BUILD=$(ECO_BUILD)/equiv EQUIV_DB=$(ECO_FINAL_DB) \
+	    EQUIV_DESIGN=$(ECO_DESIGN) EQUIV_RTL="$(ECO_RTL)" EQUIV_STAGES=$(ECO_BUILD)/synth/stages \
+	    EQUIV_SYNTH_NETLIST=$(ECO_SYNTH) EQUIV_POINTS="$(wildcard build/signoff/$(FLOW_TOP)-eco/rtl/points.txt)"
 
 # sum each step's inputs once they are made
 $(foreach step,src synth changes $(ECO_STAGES) eco final gds,$(eval $(ECO_BUILD)/$(step).sum: $$(ECO_INPUTS_$(step))))

@@ -60,7 +60,8 @@ GRADE_FINAL := $(GRADE_BUILD)/final
 GRADE_FINAL_DEF := $(GRADE_FINAL)/$(FLOW_TOP).def
 GRADE_FINAL_DB := $(GRADE_FINAL)/$(FLOW_TOP).odb
 GRADE_CHECKS := ghz-rtl-same ghz-bench-4state ghz-bench-4state-netlist ghz-scan-shift ghz-xprop ghz-xprop-netlist ghz-slvt \
-    ghz-clock ghz-straps ghz-gds-layers ghz-floorplan ghz-tech ghz-equiv-final ghz-equiv-fma-final
+    ghz-clock ghz-straps ghz-gds-layers ghz-floorplan ghz-tech ghz-equiv-final ghz-equiv-fma-final \
+    ghz-equiv-registers-final
 GRADE_CHECK_STATUS := $(GRADE_BUILD)/checks.status
 GRADE_CHECK_VARIABLES = CHECK_DEF=$(GRADE_FINAL_DEF) CHECK_CHAINS=$(GRADE_BUILD)/scan_chains.tsv \
     SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop
@@ -122,13 +123,17 @@ ghz-tech:
 	$(PYTHON) scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(GRADE_BUILD)/tech/tech7.lef \
 	    --also $(GRADE_BUILD)/tech/setRC.tcl $(GRADE_BUILD)/tech/make_tracks.tcl $(GRADE_BUILD)/tech/routing_layers.tcl
 
-# equivalence of the final netlist and the grade's RTL, and of its FMA units register by register
+# equivalence of the final netlist and the grade's RTL, of its FMA units register by register, and
+# of every register of the whole netlist
 ghz-equiv-final: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory equiv $(GRADE_VARIABLES) EQUIV_BUILD=$(GRADE_BUILD)/equiv_final \
 	    EQUIV_DB=$(GRADE_FINAL_DB)
 ghz-equiv-fma-final: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory equiv-fma $(GRADE_VARIABLES) EQUIV_BUILD=$(GRADE_BUILD)/equiv_final \
 	    EQUIV_FMA_NETLIST=$(GRADE_FINAL)/$(FLOW_TOP).v
+ghz-equiv-registers-final: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory equiv-registers $(GRADE_VARIABLES) EQUIV_BUILD=$(GRADE_BUILD)/equiv_final \
+	    EQUIV_DB=$(GRADE_FINAL_DB) EQUIV_POINTS="$(wildcard $(GRADE_SIGNOFF_OUT)/rtl/points.txt)"
 
 # Pin places of the grade, from release 1.1's final DEF; the file is committed with this generator.
 .PHONY: ghz-pin-places
