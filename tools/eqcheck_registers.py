@@ -138,7 +138,9 @@ def run(work, name, budget):
               "skipped": sum(golden.get("skipped", {}).values()) if golden else None,
               "registers": report.get("counted", {}).get("stores"), "seconds": round(seconds, 1),
               "cpu_s": resources.get("cpu_s"), "peak_mb": resources.get("peak_rss_mb"),
-              "budget_s": budget, "why": report.get("why", "")}
+              "budget_s": budget, "why": report.get("why", ""),
+              "differ": sorted({difference.get("golden") for difference in
+                                report.get("comparison", {}).get("differences", [])} - {None})}
     log(f"{name}: exit {status} {result['verdict']}, {result['compared']} of {result['points']} points compared, "
         f"{result['open']} open, {seconds:.1f} s")
     return result
@@ -190,12 +192,21 @@ def main():
     probe(f"{source}/{reference}", f"{source}/{netlist}", f"{bad}/{reference}", f"{bad}/{netlist}", args.invert)
     mutant = run(bad, "inverted", args.budget)
     names = {port: name for name, port in ports.items()}
-    found = re.search(r"differ at (register_\d+)", mutant["why"])
-    mutant["found"] = names.get(found.group(1)) if found else None
+    mutant["found"] = ", ".join(names.get(port, port) for port in mutant["differ"]) or None
+
+    # A failed run disproves only the registers that it names, and leaves the others undecided.
+    differ = {names.get(port, port) for port in result["differ"]}
+    def verdict(name):
+        if name not in ports:
+            return "no flip-flop"
+        if result["exit"] == 1:
+            return "disproved" if name in differ else "undecided"
+        return VERDICTS.get(result["exit"], "undecided")
 
     # points by unit, and the sign-off's undecided points among them
-    status = VERDICTS.get(result["exit"], "undecided")
-    units = Counter(unit_of(name) for name in ports)
+    units = defaultdict(Counter)
+    for name in ports:
+        units[unit_of(name)][verdict(name)] += 1
     listed = defaultdict(Counter)
     unknown = []
     if args.points:
@@ -205,24 +216,27 @@ def main():
                 unknown.append(line.strip())
                 continue
             name = match.group(1)
-            listed[unit_of(name)][(word_of(name), status if name in ports else "no flip-flop")] += 1
+            listed[unit_of(name)][(word_of(name), verdict(name))] += 1
 
-    passed = result["exit"] == 0 and mutant["exit"] == 1 and mutant["found"] == args.invert and not unknown
+    caught = args.invert in {names.get(port) for port in mutant["differ"]}
+    passed = result["exit"] == 0 and mutant["exit"] == 1 and caught and not unknown
     lines = [json.dumps(result), json.dumps(mutant)]
-    lines.append(f"registers {len(ports)} compared, {status}; RTL bits without a flip-flop: "
-                 f"{', '.join(missing) or 'none'}")
-    for unit, count in sorted(units.items()):
-        lines.append(f"unit {unit}: {count} register bits, {status}")
+    lines.append(f"registers {len(ports)} compared; RTL bits without a flip-flop: {', '.join(missing) or 'none'}")
+    for unit, verdicts in sorted(units.items()):
+        lines.append(f"unit {unit}: " + ", ".join(f"{count} register bits {kind}" for kind, count in sorted(verdicts.items())))
     for unit, words in sorted(listed.items()):
-        for (word, verdict), count in sorted(words.items()):
-            lines.append(f"point {word}: {count} bits ({unit}), {verdict}")
+        for (word, kind), count in sorted(words.items()):
+            lines.append(f"point {word}: {count} bits ({unit}), {kind}")
     lines += [f"point not read: {line}" for line in unknown]
     if args.points:
-        total = sum(sum(words.values()) for words in listed.values())
-        lines.append(f"points listed {total}, {status}: "
-                     f"{sum(count for words in listed.values() for (_, verdict), count in words.items() if verdict == status)}")
+        kinds = Counter()
+        for words in listed.values():
+            for (_, kind), count in words.items():
+                kinds[kind] += count
+        lines.append(f"points listed {sum(kinds.values())}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     lines.append(f"inverted {args.invert}: exit {mutant['exit']} (1 expected), found at {mutant['found']}")
-    lines.append(f"result {'PASS' if passed else 'FAIL'}: {len(ports)} register bits {status}")
+    proved = sum(verdicts["proved"] for verdicts in units.values())
+    lines.append(f"result {'PASS' if passed else 'FAIL'}: {proved} of {len(ports)} register bits proved")
     with open(args.summary, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     for line in lines[2:]:
