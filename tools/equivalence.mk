@@ -22,6 +22,7 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 EQUIV_FMA_BUDGET_S ?= 3600
 EQUIV_POINTS ?=
+EQUIV_INVERT ?= u_evaluator.g_lane[0].u_lane.y_q[3]
 EQUIV_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(EQUIV_DESIGN)"))["clocks"]))')
 
 # Scan is held off and its outputs leave both designs, because the RTL ties scan_out low
@@ -116,4 +117,4 @@ $(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) $(EQUIV_FMA_RTL) tools/eqcheck_fm
 # with the data input of one register inverted must fail at that register.
 $(EQUIV_REGISTERS)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v tools/eqcheck_registers.py
 	python3 tools/eqcheck_registers.py --run $(EQUIV_RUN) --work $(EQUIV_REGISTERS) --budget $(EQUIV_BUDGET_S) \
-	    $(addprefix --points ,$(EQUIV_POINTS)) --summary $@.new && mv $@.new $@
+	    $(addprefix --points ,$(EQUIV_POINTS)) --invert '$(EQUIV_INVERT)' --summary $@.new && mv $@.new $@
