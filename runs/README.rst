@@ -328,6 +328,16 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,319.7
      - ``ghz_signoff.rst``
+   * - 32
+     - every register bit of the final netlists of 1.0, 1.1 and the grade against their RTL, with the points that the rtl check leaves open
+     - 300a280
+     - (equivalence only)
+     -  
+     -  
+     -  
+     -  
+     -  
+     - ``compare_points.rst``
 
 .. [1] From a trial global route outside the flow.
 

@@ -77,8 +77,11 @@ and the SRAM macros as black boxes.
 - Release 1.0 keeps design review case C3 (a shared edge run the other way can differ in the last bit). 1.1
   removes it but for the specification's exceptions, of which non-finite points and a quad edge against a
   triangle edge have no test. Those tests wait for a later release, because the testbench is locked.
-- The sign-off `rtl` check leaves 471 compare points of each release on random runs. `make eco-equiv-fma` proves
-  the 306 inside the FMA units, and the 165 lane operand, walker and sequencer points stay on random runs.
+- The sign-off `rtl` check leaves 471 compare points of releases 1.0 and 1.1 and 499 of the grade on random runs,
+  and still lists them. `make eco-equiv-registers` and `make ghz-equiv-registers-final` prove every register bit
+  of the final netlist against the RTL, these points among them, but take an x of the RTL as any value, so reads
+  past the end of a lane register file or the constant buffer stay unproved (run record Compare points of the rtl
+  check).
 - The ECO's route of only the changed nets failed in one congested spot, so all 29,931 nets were routed again on
   their global routes. The cells of 1.0 stayed in place, but their wires moved.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path through a macro is an estimate.
