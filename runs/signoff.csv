@@ -39,17 +39,17 @@ patch_evaluator_1ghz,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_1ghz,bench_fma_lanes,3
 patch_evaluator_1ghz,bench_triangle_cycles_per_vertex,38.66
 patch_evaluator_1ghz,bicubic_lane_cycles_per_vertex,182.16
-patch_evaluator_1ghz,cell_area_um2,11319.7
+patch_evaluator_1ghz,cell_area_um2,11321.5
 patch_evaluator_1ghz,core_area_um2,33579.8
 patch_evaluator_1ghz,die_area_um2,35227.5
 patch_evaluator_1ghz,excepted_endpoints,308
 patch_evaluator_1ghz,exceptions,14
-patch_evaluator_1ghz,hold_slack_ns,0.006083
-patch_evaluator_1ghz,max_delays_ns,2.111
+patch_evaluator_1ghz,hold_slack_ns,0.006877
+patch_evaluator_1ghz,max_delays_ns,1
 patch_evaluator_1ghz,period_ns,1
-patch_evaluator_1ghz,power_mw,98.1212
+patch_evaluator_1ghz,power_mw,98.1283
 patch_evaluator_1ghz,setup_slack_ns,0.024937
 patch_evaluator_1ghz,synth_cells,59053
 patch_evaluator_1ghz,timed_endpoints,67978
 patch_evaluator_1ghz,triangle_lane_cycles_per_vertex,115.98
-patch_evaluator_1ghz,wire_length_um,497929
+patch_evaluator_1ghz,wire_length_um,497928
