@@ -178,7 +178,7 @@ shows the fault is gone.
      - ``vtx_out_ready`` keeps about +13 ps at 1.0 GHz (+123.7 - 111). Registering it at the pin breaks the handshake, because the vertex of a transfer would stay presented one more cycle and transfer twice. Left as it is, the ready still reaches about 232 loads or a clock gate's enable.
      - serious
      - ``vtx_out_ready`` drives only the read pointer and valid register of a two-entry output buffer beside the east pins and no clock gate's enable. The data leaves through a 2:1 multiplexer on that pointer, which costs one multiplexer of the vertex data's +53 ps.
-     - Not built. Run 26 built the buffer: the ready gained 44.5 ps and the vertex data lost 65 ps, and the grade's RTL would no longer be release 1.1's (run record Levers of the 1.0 GHz grade). With release 1.1's skid the ready still reaches the output clock gate's enable, and after the hold repair that path is the grade's worst setup path, +24.9 ps at SS in sign-off run 30; the grade's port timing table gives the port. The testbench runs in which ``vtx_out_ready`` is drawn at random every cycle (``directed`` at 70% in its triangle half, ``random`` at 20 to 100%) compare every vertex with the model, so that none may leave twice; no run holds ready to a strict toggle, and the testbench is locked
+     - Not built. Run 26 built the buffer: the ready gained 44.5 ps and the vertex data lost 65 ps, and the grade's RTL would no longer be release 1.1's (run record Levers of the 1.0 GHz grade). With release 1.1's skid the ready still reaches the output clock gate's enable, and after the hold repair that path is the grade's worst setup path, +24.9 ps at SS in sign-off runs 30 and 35; the grade's port timing table gives the port. The testbench runs in which ``vtx_out_ready`` is drawn at random every cycle (``directed`` at 70% in its triangle half, ``random`` at 20 to 100%) compare every vertex with the model, so that none may leave twice; no run holds ready to a strict toggle
    * - 22
      - The reset pins were said to keep +166.4 ps (SS) and +89.1 ps (FF) against a one-period bound, which would fail at FF by 21.9 ps at 1.000 ns.
      - not a fault
@@ -188,9 +188,9 @@ shows the fault is gone.
      - The period changes no hold check, but moving a lane's clock leaves by 25 to 50 ps at SS can take the whole +24.8 ps SS hold margin of a scan hop between a moved and an unmoved register, and LVT cells in the lanes shorten every hop. Hold had been budgeted at FF only.
      - minor
      - Hold is repaired at both corners, scan chains are ordered so that the two registers of a hop share a clock branch, and hold at FF and SS is reported beside release 1.1's.
-     - sign-off hold of the grade: +5.1 ps at FF and +22.5 ps at SS in both modes (release 1.1: +4.2 and +24.8 ps); scan shift through all 17 chains of the grade's final netlist (make ghz-checks)
+     - sign-off hold of the grade: +6.9 ps at FF and +27.4 ps at SS in both modes in run 35 (release 1.1: +4.2 and +24.8 ps); scan shift through all 17 chains of the grade's final netlist (make ghz-checks)
    * - 24
      - At 1.000 ns the testbench's run ``reset_core`` offers a ring write in the cycle in which a 5 ns core reset ends, and the write is never answered (step -5 of its sweep).
      - not a fault of the design
-     - None in the RTL. The sign-off command's simulator loses the ring clock's rising edge in that time step, so the node never samples the write. With the edge delivered, the write is answered with an error, as the interface specification requires. The grade's testbench, gate-level, coverage and mutant checks stand as tool rows in the open items, with the four-state runs standing in.
-     - run record Ring access unanswered at the 1.0 ns core clock; all twelve runs at 1.000 ns in the four-state simulator on the grade's RTL and final netlist (make ghz-checks)
+     - None in the RTL. The sign-off command's simulator loses the ring clock's rising edge in that time step, so the node never samples the write. With the edge delivered, the write is answered with an error, as the interface specification requires. From release 2.1 the testbench yields once after each short core release before it waits on the ring clock, and every run fails on a missing clock edge.
+     - run ``reset_core`` at 1.000 and 1.111 ns in Verilator and in the four-state simulator, the same answer at all 24 steps (run record Ring access unanswered at the 1.0 ns core clock); the grade's testbench, gate-level, coverage and mutant checks in sign-off run 35

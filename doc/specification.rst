@@ -481,7 +481,7 @@ not name stays as it is. Release 1.1 remains the signed-off 900 MHz release.
 
    * - Target
      - 900 MHz (releases 1.0 and 1.1)
-     - 1.0 GHz (release 2.0)
+     - 1.0 GHz (releases 2.0 and 2.1)
    * - ``core_clk`` in functional mode
      - 1.111 ns
      - 1.000 ns
@@ -494,7 +494,7 @@ not name stays as it is. Release 1.1 remains the signed-off 900 MHz release.
    * - External delays of the patch input, vertex port, triangle port and ring
      - 500, 555 and 445 ps, 4.0 ns
      - the same, in ns
-   * - Reset pins to the first synchronizer stage
+   * - Reset pins to the first synchronizer stage, and paths between the clocks, in both modes
      - 1,111 ps
      - 1,000 ps
    * - Insertion delay / skew at SS
@@ -527,8 +527,9 @@ shared-edge patch and the builds of releases 1.0 and 1.1 are left as they are, s
 databases byte for byte.
 
 The grade runs the stages of the first layout in a build folder of its own (``make ghz-TARGET``), with its own
-functional constraints at 1.000 ns, the shift constraints of release 1.1 and settings of its own for a stage that
-needs them. It has its own hand-off views, integration tables and a top-level trial at 1.0 GHz. Its abstract must
+functional constraints at 1.000 ns, its own shift constraints and settings of its own for a stage that needs
+them. The shift constraints are release 1.1's with the reset pins' bound and the bound between the two clocks at
+1,000 ps, because both follow the functional core period (release 2.0 still used release 1.1's 1,111 ps there). It has its own hand-off views, integration tables and a top-level trial at 1.0 GHz. Its abstract must
 have the outline, pins and feed points of release 1.1.
 
 Port paths
@@ -673,9 +674,12 @@ budget above, by taking more LVT and SLVT cells (12.9% and 4.5% of the cells, ag
 the levers and the whole sign-off are in the run records Trial of the 1.0 GHz grade, Levers of the 1.0 GHz
 grade and Sign-off of the 1.0 GHz grade.
 
-The grade's ECO stage repairs hold up to 10 ps on the flow's extraction (``flow/settings/1ghz/backend_eco.tcl``),
-which gives +6.1 ps at FF and +27.4 ps at SS at sign-off in both modes, against release 1.1's +4.2 and +24.8 ps.
-The grade draws 98.1 mW on the workload at SS, with a static drop of 1.91% on VDD and 2.33% on VSS.
+The grade's ECO stage times the routed database as sign-off does, with the port budgets measured on the
+extracted clock tree and ``scan_en`` held at 0, and repairs hold up to 10 ps (``flow/settings/1ghz/backend_eco.tcl``,
+run record Timing agreement between the flow, the path records and sign-off). In release 2.1 this gives +6.9 ps
+at FF and +27.4 ps at SS at sign-off in both modes, against release 1.1's +4.2 and +24.8 ps, and setup keeps
++24.9 ps at SS. The grade draws 98.1 mW on the workload at SS, with a static drop of 1.91% on VDD and 2.33% on
+VSS.
 
 The pins keep release 1.1's places, which the grade's pin settings list (``flow/settings/1ghz/pin_places.tsv``,
 written from release 1.1's final DEF). Without the list the scan pins follow the ends of the scan chains, which
