@@ -118,8 +118,9 @@ final netlist and DEF byte for byte.
 Open
 ----
 
-- The 165 points outside the FMA units were not attempted and still rest on the random runs. The lane operand
-  registers are the ones that the reads past the end reach, so a proof of them must take that x into account.
+- The 165 points outside the FMA units were not attempted here. The record Compare points of the rtl check later
+  proved them, with every register bit as a compare point. The lane operand registers are the ones that the reads
+  past the end reach, and that proof takes their x as any value.
 - The ``rtl`` check of the sign-off command does not read this proof and still lists the 471 points.
 - The unit check judges neither the clock tree (it only checks that each FMA register is clocked from
   ``core_clk`` through buffers) nor scan, which is held off.
