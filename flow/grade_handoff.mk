@@ -46,7 +46,7 @@ ghz-reports: $(GRADE_DESIGN)
 	git show $(RELEASE_11_COMMIT):doc/integration.rst > $(GRADE_REPORT_OUT)/integration_1.1.rst
 	git show $(RELEASE_11_COMMIT):doc/pin_table.rst > $(GRADE_REPORT_OUT)/pin_table_1.1.rst
 	$(PYTHON) scripts/release_compare.py --before $(GRADE_REPORT_OUT)/integration_1.1.rst \
-	    $(GRADE_REPORT_OUT)/pin_table_1.1.rst --after $(GRADE_DOC) $(GRADE_PIN_TABLE) --names 1.1 2.0 \
+	    $(GRADE_REPORT_OUT)/pin_table_1.1.rst --after $(GRADE_DOC) $(GRADE_PIN_TABLE) --names 1.1 2.1 \
 	    --doc $(GRADE_DOC) --target 'make ghz-reports'
 
 # top-level trial of the grade's hand-off views, with the top's core clock at 1.0 GHz

@@ -338,6 +338,46 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      -  
      -  
      - ``compare_points.rst``
+   * - 33
+     - testbench runs of the new shared-edge cases (``quad_triangle`` in ``mixed``, ``nonfinite_edges`` in ``wide``) on releases 1.0, 1.1 and the grade: design and bench pass on all three, each new check seen to fail on a flipped bit
+     - 55ecc7d
+     - (RTL only)
+     -  
+     -  
+     -  
+     -  
+     -  
+     - ``nonfinite_cases.rst``
+   * - 34
+     - mutant draws of 1.0, 1.1 and the grade (default and seed 2) on the changed testbench: every draw passes both bars, seven survivors kept with their reasons
+     - 0accc3d
+     - (RTL only)
+     -  
+     -  
+     -  
+     -  
+     -  
+     - ``mutant_survivors.rst``
+   * - 35
+     - 1.0 GHz grade built again with the ECO stage timing as sign-off does and its own shift constraints; ECO repaired hold on 259 nets; whole sign-off: only the record check failed, on the changed shift bound
+     - 09d5e04
+     - +24.9
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,321.5
+     - ``timing_agreement.rst``
+   * - 36
+     - 1.0 GHz grade, whole sign-off of run 35's layout with ``--record``: SIGNOFF PASS, 28 checks
+     - 2d4ffd5
+     - +24.9
+     - 0
+     - +6.9
+     - (layout of run 35)
+     - 0
+     - 11,321.5
+     - ``timing_agreement.rst``
 
 .. [1] From a trial global route outside the flow.
 
