@@ -144,7 +144,7 @@ ghz-pin-places: $(ECO_FINAL_DEF) scripts/pin_places.py
 
 # layout pictures of the grade's final DEF, and the small one for the README
 .PHONY: ghz-pictures
-ghz-pictures: doc/layout_2_0.png
-doc/layout_2_0.png: $(GRADE_DESIGN) $(GRADE_FINAL_DEF) scripts/picture.tcl
+ghz-pictures: doc/layout_2_1.png
+doc/layout_2_1.png: $(GRADE_DESIGN) $(GRADE_FINAL_DEF) scripts/picture.tcl
 	$(MAKE) --no-print-directory pictures $(GRADE_VARIABLES)
 	cp $(GRADE_BUILD)/pictures/$(FLOW_TOP)_small.png $@
