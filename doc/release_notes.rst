@@ -1,6 +1,94 @@
 Release notes, patch evaluator
 ==============================
 
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 in the chip's 1.0 GHz grade. It has release 1.1's function and RTL, byte for
+byte, on a layout that differs from 2.0's only by the ECO stage's hold repair, and it is signed off. The outline,
+pins, straps and feed points are those of 1.1 and 2.0, so a top level built for either takes 2.1 in its place.
+
+What changed
+~~~~~~~~~~~~
+
+- The testbench yields once after each 5 ns core release of run ``reset_core`` before it waits on the ring clock,
+  so that the sign-off command's simulator delivers every clock edge at 1.000 ns, and every run fails on a
+  missing clock edge (run record Ring access unanswered at the 1.0 ns core clock).
+- Two case sets test the specification's exceptions for shared edges: ``quad_triangle`` (76 quad edges against
+  triangle edges, in run ``mixed``) and ``nonfinite_edges`` (infinite, NaN and overflowing control points in both
+  patch types, review case 18's rows among them, in run ``wide``). Every vertex is compared with the model bit
+  for bit, corners on a quad edge against a triangle edge must match, and every NaN at the port must be 7fc00000
+  (run record Non-finite points and quad edges against triangle edges). ``eco/shared_edge.patch`` was written
+  again for these additions, with release 1.1's RTL unchanged.
+- The grade's ECO stage times the routed database as sign-off does, and the path records read the parasitics
+  before the constraints, so the grade's own timing agrees with sign-off within 0.8 ps on the same parasitics
+  (run record Timing agreement between the flow, the path records and sign-off).
+- The grade has its own scan shift constraints, with the reset pins' bound and the bound between the clocks at
+  1,000 ps.
+- ``make eco-equiv-registers`` and ``make ghz-equiv-registers-final`` prove every register bit of the final
+  netlist against the RTL, the compare points that the sign-off ``rtl`` check leaves to random runs among them
+  (run record Compare points of the rtl check).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The grade's layout was built again from the same sources (run 35). Synthesis, placement, the clock tree and the
+route came out as in 2.0, and the ECO stage repaired hold on 259 nets (final DEF 6232a4e9). Its whole sign-off
+with ``--record`` (run 36) gave SIGNOFF PASS with 28 checks, the testbench, gate-level simulation, coverage and
+mutants among them. The release commit is 519234c. ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone
+of it, with an empty build folder and HOME (run 37, 77 minutes), rebuilt the final DEFs of 1.0, 1.1 and 2.1 byte
+for byte, gave SIGNOFF PASS for all three configurations on the new testbench, and passed every own check and the
+abstract comparison with 1.1.
+
+.. list-table:: Main figures, release 2.0 (run 30) and release 2.1 (run 36)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - 2.0
+     - 2.1
+   * - Setup slack at SS, functional / shift
+     - >= 0
+     - +24.9 ps / +409.8 ps (shift bound 1,111 ps)
+     - +24.9 ps / +298.8 ps (shift bound 1,000 ps)
+   * - Hold slack at FF / SS, both modes
+     - >= 0
+     - +6.1 ps / +27.4 ps
+     - +6.9 ps / +27.4 ps
+   * - Static IR drop, VDD / VSS
+     - 3%
+     - 1.91% / 2.33%
+     - 1.91% / 2.33%
+   * - Coverage, lines / branches
+     - 90%
+     - not measured
+     - 99.67% / 99.59%
+   * - Mutants caught, all / control
+     - 85% / 70%
+     - not measured
+     - 93.3% / 100%
+   * - Power on the sustained workload at SS
+     - (reported)
+     - 98.1 mW
+     - 98.1 mW
+   * - Cells, synthesized / placed
+     - at most 100,000
+     - 59,053 / 65,837
+     - 59,053 / 65,850
+
+What is open for 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+- ``vtx_out_ready`` still reaches the output skid's clock gate enable, and that path is the grade's worst setup
+  path (+24.9 ps at SS, review case 21).
+- Seven mutant survivors of the default and second draws stay listed with their reasons (run record Mutant
+  survivors). No new test kills them.
+- The register proof takes an x of the RTL as any value, so reads past the end of a lane register file or the
+  constant buffer stay unproved.
+- The route stage still repairs with the port budgets measured before extraction and the scan enable free. The
+  ECO stage corrects its figures on the routed database.
+- Everything listed below as open for 1.1 holds for 2.1 too, except the two exceptions that now have tests.
+
 Release 2.0
 -----------
 

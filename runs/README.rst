@@ -378,6 +378,16 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,321.5
      - ``timing_agreement.rst``
+   * - 37
+     - releases 1.0, 1.1 and 2.1, ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone with an empty build and HOME, 77 minutes: SIGNOFF PASS for all three (29, 30 and 29 checks), all three final DEFs as before, every own check and the abstract compare passed
+     - 519234c
+     - +24.9
+     - 0
+     - +6.9
+     - (layouts of runs 13, 19 and 35)
+     - 0
+     - 11,321.5
+     - ``release_2_1.rst``
 
 .. [1] From a trial global route outside the flow.
 
