@@ -87,7 +87,8 @@ where 2.0 used 1.1's 1,111 ps.
   failed in one congested spot. The cells of 1.0 stayed in place, but their wires moved.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path through a macro is an estimate.
 - Hold at FF has only a few ps of slack in every release, so a top level that times the block flat should check
-  it again.
+  it again. The grade's own timing agrees with sign-off's within 0.8 ps on sign-off's parasitics, and the flow's
+  own parasitics read its hold 2.8 ps better (`runs/ghz_signoff_paths.rst`).
 - A triangle's corner order in 1.1 is ready exactly when a group can first issue, which a simulation assertion
   checks in every run and no hardware hold enforces.
 - Small patches (bicubic factor 1, triangle factors 1 to 3) cost more lane-cycles per vertex than the workload's
