@@ -113,7 +113,7 @@ Release 1.1's writes its patched sources and runs their model self-tests, unit b
 1.0 GHz grade's writes its patched sources, shows that the sources step refuses a patch that touches the
 testbench, and runs the layout, equivalence and early checks of 1.0 and the function checks of 1.1 on its own
 build folder and configuration. Every function check (lock, design, testbench, coverage and mutants) passes in
-all three. All 23 steps passed in a fresh clone of 2456fe6 with an empty HOME in 10 minutes.
+all three. All 23 steps passed in fresh clones of 2456fe6 and f5885d5 with an empty HOME in 10 minutes.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
