@@ -25,6 +25,7 @@ include flow/flow.mk
 -include flow/eco_handoff.mk
 -include flow/grade.mk
 -include flow/grade_handoff.mk
+-include flow/compact.mk
 
 # Reference model self-tests
 model:

@@ -405,14 +405,25 @@ close $order
 close $report
 puts "cts: chains stitched by leaf, $crossings hops between leaves"
 
-# port budgets from the built tree
-reread_constraints
-free_scan_enable
-estimate_parasitics -placement
+# port budgets from the built tree, on its estimated wires where the stage times as sign-off
+if {$TIME_AS_SIGNOFF} {
+    estimate_parasitics -placement
+    reread_constraints
+} else {
+    reread_constraints
+    free_scan_enable
+    estimate_parasitics -placement
+}
 timing_summary cts_tree
 
-# repair setup, then hold, at both corners
-repair_design
+# repair limits, then setup, then hold, at both corners
+if {$TIME_AS_SIGNOFF} {
+    free_scan_enable
+    repair_design
+    hold_scan_enable
+} else {
+    repair_design
+}
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 

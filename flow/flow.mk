@@ -40,8 +40,13 @@ flow-clean:
 
 # floorplan and scan check of the placed design, on the settings and limits that the layout was made with
 FLOW_LIMITS ?= signoff/patch_evaluator.limits.toml
+# A layout on another outline names its die and core (width and height in um) and the least
+# starting utilization that they give; the first layout's are frozen in the check.
+FLOW_OUTLINE ?=
+FLOW_MIN_UTILIZATION ?=
 check_floorplan = python3 scripts/check_floorplan.py $(FLOW_BUILD) --limits $(FLOW_LIMITS) \
-    --settings flow/settings $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS))
+    --settings flow/settings $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) \
+    $(if $(FLOW_OUTLINE),--outline $(FLOW_OUTLINE)) $(if $(FLOW_MIN_UTILIZATION),--min-utilization $(FLOW_MIN_UTILIZATION))
 
 # Run a command with its output on the screen and in a log, and keep its exit status.
 flow_logged = mkdir -p $(FLOW_LOGS); { $(1) 2>&1; echo $$? > $(FLOW_LOGS)/$(2).status; } | tee $(FLOW_LOGS)/$(2).log; \

@@ -49,19 +49,40 @@ proc top_flush {top height} {
     return [expr {floor(($top - $height) / $MACRO_GRID_Y + 1e-6) * $MACRO_GRID_Y}]
 }
 
-# place the store: bank pair k in column k, bank 2k north and 2k+1 south, pins facing east
+# Place the store, pins facing east. In two rows (the first layout's), bank pair k stands in column k,
+# bank 2k north and 2k+1 south. In one north row, the eight banks stand side by side along the north
+# edge in bank order, so that bank pair k is side by side, and the band below them has no channel.
 set banks [macros_of $STORE_MACRO]
 if {[llength $banks] != 8} {
     error "expected 8 store banks, found [llength $banks]"
 }
 lassign [master_size $STORE_MACRO] bank_width bank_height
-for {set k 0} {$k < 4} {incr k} {
-    set x [expr {$core_left + $k * ($bank_width + $STORE_CHANNEL)}]
-    put [lindex $banks [expr {2 * $k}]] $x [top_flush $core_top $bank_height] MY
-    put [lindex $banks [expr {2 * $k + 1}]] $x $core_bottom MY
+switch $STORE_ARRANGEMENT {
+    two_rows {
+        for {set k 0} {$k < 4} {incr k} {
+            set x [expr {$core_left + $k * ($bank_width + $STORE_CHANNEL)}]
+            put [lindex $banks [expr {2 * $k}]] $x [top_flush $core_top $bank_height] MY
+            put [lindex $banks [expr {2 * $k + 1}]] $x $core_bottom MY
+        }
+        set band_bottom [expr {$core_bottom + $bank_height}]
+        set band_top [top_flush $core_top $bank_height]
+    }
+    north_row {
+        for {set k 0} {$k < 8} {incr k} {
+            set x [expr {$core_left + $k * ($bank_width + $STORE_CHANNEL)}]
+            put [lindex $banks $k] $x [top_flush $core_top $bank_height] MY
+        }
+        set band_bottom $core_bottom
+        set band_top [top_flush $core_top $bank_height]
+    }
+    default {
+        error "unknown store arrangement $STORE_ARRANGEMENT"
+    }
 }
 
-# place the tags in the west middle band, one above the other, pins facing east
+# Place the tags, pins facing east: one above the other in the west middle band (the first
+# layout's), or side by side in the middle of the band that the store leaves free, so that they do
+# not pinch it.
 set tags [macros_of $TAG_MACRO]
 if {[llength $tags] != 2} {
     error "expected 2 tag macros, found [llength $tags]"
@@ -69,8 +90,20 @@ if {[llength $tags] != 2} {
 lassign [master_size $TAG_MACRO] tag_width tag_height
 set middle [expr {($core_bottom + $core_top) / 2.0}]
 set x [expr {$core_left + $TAG_OFFSET_X}]
-put [lindex $tags 0] $x [expr {$middle + $TAG_GAP / 2.0}] MY
-put [lindex $tags 1] $x [expr {$middle - $TAG_GAP / 2.0 - $tag_height}] MY
+switch $TAG_ARRANGEMENT {
+    stacked {
+        put [lindex $tags 0] $x [expr {$middle + $TAG_GAP / 2.0}] MY
+        put [lindex $tags 1] $x [expr {$middle - $TAG_GAP / 2.0 - $tag_height}] MY
+    }
+    side_by_side {
+        set y [expr {($band_bottom + $band_top - $tag_height) / 2.0}]
+        put [lindex $tags 0] $x $y MY
+        put [lindex $tags 1] [expr {$x + $tag_width + $TAG_GAP}] $y MY
+    }
+    default {
+        error "unknown tag arrangement $TAG_ARRANGEMENT"
+    }
+}
 
 # place the output FIFO as two columns of two at the east edge, pins facing west
 set fifos [macros_of $FIFO_MACRO]

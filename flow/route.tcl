@@ -4,7 +4,9 @@ source flow/load.tcl
 source_settings backend
 source_settings backend_route
 load_backend $FLOW_BUILD/cts.odb
-free_scan_enable
+if {!$TIME_AS_SIGNOFF} {
+    free_scan_enable
+}
 
 # signals on M2 to M7 and clocks on M4 to M7, nothing above M7
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
@@ -24,14 +26,23 @@ if {[catch {global_route -congestion_report_file $REPORTS_DIR/route_congestion.r
     exit 1
 }
 estimate_parasitics -global_routing
+if {$TIME_AS_SIGNOFF} {
+    reread_constraints
+}
 timing_summary groute_first
 
 # repair limits and timing on global routes, rerouting what moved
+if {$TIME_AS_SIGNOFF} {
+    free_scan_enable
+}
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+if {$TIME_AS_SIGNOFF} {
+    reread_constraints
+}
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 global_route -start_incremental

@@ -139,7 +139,13 @@ def main():
                         help="settings folder, repeated for a grade's own folder read after it (default: flow/settings)")
     parser.add_argument("--limits", default="signoff/patch_evaluator.limits.toml")
     parser.add_argument("--placed", help="placed or routed DEF to check (default: the build's scan_stitch.def)")
+    parser.add_argument("--outline", nargs=4, type=float, metavar=("DIE_W", "DIE_H", "CORE_W", "CORE_H"),
+                        help="expected die and core in um (default: the outline frozen at RTL freeze)")
+    parser.add_argument("--min-utilization", type=float,
+                        help="least starting utilization in percent that the outline must give")
     args = parser.parse_args()
+    frozen_die = tuple(args.outline[:2]) if args.outline else FROZEN_DIE
+    frozen_core = tuple(args.outline[2:]) if args.outline else FROZEN_CORE
     build = Path(args.build)
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
     faults = []
@@ -153,7 +159,7 @@ def main():
             faults.append(text)
 
     # flow settings
-    need((float(config["DIE_WIDTH"]), float(config["DIE_HEIGHT"])) == FROZEN_DIE,
+    need((float(config["DIE_WIDTH"]), float(config["DIE_HEIGHT"])) == frozen_die,
          f"die set to {config['DIE_WIDTH']} x {config['DIE_HEIGHT']} um")
     routing = settings(build / "tech")
     top = routing.get("MAX_ROUTING_LAYER", "?")
@@ -173,16 +179,22 @@ def main():
     rows = rows_box(floorplan)
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     width, height = round((die[2] - die[0]) / units, 3), round((die[3] - die[1]) / units, 3)
-    need(die[:2] == [0, 0] and (width, height) == FROZEN_DIE,
-         f"die {width:.3f} x {height:.3f} um, frozen {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
+    need(die[:2] == [0, 0] and (width, height) == frozen_die,
+         f"die {width:.3f} x {height:.3f} um, frozen {frozen_die[0]:.3f} x {frozen_die[1]:.3f} um")
     core_size = (round((core[2] - core[0]) / units, 3), round((core[3] - core[1]) / units + 0.27, 3))
-    need(core_size == FROZEN_CORE, f"core {core_size[0]:.3f} x {core_size[1]:.3f} um, frozen {FROZEN_CORE[0]:.3f} x {FROZEN_CORE[1]:.3f} um")
+    need(core_size == frozen_core, f"core {core_size[0]:.3f} x {core_size[1]:.3f} um, frozen {frozen_core[0]:.3f} x {frozen_core[1]:.3f} um")
     goal = next(entry for entry in tomllib.loads(Path(args.limits).read_text())["goal"] if entry["figure"] == "die_area_um2")
-    need(goal["min"] <= width * height <= goal["max"], f"die area {width * height:.1f} um2, goal {goal['min']} to {goal['max']}")
+    need(goal.get("min", 0) <= width * height <= goal["max"],
+         f"die area {width * height:.1f} um2, goal {goal.get('min', 'none')} to {goal['max']}")
     core_area = core_size[0] * core_size[1]
     start_cells = components(floorplan)
     start_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in start_cells.values())
-    print(f"check_floorplan: info starting utilization {100.0 * start_area / core_area:.2f}% on the frozen core")
+    start_macros = sum(sizes[master][0] * sizes[master][1] for master, *_ in start_cells.values() if master in macro_masters)
+    starting = 100.0 * start_area / core_area
+    print(f"check_floorplan: info starting utilization {starting:.2f}% on the {core_size[0]:.3f} x {core_size[1]:.3f} um core"
+          f" ({start_area - start_macros:.1f} um2 of cells, {start_macros:.1f} um2 of macros)")
+    if args.min_utilization is not None:
+        need(starting >= args.min_utilization, f"starting utilization {starting:.2f}%, least {args.min_utilization:.2f}%")
 
     # macros of the placed design
     placed = Path(args.placed) if args.placed else build / "scan_stitch.def"
@@ -224,6 +236,11 @@ def main():
     need(not intruders, f"cells inside macro keep-outs: {len(intruders)} {' '.join(intruders[:5])}")
     unplaced = [name for name, entry in cells.items() if entry[1] == "UNPLACED"]
     need(not unplaced, f"unplaced cells: {len(unplaced)}")
+    # the utilization of the checked DEF: every cell but fillers and decoupling capacitors, with the macros
+    used = sum(sizes[master][0] * sizes[master][1] for master, *_ in cells.values()
+               if not re.match(r"(FILLER|DECAP)", master))
+    print(f"check_floorplan: info utilization of {placed.name} {100.0 * used / core_area:.2f}%"
+          f" ({used:.1f} um2 of cells and macros in {core_area:.1f} um2)")
 
     # pin sides
     ports = pins(placed)

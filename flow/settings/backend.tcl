@@ -30,6 +30,14 @@ set CLOCK_WIRE_LAYER M5
 # otherwise pads ends that already meet the hold margin.
 set HOLD_REPAIR_OPTIONS [expr {[info exists ::env(HOLD_TOOL_OPTIONS)] ? $::env(HOLD_TOOL_OPTIONS) : ""}]
 
+# How the clock tree and route stages time their repairs. Releases 1.0 and 1.1 and the grade read
+# the constraints before any wire is estimated and repair with the scan enable free, and keep that
+# so that they rebuild as released. With TIME_AS_SIGNOFF set, a stage reads the constraints again on
+# its estimated wires, so that the port budgets count from the tree's mean arrival on them, frees
+# the scan enable only for the electrical repair and holds it at 0 for the timing repairs, as
+# sign-off's functional mode has it.
+set TIME_AS_SIGNOFF 0
+
 # parasitics and the routed database of the last stage, under build/flow/final
 set FINAL_DIR $FLOW_BUILD/final
 

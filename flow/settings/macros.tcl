@@ -1,8 +1,13 @@
 # Macro placement settings
 
-# store columns along the north and south edges, from the west edge
+# Store arrangement: two_rows, columns of bank pairs along the north and south edges from the west
+# edge, or north_row, the eight banks side by side along the north edge. STORE_CHANNEL is the room
+# east of each bank, for its pins.
+set STORE_ARRANGEMENT two_rows
 set STORE_CHANNEL 10.0
-# tag macros in the west middle band, this far from the west edge
+# Tag macros this far from the west edge: stacked in the middle band, or side_by_side in the middle of
+# the band that the store leaves free, TAG_GAP apart.
+set TAG_ARRANGEMENT stacked
 set TAG_OFFSET_X 40.0
 set TAG_GAP 6.0
 # FIFO columns at the east edge, with room for the output registers outside them

@@ -7,3 +7,5 @@ set GPL_ROUTABILITY_DRIVEN 1
 set PLACE_SEED 1
 # share of each layer's tracks kept from the global router's estimate
 set LAYER_ADJUSTMENT 0.25
+# Regions of cell groups, each a name, an instance name pattern and a box in um; the first layout has none.
+set PLACE_REGIONS {}
