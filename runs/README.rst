@@ -388,6 +388,26 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,321.5
      - ``release_2_1.rst``
+   * - 38
+     - compact outline, candidate (a) two store rows with the constant buffer in a region east of the store: global route and its repair, 0 overflow after the router's passes, 1,853 congested edges at the first pass
+     - a10b71a
+     - +45.8
+     - 0
+     - +6.1
+     - 0
+     - (not routed)
+     - 11,469
+     - ``compact_trials.rst``
+   * - 39
+     - compact outline, candidate (b) one north row of banks: global route and its repair, 0 overflow, 125 congested edges at the first pass
+     - a10b71a
+     - +34.7
+     - 0
+     - +6.0
+     - 0
+     - (not routed)
+     - 11,372
+     - ``compact_trials.rst``
 
 .. [1] From a trial global route outside the flow.
 

@@ -1,0 +1,53 @@
+Compact outline: floorplan candidates at global route
+=====================================================
+
+Runs 38 and 39, at commit a10b71a, on the locked compact outline (die 214.380 x 133.380 um, core 210.060 x
+129.060 um). Both run release 1.1's sources, synthesized with the first layout's settings (9,402.0 um2 of cells,
+6,864.9 um2 of macros: 60.00% starting utilization in the floorplan stage's report, and 16,119.4 um2 in the
+synthesis report, as the specification derives it), release 1.1's constraint files, a placement density target of
+0.70, and the clock tree and route stages timing as sign-off does (``TIME_AS_SIGNOFF``). Each ran through the clock
+tree and the route stage's global route and repair, stopped before detailed routing
+(``ROUTE_GLOBAL_ONLY=1 make compact-route`` and ``make compact-north-row-route``).
+
+Candidates
+----------
+
+(a) ``flow/settings/compact``: release 1.1's two store rows (channel 44.4 um, y 44.16 to 88.56 um), the tag macros
+side by side in that channel, and the constant buffer's 2,728 cells (990.3 um2) in an inclusive region of
+42 x 43 um east of the store (x 101 to 143 um, y 45 to 88 um), beside the lanes.
+
+(b) ``flow/settings/compact_north_row``: the eight banks in one row along the north edge (x 2.16 to 165.76 um,
+4.32 um apart, pins east), the tag macros side by side in the middle of the band below, the FIFO columns at the
+east edge as in 1.1, the ring pins east of the store. No region.
+
+Figures, read from each run's route log
+---------------------------------------
+
+============================================  ====================  ====================
+Figure                                        (a) two rows, run 38  (b) north row, run 39
+============================================  ====================  ====================
+Global-route usage, all layers (first pass)   32.43%                27.31%
+M2 / M3 / M4                                  32.3 / 34.7 / 39.9%   28.7 / 28.2 / 38.2%
+M5 / M6 / M7                                  24.4 / 39.7 / 25.6%   16.8 / 41.1 / 15.5%
+Congested gcell edges, first pass             1,853                 125
+Tightest area, first pass                     110% at (99.2, 62.7)  98% at (95.8, 76.4)
+Overflow after the router's own passes        0                     0
+Wire length, first pass                       727,412 um            632,588 um
+Setup at SS after repair on global routes     +45.8 ps              +34.7 ps
+Hold at FF / SS after repair                  +6.1 / +22.9 ps       +6.0 / +18.9 ps
+Design area after repair (cells and macros)   18,334 um2 (68%)      18,237 um2 (67%)
+============================================  ====================  ====================
+
+The usage figures are the global router's first-pass table, before the repairs on global routes. Candidate (a)'s
+tightest area lies at the store's east edge beside the constant buffer's region, where the channel's wires and the
+region's meet; candidate (b)'s tightest area lies in the band below the store row.
+
+Choice and what is unchecked
+----------------------------
+
+Candidate (b) is taken forward to detailed routing, because it uses 5 points fewer of the derated tracks, has a
+fifteenth of the congested edges at the first pass and no area above 98%, at 11 ps less setup slack on global
+routes. This rests on these two runs alone. Not yet done: the congestion maps and pictures of both candidates,
+row fill by region, the vertical demand of the east part read on the map (review case 32), release 1.1's usage by
+layer from the same report, a third floorplan, and the paths of each. The chosen settings have not yet been moved
+to ``flow/settings/compact``.

@@ -23,6 +23,7 @@ release 1.0.*
 | 1.1 | 1a25086 (layout 487f145) | shared edges match in both directions, ECO on 1.0's layout | SIGNOFF PASS (runs 19 to 23, and again in run 37) |
 | 2.0 | c5c904c (layout c0d71c4) | 1.1's function at 1.0 GHz on a new layout | not signed off: four tool rows (run 31); replaced by 2.1 |
 | 2.1 | 519234c (layout 09d5e04) | 2.0 with the testbench fix, the new tests, timing as sign-off times it and the grade's own shift constraints | SIGNOFF PASS (runs 36 and 37) |
+| 3.0 | not released | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | in progress: floorplan candidates compared at global route (runs 38 and 39, `runs/compact_trials.rst`); not routed, not signed off |
 
 Release 1.0's RTL is frozen at commit 79fb269. Release 1.1 is `eco/shared_edge.patch` applied to a copy of those
 sources (`make eco-TARGET`). The 1.0 GHz grade adds `grade/1ghz.patch`, which changes only the core clock's
@@ -65,6 +66,16 @@ where 2.0 used 1.1's 1,111 ps.
 
 ## Open items
 
+- Release 3.0, the compact outline (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.limits.toml`),
+  is started and open. Done: its make include and settings by stage, the floorplan stage on the locked outline
+  (9,402.0 um2 of cells, 6,864.9 um2 of macros, 60.00%), two floorplan candidates through global route with no
+  overflow (runs 38 and 39), and the clock tree and route stages' option to time as sign-off does
+  (`TIME_AS_SIGNOFF`, off for 1.0, 1.1 and 2.1). Not done: the maps, pictures and third floorplan of the choice,
+  detailed routing and closure, the sign-off configuration `signoff/patch_evaluator_compact.toml` and its feed
+  points, the static drop, the trace of the scan-enable case, function checks on 3.0's netlist, the hand-off, the
+  abstract comparison with 1.1, CI steps, the specification's and integration notes' 3.0 sections, and the release.
+  Releases 1.0, 1.1 and 2.1 have not been rebuilt since the stage scripts gained these settings, so their byte for
+  byte rebuild is unchecked at this commit.
 - In the grade, `vtx_out_ready` still reaches the output skid's clock gate enable, and that path is the grade's
   worst setup path (+24.9 ps at SS). Review case 21's two-entry buffer is the lever, tried in run 26 and not
   adopted (`runs/ghz_closure.rst`).
