@@ -51,3 +51,14 @@ routes. This rests on these two runs alone. Not yet done: the congestion maps an
 row fill by region, the vertical demand of the east part read on the map (review case 32), release 1.1's usage by
 layer from the same report, a third floorplan, and the paths of each. The chosen settings have not yet been moved
 to ``flow/settings/compact``.
+
+Utilization figure
+------------------
+
+``scripts/check_floorplan.py`` with ``--outline 214.380 133.380 210.060 129.060 --min-utilization 60`` (what
+``make compact-check-floorplan`` passes) on run 38's build and its global-route DEF: PASS, starting utilization
+60.00% (9,402.0 um2 of cells, 6,864.9 um2 of macros), 67.65% on the global-route DEF (18,340.9 um2 of cells and
+macros). The same command on release 1.0's build (the requirements' outline) failed with 5 faults: die, core and
+die area off the compact outline, and starting utilization 48.00% against the least 60.00%; its final DEF reads
+54.10%. Run 39's build was not checked with it; its store row lies east of the die's middle, which the check's
+store rule, written for the first layout, does not allow.
