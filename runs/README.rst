@@ -408,6 +408,16 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - (not routed)
      - 11,372
      - ``compact_trials.rst``
+   * - 40
+     - compact outline, candidate (b) routed: 0 router violations, ECO repaired hold on 62 nets, final stage +28.3 ps setup at SS, hold +5.4 ps FF / +14.1 ps SS, insertion 270.3 ps, skew 60.3 ps; flow figures, not sign-off's
+     - c4ad2f2
+     - +28.3
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 11,378
+     - ``compact_trials.rst``
 
 .. [1] From a trial global route outside the flow.
 

@@ -62,3 +62,23 @@ macros). The same command on release 1.0's build (the requirements' outline) fai
 die area off the compact outline, and starting utilization 48.00% against the least 60.00%; its final DEF reads
 54.10%. Run 39's build was not checked with it; its store row lies east of the die's middle, which the check's
 store rule, written for the first layout, does not allow.
+
+Candidate (b) routed (run 40)
+-----------------------------
+
+``make compact-north-row-final`` and ``make compact-north-row-gds`` at commit c4ad2f2 (settings as run 39), on
+four threads and eight for detailed routing. Figures from the stage logs and reports of
+``build/compact_north_row``:
+
+- detailed route: 0 router violations; the ECO stage, timing as sign-off does, found setup +28.4 ps at SS and hold
+  +4.1 ps at FF on the extracted wires, repaired hold on 62 nets and routed them with 0 violations;
+- final stage: setup +28.3 ps at SS (shift +433.5 ps), hold +5.4 ps at FF and +14.1 ps at SS in both modes;
+- clock report at SS on the final parasitics: 16,130 sinks (18 macro pins), insertion delay 270.3 ps, skew 60.3 ps;
+- design area 18,243 um2 of cells and macros, 67.29% of the core (floorplan check); SLVT share 3.66% of 65,224 cells;
+- GDS merged with the layer check (nothing above M7) passing;
+- floorplan check with the compact outline and the least 60%: PASS, 16,280 of 16,280 scan flops on 17 chains. Its
+  store rule now reads the store arrangement from the settings: a north row must stand on the north edge.
+
+These are the flow's own figures, not sign-off's. A whole sign-off run of this layout with
+``signoff/patch_evaluator_compact.toml`` was started at the end of the session (run 41); the README says whether
+its result landed.

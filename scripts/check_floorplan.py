@@ -214,7 +214,9 @@ def main():
         need(status in ("FIXED", "FIRM"), f"{name} fixed")
         need(x % grid_x == 0 and y % grid_y == 0, f"{name} on the macro grid at ({x / units}, {y / units})")
         need(core[0] <= x and x + w <= core[2] and core[1] <= y and y + h <= core[3] + 270, f"{name} inside the core")
-        if master == "fakeram_256x64":
+        if master == "fakeram_256x64" and config.get("STORE_ARRANGEMENT", "two_rows") == "north_row":
+            need(abs((y + h) - (core[3] + 270)) <= grid_y, f"{name} in the store row on the north edge")
+        elif master == "fakeram_256x64":
             at_edge = y == core[1] or abs((y + h) - (core[3] + 270)) <= grid_y
             need(at_edge and x + w <= width * units / 2, f"{name} on the north or south edge, west half")
         if master == "fakeregfile_128x64":
