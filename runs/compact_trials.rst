@@ -82,3 +82,35 @@ four threads and eight for detailed routing. Figures from the stage logs and rep
 These are the flow's own figures, not sign-off's. A whole sign-off run of this layout with
 ``signoff/patch_evaluator_compact.toml`` was started at the end of the session (run 41); the README says whether
 its result landed.
+
+Run 41: whole sign-off of run 40's layout, partial
+----------------------------------------------
+
+``signoff run signoff/patch_evaluator_compact.toml -j 8`` at commit 9016f37, started at the end of the session. When this
+record was written (1,400 s in) it had not ended and had no verdict; these checks had passed (excerpt of its output):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 73 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  size         2 of 2 items passed, 99 s
+    PASS  structure    6 of 6 items passed, 112 s
+    PASS  design       14 of 14 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 442 s
+    PASS  lvs          7 of 7 items passed, 448 s
+    PASS  crossings    5 of 5 items passed, 689 s
+    PASS  coverage     3 of 3 items passed, 727 s
+    PASS  bench        16 of 16 items passed, 933 s
+    PASS  electrical   13 of 13 items passed, 1038 s
+    PASS  parasitics   3 of 3 items passed, 1041 s
+    PASS  corners      11 of 11 items passed, 1045 s
+    PASS  slack        36 of 36 items passed, 1045 s
+    PASS  macros       15 of 15 items passed, 1140 s
+    PASS  rtl          7 of 7 items passed, 1400 s
+
+The checks still running or not yet started (drop, power, DRC, gate-level simulation, mutants and the rest) are
+unknown here, so the compact outline is not signed off.

@@ -77,8 +77,8 @@ where 2.0 used 1.1's 1,111 ps.
   Release 1.0 was rebuilt from its macro stage on with the changed stage scripts (`make final` at commit
   884ff8b's scripts): final DEF 1bd2bf81, as released. Releases 1.1 and 2.1 have not been rebuilt since, so their
   byte for byte rebuild is unchecked. Candidate (b) is routed (run 40, flow figures: setup +28.3 ps at SS, hold
-  +5.4 ps at FF, insertion 270.3 ps, skew 60.3 ps, 0 router violations); its whole sign-off (run 41) was started
-  at the end of the session and its result is not recorded here.
+  +5.4 ps at FF, insertion 270.3 ps, skew 60.3 ps, 0 router violations); its whole sign-off (run 41) had no verdict when
+  the session ended; the checks that had passed by then are in `runs/compact_trials.rst`.
 - In the grade, `vtx_out_ready` still reaches the output skid's clock gate enable, and that path is the grade's
   worst setup path (+24.9 ps at SS). Review case 21's two-entry buffer is the lever, tried in run 26 and not
   adopted (`runs/ghz_closure.rst`).
