@@ -48,8 +48,8 @@ $(COMPACT_DESIGN): $(COMPACT_BUILD)/src.sum
 	python3 flow/eco/sources.py --out $(COMPACT_SRC) $(COMPACT_PATCHES)
 
 # Floorplan candidates of the compact outline that were tried and not chosen, each with its own
-# settings and build folder: make compact-CANDIDATE-TARGET, for instance compact-north-row-place.
-COMPACT_CANDIDATES := north-row
+# settings and build folder: make compact-CANDIDATE-TARGET, for instance compact-two-rows-place (candidate (a), runs/compact_trials.rst).
+COMPACT_CANDIDATES := two-rows
 $(foreach candidate,$(COMPACT_CANDIDATES),$(eval compact-$(candidate)-%: $$(COMPACT_DESIGN) ; \
     $$(MAKE) --no-print-directory $$* $$(COMPACT_VARIABLES) FLOW_BUILD=$(COMPACT_BUILD)_$(subst -,_,$(candidate)) \
     FLOW_SETTINGS=$(COMPACT_SETTINGS)_$(subst -,_,$(candidate))))

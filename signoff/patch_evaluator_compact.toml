@@ -3,14 +3,13 @@ name = "patch_evaluator_compact"
 design = "build/compact/src/design.json"
 
 # The compact outline (release 3.0): release 1.1's sources and constraint files, laid out anew at 900 MHz
-# on the outline that a 60% starting utilization gives (make compact-TARGET, flow/compact.mk). Until the
-# chosen floorplan candidate moves to flow/settings/compact, the layout files are those of candidate (b),
-# the north row of banks (make compact-north-row-gds, runs/compact_trials.rst).
+# on the outline that a 60% starting utilization gives (make compact-TARGET, flow/compact.mk), with the
+# chosen floorplan candidate (b), the north row of banks (flow/settings/compact, runs/compact_trials.rst).
 
 [files]
 synth = "build/compact/synth/patch_evaluator.v"
-def = "build/compact_north_row/final/patch_evaluator.def"
-gds = "build/compact_north_row/final/patch_evaluator.gds"
+def = "build/compact/final/patch_evaluator.def"
+gds = "build/compact/final/patch_evaluator.gds"
 
 # Memories, with the project's own simulation models
 [[macro]]
