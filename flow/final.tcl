@@ -50,6 +50,14 @@ foreach scene [lmap scene [get_scenes] {get_name $scene}] {
 }
 report_clock_skew > $REPORTS_DIR/final_clock_skew.rpt
 
+# Write the timing summary while scan_en is still held at 0, as in sign-off's func mode. A miss is
+# reported and kept; the views are still made from this database.
+set summary [open $REPORTS_DIR/final_summary.txt w]
+puts $summary [format "setup WNS SS ps   %.1f" [sta::worst_slack -max -scene SS]]
+puts $summary [format "setup TNS SS ps   %.1f" [sta::total_negative_slack -max -scene SS]]
+puts $summary [format "hold WNS FF ps    %.1f" [sta::worst_slack -min -scene FF]]
+puts $summary [format "hold WNS SS ps    %.1f" [sta::worst_slack -min -scene SS]]
+
 # Count slew, capacitance and fanout with the scan enable free, since a constant net's slews
 # are not timed but still judged.
 free_scan_enable
@@ -59,16 +67,10 @@ set limits [list \
     [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]]
 puts "final: slew, capacitance and fanout violations: $limits"
+puts $summary "limit violations  $limits"
+close $summary
 
 # area and cells
 report_design_area
 report_cell_usage -file $REPORTS_DIR/final_cells.rpt
 
-# A miss is reported and kept; the views are still made from this database.
-set summary [open $REPORTS_DIR/final_summary.txt w]
-puts $summary [format "setup WNS SS ps   %.1f" [sta::worst_slack -max -scene SS]]
-puts $summary [format "setup TNS SS ps   %.1f" [sta::total_negative_slack -max -scene SS]]
-puts $summary [format "hold WNS FF ps    %.1f" [sta::worst_slack -min -scene FF]]
-puts $summary [format "hold WNS SS ps    %.1f" [sta::worst_slack -min -scene SS]]
-puts $summary "limit violations  $limits"
-close $summary
