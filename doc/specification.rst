@@ -6,7 +6,8 @@ geometry engines. It takes bicubic quad patches and cubic PN-triangle patches, w
 evaluates every new domain point with FP32 fused multiply-add (FMA) lanes, and emits deduplicated vertices and
 triangles. It is one flat block, ``patch_evaluator``, on ASAP7 with the metal stack cut to M1 to M7, clocked at
 900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C). Release 2.0 runs the same function at 1.0 GHz (see
-Release 2.0: the 1.0 GHz grade). The ports, words and registers are specified in the interface specification
+Release 2.0: the 1.0 GHz grade), and release 3.0 lays it out on a smaller outline (see Release 3.0: the compact
+outline). The ports, words and registers are specified in the interface specification
 (``doc/interface.rst``), which you need to drive or check the block.
 
 The evaluation follows the de Casteljau method and the PN-triangle normal patch of *PN Triangle Generation
@@ -413,7 +414,7 @@ Floorplan
 
 The block is a rectangle 1.6 times as wide as tall. Its outline was derived at RTL freeze from 48% starting
 utilization (see RTL freeze) and is fixed from then on, so that a netlist change moves neither the pins nor the
-supply straps. The store banks stand along the north and south edges in the west part, bank pair k in column k,
+supply straps. Release 3.0 has an outline and floorplan of its own (see Release 3.0: the compact outline). The store banks stand along the north and south edges in the west part, bank pair k in column k,
 with their pins facing east. The tag macros stand in the west middle band, with the patch input and slot
 allocator between them and the west edge. The output FIFO macros stand in two columns of two at the east edge,
 pins facing west.
@@ -684,3 +685,183 @@ VSS.
 The pins keep release 1.1's places, which the grade's pin settings list (``flow/settings/1ghz/pin_places.tsv``,
 written from release 1.1's final DEF). Without the list the scan pins follow the ends of the scan chains, which
 move with the placement.
+
+Release 3.0: the compact outline
+--------------------------------
+
+Release 1.1 is signed off on the outline that 48% starting utilization gave. Routed, its cells and macros fill
+54% of the core, and the chip pays for that margin in each of its twelve blocks. Release 3.0 is a derivative of
+release 1.1 with a smaller outline: release 1.1's sources, with no patch of their own, laid out anew at 900 MHz on
+the outline that a 60% starting utilization gives.
+
+Release 3.0 departs from the requirements only in the starting utilization and in the outline, pin positions and
+feed points that follow from it. Every other target holds as in the 900 MHz column of the table Targets of the
+two grades, and the function, the constraint files, the macros and the ports are those of release 1.1. Release
+1.1 stays the signed-off release on the requirements' outline. A top level that takes release 3.0 must take its
+own abstract, because the outline and the pin positions differ from release 1.1's.
+
+.. list-table:: Release 1.1 and release 3.0
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 3.0
+   * - Sign-off configuration
+     - ``signoff/patch_evaluator_eco.toml``
+     - ``signoff/patch_evaluator_compact.toml``, with its locked limits
+   * - Sources
+     - frozen RTL with ``eco/shared_edge.patch``
+     - the same
+   * - Constraint files
+     - functional and shift mode
+     - the same files, unchanged
+   * - Starting utilization
+     - 48%
+     - 60%
+   * - Die
+     - 237.222 x 148.500 um (35,227 um2)
+     - 214.380 x 133.380 um (28,594 um2)
+   * - Pins
+     - edges, layers and bit order of the table Pin edges
+     - the same edges, layers and bit order, placed on the new edges
+   * - Feed points, VDD / VSS
+     - 84 / 77
+     - 77 / 70
+   * - Build folder and make targets
+     - ``build/eco``, ``make eco-TARGET``
+     - ``build/compact``, ``make compact-TARGET``
+
+The constraint files carry no figure that follows the layout, because their port budgets count from the measured
+mean clock arrival. From the clock tree on, every stage times the design as sign-off does. It reads the
+constraints again on its estimated wires, so that the port budgets count from the tree's mean arrival, and holds
+``scan_en`` at 0 except in electrical repair.
+
+Outline
+~~~~~~~
+
+The outline is derived as the one of release 1.0 was (see RTL freeze), from release 1.1's sources synthesized with
+the settings of release 1.0.
+
+1. The synthesis report gives 16,119.4 um2 in all. The macros take 6,717.4 um2 of it by their Liberty area
+   (5,503.8 um2 for the eight 256x64 banks, 1,100.8 um2 for the four 128x64 FIFO macros and 112.9 um2 for the two
+   tags), which leaves 9,402.0 um2 of standard cells.
+2. By their LEF outlines the macros take 6,864.9 um2, so cells and macros take 16,266.9 um2.
+3. At 60% starting utilization the core must hold at least 16,266.9 / 0.60 = 27,111.5 um2.
+4. A die 1.6 times as wide as tall with a 2.16 um margin on every side has a core of (1.6 H - 4.32) x (H - 4.32)
+   for a die height H. Setting this to 27,111.5 um2 gives a core height of 129.36 um.
+5. The core height is rounded down to whole row pairs of 0.540 um, 239 pairs or 129.060 um. The width that then
+   gives 27,111.5 um2 is 210.069 um, rounded down to whole sites of 0.054 um: 3,890 sites or 210.060 um.
+6. The core is 210.060 x 129.060 um (27,110.3 um2), and the starting utilization is 16,266.9 / 27,110.3 =
+   60.00%. Both roundings go down, so the utilization is never below 60%.
+7. With the margin the die is 214.380 x 133.380 um, 28,594.0 um2, with an aspect of 1.607.
+
+The locked limit is ``die_area_um2`` at most 28,600 um2. Against release 1.1's 35,227 um2 the outline saves
+6,633 um2 a block, about 79,600 um2 over the twelve blocks of the chip. A netlist that synthesizes smaller keeps
+this outline.
+
+The floorplan stage reports the cell area, the macro area and the starting utilization. The floorplan check
+``scripts/check_floorplan.py`` takes the outline and the least starting utilization (``--outline 214.380 133.380
+210.060 129.060 --min-utilization 60``, which ``make compact-check-floorplan`` passes), and also reports the
+utilization of the DEF that it checks. On release 1.0's build it fails with five faults, among them 48.00%
+against the least 60%.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of release 1.1. Patches enter on the west into the patch input and setup, the store holds
+them, the lanes read the banks and the constant buffer, and vertices leave through the FIFO macros at the east
+edge. What the smaller outline can't keep is release 1.1's channel between the two store rows. The banks are 42
+um tall, so the channel would fall from 59.5 um to about 44.4 um, while its width and its horizontal demand stay.
+It was already the tightest spot of release 1.0's route (101% at (58, 72) um).
+
+Release 3.0 therefore places the eight store banks in one row along the north edge, which leaves no channel at
+all:
+
+- The banks stand side by side from the core's west edge (x 2.16 to 165.76 um), bank pair k as two neighbours,
+  with about 4.3 um between banks and their pins facing east. The row is flush with the top of the core.
+- The two tag macros stand side by side in the band below the store, in its west part at mid height, so that
+  they pinch no channel.
+- The output FIFO macros stand in two columns of two at the east edge, pins facing west, as in release 1.1.
+- The ring pins follow the store's east end on the north edge.
+- No region or guide holds the logic. The placement density target is 0.70, against 0.60 on release 1.1's
+  outline, because the rows are about 60% full once the scan cells are swapped in.
+
+A second floorplan kept release 1.1's two store rows, moved the constant buffer into a region east of the store
+beside the lanes and stood the tag macros side by side in the channel. Both were taken through the clock tree and
+global route on the locked outline, and both reached no overflow after the router's own passes:
+
+.. list-table:: Floorplans at global route, first pass
+   :header-rows: 1
+
+   * - Figure
+     - Two store rows (run 38)
+     - North row of banks (run 39)
+   * - Derated tracks used, all layers
+     - 32.43%
+     - 27.31%
+   * - M4 / M5 / M6
+     - 39.9 / 24.4 / 39.7%
+     - 38.2 / 16.8 / 41.1%
+   * - Congested gcell edges
+     - 1,853
+     - 125
+   * - Tightest area
+     - 110% at (99.2, 62.7) um
+     - 98% at (95.8, 76.4) um
+   * - Setup at SS after repair on global routes
+     - +45.8 ps
+     - +34.7 ps
+
+The north row was chosen because it needs fewer tracks, has a fifteenth of the congested edges and no area above
+98%. The two-row floorplan can still be built with ``make compact-two-rows-TARGET`` in a build folder of its own.
+
+Pins
+~~~~
+
+The pins keep release 1.1's edges, layers and bit order, at the same 0.288 um pitch, and are placed on the new
+edges by the same rules. Only their positions differ.
+
+.. list-table:: Pin positions on the compact outline
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Position along the edge
+   * - Patch input (130 pins)
+     - west, M4
+     - 25.740 to 62.892 um, centred on the band below the store
+   * - Vertex port (233 pins)
+     - east, M4
+     - 32.028 to 98.844 um, centred on the FIFO columns
+   * - Triangle port (26 pins)
+     - east, M4
+     - 114.492 to 121.692 um, above the FIFO columns
+   * - Ring frames in and out (49 pins each)
+     - north, M5
+     - 168.780 to 197.436 um, from 3 um east of the store
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_node_id``
+     - north, M5
+     - east of the store
+   * - ``core_clk``, ``core_rst_n``
+     - south, M5
+     - middle of the edge, the reset 4 um east of the clock
+   * - Scan
+     - south, M5
+     - beside the ends of the scan chains
+
+The pin table of release 3.0 gives the place of every pin.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.1's, with the same layers, pitches and strap widths. The feed points keep the rule: each
+rail's M7 straps lie on a 20 um pitch, VSS 10 um east of VDD, and the top level feeds every strap at every 20 um
+in y from y = 10 um. On the compact outline this gives 11 VDD straps (x = 7.16 to 207.16 um) and 10 VSS straps
+(x = 17.16 to 197.16 um), each fed at seven points, so 77 VDD and 70 VSS feed points. Sign-off reads them from
+``signoff/feed_points_compact.toml``, which ``scripts/feed_points.py`` writes from the final DEF.
+
+The smaller outline puts about 23% more current on each feed pitch, and about 40% more in the east part, where
+the lanes and the constant buffer lie. The estimate is a static drop near 2.6% on VSS and 2.2% on VDD, against
+2.12% and 1.76% in release 1.1. If the drop calls for more metal, you must reinforce M7 (7.0% of its tracks) and
+M5 first, because the M6 straps are already at their widest (26.9%). Each tag macro must lie within about 8 um
+of a VSS strap. The macro power is that of the requirements and is never lowered to meet the drop.
