@@ -1,6 +1,93 @@
 Release notes, patch evaluator
 ==============================
 
+Release 3.0
+-----------
+
+Release 3.0 is release 1.1 on a smaller outline. Its sources are release 1.1's, with no patch of their own, laid
+out anew at 900 MHz on the outline that a 60% starting utilization gives: 214.380 x 133.380 um, 28,594 um2
+against 35,227 um2, so each block saves 6,633 um2. The function, the constraint files, the macros and the ports
+are those of release 1.1, and so are the vertex and triangle streams.
+
+Release 3.0 departs from the requirements only in the starting utilization (60% against 48%) and in the outline,
+pin positions and feed points that follow from it. Every other target holds. Release 1.1 stays the signed-off
+release on the requirements' outline, so a top level built for 1.1 can't take 3.0 in its place without taking
+3.0's abstract.
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port names, directions, layers, edges and bit order are those of release 1.1. The outline, the pin positions
+and the feed points are new:
+
+.. list-table:: Outline, release 1.1 and release 3.0
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 3.0
+   * - Die
+     - 237.222 x 148.500 um
+     - 214.380 x 133.380 um
+   * - Die area
+     - 35,227 um2
+     - 28,594 um2 (limit 28,600 um2)
+   * - Core
+     - 232.902 x 144.180 um
+     - 210.060 x 129.060 um
+   * - Starting utilization
+     - 48.00%
+     - 60.00%
+   * - Feed points, VDD / VSS
+     - 84 / 77
+     - 77 / 70
+
+The eight store banks stand in one row along the north edge, and the ring pins lie on the north edge east of
+them. The specification (Release 3.0: the compact outline) derives the outline and gives the floorplan, the pin
+positions and the feed points.
+
+Building it
+~~~~~~~~~~~
+
+You build the layout and the hand-off views with::
+
+    make compact-gds
+    make compact-handoff
+
+and sign it off with::
+
+    signoff run signoff/patch_evaluator_compact.toml
+
+``make compact-TARGET`` runs any target of the first layout on the compact outline, in ``build/compact``.
+
+What you get
+~~~~~~~~~~~~
+
+``make compact-handoff`` writes release 3.0's own views into ``build/handoff_compact/``: GDS, LEF abstract,
+Liberty models per corner, netlist, SPEF and SDC, with the same checks as the hand-off of release 1.0. The
+integration notes of release 3.0 (``doc/integration_compact.rst``) give its clock arrivals, port timing,
+``scan_en`` delay and power, and its pin table (``doc/pin_table_compact.rst``) gives the place of every pin.
+``make compact-abstract-compare`` compares the abstract with release 1.1's, lists the differences in outline, pin
+positions and feed points, and fails on any difference in port names, directions, layers, edges or bit order.
+``make compact-trial`` builds the top-level trial at 900 MHz from release 3.0's views.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Sign-off figures: see the README's targets table.
+
+The figures that the whole sign-off of ``signoff/patch_evaluator_compact.toml`` gives are kept there and not here:
+
+- the sign-off verdict,
+- the final setup and hold slack at SS and FF in both modes,
+- the static drop per rail.
+
+What is open for 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+- The review cases 25 to 32 whose run is marked open in the design review.
+- Everything listed below as not run for 1.1 holds for 3.0 too.
+
 Release 2.1
 -----------
 
