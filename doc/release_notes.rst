@@ -68,7 +68,7 @@ Liberty models per corner, netlist, SPEF and SDC, with the same checks as the ha
 integration notes of release 3.0 (``doc/integration_compact.rst``) give its clock arrivals, port timing,
 ``scan_en`` delay and power, and its pin table (``doc/pin_table_compact.rst``) gives the place of every pin.
 ``make compact-abstract-compare`` compares the abstract with release 1.1's, lists the differences in outline, pin
-positions and feed points, and fails on any difference in port names, directions, layers, edges or bit order.
+positions and feed points, and shows that the port names, directions, layers, edges and bit order are the same.
 ``make compact-trial`` builds the top-level trial at 900 MHz from release 3.0's views.
 
 What is signed off
