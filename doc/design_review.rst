@@ -7,7 +7,9 @@ R5. The changed plan (every vertex looked up, three constant-buffer ports, exact
 own FMA) was reviewed again in the same way from the requirements and the specification alone, which added
 cases C1 to C6. The plan of release 1.1, which makes shared edges match in both directions (case C3), was
 reviewed in the same way, which added cases 16 to 19. The plan of release 2.0, the 1.0 GHz grade, was reviewed
-against its budgets at 1.000 ns, which added cases 20 to 23, and the grade's first sign-off added case 24. In release 1.1 the tests ``directed_quad`` and
+against its budgets at 1.000 ns, which added cases 20 to 23, and the grade's first sign-off added case 24. The plan
+of release 3.0, release 1.1 on the outline of 60% starting utilization, was reviewed against its budgets on that
+outline, which added cases 25 to 32. A case whose run has not been made yet is marked open. In release 1.1 the tests ``directed_quad`` and
 ``directed_tri`` run together as the run ``directed``, and ``shared_edge`` is a run of its own. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
 shows the fault is gone.
 
@@ -194,3 +196,43 @@ shows the fault is gone.
      - not a fault of the design
      - None in the RTL. The sign-off command's simulator loses the ring clock's rising edge in that time step, so the node never samples the write. With the edge delivered, the write is answered with an error, as the interface specification requires. From release 2.1 the testbench yields once after each short core release before it waits on the ring clock, and every run fails on a missing clock edge.
      - run ``reset_core`` at 1.000 and 1.111 ns in Verilator and in the four-state simulator, the same answer at all 24 steps (run record Ring access unanswered at the 1.0 ns core clock); the grade's testbench, gate-level, coverage and mutant checks in sign-off run 35
+   * - 25
+     - The requirements ask for 48% starting utilization, yet the plan sized release 3.0 at 60%, said that every target stayed as in release 1.1, and made 3.0 the chip's block from then on.
+     - serious
+     - Release 3.0 is a derivative with another outline. It departs from the requirements only in the starting utilization and in the outline, pin positions and feed points that follow, and every other target holds. Release 1.1 stays the signed-off release on the requirements' outline.
+     - The specification (Release 3.0: the compact outline) and the release notes of 3.0 state the departure. Open: the integration notes of 3.0, ``make compact-abstract-compare`` and ``make compact-trial`` (``runs/compact_handoff.rst``), and the release run of ``make signoff`` with ``--release`` that rebuilds release 1.1 byte for byte and signs it off
+   * - 26
+     - The routing baseline (21% of the derated tracks, M6 29%) came from an early build with 0.288 um M6 straps (17.3% of the tracks), not from the released layout, whose 0.544 um straps take 26.9%.
+     - serious
+     - The baseline is the route stage of release 1.0's released layout, on which 1.1 is built: 22.1% of the derated tracks, M4 and M6 30.0% each, 41 gcell edges one track over, the tightest spot at (58, 72) um at 101%.
+     - runs 38 and 39 (``runs/compact_trials.rst``): 3.0's usage by layer for both floorplans. Open: release 1.1's usage by layer from the same report, and the usage of the chosen layout in ``runs/compact_headroom.rst``
+   * - 27
+     - The banks are 42 um tall, so the channel between the store rows falls from 59.5 to about 44.4 um while its width and horizontal demand stay: 1.24 times the demand per track with M6 counted, 1.34 times on M2 and M4 and about 1.7 times beside the stacked tags, in the tightest spot of 1.0's route. The plan's wider column channels add no horizontal track there.
+     - serious
+     - Two floorplans are judged at global route on the locked outline, with no gcell edge over derated capacity: two store rows with the constant buffer east of the store and the tags side by side, and one north row of eight banks with no channel. The north row is chosen. Should three well-founded floorplans fail to route, the die goal stays pending with its best figure and the layout is finished on the smallest outline that routes.
+     - ``make compact-two-rows-TARGET`` and ``make compact-TARGET`` through global route (runs 38 and 39, ``runs/compact_trials.rst``): no overflow after the router's passes for either, and 27.31% of the tracks, 125 congested edges and 98% at the tightest area for the north row against 32.43%, 1,853 and 110%; the north row routed with 0 router violations (run 40). Open: the congestion maps, pictures and worst paths of both floorplans, and closure by class (``runs/compact_closure.rst``)
+   * - 28
+     - With the scan swap (about 1,170 um2) the rows are about 60% full at global placement, which equals release 1.1's 0.60 density target, and 70 to 80% full in the east part once the constant buffer lies there.
+     - minor
+     - The placement density target is set from 3.0's own row fill, at 0.70 (release 1.1: 0.60). Cells would be padded only where the congestion map is hot, and none are, because the north row's tightest area is 98% at the first pass.
+     - runs 38 to 40 at a density target of 0.70 (``runs/compact_trials.rst``). Open: row fill by region (``runs/compact_trials.rst``, ``runs/compact_headroom.rst``)
+   * - 29
+     - The plan reinforced M6 if the drop grew, but the M6 straps are already at their widest (26.9%), and the current density of the east part rises about 1.4 times, not 1.23.
+     - minor
+     - M7 (7.0%) and M5 are reinforced first. Each tag macro must lie within about 8 um of a VSS strap. The macro power stays that of the requirements.
+     - Open: the static drop per rail with its map in the sign-off run of ``signoff/patch_evaluator_compact.toml``, and the tags' distance to the VSS straps (``runs/compact_ir_drop.rst``)
+   * - 30
+     - The die goal was a placeholder, and release 1.1's synthesized area an estimate.
+     - minor
+     - The outline is derived from 1.1's synthesis report: 16,119.4 um2 less 6,717.4 um2 of macros by Liberty area leaves 9,402.0 um2 of cells, and with 6,864.9 um2 of macros by LEF area 60% gives a 214.380 x 133.380 um die (28,594 um2). The goal is ``die_area_um2`` at most 28,600 um2.
+     - ``scripts/check_floorplan.py --outline 214.380 133.380 210.060 129.060 --min-utilization 60`` (``make compact-check-floorplan``): 60.00% on run 38's build, and 5 faults on release 1.0's build, 48.00% among them (``runs/compact_trials.rst``). Open: ``make compact-checks`` on the final layout and ``die_area_um2`` in the sign-off run of ``signoff/patch_evaluator_compact.toml``
+   * - 31
+     - The plan kept release 1.1's constraint files and also measured figures in them on 3.0's layout.
+     - minor
+     - The constraint files stay 1.1's, unchanged. Their port budgets count from the measured mean clock arrival, so no figure in them follows the layout.
+     - Open: timing of both modes with those files in the sign-off run of ``signoff/patch_evaluator_compact.toml``, closure by class (``runs/compact_closure.rst``) and the trace of the cell arcs that the scan-enable case changes (``runs/compact_scan_enable.rst``). The partial sign-off run 41 of run 40's layout passed its slack check before it had a verdict
+   * - 32
+     - The east part is 24% narrower, so its vertical demand rises about 1.3 times, on M5 beside the clock trunks and the FIFO pin edge.
+     - minor
+     - The vertical demand is read on the congestion map together with the horizontal layers.
+     - runs 38 and 39 (``runs/compact_trials.rst``): M5 takes 16.8% of its derated tracks with the north row against 24.4% with two store rows, over the whole block. Open: the east part on the congestion map (``runs/compact_trials.rst``, ``runs/compact_headroom.rst``)
