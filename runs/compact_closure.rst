@@ -132,4 +132,6 @@ Unchecked here
 
 The project's own checks on this layout (scan shift through every chain, four-state reset on the netlist, the
 register-by-register proof, strap share, GDS layers) are ``make compact-checks`` and have their own record with
-the hand-off. The hold figure of +3.7 ps is sign-off's worst of FF and SS; this record does not split it by corner.
+the hand-off. The tree stage's worst hold at FF (+4.2 ps) and sign-off's (+3.7 ps) leave little margin for the
+top, where hold inside a block can read 4 to 6 ps worse in flat timing than alone. The integration notes give the
+port-register figures that the top depends on.
