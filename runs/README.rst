@@ -418,6 +418,26 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,378
      - ``compact_trials.rst``
+   * - 41
+     - compact outline, whole sign-off of run 40's layout, cut short by the session's end after 17 checks had passed; no verdict
+     - d936cf3
+     - (not read)
+     -
+     -
+     -
+     -
+     -
+     - ``compact_trials.rst``
+   * - 42
+     - compact outline, chosen candidate (b) rebuilt from synthesis at aa633a6 (same final DEF as run 40) and signed off whole with ``--record``: SIGNOFF PASS, static drop 2.50% VDD / 2.55% VSS
+     - aa633a6
+     - +48.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 11,241
+     - ``compact_closure.rst``
 
 .. [1] From a trial global route outside the flow.
 
