@@ -26,6 +26,7 @@ include flow/flow.mk
 -include flow/grade.mk
 -include flow/grade_handoff.mk
 -include flow/compact.mk
+-include flow/compact_handoff.mk
 
 # Reference model self-tests
 model:
@@ -65,8 +66,9 @@ SIGNOFF_OPTIONS ?=
 
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database, then the 1.0 GHz grade of
-# release 2.0, one sign-off run at a time.
+# Release 1.0 first, then the ECO of release 1.1 on its routed database, the 1.0 GHz grade of
+# release 2.0 and the compact outline of release 3.0, one sign-off run at a time. The compact
+# steps stay in this one sequence, because two compact runs side by side both rewrite its sources.
 signoff: gds
 	mkdir -p $(BUILD)/signoff
 	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.0 signoff $$?" > $(SIGNOFF_STATUS)
@@ -81,6 +83,10 @@ signoff: gds
 	$(SIGNOFF) run $(GRADE_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "2.0 signoff $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) ghz-checks; echo "2.0 checks $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) ghz-abstract-compare; echo "2.0 abstract-compare $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) compact-gds; echo "3.0 layout $$?" >> $(SIGNOFF_STATUS)
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "3.0 signoff $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) compact-checks; echo "3.0 checks $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) compact-abstract-compare; echo "3.0 abstract-compare $$?" >> $(SIGNOFF_STATUS)
 	cat $(SIGNOFF_STATUS)
 	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
