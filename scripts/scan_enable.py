@@ -62,10 +62,19 @@ that drives the pin in the sign-off set-up, so it includes that buffer's few ps.
 
 {table}
 
-With ``scan_en`` free and the 500 ps port budget of the patch input, every SE pin still meets setup at the next
-edge of its clock with {setup:.0f} ps to spare and hold with {hold:.0f} ps. You can therefore switch ``scan_en``
-like any other core input, between the clock edge and 500 ps after the mean clock arrival, even at the functional
-clock. At the 10 ns shift clock one cycle is ample."""
+"""
+    if setup >= 0 and hold >= 0:
+        text += f"""With ``scan_en`` free and the 500 ps port budget of the patch input, every SE pin still meets setup at
+the next edge of its clock with {setup:.0f} ps to spare and hold with {hold:.0f} ps. You can therefore switch
+``scan_en`` like any other core input, between the clock edge and 500 ps after the mean clock arrival, even at the
+functional clock. At the 10 ns shift clock one cycle is ample."""
+    else:
+        slowest = max(entry["latest"] for entry in loads.values())
+        text += f"""With ``scan_en`` free and the 500 ps port budget of the patch input, the SE pins miss setup at the
+next edge of their clock by up to {max(0.0, -setup):.0f} ps and hold by up to {max(0.0, -hold):.0f} ps, so
+``scan_en`` must not change while the functional clock runs. Switch it with the clocks at the 10 ns shift period,
+where one cycle covers the longest delay of {slowest:.0f} ps, and no earlier than {max(0.0, -hold):.0f} ps after
+the mean clock arrival, so that hold is met."""
     replace_generated(args.doc, "scan enable", paragraphs(text))
     return 0
 
