@@ -151,13 +151,13 @@ from the compact final database and the whole compact sign-off run, and compared
 
 Every port margin stays positive, and the models agree with the block's own timing within 0.4 ps but for the reset
 pins. The ``scan_en`` net is the exception. It reaches its farthest pins through eleven buffers and inverters in
-series, 1,053 ps from the pin, where 1.1 reaches its farthest pin in 318 ps. The likely cause is that the compact
-flow holds ``scan_en`` at 0 in the timing repair of every stage after the clock tree, so only slew and load repair
-see the net. With ``scan_en`` free, the SE pins miss setup by 673 ps at the functional clock and hold by 30 ps.
-Sign-off holds ``scan_en`` constant in both modes and passes, and the shift clock's 10 ns covers the delay. The
-generated text of the notes now states the rule that holds (switch ``scan_en`` at the shift period, at least 30 ps
-after the mean clock arrival), where it used to say that it may be switched at the functional clock whatever the
-slacks.
+series, 1,053 ps from the pin, where 1.1 reaches its farthest pin in 318 ps. Its cause is not traced. The compact
+flow is the first to hold ``scan_en`` at 0 in the timing repair of every stage after the clock tree, so no later
+stage times the net, but the cells of the chain carry the names that timing repair gives its buffers. With
+``scan_en`` free, the SE pins miss setup by 673 ps at the functional clock and hold by 30 ps. Sign-off holds
+``scan_en`` constant in both modes and passes, and the shift clock's 10 ns covers the delay. The generated text of
+the notes now states the rule that holds (switch ``scan_en`` at the shift period, at least 30 ps after the mean
+clock arrival), where it used to say that it may be switched at the functional clock whatever the slacks.
 
 Top-level trial
 ---------------
