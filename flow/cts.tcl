@@ -427,6 +427,15 @@ if {$TIME_AS_SIGNOFF} {
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
+# Repair scan_en's own paths with it free, so that it can still be switched like any core input
+# within its port budget. Held at 0, its buffers are untimed and the repair slows them down.
+if {$TIME_AS_SIGNOFF} {
+    free_scan_enable
+    repair_timing -setup -setup_margin $SETUP_MARGIN
+    repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+    hold_scan_enable
+}
+
 # legalize
 detailed_placement
 check_placement

@@ -135,6 +135,31 @@ set_io_pin_constraint -region bottom:* -pin_names [ports_like scan_*]
 place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V -min_distance $PIN_MIN_DISTANCE -min_distance_in_tracks \
     {*}$bus_spans
 
+# Put the bits of each ordered bus in bit order on the places that the placer gave the bus.
+foreach {bus order} $ORDERED_PIN_BUSES {
+    set places {}
+    foreach name [lsort -dictionary [ports_like $bus*]] {
+        set bterm [$block findBTerm $name]
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+        set on_north_or_south [expr {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]}]
+        lappend places [list [expr {$on_north_or_south ? $x : $y}] $x $y $layer]
+    }
+    set places [lsort -integer -index 0 $places]
+    set names [lsort -dictionary [ports_like $bus*]]
+    if {$order eq "descending"} {
+        set names [lreverse $names]
+    }
+    foreach name $names place $places {
+        lassign $place along x y layer
+        place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -force_to_die_boundary
+    }
+    puts "pins: [llength $names] pins of $bus in $order order"
+}
+
 # Where the settings give a list of places, every listed pin goes to its place, so that a new layout keeps
 # the pins of an earlier one.
 if {[info exists PIN_PLACES_FILE] && $PIN_PLACES_FILE ne ""} {

@@ -45,6 +45,14 @@ if {$TIME_AS_SIGNOFF} {
 }
 repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
 repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+
+# repair scan_en's own paths with it free, as in the clock tree stage
+if {$TIME_AS_SIGNOFF} {
+    free_scan_enable
+    repair_timing -setup -setup_margin $ROUTE_SETUP_MARGIN
+    repair_timing -hold -hold_margin $ROUTE_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+    hold_scan_enable
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $REPORTS_DIR/route_congestion_repaired.rpt

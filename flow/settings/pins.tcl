@@ -11,3 +11,6 @@ set BUS_PIN_PITCH 0.288
 # ring frames from this far east of the store, with a gap between the input and the output
 set RING_PIN_OFFSET 3.0
 set RING_BUS_GAP 1.0
+# buses whose bits keep an order along their edge after automatic placement: name, then the bits'
+# order from west to east or south to north (ascending or descending)
+set ORDERED_PIN_BUSES {}
