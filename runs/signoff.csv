@@ -57,17 +57,17 @@ patch_evaluator_compact,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_compact,bench_fma_lanes,3
 patch_evaluator_compact,bench_triangle_cycles_per_vertex,38.66
 patch_evaluator_compact,bicubic_lane_cycles_per_vertex,182.16
-patch_evaluator_compact,cell_area_um2,11240.6
+patch_evaluator_compact,cell_area_um2,11289.5
 patch_evaluator_compact,core_area_um2,27110.3
 patch_evaluator_compact,die_area_um2,28594
 patch_evaluator_compact,excepted_endpoints,308
 patch_evaluator_compact,exceptions,14
-patch_evaluator_compact,hold_slack_ns,0.00367
+patch_evaluator_compact,hold_slack_ns,0.002961
 patch_evaluator_compact,max_delays_ns,1.111
 patch_evaluator_compact,period_ns,1.111
-patch_evaluator_compact,power_mw,91.6897
-patch_evaluator_compact,setup_slack_ns,0.04832
+patch_evaluator_compact,power_mw,91.715
+patch_evaluator_compact,setup_slack_ns,0.034891
 patch_evaluator_compact,synth_cells,59318
 patch_evaluator_compact,timed_endpoints,67978
 patch_evaluator_compact,triangle_lane_cycles_per_vertex,115.98
-patch_evaluator_compact,wire_length_um,478423
+patch_evaluator_compact,wire_length_um,487000
