@@ -18,6 +18,8 @@ parser.add_argument("--repaired", help="congestion report after repair and rerou
 parser.add_argument("--out", required=True)
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--title", default="")
+parser.add_argument("--by-direction", action="store_true",
+                    help="mark vertical edges of the first report apart from horizontal ones")
 args = parser.parse_args()
 
 
@@ -60,14 +62,26 @@ drawing.box(outline_layer, *design.die)
 marker = 0.012 * (design.die[2] - design.die[0])
 first_layer = drawing.layer(0xd62728)
 repaired_layer = drawing.layer(0x1f3fbf, hollow=True, width=2)
-for entries, layer, size in ((first, first_layer, marker), (repaired, repaired_layer, 1.6 * marker)):
-    for _, _, _, (x1, y1, x2, y2) in entries:
+vertical_layer = drawing.layer(0x2ca02c) if args.by_direction else first_layer
+for entries, size in ((first, marker), (repaired, 1.6 * marker)):
+    for direction, _, _, (x1, y1, x2, y2) in entries:
+        if entries is repaired:
+            layer = repaired_layer
+        else:
+            layer = vertical_layer if direction == "Vertical" else first_layer
         x, y = (x1 + x2) / 2, (y1 + y2) / 2
         drawing.box(layer, x - size / 2, y - size / 2, x + size / 2, y + size / 2)
 
 # add the legend
 over = sum(overflow for _, _, overflow, _ in first)
-entries = [(first_layer, f"global route: {len(first)} edges, {over} tracks over adjusted capacity")]
+if args.by_direction:
+    entries = []
+    for direction, layer in (("Horizontal", first_layer), ("Vertical", vertical_layer)):
+        edges = [overflow for kind, _, overflow, _ in first if kind == direction]
+        print(f"{direction.lower()}: {len(edges)} edges, {sum(edges)} tracks")
+        entries.append((layer, f"global route, {direction.lower()}: {len(edges)} edges, {sum(edges)} tracks over"))
+else:
+    entries = [(first_layer, f"global route: {len(first)} edges, {over} tracks over adjusted capacity")]
 if args.repaired:
     over = sum(overflow for _, _, overflow, _ in repaired)
     entries.append((repaired_layer, f"after repair: {len(repaired)} edges, {over} tracks"))

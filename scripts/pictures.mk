@@ -58,3 +58,58 @@ $(PICTURE_DIR)/ir_vss.png: scripts/ir_map.py $(MAP_COMMON) $(IR_DIR)/VSS.voltage
 doc-pictures: pictures maps
 	cp $(PICTURE_DIR)/$(FLOW_TOP)_small.png doc/layout.png
 	cp $(addprefix $(PICTURE_DIR)/,$(MAPS)) runs/
+
+# Pictures and congestion map of a layout stopped after global route (ROUTE_GLOBAL_ONLY=1), kept in
+# the layout's own folder, for instance make compact-two-rows-groute-maps.
+GROUTE_DEF := $(FLOW_BUILD)/groute.def
+GROUTE_PICTURE_DIR := $(FLOW_BUILD)/groute_pictures
+GROUTE_SOURCE ?= $(MAP_SOURCE)
+
+.PHONY: groute-pictures groute-maps groute-figures row-fill strap-distance
+
+groute-pictures: $(foreach view,$(PICTURE_VIEWS),$(GROUTE_PICTURE_DIR)/$(FLOW_TOP)_$(view).png)
+groute-maps: $(addprefix $(GROUTE_PICTURE_DIR)/,unit_map.png congestion_map.png)
+groute-figures: $(addprefix $(GROUTE_PICTURE_DIR)/,route_demand.txt row_fill_placed.txt row_fill_groute.txt)
+row-fill: $(PICTURE_DIR)/row_fill.txt
+
+$(foreach view,$(PICTURE_VIEWS),$(GROUTE_PICTURE_DIR)/$(FLOW_TOP)_$(view).png) &: $(GROUTE_DEF) scripts/picture.tcl
+	$(call flow_logged,PICTURE_DEF=$(GROUTE_DEF) PICTURE_OUT=$(GROUTE_PICTURE_DIR)/$(FLOW_TOP) \
+	    $(PICTURE_TOOL) scripts/picture.tcl,groute_pictures)
+
+$(GROUTE_PICTURE_DIR)/unit_map.png: scripts/unit_map.py scripts/layout_units.py $(GROUTE_DEF) $(SYNTH_NETLIST)
+	$(KLAYOUT_PYTHON) scripts/unit_map.py --def $(GROUTE_DEF) --netlist $(SYNTH_NETLIST) --out $@ \
+	    --title "global route by unit, $(GROUTE_SOURCE)"
+
+# Horizontal and vertical edges are marked apart, to read the vertical demand beside the horizontal.
+$(GROUTE_PICTURE_DIR)/congestion_map.png: scripts/congestion_map.py scripts/layout_units.py $(GROUTE_DEF) \
+    $(SYNTH_NETLIST) $(FLOW_REPORTS)/route_congestion.rpt
+	$(KLAYOUT_PYTHON) scripts/congestion_map.py --def $(GROUTE_DEF) --netlist $(SYNTH_NETLIST) \
+	    --report $(FLOW_REPORTS)/route_congestion.rpt --repaired $(FLOW_REPORTS)/route_congestion_repaired.rpt \
+	    --by-direction --out $@ --title "gcell edges over capacity, $(GROUTE_SOURCE)"
+
+# wire of the global routes by layer, over the core and its east column
+$(GROUTE_PICTURE_DIR)/route_demand.txt: scripts/route_demand.tcl $(FLOW_BUILD)/groute.odb
+	@mkdir -p $(@D)
+	$(call flow_logged,DEMAND_DB=$(FLOW_BUILD)/groute.odb DEMAND_OUT=$@ $(call run_pnr,scripts/route_demand.tcl),route_demand)
+
+# Row fill by region after placement and on the global routes. ROW_FILL_REGIONS adds named boxes,
+# each as --region NAME X1 Y1 X2 Y2 in um.
+ROW_FILL_REGIONS ?=
+row_fill = $(KLAYOUT_PYTHON) scripts/row_fill.py --def $(1) $(ROW_FILL_REGIONS) --out $@ --label "$(1) ($(2))"
+
+$(GROUTE_PICTURE_DIR)/row_fill_placed.txt: scripts/row_fill.py scripts/layout_units.py $(PLACED_DEF)
+	@mkdir -p $(@D)
+	$(call row_fill,$(PLACED_DEF),$(GROUTE_SOURCE))
+
+$(GROUTE_PICTURE_DIR)/row_fill_groute.txt: scripts/row_fill.py scripts/layout_units.py $(GROUTE_DEF)
+	@mkdir -p $(@D)
+	$(call row_fill,$(GROUTE_DEF),$(GROUTE_SOURCE))
+
+$(PICTURE_DIR)/row_fill.txt: scripts/row_fill.py scripts/layout_units.py $(FINAL_DEF)
+	@mkdir -p $(@D)
+	$(call row_fill,$(FINAL_DEF),$(MAP_SOURCE))
+
+# each macro's distance to the nearest M7 strap of each rail, the tag macros checked against VSS
+strap-distance: $(FLOW_REPORTS)/strap_distance.txt
+$(FLOW_REPORTS)/strap_distance.txt: scripts/strap_distance.py scripts/layout_units.py $(FINAL_DEF)
+	$(KLAYOUT_PYTHON) scripts/strap_distance.py --def $(FINAL_DEF) --out $@
