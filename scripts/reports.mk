@@ -120,3 +120,16 @@ $(BREAKDOWN_OUT)/final.rst: $(FINAL_VIEWS) scripts/path_breakdown.tcl scripts/pa
 	    BREAKDOWN_OUT=$(BREAKDOWN_OUT)/final BREAKDOWN_COUNT=$(BREAKDOWN_COUNT) \
 	    $(call run_pnr,scripts/path_breakdown.tcl),breakdown_final)
 	$(PYTHON) scripts/path_breakdown.py $(BREAKDOWN_OUT)/final --title "Final layout, extracted wires" --out $@
+
+# Arcs and timing that the scan-enable case changes on the final layout, each corner in a session of
+# its own. TIMER_HOOK names a file of timer settings that every session reads after the constraints.
+SCAN_ARCS_OUT ?= $(FLOW_REPORTS)/scan_enable_arcs
+TIMER_HOOK ?=
+export TIMER_HOOK
+.PHONY: scan-enable-arcs
+scan-enable-arcs: $(SCAN_ARCS_OUT)/summary.txt
+$(SCAN_ARCS_OUT)/summary.txt: scripts/scan_enable_arcs.tcl scripts/scan_enable_arcs.py $(REPORT_INPUTS) $(TIMER_HOOK)
+	$(call flow_logged,REPORT_CORNER=SS REPORT_OUT=$(SCAN_ARCS_OUT) $(call run_report_pnr,scripts/scan_enable_arcs.tcl),scan_enable_arcs_SS)
+	$(call flow_logged,REPORT_CORNER=FF REPORT_OUT=$(SCAN_ARCS_OUT) $(call run_report_pnr,scripts/scan_enable_arcs.tcl),scan_enable_arcs_FF)
+	$(PYTHON) scripts/scan_enable_arcs.py --report $(SCAN_ARCS_OUT) --out $@ \
+	    --label "$(REPORT_DB), $(LAYOUT_COMMIT)$(if $(TIMER_HOOK), with $(TIMER_HOOK))"
