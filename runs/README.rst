@@ -418,7 +418,36 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,378
      - ``compact_trials.rst``
-
+   * - 42
+     - compact outline, candidate (a) again to global route from ``flow/settings/compact_two_rows``: the figures of run 38, with its congestion map, pictures, row fill and wire by layer
+     - aa633a6
+     - +45.8
+     - 0
+     - +6.1
+     - 0 (1,532 edges over derated capacity at the first pass)
+     - (not routed)
+     - 11,469
+     - ``compact_trials.rst``
+   * - 43
+     - compact outline, candidate (b) again to global route in a folder of its own: the figures of run 39, and the same global-route DEF as the routed layout's
+     - aa633a6
+     - +34.7
+     - 0
+     - +6.0
+     - 0 (120 edges over derated capacity at the first pass)
+     - (not routed)
+     - 11,372
+     - ``compact_trials.rst``
+   * - 44
+     - releases 1.0 and 1.1 rebuilt with ``make eco``: final DEFs 1bd2bf81 and fccd490f as released, 1.0's route stage as 1.1's usage by layer
+     - aa633a6
+     - +28.8 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0 (41 edges over derated capacity)
+     - 0 (router)
+     - 11,380.4
+     - ``compact_trials.rst``
 .. [1] From a trial global route outside the flow.
 
 Continuous integration

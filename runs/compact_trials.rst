@@ -29,9 +29,9 @@ Figure                                        (a) two rows, run 38  (b) north ro
 Global-route usage, all layers (first pass)   32.43%                27.31%
 M2 / M3 / M4                                  32.3 / 34.7 / 39.9%   28.7 / 28.2 / 38.2%
 M5 / M6 / M7                                  24.4 / 39.7 / 25.6%   16.8 / 41.1 / 15.5%
-Congested gcell edges, first pass             1,853                 125
+Edges over derated capacity, first pass       1,532 (1,853 tracks)  120 (125 tracks)
 Tightest area, first pass                     110% at (99.2, 62.7)  98% at (95.8, 76.4)
-Overflow after the router's own passes        0                     0
+Edges over the real capacity                  0                     0
 Wire length, first pass                       727,412 um            632,588 um
 Setup at SS after repair on global routes     +45.8 ps              +34.7 ps
 Hold at FF / SS after repair                  +6.1 / +22.9 ps       +6.0 / +18.9 ps
@@ -42,15 +42,263 @@ The usage figures are the global router's first-pass table, before the repairs o
 tightest area lies at the store's east edge beside the constant buffer's region, where the channel's wires and the
 region's meet; candidate (b)'s tightest area lies in the band below the store row.
 
+Maps, usage by layer and paths (runs 42 and 43)
+-----------------------------------------------
+
+Both candidates were built again to global route at commit aa633a6, where their settings stand in
+``flow/settings/compact_two_rows`` (a) and ``flow/settings/compact`` (b). Run 42 is
+``ROUTE_GLOBAL_ONLY=1 make compact-two-rows-route`` (``build/compact_two_rows``), and run 43 is
+``ROUTE_GLOBAL_ONLY=1 make compact-route COMPACT_BUILD=build/compact_groute``, in a folder of its own so that the
+routed layout in ``build/compact`` is kept. Both gave every figure of runs 38 and 39 again. Run 43's global-route
+DEF is byte for byte the one that the routed layout's route stage wrote (sha256 ``910ce9d3``), so candidate (b)
+was routed in detail from exactly this global route.
+
+The maps, pictures and figures below were made at commit 654b458 from these two builds:
+
+.. list-table:: Figures of the candidates
+   :header-rows: 1
+
+   * - File or figure
+     - Made by
+   * - ``runs/compact_a_congestion.png``, ``runs/compact_a_units.png``
+     - ``make compact-two-rows-groute-maps``
+   * - ``runs/compact_b_congestion.png``, ``runs/compact_b_units.png``
+     - ``make compact-groute-maps COMPACT_BUILD=build/compact_groute``
+   * - ``runs/compact_a_layout.png``, ``runs/compact_b_layout.png`` (the small view)
+     - ``make compact-two-rows-groute-pictures``, ``make compact-groute-pictures COMPACT_BUILD=build/compact_groute``
+   * - Row fill and global-route wire by layer
+     - ``make compact-two-rows-groute-figures``, ``make compact-groute-figures COMPACT_BUILD=build/compact_groute``
+       and ``make groute-figures`` for release 1.0, each with
+       ``ROW_FILL_REGIONS="--region 'constant buffer region' 101 45 143 88"`` for the candidates
+
+Congestion maps
+~~~~~~~~~~~~~~~
+
+.. image:: compact_a_congestion.png
+
+.. image:: compact_b_congestion.png
+
+The maps read the route stage's two congestion reports. Note that the route stage names the same report file for
+its first global route and for the incremental route after the repair of slew and capacitance, so the first file
+holds the second pass: 1,488 edges over by 1,762 tracks for (a) and 93 edges by 94 tracks for (b), in the log's
+count. The report lists a gcell boundary once for all its layers, so the maps show 970 and 78 markers, and 866 and
+54 after the repair of timing (1,611 and 69 tracks).
+
+Candidate (a) is congested along one line. Of its 970 markers, 541 lie between x = 95 and 102 um, from y = 15 to
+113 um, where the channel's horizontal wires leave the store past its east column (stores 6 and 7) and meet the
+constant buffer's region. A further 421 lie in and around the region (x 102 to 145 um), along its west, north and
+east edges. Only 8 lie east of x = 145 um. Candidate (b) has its 78 markers spread in small groups. 42 lie in the
+setup logic below stores 3 to 4 (x 60 to 95 um, y 49 to 84 um), 22 between lanes 0 and 1 (x 130 to 140 um,
+y 23 to 59 um), and 4 at the west pin edge of FIFO 1 (x = 171 um, y = 38 um). None is vertical, and every one is a
+single gcell over by one to three tracks.
+
+.. image:: compact_a_units.png
+
+.. image:: compact_b_units.png
+
+.. image:: compact_a_layout.png
+
+.. image:: compact_b_layout.png
+
+Usage by layer against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's layout is release 1.0's route with the changed nets routed again, so its usage by layer is the
+first-pass table of the 1.0 route stage, the same table of the same router as the candidates' (review case 26).
+It comes from ``build/flow/logs/route.log`` of run 44, in which ``make eco`` at commit aa633a6 rebuilt the
+layouts of 1.0 and 1.1 (final DEFs ``1bd2bf81`` and ``fccd490f``, as released). The ECO stage of 1.1 routes
+globally too, but only 4,015 nets around the kept detailed wires. It prints no table by layer and counts 1,015
+edges over by 1,146 tracks, against capacity that the kept wires already take, so its figures are not comparable.
+
+.. list-table:: First-pass global route, share of the derated tracks
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.1 (1.0 route stage)
+     - (a) two rows
+     - (b) north row
+   * - M2
+     - 22.6%
+     - 32.3%
+     - 28.7%
+   * - M3
+     - 22.8%
+     - 34.7%
+     - 28.2%
+   * - M4
+     - 30.0%
+     - 39.9%
+     - 38.2%
+   * - M5
+     - 14.4%
+     - 24.4%
+     - 16.8%
+   * - M6
+     - 30.0%
+     - 39.7%
+     - 41.1%
+   * - M7
+     - 15.2%
+     - 25.6%
+     - 15.5%
+   * - All layers
+     - 22.1%
+     - 32.4%
+     - 27.3%
+   * - Edges over derated capacity (tracks)
+     - 41 (41)
+     - 1,532 (1,853)
+     - 120 (125)
+   * - Tightest area
+     - 101% at (58.1, 71.8)
+     - 110% at (99.2, 62.7)
+     - 98% at (95.8, 76.4)
+   * - Wire length
+     - 646,352 um
+     - 727,412 um
+     - 632,588 um
+
+Candidate (b) uses 1.24 times the tracks of 1.1 over all layers, more than the 1.11 times that the smaller area
+alone would give. Its wire is 2% shorter than 1.1's, so the rise comes from the area. M6 (1.37 times) and M4 (1.27
+times) take most of it. The horizontal layers carry the setup band's buses in (b), and M6 is also the layer with
+the most strap share (26.2%).
+
+Row fill by region
+~~~~~~~~~~~~~~~~~~
+
+Row fill is the area of the placed cells (taps and inserted buffers included, filler excluded) over the row area,
+whose rows the floorplan cuts at the macros and their halos. The core is split into three columns and two bands.
+Placement used a density target of 0.70 in both candidates.
+
+.. list-table:: Row fill after placement (scan-stitched DEF), %
+   :header-rows: 1
+
+   * - Region
+     - Release 1.0
+     - (a) two rows
+     - (b) north row
+   * - Core
+     - 44.9
+     - 62.1
+     - 62.5
+   * - West column, south / north band
+     - 42.1 / 40.0
+     - 60.0 / 61.1
+     - 58.5 / 66.5
+   * - Middle column, south / north band
+     - 44.9 / 53.2
+     - 60.5 / 61.6
+     - 65.8 / 62.9
+   * - East column, south / north band
+     - 44.2 / 42.0
+     - 64.5 / 63.5
+     - 61.8 / 61.7
+   * - Box of (a)'s constant buffer region (x 101 to 143, y 45 to 88 um)
+     -
+     - 55.3
+     - 61.7
+   * - Fullest 10 um bin
+     - 64.1 at (192, 132)
+     - 76.2 at (132, 42)
+     - 72.5 at (182, 62)
+
+On the global routes, after the repair, the core fill is 64.7% in both candidates. In (b) the fullest bin then
+reads 82.4% at (182, 72) um, in the channel between FIFO 0 and FIFO 2, where the output path's cells stand.
+The fill is about 62% everywhere, as review case 28 expected with the scan swap, and the east part is not the 70 to
+80% that the case feared, because the constant buffer did not go east in (b) and its region in (a) took only 55%.
+
+Vertical demand in the east part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review case 32 expected about 1.3 times 1.1's vertical demand in the east part, the part being 24% narrower. The
+global-route wire on each layer is read from the route guides of each net (``scripts/route_demand.tcl``), counting
+a gcell once a net and leaving out the single-gcell guides of pin access. The east part is the east third of the
+core (x from 142.2 um, and from 157.4 um in 1.0). The shares are of the derated tracks with the macros counted as
+free, so they read lower than the router's own table.
+
+.. list-table:: Global-route wire as share of derated tracks, core / east third (%)
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0 (1.1)
+     - (a) two rows
+     - (b) north row
+     - (b) east over 1.0 east
+   * - M3 (vertical)
+     - 25.0 / 26.2
+     - 34.9 / 40.7
+     - 29.7 / 29.2
+     - 1.11
+   * - M5 (vertical)
+     - 12.7 / 11.5
+     - 21.6 / 22.2
+     - 15.8 / 14.6
+     - 1.27
+   * - M7 (vertical)
+     - 12.7 / 10.7
+     - 21.6 / 19.9
+     - 13.6 / 11.8
+     - 1.10
+   * - M4 (horizontal)
+     - 27.4 / 27.9
+     - 35.0 / 35.8
+     - 33.2 / 30.4
+     - 1.09
+   * - M6 (horizontal)
+     - 21.0 / 19.2
+     - 29.3 / 23.8
+     - 29.6 / 24.1
+     - 1.26
+
+In (b) the vertical demand of the east third rose 1.10 to 1.27 times, the most on M5 beside the clock trunks, and
+it stays below the core's own average on every vertical layer. No vertical edge of (b) is over capacity anywhere.
+In (a), 70 vertical edges are over, all around the constant buffer's region (x 98 to 143 um), and M3 is at 40.7%
+in its east third.
+
+Worst paths on global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From each build's ``reports/groute_paths.rpt`` and ``groute_hold_paths.rpt``, after the repair:
+
+.. list-table:: Worst paths after repair on global routes
+   :header-rows: 1
+
+   * - Check
+     - (a) two rows
+     - (b) north row
+   * - Setup at SS, functional
+     - +45.8 ps, ``g_lane[2].u_lane.x_q[23]`` to ``g_lane[2].u_lane.u_fma.s1_align[0]``
+     - +34.7 ps, ``u_setup.compare[12]`` to ``u_setup.corner_after[3]``
+   * - Launch and capture clock of that path
+     - 282.5 and 207.3 ps
+     - 258.7 and 208.5 ps
+   * - Next setup paths
+     - +49.6 ps, ``u_walker.point_k_q[0]`` to ``reciprocal_u[4]``
+     - +34.7 to +35.2 ps, the same start to ``corner_after`` and ``inner_after``
+   * - Setup at SS, shift
+     - +384.9 ps, ``u_ring_node.addr[3]`` to ``u_core_regs.rdata[8]``
+     - +440.9 ps, ``u_ring_node.addr[6]`` to ``u_core_regs.rdata[24]``
+   * - Hold at FF
+     - +6.1 ps, ``u_output.g_entry[13].stored[26]`` to ``u_output.head_data[222]``
+     - +6.0 ps, ``ring_in_frame[3]`` to ``u_ring_node.scratch[3]``
+
+In (b) the worst path runs inside the setup unit, 23 cells with two buffers of the repair, and its launch clock
+comes 50.2 ps after the capture clock. In (a) it lies in lane 2's FMA, whose launch clock comes 75.2 ps late. The
+data part is 968 ps in (b) against 941 ps in (a).
+
 Choice and what is unchecked
 ----------------------------
 
-Candidate (b) is taken forward to detailed routing, because it uses 5 points fewer of the derated tracks, has a
-fifteenth of the congested edges at the first pass and no area above 98%, at 11 ps less setup slack on global
-routes. This rests on these two runs alone. Not yet done: the congestion maps and pictures of both candidates,
-row fill by region, the vertical demand of the east part read on the map (review case 32), release 1.1's usage by
-layer from the same report, a third floorplan, and the paths of each. The chosen settings have not yet been moved
-to ``flow/settings/compact``.
+Candidate (b) is taken forward to detailed routing. It uses 5 points fewer of the derated tracks, has a
+thirteenth of the edges over capacity at the first pass, no area above 98%, no vertical edge over capacity and no
+line of congestion, at 11 ps less setup slack on global routes. Its row fill is even, and the east part has
+demand to spare on every vertical layer.
+
+Neither candidate meets the plan's rule of no edge over derated capacity. Candidate (b) ends the route stage with
+69 edges one track over (54 places), against 41 edges in 1.1's route, all with free real tracks, and the detailed
+router routed it with no violation (run 40). No third floorplan was tried. The guide count is an estimate: a guide
+covers the gcells that a wire may use, so it counts more wire than the router's own table (591,395 um against
+470,668 um of global route after repair in (b)), and the capacity of the east third ignores its FIFO macros.
 
 Utilization figure
 ------------------
@@ -84,7 +332,7 @@ These are the flow's own figures, not sign-off's. A whole sign-off run of this l
 its result landed.
 
 Run 41: whole sign-off of run 40's layout, partial
-----------------------------------------------
+--------------------------------------------------
 
 ``signoff run signoff/patch_evaluator_compact.toml -j 8`` at commit 9016f37, started at the end of the session. When this
 record was written (1,400 s in) it had not ended and had no verdict; these checks had passed (excerpt of its output):
