@@ -448,6 +448,17 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 (router)
      - 11,380.4
      - ``compact_trials.rst``
+   * - 45
+     - scan-enable case traced on the compact outline's final database, both corners: no functional arc disabled, worst slack unchanged
+     - 654b458
+     - +28.3
+     - 0
+     - +5.5
+     - (layout of run 40)
+     -  
+     -  
+     - ``compact_scan_enable.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
