@@ -107,8 +107,9 @@ Release 1.1's layout is release 1.0's route with the changed nets routed again, 
 first-pass table of the 1.0 route stage, the same table of the same router as the candidates' (review case 26).
 It comes from ``build/flow/logs/route.log`` of run 44, in which ``make eco`` at commit aa633a6 rebuilt the
 layouts of 1.0 and 1.1 (final DEFs ``1bd2bf81`` and ``fccd490f``, as released). The ECO stage of 1.1 routes
-globally too, but only 4,015 nets around the kept detailed wires. It prints no table by layer and counts 1,015
-edges over by 1,146 tracks, against capacity that the kept wires already take, so its figures are not comparable.
+the whole design globally again, with 4,015 nets left without wires, but it prints no table by layer. It reports
+1,015 edges over the derated capacity by 1,146 tracks, all with free tracks, so its report is not the same report
+as the candidates'.
 
 .. list-table:: First-pass global route, share of the derated tracks
    :header-rows: 1
@@ -250,7 +251,9 @@ free, so they read lower than the router's own table.
      - 29.6 / 24.1
      - 1.26
 
-In (b) the vertical demand of the east third rose 1.10 to 1.27 times, the most on M5 beside the clock trunks, and
+Release 1.1's own global route, read from the guides in the ECO stage's routed database (the same script run by
+hand with ``DEMAND_DB=build/eco/route.odb``), gives the same east-third shares as 1.0's on every layer and 1.2 to
+2.0 points more over the core. In (b) the vertical demand of the east third rose 1.10 to 1.27 times, the most on M5 beside the clock trunks, and
 it stays below the core's own average on every vertical layer. No vertical edge of (b) is over capacity anywhere.
 In (a), 70 vertical edges are over, all around the constant buffer's region (x 98 to 143 um), and M3 is at 40.7%
 in its east third.
