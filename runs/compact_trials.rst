@@ -84,13 +84,13 @@ holds the second pass: 1,488 edges over by 1,762 tracks for (a) and 93 edges by 
 count. The report lists a gcell boundary once for all its layers, so the maps show 970 and 78 markers, and 866 and
 54 after the repair of timing (1,611 and 69 tracks).
 
-Candidate (a) is congested along one line. Of its 970 markers, 541 lie between x = 95 and 102 um, from y = 15 to
+Candidate (a) is congested mostly along one line. Of its 970 markers, 541 lie between x = 95 and 102 um, from y = 15 to
 113 um, where the channel's horizontal wires leave the store past its east column (stores 6 and 7) and meet the
 constant buffer's region. A further 421 lie in and around the region (x 102 to 145 um), along its west, north and
-east edges. Only 8 lie east of x = 145 um. Candidate (b) has its 78 markers spread in small groups. 42 lie in the
-setup logic below stores 3 to 4 (x 60 to 95 um, y 49 to 84 um), 22 between lanes 0 and 1 (x 130 to 140 um,
-y 23 to 59 um), and 4 at the west pin edge of FIFO 1 (x = 171 um, y = 38 um). None is vertical, and every one is a
-single gcell over by one to three tracks.
+east edges. Only 8 lie east of x = 145 um. Candidate (b) has its 78 markers in small groups. 52 lie in the
+setup logic below stores 3 and 4 (x 60 to 100 um, y 49 to 84 um), 22 between lanes 0 and 1 (x 130 to 140 um,
+y 23 to 59 um), and 4 at the west pin edge of FIFO 1 (x = 171 um, y = 38 um). None is vertical, and each is over
+by one to three tracks.
 
 .. image:: compact_a_units.png
 
@@ -103,8 +103,8 @@ single gcell over by one to three tracks.
 Usage by layer against release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's layout is release 1.0's route with the changed nets routed again, so its usage by layer is the
-first-pass table of the 1.0 route stage, the same table of the same router as the candidates' (review case 26).
+Release 1.1's layout is built on release 1.0's, so its usage by layer is taken from the first-pass table of the
+1.0 route stage, the same table of the same router as the candidates' (review case 26).
 It comes from ``build/flow/logs/route.log`` of run 44, in which ``make eco`` at commit aa633a6 rebuilt the
 layouts of 1.0 and 1.1 (final DEFs ``1bd2bf81`` and ``fccd490f``, as released). The ECO stage of 1.1 routes
 the whole design globally again, with 4,015 nets left without wires, but it prints no table by layer. It reports
@@ -159,10 +159,10 @@ as the candidates'.
      - 727,412 um
      - 632,588 um
 
-Candidate (b) uses 1.24 times the tracks of 1.1 over all layers, more than the 1.11 times that the smaller area
-alone would give. Its wire is 2% shorter than 1.1's, so the rise comes from the area. M6 (1.37 times) and M4 (1.27
-times) take most of it. The horizontal layers carry the setup band's buses in (b), and M6 is also the layer with
-the most strap share (26.2%).
+Candidate (b) uses 1.24 times the tracks of 1.1 over all layers, more than the 1.11 times that the plan expected.
+The plan let the wire shrink with the side, about 10%, but the wire is only 2% shorter than 1.1's while the
+derated tracks fell by 22% with the area. M6 (1.37 times) and M4 (1.27 times) take most of the rise, and M6 also
+holds the largest strap share (26.2%).
 
 Row fill by region
 ~~~~~~~~~~~~~~~~~~
@@ -205,7 +205,7 @@ Placement used a density target of 0.70 in both candidates.
 
 On the global routes, after the repair, the core fill is 64.7% in both candidates. In (b) the fullest bin then
 reads 82.4% at (182, 72) um, in the channel between FIFO 0 and FIFO 2, where the output path's cells stand.
-The fill is about 62% everywhere, as review case 28 expected with the scan swap, and the east part is not the 70 to
+The fill lies between 58% and 67% in every region, as review case 28 expected with the scan swap, and the east part is not the 70 to
 80% that the case feared, because the constant buffer did not go east in (b) and its region in (a) took only 55%.
 
 Vertical demand in the east part
@@ -253,8 +253,8 @@ free, so they read lower than the router's own table.
 
 Release 1.1's own global route, read from the guides in the ECO stage's routed database (the same script run by
 hand with ``DEMAND_DB=build/eco/route.odb``), gives the same east-third shares as 1.0's on every layer and 1.2 to
-2.0 points more over the core. In (b) the vertical demand of the east third rose 1.10 to 1.27 times, the most on M5 beside the clock trunks, and
-it stays below the core's own average on every vertical layer. No vertical edge of (b) is over capacity anywhere.
+2.0 points more over the core. In (b) the vertical demand of the east third rose 1.10 to 1.27 times, the most on
+M5 beside the clock trunks, and it stays below the core's own average on every vertical layer. No vertical edge of (b) is over capacity anywhere.
 In (a), 70 vertical edges are over, all around the constant buffer's region (x 98 to 143 um), and M3 is at 40.7%
 in its east third.
 
@@ -295,13 +295,16 @@ Choice and what is unchecked
 Candidate (b) is taken forward to detailed routing. It uses 5 points fewer of the derated tracks, has a
 thirteenth of the edges over capacity at the first pass, no area above 98%, no vertical edge over capacity and no
 line of congestion, at 11 ps less setup slack on global routes. Its row fill is even, and the east part has
-demand to spare on every vertical layer.
+vertical tracks to spare on every layer.
 
 Neither candidate meets the plan's rule of no edge over derated capacity. Candidate (b) ends the route stage with
-69 edges one track over (54 places), against 41 edges in 1.1's route, all with free real tracks, and the detailed
-router routed it with no violation (run 40). No third floorplan was tried. The guide count is an estimate: a guide
-covers the gcells that a wire may use, so it counts more wire than the router's own table (591,395 um against
-470,668 um of global route after repair in (b)), and the capacity of the east third ignores its FIFO macros.
+69 edges one track over (54 places), against 40 in 1.0's route after its repair, all with free real tracks, and
+the detailed router routed it with no violation (run 40). No third floorplan was tried. The guide count is an
+estimate. A guide covers the gcells that a wire may use, so it counts more wire than the router's own table
+(591,395 um against 470,668 um of global route after repair in (b)), and the capacity of the east third ignores
+its FIFO macros. The candidates' targets keep the compact configuration's picture folder, so
+``make compact-two-rows-maps`` would write into ``build/compact/pictures``. The global-route targets write into
+each build's own ``groute_pictures`` folder instead.
 
 Utilization figure
 ------------------
