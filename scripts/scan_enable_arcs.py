@@ -138,7 +138,9 @@ for corner in args.corners:
     ends = []
     for name, values in pins_held.items():
         other = pins_free[name]
-        if name.endswith("/D") and changed(values[4], other[4]) and values[4] is not None and other[4] is not None:
+        if not name.endswith("/D") or not family(master_of(name)).startswith(("SDF", "DFF", "DHL", "DLL")):
+            continue
+        if changed(values[4], other[4]) and values[4] is not None and other[4] is not None:
             ends.append((values[4], other[4], name))
     if ends:
         worst = min(ends)
