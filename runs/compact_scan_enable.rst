@@ -6,7 +6,7 @@ path in the setup unit's FMA by 59 ps, and the timing agreement record left open
 changes. This record traces the case on release 3.0's final database, the layout of candidate (b) built at
 commit aa633a6 (``build/compact``, final DEF sha256 ``15104093``, the same flow figures as run 40). It is run 45.
 
-``make compact-scan-enable-arcs LAYOUT_COMMIT=aa633a6`` at commit 654b458 runs one timing session per corner,
+``make compact-scan-enable-arcs LAYOUT_COMMIT=aa633a6`` at commit 4948f51 runs one timing session per corner,
 SS for setup and FF for hold, on the flow's final parasitics, read before the constraints as sign-off reads them.
 Each session times the functional mode three times: with the enable held as the constraints have it, with the
 case removed, and with the case removed and the enable's own paths declared false. It writes the timer's list of
@@ -96,15 +96,16 @@ delay, and end at the SE pins of the clock gates (``g_lane[0].u_lane.u_param_gat
 flops. With those paths false, the worst slack is the held figure at both corners.
 
 Below the worst slack the case does move timing. Outside the enable's tree, 1,123 pins at SS and 760 at FF change
-their arrival or slew by more than 0.05 ps, and 60 and 36 data pins of registers change their slack, all of them
-in the setup unit's FMA (``u_evaluator.u_setup.u_fma``) and the gates in front of it:
+their arrival or slew by more than 0.05 ps, and the slack moves at the D pins of 52 and 30 registers, all of them
+in the setup unit's FMA (``u_evaluator.u_setup.u_fma``):
 
 .. code-block:: text
 
    SS  u_evaluator.u_setup.u_fma.s2_product[22]/D   arrival -106.96 ps with the enable free
-       register D pins whose slack moves: 60, the least slack among them 59.4 ps held and 67.6 ps free
+       register D pins whose slack moves: 52, the least slack among them 59.4 ps held and 67.6 ps free
+       (u_evaluator.u_setup.u_fma.s3_magnitude[73])
    FF  u_evaluator.u_setup.u_fma.s2_product[21]/D   arrival +41.19 ps with the enable free
-       register D pins whose slack moves: 36, the least slack among them 11.8 ps held and 29.0 ps free
+       register D pins whose slack moves: 30, the least slack among them 11.8 ps held and 29.0 ps free
        (u_evaluator.u_setup.u_fma.s2_product[11])
 
 These changes start at 43 gates, 16 of them full adders (``FAx1``), the others AND-OR, OR-AND, majority, XOR and
