@@ -128,6 +128,21 @@ for corner in args.corners:
             largest.append((abs(delta), name, delta))
         if changed(values[4], other[4]):
             slack_moved[(cell, name.rsplit("/", 1)[-1])] += 1
+    # Gates where the change starts: an output moves while every input keeps its arrival and slew.
+    outputs = {"Y", "SN", "CON", "QN", "Q", "GCLK"}
+    by_instance = defaultdict(lambda: [False, False])
+    for name, values in pins_held.items():
+        if "/" not in name:
+            continue
+        instance, pin = name.rsplit("/", 1)
+        if name.endswith("/SE") or instance in tree:
+            continue
+        if any(changed(values[index], pins_free[name][index]) for index in range(4)):
+            by_instance[instance][0 if pin in outputs else 1] = True
+    origins = Counter(family(master_of(instance + "/")) for instance, (output, inputs) in by_instance.items()
+                      if output and not inputs)
+    say(f"  gates whose output moves with every input unchanged: {sum(origins.values())}"
+        + (" (" + ", ".join(f"{cell} {count}" for cell, count in origins.most_common()) + ")" if origins else ""))
     say(f"  pins of the enable's tree and SE pins whose timing moves: {tree_moved}")
     say(f"  other pins timed only with the enable free: {sum(timed_free_only.values())} "
         + "(" + ", ".join(f"{cell} {count}" for cell, count in timed_free_only.most_common(6)) + ")")
