@@ -450,7 +450,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - ``compact_trials.rst``
    * - 45
      - scan-enable case traced on the compact outline's final database, both corners: no functional arc disabled, worst slack unchanged
-     - 4948f51
+     - 1a43aee
      - +28.3
      - 0
      - +5.5

@@ -6,7 +6,7 @@ path in the setup unit's FMA by 59 ps, and the timing agreement record left open
 changes. This record traces the case on release 3.0's final database, the layout of candidate (b) built at
 commit aa633a6 (``build/compact``, final DEF sha256 ``15104093``, the same flow figures as run 40). It is run 45.
 
-``make compact-scan-enable-arcs LAYOUT_COMMIT=aa633a6`` at commit 4948f51 runs one timing session per corner,
+``make compact-scan-enable-arcs LAYOUT_COMMIT=aa633a6`` at commit 1a43aee runs one timing session per corner,
 SS for setup and FF for hold, on the flow's final parasitics, read before the constraints as sign-off reads them.
 Each session times the functional mode three times: with the enable held as the constraints have it, with the
 case removed, and with the case removed and the enable's own paths declared false. It writes the timer's list of
@@ -108,10 +108,11 @@ in the setup unit's FMA (``u_evaluator.u_setup.u_fma``):
        register D pins whose slack moves: 30, the least slack among them 11.8 ps held and 29.0 ps free
        (u_evaluator.u_setup.u_fma.s2_product[11])
 
-These changes start at 43 gates, 16 of them full adders (``FAx1``), the others AND-OR, OR-AND, majority, XOR and
-simple gates of the same adder tree. At each of them the arrival and slew of every input, rise and fall, are the
-same in both sessions, and the output differs. The delay of those gates includes a term for inputs that carry one
-signal and switch together, which the timer applies with the enable held and leaves off with it free. With the
+These changes start at 42 gates at SS and 40 at FF, 16 and 15 of them full adders (``FAx1``), the others AND-OR,
+OR-AND, majority, XOR and simple gates of the same adder tree. At each of them the arrival and slew of every input,
+rise and fall, are the same in both sessions, and the output differs. The delay of those gates includes a term for
+inputs that carry one signal and switch together (multi-input switching), which the timer applies with the enable
+held and leaves off with it free. With the
 timer set to time the inputs of a gate one by one (``TIMER_HOOK=tools/timer_inputs_apart.tcl``), every pin outside
 the enable's tree has the same arrival and slew in both sessions, and no slack moves. The held session is the
 pessimistic one, with later arrivals at SS and earlier ones at FF, and it is the mode that the constraints
@@ -132,7 +133,7 @@ inferred and not measured there.
      - SE and SI checks of 16,280 flops and 238 clock gates, 77 pulse-width checks, 877 tree cells
    * - Arcs of functional gates that it changes
      - assumed, OR and AND-OR cells
-     - none disabled; 43 adder gates take the joint switching term only with the enable held
+     - none disabled; 42 gates of the FMA's adder tree take the joint switching term only with the enable held
    * - Effect on the worst slack of 3.0
      - unknown
      - none at SS or FF; up to 107 ps at SS and 41 ps at FF on paths with 31 ps and 6 ps to spare
