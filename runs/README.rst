@@ -418,7 +418,27 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0
      - 11,378
      - ``compact_trials.rst``
+   * - 41
+     - compact outline, whole sign-off of run 40's layout, cut short by the session's end after 17 checks had passed; no verdict
+     - d936cf3
+     - (not read)
+     -
+     -
+     -
+     -
+     -
+     - ``compact_trials.rst``
    * - 42
+     - compact outline, chosen candidate (b) rebuilt from synthesis at aa633a6 (same final DEF as run 40) and signed off whole with ``--record``: SIGNOFF PASS, static drop 2.50% VDD / 2.55% VSS
+     - aa633a6
+     - +48.3
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 11,241
+     - ``compact_closure.rst``
+   * - 43
      - compact outline, candidate (a) again to global route from ``flow/settings/compact_two_rows``: the figures of run 38, with its congestion map, pictures, row fill and wire by layer
      - aa633a6
      - +45.8
@@ -428,7 +448,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - (not routed)
      - 11,469
      - ``compact_trials.rst``
-   * - 43
+   * - 44
      - compact outline, candidate (b) again to global route in a folder of its own: the figures of run 39, and the same global-route DEF as the routed layout's
      - aa633a6
      - +34.7
@@ -438,7 +458,7 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - (not routed)
      - 11,372
      - ``compact_trials.rst``
-   * - 44
+   * - 45
      - releases 1.0 and 1.1 rebuilt with ``make eco``: final DEFs 1bd2bf81 and fccd490f as released, 1.0's route stage as 1.1's usage by layer
      - aa633a6
      - +28.8 (flow)
@@ -448,13 +468,13 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 0 (router)
      - 11,380.4
      - ``compact_trials.rst``
-   * - 45
+   * - 46
      - scan-enable case traced on the compact outline's final database, both corners: no functional arc disabled, worst slack unchanged
      - 1a43aee
      - +28.3
      - 0
      - +5.5
-     - (layout of run 40)
+     - (layout of run 42)
      -  
      -  
      - ``compact_scan_enable.rst``

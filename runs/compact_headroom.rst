@@ -5,7 +5,7 @@ Release 3.0 lays release 1.1 out on a core of 210.060 x 129.060 um, 60% full at 
 65% starting utilization would shrink the core to about 25,030 um2 (16,266.9 um2 of cells and macros over 0.65),
 7.7% less area and about 4% shorter sides. This record gives what 3.0 leaves on each budget, as that step's
 starting point. The layout is candidate (b), built at commit aa633a6 (``build/compact``, the flow figures of run
-40), and its whole sign-off run with ``signoff/patch_evaluator_compact.toml`` ended in SIGNOFF PASS.
+40), and its whole sign-off run with ``signoff/patch_evaluator_compact.toml`` (run 42) ended in SIGNOFF PASS.
 
 .. list-table:: Headroom of release 3.0
    :header-rows: 1
@@ -62,7 +62,7 @@ starting point. The layout is candidate (b), built at commit aa633a6 (``build/co
 Routing
 -------
 
-The global route of 3.0 (``build/compact/logs/route.log``, the same global route as run 43) uses 27.3% of the
+The global route of 3.0 (``build/compact/logs/route.log``, the same global route as run 44) uses 27.3% of the
 derated tracks, 1.24 times 1.1's, with M6 and M4 the most loaded layers:
 
 .. code-block:: text
@@ -167,6 +167,6 @@ Not checked
 -----------
 
 The usage rise for 65% is scaled from this layout, not measured on a smaller core. Release 1.1's figures are its
-recorded ones (run 19 for the drop and the slack, the 1.0 route stage of run 44 for the usage), and its flow slack
-is the final stage of run 19. Clock figures are run 40's, and the clock report was not run on this build. Power (91.69 mW on the workload)
-and the DRC markers were not compared.
+recorded ones (run 19 for the drop and the slack, the 1.0 route stage of run 45 for the usage), and its flow slack
+is the final stage of run 19. Clock figures are run 40's, and the clock report was not run on this build. Power
+(91.69 mW on the workload) and the DRC markers were not compared.

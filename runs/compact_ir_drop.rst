@@ -4,7 +4,7 @@ Static IR drop of the compact outline
 Release 3.0 keeps release 1.1's grid on the smaller die: M6 straps of 0.544 um, M7 straps of each rail on a 20 um
 pitch with VSS 10 um from VDD, and feed points every 20 um in y (77 VDD and 70 VSS against 1.1's 84 and 77). The
 figures below come from the whole sign-off run of ``signoff/patch_evaluator_compact.toml`` on candidate (b)'s
-layout built at commit aa633a6, which ended in SIGNOFF PASS. Its ``ir`` check solves each rail at the slow corner's
+layout built at commit aa633a6 (run 42), which ended in SIGNOFF PASS. Its ``ir`` check solves each rail at the slow corner's
 0.63 V with the workload's power (91.69 mW). The limit is 3%, 18.9 mV.
 
 .. code-block:: text
@@ -69,7 +69,7 @@ final DEF and fails when a tag macro is farther than 8 um from VSS:
    u_cache.u_tag_way1.u_ram       56.32   44.48  VDD   47.16  9.16  VSS   57.16  0.84
    strap_distance: PASS 2 of 2 macros matching u_cache.u_tag_way* within 8 um of a VSS strap
 
-With ``--max-distance 4`` the same DEF fails (exit 1, way 0 at 7.50 um). On release 1.1's final DEF (run 44) both
+With ``--max-distance 4`` the same DEF fails (exit 1, way 0 at 7.50 um). On release 1.1's final DEF (run 45) both
 tag macros stand at 2.50 um from VDD and 7.50 um from VSS.
 
 Release 1.1 and release 3.0

@@ -4,7 +4,7 @@ Scan-enable case on the compact layout
 The functional constraints hold ``scan_en`` at 0. On the 1.0 GHz grade's run 26 database, freeing it moved a
 path in the setup unit's FMA by 59 ps, and the timing agreement record left open which cell arcs the case
 changes. This record traces the case on release 3.0's final database, the layout of candidate (b) built at
-commit aa633a6 (``build/compact``, final DEF sha256 ``15104093``, the same flow figures as run 40). It is run 45.
+commit aa633a6 (``build/compact``, final DEF sha256 ``15104093``, the layout of runs 40 and 42). It is run 46.
 
 ``make compact-scan-enable-arcs LAYOUT_COMMIT=aa633a6`` at commit 1a43aee runs one timing session per corner,
 SS for setup and FF for hold, on the flow's final parasitics, read before the constraints as sign-off reads them.
@@ -151,7 +151,8 @@ the same path and slack as its shift mode), which the flow's functional sessions
 checks are disabled by their condition there. The flow's shift mode, which holds the enable at 1, times the SI
 checks (worst hold +5.4 ps at FF).
 
-The final stage's ``final_summary.txt`` is written after the stage frees the enable to count slew, capacitance
-and fanout. Its slacks (setup -677.9 ps at SS, hold -14.0 ps at FF and -25.5 ps at SS) are the enable's own paths,
-not the functional timing, which ``final_timing.txt`` gives (+28.3 ps and +5.4 ps). It was left as it is, because
-changing the final stage would run it again for every release.
+The final stage of this build wrote ``final_summary.txt`` after freeing the enable, so its slacks (setup -677.9 ps
+at SS, hold -14.0 ps at FF and -25.5 ps at SS) are the enable's own paths and not the functional timing of
+``final_timing.txt`` (+28.3 ps and +5.4 ps). Commit 41ea60a has since moved the summary before the enable is
+freed. Commit f03bd0c repairs the enable's own paths in the route stage, so the free session's figures here
+belong to this layout, and the trace was not repeated on that later layout.

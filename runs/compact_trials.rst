@@ -42,14 +42,14 @@ The usage figures are the global router's first-pass table, before the repairs o
 tightest area lies at the store's east edge beside the constant buffer's region, where the channel's wires and the
 region's meet; candidate (b)'s tightest area lies in the band below the store row.
 
-Maps, usage by layer and paths (runs 42 and 43)
+Maps, usage by layer and paths (runs 43 and 44)
 -----------------------------------------------
 
 Both candidates were built again to global route at commit aa633a6, where their settings stand in
-``flow/settings/compact_two_rows`` (a) and ``flow/settings/compact`` (b). Run 42 is
-``ROUTE_GLOBAL_ONLY=1 make compact-two-rows-route`` (``build/compact_two_rows``), and run 43 is
+``flow/settings/compact_two_rows`` (a) and ``flow/settings/compact`` (b). Run 43 is
+``ROUTE_GLOBAL_ONLY=1 make compact-two-rows-route`` (``build/compact_two_rows``), and run 44 is
 ``ROUTE_GLOBAL_ONLY=1 make compact-route COMPACT_BUILD=build/compact_groute``, in a folder of its own so that the
-routed layout in ``build/compact`` is kept. Both gave every figure of runs 38 and 39 again. Run 43's global-route
+routed layout in ``build/compact`` is kept. Both gave every figure of runs 38 and 39 again. Run 44's global-route
 DEF is byte for byte the one that the routed layout's route stage wrote (sha256 ``910ce9d3``), so candidate (b)
 was routed in detail from exactly this global route.
 
@@ -105,7 +105,7 @@ Usage by layer against release 1.1
 
 Release 1.1's layout is built on release 1.0's, so its usage by layer is taken from the first-pass table of the
 1.0 route stage, the same table of the same router as the candidates' (review case 26).
-It comes from ``build/flow/logs/route.log`` of run 44, in which ``make eco`` at commit aa633a6 rebuilt the
+It comes from ``build/flow/logs/route.log`` of run 45, in which ``make eco`` at commit aa633a6 rebuilt the
 layouts of 1.0 and 1.1 (final DEFs ``1bd2bf81`` and ``fccd490f``, as released). The ECO stage of 1.1 routes
 the whole design globally again, with 4,015 nets left without wires, but it prints no table by layer. It reports
 1,015 edges over the derated capacity by 1,146 tracks, all with free tracks, so its report is not the same report
