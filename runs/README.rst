@@ -469,8 +469,8 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,380.4
      - ``compact_trials.rst``
    * - 46
-     - scan-enable case traced on the compact outline's final database, both corners: no functional arc disabled, worst slack unchanged
-     - 1a43aee
+     - scan-enable case traced on the compact outline's final databases of aa633a6 and f03bd0c, both corners: no functional arc disabled; the FMA's adder gates take the joint switching term only with the enable held, which costs f03bd0c's worst setup path 5.7 ps
+     - cb33d46
      - +28.3
      - 0
      - +5.5

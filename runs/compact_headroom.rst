@@ -166,6 +166,11 @@ and does not shorten with the die, so setup leaves about 28 ps at SS on the flow
 Not checked
 -----------
 
+This record reads the layout of runs 40 and 42. Commit f03bd0c has since changed the layout, and its final stage
+reads setup +14.4 ps at SS and hold +6.1 ps at FF, with the worst setup path in the setup unit's FMA
+(``s2_product[2]`` to ``s3_magnitude[68]``), 5.7 ps of which is the joint switching term that the scan-enable
+record traces. That layout's routing, fill and drop were not read.
+
 The usage rise for 65% is scaled from this layout, not measured on a smaller core. Release 1.1's figures are its
 recorded ones (run 19 for the drop and the slack, the 1.0 route stage of run 45 for the usage), and its flow slack
 is the final stage of run 19. Clock figures are run 40's, and the clock report was not run on this build. Power

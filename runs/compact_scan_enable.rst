@@ -136,7 +136,44 @@ inferred and not measured there.
      - none disabled; 42 gates of the FMA's adder tree take the joint switching term only with the enable held
    * - Effect on the worst slack of 3.0
      - unknown
-     - none at SS or FF; up to 107 ps at SS and 41 ps at FF on paths with 31 ps and 6 ps to spare
+     - none on run 42's layout (up to 107 ps at SS on paths with 31 ps to spare); 5.7 ps at SS on the layout of
+       commit f03bd0c, +14.4 ps held against +20.1 ps free
+
+On the later layout
+-------------------
+
+Commit f03bd0c changes the compact layout (``ring_node_id`` in bit order, and the enable's own paths repaired in
+the route stage). ``make compact-final COMPACT_BUILD=build/compact_latest`` at commit cb33d46, which holds it, gave
+final DEF sha256 ``40c6482d`` with setup +14.4 ps at SS in the final stage. The same trace on it
+(``make compact-scan-enable-arcs COMPACT_BUILD=build/compact_latest LAYOUT_COMMIT=f03bd0c``, with and without the
+hook) finds the same kinds of disabled edges, with 485 buffers and 191 inverters in the enable's tree, and 39
+gates at SS and 43 at FF where the change starts, again in the setup unit's FMA. Here the moved paths are the
+worst ones:
+
+.. list-table:: Worst slack on the layout of commit f03bd0c (ps)
+   :header-rows: 1
+
+   * - Session
+     - Setup at SS
+     - Hold at FF
+   * - ``scan_en`` held at 0
+     - +14.4
+     - +4.9
+   * - ``scan_en`` free
+     - +20.1
+     - +4.9
+   * - held or free, gate inputs timed one by one
+     - +20.8
+     - +5.1
+
+.. code-block:: text
+
+   held   u_evaluator.u_setup.u_fma.s2_product[2] to s3_magnitude[68]   14.4 ps
+   free   u_evaluator.u_setup.u_fma.s2_product[2] to s3_magnitude[68]   20.1 ps
+          u_walker.operand_v[2] to product_v_high[13]                  20.2 ps
+
+On this layout the joint switching term costs the block's worst setup path 5.7 ps, and only with the enable held
+as the constraints have it. The enable's own paths no longer fail with it free.
 
 Seen to fail, and unchecked
 ---------------------------
