@@ -479,6 +479,27 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      -  
      - ``compact_scan_enable.rst``
 
+   * - 47
+     - compact outline rebuilt from the pin stage with ``ring_node_id`` in 1.1's order and ``scan_en``'s own paths repaired with it free at the tree and route stages; final DEF 40c6482d, signed off whole with ``--record``: SIGNOFF PASS, static drop 2.51% VDD / 2.56% VSS
+     - f03bd0c
+     - +34.9
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 11,290
+     - ``compact_closure.rst``
+   * - 48
+     - releases 1.0, 1.1 and 2.1 rebuilt with the stage scripts of f03bd0c (``make eco``, ``make ghz-gds``): final DEFs 1bd2bf81, fccd490f and 6232a4e9 as released
+     - f03bd0c
+     - (not read)
+     -
+     -
+     -
+     -
+     -
+     - ``compact_closure.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
