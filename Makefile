@@ -11,7 +11,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 
 .PHONY: all test ci model unit lint bench mutants early check-floorplan signoff handoff clean
 
-all: handoff eco-handoff ghz-handoff
+all: handoff eco-handoff ghz-handoff compact-handoff
 
 # Tool commands, the flow stages and the project's own checks
 include tools/tools.mk

@@ -52,7 +52,8 @@ $(COMPACT_DESIGN): $(COMPACT_BUILD)/src.sum
 COMPACT_CANDIDATES := two-rows
 $(foreach candidate,$(COMPACT_CANDIDATES),$(eval compact-$(candidate)-%: $$(COMPACT_DESIGN) ; \
     $$(MAKE) --no-print-directory $$* $$(COMPACT_VARIABLES) FLOW_BUILD=$(COMPACT_BUILD)_$(subst -,_,$(candidate)) \
-    FLOW_SETTINGS=$(COMPACT_SETTINGS)_$(subst -,_,$(candidate))))
+    FLOW_SETTINGS=$(COMPACT_SETTINGS)_$(subst -,_,$(candidate)) \
+    PICTURE_DIR=$(COMPACT_BUILD)_$(subst -,_,$(candidate))/pictures))
 
 # every other target of the first layout, on the compact outline
 compact-%: $(COMPACT_DESIGN)
