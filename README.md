@@ -5,13 +5,15 @@ deduplicated vertices and triangles for domain shading. It walks each patch's te
 partitioning, looks every vertex up in a 128-entry reuse cache, and evaluates each new vertex by de Casteljau on
 three FP32 fused multiply-add lanes. It is one flat ASAP7 block of about 59,000 synthesized cells and 14 SRAM
 macros on a metal stack cut to seven layers, and the chip holds twelve of them. Releases 1.0 and 1.1 run at
-900 MHz at the slow corner, and releases 2.0 and 2.1 are the chip's 1.0 GHz grade of the same function.
+900 MHz at the slow corner, releases 2.0 and 2.1 are the chip's 1.0 GHz grade of the same function, and release
+3.0 is release 1.1 laid out anew on a compact outline (`doc/layout_3_0.png`, `runs/compact_closure.rst`).
 
-![Routed layout of the 1.0 GHz grade](doc/layout_2_1.png)
+![Routed layout of release 3.0](doc/layout_3_0.png)
 
-*Final layout of release 2.1, built by the flow at commit 09d5e04 (`make ghz-pictures`). Store banks S0 to S7
-stand north and south in the west, tag macros T0 and T1 in the west middle, the lanes east of the store columns
-and output FIFO macros F0 to F3 at the east edge, as in releases 1.0 and 1.1 (`doc/layout_1_1.png`).
+*Final layout of release 3.0 on the compact outline, built by the flow at commit f03bd0c (`make compact-pictures`,
+run 47). Store banks S0 to S7 stand in one row along the north edge, tag macros T0 and T1 in the west middle, the
+output FIFO macros F0 to F3 at the east edge and the ring pins on the north edge east of the store. Releases 1.0,
+1.1 and 2.1 keep the two store rows of the requirements' outline (`doc/layout_1_1.png`, `doc/layout_2_1.png`);
 `runs/eco_cells.png` shows 1.1's ECO cells, and `runs/layout_maps.rst` the unit, congestion and IR-drop maps of
 release 1.0.*
 
@@ -23,7 +25,7 @@ release 1.0.*
 | 1.1 | 1a25086 (layout 487f145) | shared edges match in both directions, ECO on 1.0's layout | SIGNOFF PASS (runs 19 to 23, and again in run 37) |
 | 2.0 | c5c904c (layout c0d71c4) | 1.1's function at 1.0 GHz on a new layout | not signed off: four tool rows (run 31); replaced by 2.1 |
 | 2.1 | 519234c (layout 09d5e04) | 2.0 with the testbench fix, the new tests, timing as sign-off times it and the grade's own shift constraints | SIGNOFF PASS (runs 36 and 37) |
-| 3.0 | not released | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | in progress: floorplan candidates compared at global route (runs 38 and 39, `runs/compact_trials.rst`); not routed, not signed off |
+| 3.0 | not yet released (layout 59be00c) | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | SIGNOFF PASS on the working tree (run 47); the release run from a fresh clone is open |
 
 Release 1.0's RTL is frozen at commit 79fb269. Release 1.1 is `eco/shared_edge.patch` applied to a copy of those
 sources (`make eco-TARGET`). The 1.0 GHz grade adds `grade/1ghz.patch`, which changes only the core clock's
@@ -36,29 +38,29 @@ folder and HOME (run 37, 77 minutes, `runs/release_2_1.rst`), rebuilt the three 
 records and documents. `tb/pending` is empty, so nothing is open at
 sign-off.
 
-| Target | Limit | 1.0 (run 13) | 1.1 (run 19) | 2.0 (run 30) | 2.1 (run 36) |
-|---|---|---|---|---|---|
-| Setup at SS, functional / shift | slack >= 0, `core_clk` 1.111 ns (grade: 1.000 ns) | +44.0 ps / +384.8 ps | +44.2 ps / +384.4 ps | +24.9 ps / +409.8 ps | +24.9 ps / +298.8 ps [2] |
-| Hold at FF / SS, both modes | slack >= 0 | +4.1 ps / +24.8 ps | +4.2 ps / +24.8 ps | +6.1 ps / +27.4 ps | +6.9 ps / +27.4 ps |
-| Insertion delay / skew at SS, registers and macro clock pins (`scripts/clock_report.tcl`) | <= 350 ps / 80 ps | 282.3 ps / 70.7 ps | 287.5 ps / 76.1 ps | 282.4 ps / 40.2 ps | 282.4 ps / 40.2 ps |
-| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | 1.76% / 2.12% | 1.91% / 2.33% | 1.91% / 2.33% |
-| Strap share, M6 / M7 (`scripts/strap_share.tcl`) | <= 30% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% |
-| No shape above M7, final and hand-off GDS | none | none | none | none | none |
-| DRC and LVS | no error beyond a stock block's | pass [1] | pass [1] | pass [1] | pass [1] |
-| SLVT share (`scripts/slvt_share.py`) | <= 25% | 1.74% | 2.21% | 3.97% | 3.98% |
-| Outline | frozen, 35,227 to 35,228 um2 | 237.222 x 148.500 um | the same | the same, with 1.1's pins and feed points | the same |
-| Lane-cycles per vertex, bicubic / triangle | <= 224 / 128 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 |
-| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed | 59,318 / 66,916 | 59,053 / 65,837 | 59,053 / 65,850 |
-| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | 99.67% / 99.59% | not measured | 99.67% / 99.59% |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | not measured | 93.3% / 100% |
-| Power on the workload | (reported) | 91.3 mW at SS | 91.5 mW at SS | 98.1 mW at SS | 98.1 mW at SS |
+| Target | Limit | 1.0 (run 13) | 1.1 (run 19) | 2.0 (run 30) | 2.1 (run 36) | 3.0 (run 47) |
+|---|---|---|---|---|---|---|
+| Setup at SS, functional / shift | slack >= 0, `core_clk` 1.111 ns (grade: 1.000 ns) | +44.0 ps / +384.8 ps | +44.2 ps / +384.4 ps | +24.9 ps / +409.8 ps | +24.9 ps / +298.8 ps [2] | +34.9 ps / +446.9 ps |
+| Hold at FF / SS, both modes | slack >= 0 | +4.1 ps / +24.8 ps | +4.2 ps / +24.8 ps | +6.1 ps / +27.4 ps | +6.9 ps / +27.4 ps | +3.0 ps / +26.0 ps |
+| Insertion delay / skew at SS, registers and macro clock pins (`scripts/clock_report.tcl`) | <= 350 ps / 80 ps | 282.3 ps / 70.7 ps | 287.5 ps / 76.1 ps | 282.4 ps / 40.2 ps | 282.4 ps / 40.2 ps | 277.4 ps / 46.3 ps |
+| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | 1.76% / 2.12% | 1.91% / 2.33% | 1.91% / 2.33% | 2.51% / 2.56% |
+| Strap share, M6 / M7 (`scripts/strap_share.tcl`) | <= 30% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.2% / 7.0% |
+| No shape above M7, final and hand-off GDS | none | none | none | none | none | none |
+| DRC and LVS | no error beyond a stock block's | pass [1] | pass [1] | pass [1] | pass [1] | pass [1] |
+| SLVT share (`scripts/slvt_share.py`) | <= 25% | 1.74% | 2.21% | 3.97% | 3.98% | 2.78% |
+| Outline | frozen, 35,227 to 35,228 um2 (3.0: at most 28,600 um2, starting utilization at least 60%) | 237.222 x 148.500 um | the same | the same, with 1.1's pins and feed points | the same | 214.380 x 133.380 um, 28,594 um2, 60.00% starting utilization; 6,633 um2 less a block, 79,596 um2 on the chip |
+| Lane-cycles per vertex, bicubic / triangle | <= 224 / 128 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 |
+| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed | 59,318 / 66,916 | 59,053 / 65,837 | 59,053 / 65,850 | 59,318 / 65,555 |
+| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | 99.67% / 99.59% | not measured | 99.67% / 99.59% | 99.67% / 99.59% |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | not measured | 93.3% / 100% | 93.3% / 100% |
+| Power on the workload | (reported) | 91.3 mW at SS | 91.5 mW at SS | 98.1 mW at SS | 98.1 mW at SS | 91.7 mW at SS |
 
 The figures come from the whole sign-off run named in the header and the project's own checks on the same layout.
 Release 1.0's and 1.1's coverage and mutants were measured again on the testbench of 2.1 (run 34) with the same
 figures.
 
 [1] DRC ran on 72 of the die's 360 windows, with 47,411 (1.0), 52,303 (1.1) and 48,637 (2.0 and 2.1) markers in 13
-rules that stock blocks break too, not judged. LVS traced the GDS's metal and vias to the cells' pins with no
+rules that stock blocks break too, not judged; on 3.0's die, 62 of 308 windows with 41,904 such markers. LVS traced the GDS's metal and vias to the cells' pins with no
 device extracted and the SRAM macros as black boxes.
 
 [2] The grade's shift constraints bound the reset pins and the paths between the clocks at 1,000 ps from 2.1 on,
@@ -66,19 +68,17 @@ where 2.0 used 1.1's 1,111 ps.
 
 ## Open items
 
-- Release 3.0, the compact outline (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.limits.toml`),
-  is started and open. Done: its make include and settings by stage, the floorplan stage on the locked outline
-  (9,402.0 um2 of cells, 6,864.9 um2 of macros, 60.00%), two floorplan candidates through global route with no
-  overflow (runs 38 and 39), and the clock tree and route stages' option to time as sign-off does
-  (`TIME_AS_SIGNOFF`, off for 1.0, 1.1 and 2.1). Not done: the maps, pictures and third floorplan of the choice,
-  detailed routing and closure, the sign-off configuration `signoff/patch_evaluator_compact.toml` and its feed
-  points, the static drop, the trace of the scan-enable case, function checks on 3.0's netlist, the hand-off, the
-  abstract comparison with 1.1, CI steps, the specification's and integration notes' 3.0 sections, and the release.
-  Release 1.0 was rebuilt from its macro stage on with the changed stage scripts (`make final` at commit
-  884ff8b's scripts): final DEF 1bd2bf81, as released. Releases 1.1 and 2.1 have not been rebuilt since, so their
-  byte for byte rebuild is unchecked. Candidate (b) is routed (run 40, flow figures: setup +28.3 ps at SS, hold
-  +5.4 ps at FF, insertion 270.3 ps, skew 60.3 ps, 0 router violations); its whole sign-off (run 41) had no verdict when
-  the session ended; the checks that had passed by then are in `runs/compact_trials.rst`.
+- Release 3.0 (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.toml`) gave SIGNOFF PASS
+  on the working tree of f03bd0c (run 47), and `make compact-checks` (14 checks), `make compact-abstract-compare`,
+  `make compact-reports` and `make compact-trial` passed on the same layout. Its release run from a fresh clone is
+  open. Weaknesses found: hold at FF is +3.0 ps; the static drop peaks at the tag macros (2.51% VDD, 2.56% VSS); the
+  chosen floorplan ends global routing with 69 gcell edges one track over their derated capacity, where the plan
+  asks for none, and no third floorplan was tried (`runs/compact_trials.rst`); the records of the static drop,
+  headroom and candidates read the layout of run 42 (aa633a6), before the pin order and `scan_en` repair of run 47;
+  the tree stage's repair of `scan_en` with it free was taken back by the repair itself, and only the route stage's
+  held; `make compact-maps` stops in `scripts/unit_extent.py`, which expects two store rows.
+- Releases 1.0, 1.1 and 2.1 were rebuilt with the stage scripts of f03bd0c (run 48): final DEFs 1bd2bf81, fccd490f
+  and 6232a4e9, as released.
 - In the grade, `vtx_out_ready` still reaches the output skid's clock gate enable, and that path is the grade's
   worst setup path (+24.9 ps at SS). Review case 21's two-entry buffer is the lever, tried in run 26 and not
   adopted (`runs/ghz_closure.rst`).
@@ -94,9 +94,11 @@ where 2.0 used 1.1's 1,111 ps.
   specification's exceptions. A non-finite point can make its patch's edge NaN, and a quad edge against a
   triangle edge can differ by many units in the last place away from its corners (`runs/nonfinite_cases.rst`);
   no bound is specified for the latter.
-- The route stage still repairs with the port budgets measured before extraction and the scan enable free, in
-  every release; the grade's ECO stage then times as sign-off does, and releases 1.0 and 1.1 keep their ECO
-  timing so that they rebuild as released (`runs/timing_agreement.rst`).
+- The route stage still repairs with the port budgets measured before extraction and the scan enable free in
+  releases 1.0 to 2.1; the grade's ECO stage then times as sign-off does, and releases 1.0 and 1.1 keep their ECO
+  timing so that they rebuild as released (`runs/timing_agreement.rst`). Release 3.0 times every stage from the
+  clock tree on as sign-off does (`TIME_AS_SIGNOFF`); the arcs that the scan-enable case changes are traced in
+  `runs/compact_scan_enable.rst`.
 - The ECO of 1.1 routed all 29,931 nets again on their global routes, because the route of only the changed nets
   failed in one congested spot. The cells of 1.0 stayed in place, but their wires moved.
 - SRAM timing and power rest on the kit's typical-only macro views, so every path through a macro is an estimate.
@@ -120,27 +122,31 @@ link to a cache folder works too. The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs three sequences side by side, one for each release, and passes when all 23 steps pass. Release 1.0's
+It runs four sequences side by side, one for each release, and passes when all 31 steps pass. Release 1.0's
 runs the model self-tests, unit benches and sign-off function checks, the flow through placement with its
 floorplan check, the equivalence of the placed netlist and of its FMA units, and the early sign-off checks.
 Release 1.1's writes its patched sources and runs their model self-tests, unit benches and function checks. The
 1.0 GHz grade's writes its patched sources, shows that the sources step refuses a patch that touches the
 testbench, and runs the layout, equivalence and early checks of 1.0 and the function checks of 1.1 on its own
-build folder and configuration. Every function check (lock, design, testbench, coverage and mutants) passes in
-all three. All 23 steps passed in fresh clones of 2456fe6 and f5885d5 with an empty HOME in 10 minutes.
+build folder and configuration. Release 3.0's writes its sources, shows that they are release 1.1's byte for byte,
+and runs the flow through placement with the compact outline's floorplan check, the equivalence of the placed
+netlist and of its FMA units, the early sign-off checks and the function checks on its own build folder and
+configuration. All 31 steps passed in a fresh clone of 7cdf2ad with an empty HOME in 11 minutes.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
-`signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
+`signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`, 3.0:
+`signoff/patch_evaluator_compact.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
 off. `make signoff` runs it from a clean checkout with the project's own checks (four-state reset, scan shift,
 SLVT share, outline, insertion delay and skew, strap share, no shape above M7, and for 1.1 and the grade every
 register of the final netlist against the RTL). `make place`, `make gds`,
 `make handoff`, `make trial` and `make reports` build 1.0's placement, final views, hand-off folder, top-level
-trial and integration tables, and `make` alone builds the hand-off folders of all three releases. The `eco-` targets do the same for 1.1 and the `ghz-` targets for 2.0. A stage is
+trial and integration tables, and `make` alone builds the hand-off folders of all four releases. The `eco-` targets do the same for 1.1, the
+`ghz-` targets for 2.0 and the `compact-` targets for 3.0. A stage is
 redone only when the content of its inputs changes.
 
 ## Documents
 
-`doc/` holds the specification, the interface, the integration notes and pin tables of release 1.1 and the grade, the
+`doc/` holds the specification, the interface, the integration notes and pin tables of releases 1.1, 2.1 and 3.0, the
 design review and the release notes, which give each release's figures, views and what was not run.
 `runs/README.rst` is the run table, `flow/README.rst` describes the layout flow and the ECO, and
 `tools/README.rst` gives the tools' versions and which tool runs each step.
