@@ -127,11 +127,78 @@ port skew at SS 11.6 ps against the 55.6 ps bar. The command's notes are those o
 timing, power and drop rest on typical-only views and are estimates, one set of RC rules serves both corners,
 and the DRC deck takes the macros as black boxes.
 
+Run 47: bit order of ring_node_id and the scan enable's tree
+------------------------------------------------------------
+
+The hand-off of run 42's layout found two faults that sign-off does not judge (``runs/compact_handoff.rst``).
+``make compact-abstract-compare`` failed because the four ``ring_node_id`` pins stood in the order [0] [3] [2] [1]
+from the west, against [3] [2] [1] [0] in release 1.1. The automatic pin placement sets them, not the bus
+placement. The integration tables showed ``scan_en`` reaching its farthest SE pin through 11 cells in 1,053 ps,
+against 318 ps in release 1.1, so that with ``scan_en`` free the SE pins missed setup by 673 ps and hold by 30 ps.
+Both modes hold ``scan_en`` constant, so the sign-off-style repairs leave its buffers untimed and size them down;
+release 1.1 was repaired with ``scan_en`` free and kept a fast tree.
+
+Commit f03bd0c fixed both for the compact outline only. The pin stage puts each bus of ``ORDERED_PIN_BUSES``
+(empty by default, ``{ring_node_id descending}`` in ``flow/settings/compact/pins.tcl``) in bit order on the places
+that the placer gave it. Under ``TIME_AS_SIGNOFF`` the tree and route stages run one more setup and hold repair
+with ``scan_en`` free after the held ones. In the tree stage the repair took its own setup pass back because it
+cost hold slack, and added 7 hold buffers. In the route stage it took ``scan_en``'s paths from -1,072.2 ps to
++21.9 ps on global routes, with 683 buffers removed, 499 inserted and 4,598 cells resized. The layout was rebuilt
+from the pin stage (``make compact-gds``, final DEF 40c6482d) and signed off whole again with ``--record``.
+
+.. list-table:: Run 42 against run 47
+   :header-rows: 1
+
+   * - Figure
+     - Run 42 (aa633a6)
+     - Run 47 (f03bd0c)
+   * - ``ring_node_id`` from the west
+     - [0] [3] [2] [1]
+     - [3] [2] [1] [0], as in 1.1
+   * - ``scan_en`` to its latest SE pin at SS
+     - 1,053 ps
+     - 297 ps
+   * - SE pins with ``scan_en`` free, setup / hold at SS
+     - -672.9 / -30.5 ps
+     - +132.0 / +26.8 ps
+   * - Global-route usage, congested edges after repair
+     - 27.31%, 125
+     - 28.03%, 161
+   * - Hold buffers, tree / route / ECO stage
+     - 405 / 62 / 18
+     - 784 / 30 / 8
+   * - Final stage, setup SS / hold FF / hold SS
+     - +28.3 / +5.4 / +14.1 ps
+     - +14.4 / +6.1 / +24.8 ps
+   * - Sign-off setup SS, hold FF / SS
+     - +48.3, +3.7 / +14.9 ps
+     - +34.9, +3.0 / +26.0 ps
+   * - Insertion delay / skew at SS (own clock report)
+     - 270.3 / 60.3 ps
+     - 277.4 / 46.3 ps
+   * - Static drop VDD / VSS
+     - 2.50% / 2.55%
+     - 2.51% / 2.56%
+   * - Cell area (sign-off)
+     - 11,241 um2
+     - 11,290 um2
+   * - ``make compact-abstract-compare``
+     - FAIL (bit order)
+     - PASS
+   * - Whole sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+
+The setup margin fell by 13.4 ps at sign-off, on a path inside the setup unit's FMA
+(``u_evaluator.u_setup.u_fma.s2_product[2]`` to ``s3_magnitude[68]``). The scan-enable record traces part of it:
+with ``scan_en`` held, about 40 gates of that adder tree take the timer's joint-switching term, which costs the
+path 5.7 ps against a session with ``scan_en`` free. ``make compact-checks`` passed 14 of 14 on run 47's layout,
+and ``make compact-trial`` and ``make compact-reports`` passed.
+
 Unchecked here
 --------------
 
-The project's own checks on this layout (scan shift through every chain, four-state reset on the netlist, the
-register-by-register proof, strap share, GDS layers) are ``make compact-checks`` and have their own record with
-the hand-off. The tree stage's worst hold at FF (+4.2 ps) and sign-off's (+3.7 ps) leave little margin for the
-top, where hold inside a block can read 4 to 6 ps worse in flat timing than alone. The integration notes give the
-port-register figures that the top depends on.
+The records of the candidates, the static drop and the headroom read run 42's layout, not run 47's; the drop
+figures above come from run 47's sign-off. The tree stage's worst hold at FF (+4.3 ps) and sign-off's (+3.0 ps)
+leave little margin for the top, where hold inside a block can read 4 to 6 ps worse in flat timing than alone.
+The integration notes give the port-register figures that the top depends on.
