@@ -200,39 +200,39 @@ shows the fault is gone.
      - The requirements ask for 48% starting utilization, yet the plan sized release 3.0 at 60%, said that every target stayed as in release 1.1, and made 3.0 the chip's block from then on.
      - serious
      - Release 3.0 is a derivative with another outline. It departs from the requirements only in the starting utilization and in the outline, pin positions and feed points that follow, and every other target holds. Release 1.1 stays the signed-off release on the requirements' outline.
-     - The specification (Release 3.0: the compact outline) and the release notes of 3.0 state the departure. Open: the integration notes of 3.0, ``make compact-abstract-compare`` and ``make compact-trial`` (``runs/compact_handoff.rst``), and the release run of ``make signoff`` with ``--release`` that rebuilds release 1.1 byte for byte and signs it off
+     - The specification (Release 3.0: the compact outline) and the release notes of 3.0 state the departure. Sign-off runs 42 and 47 gave SIGNOFF PASS with ``signoff/patch_evaluator_compact.toml``. On run 47's layout ``make compact-abstract-compare`` passed with 1.1's port names, directions, layers, edges and order, ``make compact-trial`` passed at SS and FF, and the integration notes of 3.0 were generated from it (run record Hand-off of the compact outline). Run 48 rebuilt release 1.1's final DEF byte for byte with the same stage scripts. Open: the release run of ``make signoff`` with ``--release`` from a fresh clone
    * - 26
      - The routing baseline (21% of the derated tracks, M6 29%) came from an early build with 0.288 um M6 straps (17.3% of the tracks), not from the released layout, whose 0.544 um straps take 26.9%.
      - serious
      - The baseline is the route stage of release 1.0's released layout, on which 1.1 is built: 22.1% of the derated tracks, M4 and M6 30.0% each, 41 gcell edges one track over, the tightest spot at (58, 72) um at 101%.
-     - runs 38 and 39 (``runs/compact_trials.rst``): 3.0's usage by layer for both floorplans. Open: release 1.1's usage by layer from the same report, and the usage of the chosen layout in ``runs/compact_headroom.rst``
+     - runs 38, 39 and 45 (run record Compact outline: floorplan candidates at global route): release 1.1's usage by layer from 1.0's route stage, 22.1% of the derated tracks with M4 and M6 at 30.0%, against 27.3% for the chosen floorplan with M6 at 41.1% and M4 at 38.2%, 1.24 times 1.1's where the plan expected 1.11. The same figures stand for run 42's layout in the run record Headroom of the compact outline. Run 47's layout, rebuilt from the pin stage, uses 28.03% in the first pass (run record Compact outline: closure by class and sign-off, Run 47), with M6 at 42.45% and M4 at 39.40% in its route stage's log, which no record reads yet
    * - 27
      - The banks are 42 um tall, so the channel between the store rows falls from 59.5 to about 44.4 um while its width and horizontal demand stay: 1.24 times the demand per track with M6 counted, 1.34 times on M2 and M4 and about 1.7 times beside the stacked tags, in the tightest spot of 1.0's route. The plan's wider column channels add no horizontal track there.
      - serious
      - Two floorplans are judged at global route on the locked outline, with no gcell edge over derated capacity: two store rows with the constant buffer east of the store and the tags side by side, and one north row of eight banks with no channel. The north row is chosen. Should three well-founded floorplans fail to route, the die goal stays pending with its best figure and the layout is finished on the smallest outline that routes.
-     - ``make compact-two-rows-TARGET`` and ``make compact-TARGET`` through global route (runs 38 and 39, ``runs/compact_trials.rst``): no overflow after the router's passes for either, and 27.31% of the tracks, 125 congested edges and 98% at the tightest area for the north row against 32.43%, 1,853 and 110%; the north row routed with 0 router violations (run 40). Open: the congestion maps, pictures and worst paths of both floorplans, and closure by class (``runs/compact_closure.rst``)
+     - ``make compact-two-rows-TARGET`` and ``make compact-TARGET`` through global route (runs 38, 39, 43 and 44, run record Compact outline: floorplan candidates at global route): no overflow after the router's passes for either, 27.31% of the tracks, 125 congested edges and 98% at the tightest area for the north row against 32.43%, 1,853 and 110%, with the congestion maps, pictures and worst paths of both. The north row routed with 0 router violations (run 40), and its closure by class and sign-off are in the run record Compact outline: closure by class and sign-off (runs 42 and 47). Not met: the chosen floorplan ends global route with gcell edges one track over the derated capacity, all with free real tracks, 69 on run 42's layout and 58 on run 47's (its route stage's log, after 161 at the first pass), and no third floorplan was tried
    * - 28
      - With the scan swap (about 1,170 um2) the rows are about 60% full at global placement, which equals release 1.1's 0.60 density target, and 70 to 80% full in the east part once the constant buffer lies there.
      - minor
      - The placement density target is set from 3.0's own row fill, at 0.70 (release 1.1: 0.60). Cells would be padded only where the congestion map is hot, and none are, because the north row's tightest area is 98% at the first pass.
-     - runs 38 to 40 at a density target of 0.70 (``runs/compact_trials.rst``). Open: row fill by region (``runs/compact_trials.rst``, ``runs/compact_headroom.rst``)
+     - runs 38 to 40 at a density target of 0.70 (run record Compact outline: floorplan candidates at global route): after placement every region of the north row is 58% to 67% full and the east part is not the 70 to 80% feared. The final layout of run 42 is 64.7% full over the core and 68.4% in its fullest region (run record Headroom of the compact outline). Not read: the row fill of run 47's layout
    * - 29
      - The plan reinforced M6 if the drop grew, but the M6 straps are already at their widest (26.9%), and the current density of the east part rises about 1.4 times, not 1.23.
      - minor
      - M7 (7.0%) and M5 are reinforced first. Each tag macro must lie within about 8 um of a VSS strap. The macro power stays that of the requirements.
-     - Open: the static drop per rail with its map in the sign-off run of ``signoff/patch_evaluator_compact.toml``, and the tags' distance to the VSS straps (``runs/compact_ir_drop.rst``)
+     - Sign-off ``ir`` check: VDD 2.50% and VSS 2.55% in run 42, with the maps of both rails (run record Static IR drop of the compact outline), and 2.51% and 2.56% in run 47, against 3%, so no strap was reinforced. ``make compact-strap-distance`` on run 42's final DEF: tag way 0 at 7.50 um and way 1 at 0.84 um from a VSS strap, and it fails with ``--max-distance 4``. The tag macros stand at the same places in run 47's layout (``make compact-checks``). Not made: the drop maps of run 47's layout
    * - 30
      - The die goal was a placeholder, and release 1.1's synthesized area an estimate.
      - minor
      - The outline is derived from 1.1's synthesis report: 16,119.4 um2 less 6,717.4 um2 of macros by Liberty area leaves 9,402.0 um2 of cells, and with 6,864.9 um2 of macros by LEF area 60% gives a 214.380 x 133.380 um die (28,594 um2). The goal is ``die_area_um2`` at most 28,600 um2.
-     - ``scripts/check_floorplan.py --outline 214.380 133.380 210.060 129.060 --min-utilization 60`` (``make compact-check-floorplan``): 60.00% on run 38's build, and 5 faults on release 1.0's build, 48.00% among them (``runs/compact_trials.rst``). Open: ``make compact-checks`` on the final layout and ``die_area_um2`` in the sign-off run of ``signoff/patch_evaluator_compact.toml``
+     - ``scripts/check_floorplan.py --outline 214.380 133.380 210.060 129.060 --min-utilization 60`` (``make compact-check-floorplan``): 60.00% on run 38's build, and 5 faults on release 1.0's build, 48.00% among them (run record Compact outline: floorplan candidates at global route). ``make compact-checks`` passed 14 of 14 on the final layouts of runs 42 and 47, with a die area of 28,594.0 um2, and both sign-off runs report ``die_area_um2=28594`` (run record Compact outline: closure by class and sign-off, run record Hand-off of the compact outline)
    * - 31
      - The plan kept release 1.1's constraint files and also measured figures in them on 3.0's layout.
      - minor
      - The constraint files stay 1.1's, unchanged. Their port budgets count from the measured mean clock arrival, so no figure in them follows the layout.
-     - Open: timing of both modes with those files in the sign-off run of ``signoff/patch_evaluator_compact.toml``, closure by class (``runs/compact_closure.rst``) and the trace of the cell arcs that the scan-enable case changes (``runs/compact_scan_enable.rst``). The partial sign-off run 41 of run 40's layout passed its slack check before it had a verdict
+     - Sign-off runs 42 and 47 timed both modes with those files and gave SIGNOFF PASS. Run 47 gives setup +34.9 ps (functional) and +446.9 ps (shift) at SS, and hold +3.0 ps at FF and +26.0 ps at SS (run record Compact outline: closure by class and sign-off). Run 46 traced the arcs that the scan-enable case changes: none of a functional gate is disabled, and the held case adds a joint switching term to about 40 gates of the setup unit's FMA, which costs run 47's worst setup path 5.7 ps (run record Scan-enable case on the compact layout). The hand-off SDC files keep 1.1's budgets (run record Hand-off of the compact outline). Not traced: why the case switches the joint term inside the timer
    * - 32
      - The east part is 24% narrower, so its vertical demand rises about 1.3 times, on M5 beside the clock trunks and the FIFO pin edge.
      - minor
      - The vertical demand is read on the congestion map together with the horizontal layers.
-     - runs 38 and 39 (``runs/compact_trials.rst``): M5 takes 16.8% of its derated tracks with the north row against 24.4% with two store rows, over the whole block. Open: the east part on the congestion map (``runs/compact_trials.rst``, ``runs/compact_headroom.rst``)
+     - runs 38 and 39 (run record Compact outline: floorplan candidates at global route): over the whole block M5 takes 16.8% of its derated tracks with the north row against 24.4% with two store rows. Read from the route guides, the east third's vertical demand rose 1.10 to 1.27 times 1.0's, the most on M5, and stays below the core's average on every vertical layer. None of the north row's congestion markers is vertical. The guide count is an estimate, and the east third's capacity ignores its FIFO macros. Not read on run 47's layout
