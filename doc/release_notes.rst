@@ -74,18 +74,48 @@ positions and feed points, and shows that the port names, directions, layers, ed
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Sign-off figures: see the README's targets table.
+The layout of commit f03bd0c (final DEF ``40c6482d``) keeps ``ring_node_id`` in release 1.1's bit order and
+repairs ``scan_en``'s own paths with it free. Its whole sign-off with ``--record`` (run 47) gave SIGNOFF PASS with
+28 checks, the testbench, gate-level simulation, coverage and mutants among them. ``make compact-checks`` (14
+checks), ``make compact-abstract-compare``, ``make compact-reports`` and ``make compact-trial`` passed on the same
+layout. The release run, ``make signoff`` with ``--release`` from a fresh clone, is recorded in the README.
 
-The figures that the whole sign-off of ``signoff/patch_evaluator_compact.toml`` gives are kept there and not here:
+.. list-table:: Main figures, release 3.0 (run 47)
+   :header-rows: 1
 
-- the sign-off verdict,
-- the final setup and hold slack at SS and FF in both modes,
-- the static drop per rail.
+   * - Figure
+     - Limit
+     - 3.0
+   * - Setup slack at SS, functional / shift
+     - >= 0
+     - +34.9 ps / +446.9 ps
+   * - Hold slack at FF / SS, both modes
+     - >= 0
+     - +3.0 ps / +26.0 ps
+   * - Clock insertion delay / skew at SS
+     - 350 ps / 80 ps
+     - 277.4 ps / 46.3 ps
+   * - Static IR drop, VDD / VSS
+     - 3%
+     - 2.51% / 2.56%
+   * - Die area
+     - 28,600 um2
+     - 28,594 um2
 
 What is open for 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
-- The review cases 25 to 32 whose run is marked open in the design review.
+- The release run from a fresh clone.
+- Hold at FF is +3.0 ps, so a top level that times the block flat should check it again.
+- The static drop peaks at the tag macros (2.51% on VDD at way 1, 2.56% on VSS at way 0).
+- The chosen floorplan ends global routing with gcell edges one track over their derated capacity (69 on run 42's
+  layout, 58 on run 47's), all with free real tracks, where review case 27 asks for none. No third floorplan was
+  tried.
+- The records of the static drop, the headroom and the candidates read the layout of run 42 (commit aa633a6),
+  before the pin order and the ``scan_en`` repair of run 47.
+- The clock tree stage's repair of ``scan_en`` with it free was taken back by the repair itself, and only the
+  route stage's repair held.
+- ``make compact-maps`` stops in ``scripts/unit_extent.py``, which expects two store rows.
 - Everything listed below as not run for 1.1 holds for 3.0 too.
 
 Release 2.1
