@@ -161,7 +161,7 @@ from the pin stage (``make compact-gds``, final DEF 40c6482d) and signed off who
    * - SE pins with ``scan_en`` free, setup / hold at SS
      - -672.9 / -30.5 ps
      - +132.0 / +26.8 ps
-   * - Global-route usage, congested edges after repair
+   * - Global-route usage and congested edges, first pass
      - 27.31%, 125
      - 28.03%, 161
    * - Hold buffers, tree / route / ECO stage

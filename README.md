@@ -72,8 +72,8 @@ where 2.0 used 1.1's 1,111 ps.
   on the working tree of f03bd0c (run 47), and `make compact-checks` (14 checks), `make compact-abstract-compare`,
   `make compact-reports` and `make compact-trial` passed on the same layout. Its release run from a fresh clone is
   open. Weaknesses found: hold at FF is +3.0 ps; the static drop peaks at the tag macros (2.51% VDD, 2.56% VSS); the
-  chosen floorplan ends global routing with 69 gcell edges one track over their derated capacity, where the plan
-  asks for none, and no third floorplan was tried (`runs/compact_trials.rst`); the records of the static drop,
+  chosen floorplan ends global routing with 58 gcell edges one track over their derated capacity (69 on run 42's
+  layout), where the plan asks for none, and no third floorplan was tried (`runs/compact_trials.rst`); the records of the static drop,
   headroom and candidates read the layout of run 42 (aa633a6), before the pin order and `scan_en` repair of run 47;
   the tree stage's repair of `scan_en` with it free was taken back by the repair itself, and only the route stage's
   held; `make compact-maps` stops in `scripts/unit_extent.py`, which expects two store rows.
