@@ -191,5 +191,5 @@ checks (worst hold +5.4 ps at FF).
 The final stage of this build wrote ``final_summary.txt`` after freeing the enable, so its slacks (setup -677.9 ps
 at SS, hold -14.0 ps at FF and -25.5 ps at SS) are the enable's own paths and not the functional timing of
 ``final_timing.txt`` (+28.3 ps and +5.4 ps). Commit 41ea60a has since moved the summary before the enable is
-freed. Commit f03bd0c repairs the enable's own paths in the route stage, so the free session's figures here
-belong to this layout, and the trace was not repeated on that later layout.
+freed. The figures of the free session above the section on the later layout belong to the layout of aa633a6;
+that section gives those of f03bd0c, whose route stage repairs the enable's own paths.
