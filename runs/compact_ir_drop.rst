@@ -116,6 +116,16 @@ explains, and the cause was not traced along the grid as it was for 1.0. A later
 within about 7 um of both rails by shifting the pair 2.5 um west, where the band has room (centres 42.16 and 53.82 um: 5.0 um from each
 rail for way 0, 3.3 um from VSS and 6.7 um from VDD for way 1), before reinforcing M7 or M5.
 
+On the layout of run 47
+-----------------------
+
+Run 47 (commit f03bd0c) rebuilt the layout from the pin stage with the macros and the grid where they were. Its
+whole sign-off read 2.51% on VDD (15.8 mV at ``u_cache.u_tag_way1.u_ram``) and 2.56% on VSS (16.1 mV at
+``u_cache.u_tag_way0.u_ram``), 0.01 points above run 42 on each rail. ``make compact-strap-distance`` on its final
+DEF gave the same distances and ``PASS 2 of 2 macros matching u_cache.u_tag_way* within 8 um of a VSS strap``.
+``make compact-maps`` draws its drop maps into ``build/compact/pictures``; the maps committed here stay those of
+run 42.
+
 Figures and what was not run
 ----------------------------
 

@@ -103,13 +103,18 @@ for macro in sorted(macros, key=lambda m: m.name):
 stores = [m for m in macros if m.name.startswith("u_store.")]
 fifos = [m for m in macros if m.name.startswith("u_output.u_fifo")]
 store_x = (min(m.x for m in stores), max(m.x + m.width for m in stores))
-store_south = max(m.y + m.height for m in stores if m.y < design.die[3] / 2)
-store_north = min(m.y for m in stores if m.y >= design.die[3] / 2)
+# With one row of banks along the north edge, the band below it takes the channel's place.
+south_row = [m for m in stores if m.y < design.die[3] / 2]
+north_row = [m for m in stores if m.y >= design.die[3] / 2]
+store_south = max(m.y + m.height for m in south_row) if south_row else design.die[1]
+store_north = min(m.y for m in north_row) if north_row else design.die[3]
+channel_name = "channel between rows" if south_row and north_row else "band free of store banks"
+band_name = "channel" if south_row and north_row else "band free of store banks"
 fifo_box = (min(m.x for m in fifos), min(m.y for m in fifos),
             max(m.x + m.width for m in fifos), max(m.y + m.height for m in fifos))
 constant_buffer = [c for c in cells if c.name.startswith("u_evaluator.u_cb.")]
 cb_centroid, _, cb_core = spread(constant_buffer)
-say(f"  store columns span x {store_x[0]:.1f} to {store_x[1]:.1f}, channel between rows y {store_south:.1f} to {store_north:.1f}")
+say(f"  store columns span x {store_x[0]:.1f} to {store_x[1]:.1f}, {channel_name} y {store_south:.1f} to {store_north:.1f}")
 say(f"  FIFO macros span {box_text(fifo_box)}")
 say(f"  constant buffer registers: centroid ({cb_centroid[0]:.0f}, {cb_centroid[1]:.0f}), 5-95% box {box_text(cb_core)}")
 say()
@@ -152,7 +157,7 @@ for lane in LANES:
     dy = centroid[1] - cb_centroid[1]
     say(f"  {lane}: {dx:+.0f} x, {dy:+.0f} y from the constant buffer; west edge of its 5-95% box "
         f"{core[0] - store_x[1]:+.0f} from the east end of the store columns; east edge {core[2] - fifo_box[0]:+.0f} "
-        f"from the FIFO macros' west edge; y {core[1]:.0f} to {core[3]:.0f} against the channel {store_south:.0f} to {store_north:.0f}")
+        f"from the FIFO macros' west edge; y {core[1]:.0f} to {core[3]:.0f} against the {band_name} {store_south:.0f} to {store_north:.0f}")
 say()
 
 
