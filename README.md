@@ -76,7 +76,7 @@ where 2.0 used 1.1's 1,111 ps.
   layout), where the plan asks for none, and no third floorplan was tried (`runs/compact_trials.rst`); the records of the static drop,
   headroom and candidates read the layout of run 42 (aa633a6), before the pin order and `scan_en` repair of run 47;
   the tree stage's repair of `scan_en` with it free was taken back by the repair itself, and only the route stage's
-  held; `make compact-maps` stops in `scripts/unit_extent.py`, which expects two store rows.
+  held.
 - Releases 1.0, 1.1 and 2.1 were rebuilt with the stage scripts of f03bd0c (run 48): final DEFs 1bd2bf81, fccd490f
   and 6232a4e9, as released.
 - In the grade, `vtx_out_ready` still reaches the output skid's clock gate enable, and that path is the grade's
