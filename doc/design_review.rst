@@ -200,7 +200,7 @@ shows the fault is gone.
      - The requirements ask for 48% starting utilization, yet the plan sized release 3.0 at 60%, said that every target stayed as in release 1.1, and made 3.0 the chip's block from then on.
      - serious
      - Release 3.0 is a derivative with another outline. It departs from the requirements only in the starting utilization and in the outline, pin positions and feed points that follow, and every other target holds. Release 1.1 stays the signed-off release on the requirements' outline.
-     - The specification (Release 3.0: the compact outline) and the release notes of 3.0 state the departure. Sign-off runs 42 and 47 gave SIGNOFF PASS with ``signoff/patch_evaluator_compact.toml``. On run 47's layout ``make compact-abstract-compare`` passed with 1.1's port names, directions, layers, edges and order, ``make compact-trial`` passed at SS and FF, and the integration notes of 3.0 were generated from it (run record Hand-off of the compact outline). Run 48 rebuilt release 1.1's final DEF byte for byte with the same stage scripts. Open: the release run of ``make signoff`` with ``--release`` from a fresh clone
+     - The specification (Release 3.0: the compact outline) and the release notes of 3.0 state the departure. Sign-off runs 42 and 47 gave SIGNOFF PASS with ``signoff/patch_evaluator_compact.toml``. On run 47's layout ``make compact-abstract-compare`` passed with 1.1's port names, directions, layers, edges and order, ``make compact-trial`` passed at SS and FF, and the integration notes of 3.0 were generated from it (run record Hand-off of the compact outline). Run 48 rebuilt release 1.1's final DEF byte for byte with the same stage scripts. The release run of ``make signoff`` with ``--release`` from a fresh clone of 59be00c (run 49, run record Release 3.0 from a fresh clone) gave SIGNOFF PASS for all four configurations and rebuilt 1.0's, 1.1's and 2.1's final DEFs byte for byte.
    * - 26
      - The routing baseline (21% of the derated tracks, M6 29%) came from an early build with 0.288 um M6 straps (17.3% of the tracks), not from the released layout, whose 0.544 um straps take 26.9%.
      - serious

@@ -78,7 +78,10 @@ The layout of commit f03bd0c (final DEF ``40c6482d``) keeps ``ring_node_id`` in 
 repairs ``scan_en``'s own paths with it free. Its whole sign-off with ``--record`` (run 47) gave SIGNOFF PASS with
 28 checks, the testbench, gate-level simulation, coverage and mutants among them. ``make compact-checks`` (14
 checks), ``make compact-abstract-compare``, ``make compact-reports`` and ``make compact-trial`` passed on the same
-layout. The release run, ``make signoff`` with ``--release`` from a fresh clone, is recorded in the README.
+layout. The release commit is 59be00c. ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of it, with
+an empty build folder and HOME (run 49), rebuilt the final DEFs of releases 1.0, 1.1 and 2.1 byte for byte and
+3.0's as in run 47, and gave SIGNOFF PASS for all four configurations, with every own check and both abstract
+comparisons passing.
 
 .. list-table:: Main figures, release 3.0 (run 47)
    :header-rows: 1
@@ -105,7 +108,6 @@ layout. The release run, ``make signoff`` with ``--release`` from a fresh clone,
 What is open for 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
-- The release run from a fresh clone.
 - Hold at FF is +3.0 ps, so a top level that times the block flat should check it again.
 - The static drop peaks at the tag macros (2.51% on VDD at way 1, 2.56% on VSS at way 0).
 - The chosen floorplan ends global routing with gcell edges one track over their derated capacity (69 on run 42's

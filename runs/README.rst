@@ -500,6 +500,17 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      -
      - ``compact_closure.rst``
 
+   * - 49
+     - release 3.0 from a fresh clone of 59be00c, ``make signoff SIGNOFF_OPTIONS=--release`` with an empty build folder and HOME: SIGNOFF PASS for all four configurations, final DEFs 1bd2bf81, fccd490f, 6232a4e9 and 40c6482d, every own check and both abstract comparisons passed, 117 minutes 46 seconds
+     - 59be00c
+     - +34.9 (3.0)
+     - 0
+     - +3.0 (3.0)
+     - 0
+     - 0
+     - 11,290 (3.0)
+     - ``release_3_0.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
@@ -513,3 +524,7 @@ commit 0b6bab5, on a machine busy with other runs.
 With the 1.0 GHz grade it runs a third sequence for the grade, 23 steps in all. In a fresh clone of 9a12cfd with
 an empty HOME all 23 passed in 7 minutes 50 seconds, and again at a74009f in 7 minutes 44 seconds. The grade's function checks ended SIGNOFF PARTIAL with bench,
 coverage and mutants open on their tool rows, which the step accepts.
+
+Release 3.0 adds a fourth sequence, 31 steps in all. In a fresh clone of 7cdf2ad with an empty HOME all 31 passed
+in 10 minutes 51 seconds, and at ebe61f0 in 13 minutes 47 seconds while the release run of 3.0 shared the
+machine.

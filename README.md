@@ -25,18 +25,20 @@ release 1.0.*
 | 1.1 | 1a25086 (layout 487f145) | shared edges match in both directions, ECO on 1.0's layout | SIGNOFF PASS (runs 19 to 23, and again in run 37) |
 | 2.0 | c5c904c (layout c0d71c4) | 1.1's function at 1.0 GHz on a new layout | not signed off: four tool rows (run 31); replaced by 2.1 |
 | 2.1 | 519234c (layout 09d5e04) | 2.0 with the testbench fix, the new tests, timing as sign-off times it and the grade's own shift constraints | SIGNOFF PASS (runs 36 and 37) |
-| 3.0 | not yet released (layout 59be00c) | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | SIGNOFF PASS on the working tree (run 47); the release run from a fresh clone is open |
+| 3.0 | 59be00c (layout f03bd0c) | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | SIGNOFF PASS (runs 47 and 49) |
 
 Release 1.0's RTL is frozen at commit 79fb269. Release 1.1 is `eco/shared_edge.patch` applied to a copy of those
 sources (`make eco-TARGET`). The 1.0 GHz grade adds `grade/1ghz.patch`, which changes only the core clock's
 period, and is built by `make ghz-TARGET` and judged with `signoff/patch_evaluator_1ghz.toml`. Releases 2.0 and
 2.1 use 1.1's RTL unchanged, and `make` still rebuilds the final DEFs of 1.0 and 1.1 byte for byte (1bd2bf81, fccd490f).
-Release 2.1 is commit 519234c: `make signoff` with `--release` from a fresh clone of it, with an empty build
-folder and HOME (run 37, 77 minutes, `runs/release_2_1.rst`), rebuilt the three final DEFs byte for byte
-(1bd2bf81, fccd490f, 6232a4e9), gave SIGNOFF PASS for `patch_evaluator`, `patch_evaluator-eco` and
-`patch_evaluator_1ghz`, and passed every own check and the grade's abstract comparison. Later commits change only
-records and documents. `tb/pending` is empty, so nothing is open at
-sign-off.
+Release 3.0 is commit 59be00c: `make signoff` with `--release` from a fresh clone of it, with an empty build
+folder and HOME (run 49, 118 minutes, `runs/release_3_0.rst`), rebuilt the final DEFs of 1.0, 1.1 and 2.1 byte for
+byte (1bd2bf81, fccd490f, 6232a4e9) and 3.0's as built in run 47 (40c6482d), gave SIGNOFF PASS for
+`patch_evaluator`, `patch_evaluator-eco`, `patch_evaluator_1ghz` and `patch_evaluator_compact`, and passed every
+own check and both abstract comparisons. Later commits change records, documents and the map scripts only.
+Release 3.0 departs from the requirements in its starting utilization and in the outline, pins and feed points
+that follow from it, and release 1.1 stays the signed-off release on the requirements' outline (specification,
+Release 3.0: the compact outline). `tb/pending` is empty, so nothing is open at sign-off.
 
 | Target | Limit | 1.0 (run 13) | 1.1 (run 19) | 2.0 (run 30) | 2.1 (run 36) | 3.0 (run 47) |
 |---|---|---|---|---|---|---|
@@ -68,15 +70,14 @@ where 2.0 used 1.1's 1,111 ps.
 
 ## Open items
 
-- Release 3.0 (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.toml`) gave SIGNOFF PASS
-  on the working tree of f03bd0c (run 47), and `make compact-checks` (14 checks), `make compact-abstract-compare`,
-  `make compact-reports` and `make compact-trial` passed on the same layout. Its release run from a fresh clone is
-  open. Weaknesses found: hold at FF is +3.0 ps; the static drop peaks at the tag macros (2.51% VDD, 2.56% VSS); the
+- Release 3.0 (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.toml`) is signed off.
+  Weaknesses found: hold at FF is +3.0 ps; the static drop peaks at the tag macros (2.51% VDD, 2.56% VSS); the
   chosen floorplan ends global routing with 58 gcell edges one track over their derated capacity (69 on run 42's
-  layout), where the plan asks for none, and no third floorplan was tried (`runs/compact_trials.rst`); the records of the static drop,
-  headroom and candidates read the layout of run 42 (aa633a6), before the pin order and `scan_en` repair of run 47;
-  the tree stage's repair of `scan_en` with it free was taken back by the repair itself, and only the route stage's
-  held.
+  layout), where the plan asks for none, and no third floorplan was tried (`runs/compact_trials.rst`); the records
+  of the candidates and the headroom read the layout of run 42 (aa633a6), before the pin order and `scan_en` repair
+  of run 47; the tree stage's repair of `scan_en` with it free was taken back by the repair itself, and only the
+  route stage's held; why the scan-enable case switches the timer's joint-switching term was not traced
+  (`runs/compact_scan_enable.rst`).
 - Releases 1.0, 1.1 and 2.1 were rebuilt with the stage scripts of f03bd0c (run 48): final DEFs 1bd2bf81, fccd490f
   and 6232a4e9, as released.
 - In the grade, `vtx_out_ready` still reaches the output skid's clock gate enable, and that path is the grade's
@@ -131,7 +132,8 @@ testbench, and runs the layout, equivalence and early checks of 1.0 and the func
 build folder and configuration. Release 3.0's writes its sources, shows that they are release 1.1's byte for byte,
 and runs the flow through placement with the compact outline's floorplan check, the equivalence of the placed
 netlist and of its FMA units, the early sign-off checks and the function checks on its own build folder and
-configuration. All 31 steps passed in a fresh clone of 7cdf2ad with an empty HOME in 11 minutes.
+configuration. All 31 steps passed in fresh clones of 7cdf2ad and ebe61f0 with an empty HOME in 11 and 14
+minutes.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`, 3.0:
