@@ -13,10 +13,10 @@ FLOW_TECH := $(FLOW_BUILD)/tech
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
-# A grade's own settings folder, whose files the stages read after the first layout's of the same
-# name (flow/load.tcl); release 1.0 has none.
+# A grade's own settings folders, whose files the stages read in order after the first layout's of the
+# same name (flow/load.tcl); release 1.0 has none.
 FLOW_SETTINGS ?=
-FLOW_SETTINGS_FILES := $(if $(FLOW_SETTINGS),$(sort $(wildcard $(FLOW_SETTINGS)/*.tcl $(FLOW_SETTINGS)/*.tsv)))
+FLOW_SETTINGS_FILES := $(sort $(foreach folder,$(FLOW_SETTINGS),$(wildcard $(folder)/*.tcl $(folder)/*.tsv)))
 export FLOW_BUILD FLOW_SDC FLOW_SHIFT_SDC FLOW_SETTINGS
 
 PLACED_DEF := $(FLOW_BUILD)/scan_stitch.def
@@ -45,7 +45,7 @@ FLOW_LIMITS ?= signoff/patch_evaluator.limits.toml
 FLOW_OUTLINE ?=
 FLOW_MIN_UTILIZATION ?=
 check_floorplan = python3 scripts/check_floorplan.py $(FLOW_BUILD) --limits $(FLOW_LIMITS) \
-    --settings flow/settings $(if $(FLOW_SETTINGS),--settings $(FLOW_SETTINGS)) \
+    --settings flow/settings $(foreach folder,$(FLOW_SETTINGS),--settings $(folder)) \
     $(if $(FLOW_OUTLINE),--outline $(FLOW_OUTLINE)) $(if $(FLOW_MIN_UTILIZATION),--min-utilization $(FLOW_MIN_UTILIZATION))
 
 # Run a command with its output on the screen and in a log, and keep its exit status.
@@ -79,7 +79,7 @@ FLOW_INPUTS_macros := $(FLOW_COMMON) flow/macros.tcl flow/settings/macros.tcl $(
 FLOW_INPUTS_pins := $(FLOW_COMMON) flow/pins.tcl flow/settings/pins.tcl flow/settings/macros.tcl $(FLOW_BUILD)/macros.odb
 FLOW_INPUTS_grid := $(FLOW_COMMON) flow/grid.tcl flow/settings/grid.tcl $(FLOW_BUILD)/pins.odb
 FLOW_INPUTS_scan_swap := $(FLOW_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl $(FLOW_BUILD)/grid.odb
-FLOW_INPUTS_place := $(FLOW_COMMON) flow/place.tcl flow/settings/place.tcl $(FLOW_BUILD)/scan_swap.odb
+FLOW_INPUTS_place := $(FLOW_COMMON) flow/place.tcl flow/spare_cells.tcl flow/spare_places.py flow/settings/place.tcl $(FLOW_BUILD)/scan_swap.odb
 FLOW_INPUTS_scan_stitch := $(FLOW_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/pins.tcl \
     $(FLOW_BUILD)/place.odb
 FLOW_INPUTS_place_report := $(FLOW_COMMON) flow/place_report.tcl $(FLOW_BUILD)/scan_stitch.odb

@@ -1,15 +1,17 @@
 # Stage start-up
 
-# Read a stage's settings: flow/settings/NAME.tcl, then the file of the same name in the folder that
-# FLOW_SETTINGS names, if there is one. Release 1.0 names no such folder; a grade names its own, whose
-# files set only what differs.
+# Read a stage's settings: flow/settings/NAME.tcl, then the file of the same name in each folder that
+# FLOW_SETTINGS names, in order. Release 1.0 names no such folder; a grade names its own, whose
+# files set only what differs, and release 3.1's base names the compact outline's folder before its own.
 proc source_settings {name} {
     uplevel #0 [list source flow/settings/$name.tcl]
-    if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-        set grade_file $::env(FLOW_SETTINGS)/$name.tcl
-        if {[file exists $grade_file]} {
-            puts "settings: $grade_file after flow/settings/$name.tcl"
-            uplevel #0 [list source $grade_file]
+    if {[info exists ::env(FLOW_SETTINGS)]} {
+        foreach folder $::env(FLOW_SETTINGS) {
+            set grade_file $folder/$name.tcl
+            if {[file exists $grade_file]} {
+                puts "settings: $grade_file after flow/settings/$name.tcl"
+                uplevel #0 [list source $grade_file]
+            }
         }
     }
 }

@@ -42,6 +42,11 @@ if {$GPL_TIMING_DRIVEN} { lappend options -timing_driven }
 if {$GPL_ROUTABILITY_DRIVEN} { lappend options -routability_driven }
 global_placement {*}$options
 
+# spare cell groups, legalized with the design at the scan stitch
+if {[llength $SPARE_CELLS]} {
+    source flow/spare_cells.tcl
+}
+
 # report
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -9,3 +9,15 @@ set PLACE_SEED 1
 set LAYER_ADJUSTMENT 0.25
 # Regions of cell groups, each a name, an instance name pattern and a box in um; the first layout has none.
 set PLACE_REGIONS {}
+
+# Spare cell groups: kind, master and count of the cells in a group; the layouts before release 3.1 have none.
+set SPARE_CELLS {}
+# greatest Manhattan distance from a row point to a group, in um
+set SPARE_REACH 19
+# flops that need more groups near them: name pattern, radius in um and least number of groups
+set SPARE_NEAR {}
+# kinds placed on the group's lower row, and kinds whose inputs are tied high rather than low
+set SPARE_LOWER_ROW {flop ao22 xor2}
+set SPARE_TIED_HIGH {nand2 nor2 inv xor2}
+set SPARE_CLOCK core_clk
+set SPARE_SCAN_ENABLE scan_en
