@@ -96,7 +96,7 @@ proc place_line {cells x y group} {
         $inst setLocation $cursor $row_y
         $inst setPlacementStatus PLACED
         incr cursor [[$inst getMaster] getWidth]
-        dict set made $kind$index $inst
+        dict set made $kind/$index $inst
     }
     return $made
 }
@@ -116,12 +116,12 @@ foreach line [split [string trim [read $handle]] \n] {
     set nets {}
     foreach tie {tielo tiehi} pin {L H} {
         set net [odb::dbNet_create $block [format "spare_cell_%03d_%s" $groups $tie]]
-        [[dict get $cells ${tie}0] findITerm $pin] connect $net
-        [dict get $cells ${tie}0] setDoNotTouch 1
+        [[dict get $cells $tie/0] findITerm $pin] connect $net
+        [dict get $cells $tie/0] setDoNotTouch 1
         dict set nets $tie $net
     }
     dict for {key inst} $cells {
-        set kind [regsub {[0-9]+$} $key ""]
+        set kind [lindex [split $key /] 0]
         if {$kind in {tielo tiehi}} continue
         set tie [expr {$kind in $SPARE_TIED_HIGH ? "tiehi" : "tielo"}]
         foreach iterm [$inst getITerms] {

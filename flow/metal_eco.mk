@@ -1,0 +1,94 @@
+# Release 3.1's change: the winding control mapped by hand onto the base's spare cells, with only
+# M1 to M4 and V1 to V3 changed. Each stage reads the one before from build/metal_eco.
+
+ifndef SPARES_BUILD
+include flow/spares.mk
+endif
+
+METAL_ECO_BUILD := build/metal_eco
+METAL_ECO_LOGS := $(METAL_ECO_BUILD)/logs
+METAL_ECO_REPORTS := $(METAL_ECO_BUILD)/reports
+METAL_ECO_START_DB := $(SPARES_BUILD)/final/$(FLOW_TOP).odb
+METAL_ECO_FINAL := $(METAL_ECO_BUILD)/final
+METAL_ECO_FINAL_DB := $(METAL_ECO_FINAL)/$(FLOW_TOP).odb
+METAL_ECO_FINAL_DEF := $(METAL_ECO_FINAL)/$(FLOW_TOP).def
+METAL_ECO_FINAL_GDS := $(METAL_ECO_FINAL)/$(FLOW_TOP).gds
+METAL_ECO_FINAL_VIEWS := $(METAL_ECO_FINAL_DB) $(METAL_ECO_FINAL_DEF) $(METAL_ECO_FINAL)/$(FLOW_TOP).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(METAL_ECO_FINAL)/$(FLOW_TOP)_$(corner).spef)
+METAL_ECO_TECH_FILES := $(addprefix $(METAL_ECO_BUILD)/tech/,tech7.lef setRC.tcl make_tracks.tcl routing_layers.tcl)
+
+# The stages read the base's settings and then the change's own, from the change's folder.
+METAL_ECO_ENV := FLOW_BUILD=$(METAL_ECO_BUILD) FLOW_SETTINGS="$(SPARES_SETTINGS)" FLOW_SDC=$(COMPACT_SDC) \
+    FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) METAL_ECO_START_DB=$(METAL_ECO_START_DB)
+run_metal_eco_pnr = $(METAL_ECO_ENV) $(call run_pnr,$(1))
+METAL_ECO_COMMON := flow/load.tcl flow/settings/common.tcl $(foreach folder,$(SPARES_SETTINGS),$(wildcard $(folder)/*.tcl)) \
+    flow/settings/backend.tcl flow/settings/scan.tcl flow/settings/metal_eco.tcl $(COMPACT_SDC) $(COMPACT_SHIFT_SDC) \
+    $(METAL_ECO_TECH_FILES)
+
+.PHONY: metal-eco metal-eco-edit metal-eco-route metal-eco-clean
+
+metal-eco: $(METAL_ECO_FINAL_GDS) $(METAL_ECO_REPORTS)/gds_layers.ok
+metal-eco-edit: $(METAL_ECO_BUILD)/edit.odb
+metal-eco-route: $(METAL_ECO_BUILD)/spliced.def
+metal-eco-clean:
+	rm -rf $(METAL_ECO_BUILD)/edit* $(METAL_ECO_BUILD)/routed_scratch.def $(METAL_ECO_BUILD)/spliced.def \
+	    $(METAL_ECO_BUILD)/eco.odb $(METAL_ECO_FINAL) $(METAL_ECO_REPORTS)
+
+# Run a step with its output on the screen and in a log, with its run time, and keep its exit status.
+metal_eco_logged = mkdir -p $(METAL_ECO_LOGS); start=$$(date +%s); \
+    { $(1) 2>&1; echo $$? > $(METAL_ECO_LOGS)/$(2).status; } | tee $(METAL_ECO_LOGS)/$(2).log; \
+    echo "metal_eco: $(2) took $$(( $$(date +%s) - start )) s" | tee -a $(METAL_ECO_LOGS)/$(2).log; \
+    test "$$(cat $(METAL_ECO_LOGS)/$(2).status)" = 0
+
+# A stage runs again only when the content of its inputs changes, as in the first layout.
+$(METAL_ECO_BUILD)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_ECO_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_ECO_BUILD)/tech/%: $(SPARES_BUILD)/tech/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# the base's final database, built by its own flow
+$(METAL_ECO_START_DB):
+	$(MAKE) --no-print-directory spares-final
+
+# the change mapped onto spares, found by query, with the changed nets unrouted
+METAL_ECO_INPUTS_edit := $(METAL_ECO_COMMON) flow/metal_eco/edit.tcl $(METAL_ECO_START_DB) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_BUILD)/final/$(FLOW_TOP)_$(corner).spef)
+$(METAL_ECO_BUILD)/edit.odb $(METAL_ECO_BUILD)/edit.def $(METAL_ECO_BUILD)/changed_nets.txt &: $(METAL_ECO_BUILD)/edit.sum
+	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/edit.tcl),edit)
+
+# the changed nets routed on M1 to M4 in a scratch session that holds every other wire, then
+# spliced into the edited DEF
+METAL_ECO_INPUTS_route := $(METAL_ECO_COMMON) flow/settings/backend_route.tcl flow/metal_eco/route.tcl \
+    $(METAL_ECO_BUILD)/edit.def $(METAL_ECO_BUILD)/changed_nets.txt
+$(METAL_ECO_BUILD)/routed_scratch.def: $(METAL_ECO_BUILD)/route.sum
+	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/route.tcl),route)
+$(METAL_ECO_BUILD)/spliced.def: flow/metal_eco/splice.py $(METAL_ECO_BUILD)/edit.def \
+    $(METAL_ECO_BUILD)/routed_scratch.def $(METAL_ECO_BUILD)/changed_nets.txt
+	$(call metal_eco_logged,python3 flow/metal_eco/splice.py --edited $(METAL_ECO_BUILD)/edit.def \
+	    --routed $(METAL_ECO_BUILD)/routed_scratch.def --changed $(METAL_ECO_BUILD)/changed_nets.txt --out $@,splice)
+
+METAL_ECO_INPUTS_database := $(METAL_ECO_COMMON) flow/metal_eco/database.tcl $(METAL_ECO_BUILD)/spliced.def
+$(METAL_ECO_BUILD)/eco.odb: $(METAL_ECO_BUILD)/database.sum
+	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/database.tcl),database)
+
+# final views by the first layout's own stage, and the GDS
+METAL_ECO_INPUTS_final := $(METAL_ECO_COMMON) flow/final.tcl $(METAL_ECO_BUILD)/eco.odb
+$(METAL_ECO_FINAL_VIEWS) &: $(METAL_ECO_BUILD)/final.sum
+	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/final.tcl),final)
+
+METAL_ECO_GDS_LEFS := $(METAL_ECO_BUILD)/tech/tech7.lef $(filter-out $(FLOW_TECH)/tech7.lef,$(GDS_LEFS))
+METAL_ECO_INPUTS_gds := flow/gds.py $(METAL_ECO_FINAL_DEF) $(METAL_ECO_GDS_LEFS) $(GDS_CELLS) $(PLATFORM_LYT)
+$(METAL_ECO_FINAL_GDS): $(METAL_ECO_BUILD)/gds.sum
+	$(call metal_eco_logged,$(KLAYOUT_PYTHON) flow/gds.py --def $(METAL_ECO_FINAL_DEF) --top $(FLOW_TOP) \
+	    --tech $(PLATFORM_LYT) --lef $(METAL_ECO_GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@,gds)
+
+$(METAL_ECO_REPORTS)/gds_layers.ok: $(METAL_ECO_FINAL_GDS) scripts/check_gds_layers.py $(PLATFORM_LYT)
+	$(call metal_eco_logged,$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $< --tech $(PLATFORM_LYT) --top-layer M7,gds_layers)
+	touch $@
+
+# sum each stage's inputs once they are made
+$(foreach step,edit route database final gds,$(eval $(METAL_ECO_BUILD)/$(step).sum: $$(METAL_ECO_INPUTS_$(step))))

@@ -1,0 +1,514 @@
+# Winding control on spare cells
+
+source flow/load.tcl
+source_settings backend
+source_settings metal_eco
+load_backend $env(METAL_ECO_START_DB)
+
+# the base's parasitics, for the slack of the paths that the change touches
+set start_folder [file dirname $env(METAL_ECO_START_DB)]
+foreach corner $CORNERS {
+    foreach scene [list $corner shift_$corner] {
+        read_spef -corner $scene $start_folder/${DESIGN_NAME}_$corner.spef
+    }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $REPORTS_DIR/metal_eco_edits.txt w]
+proc note {text} {
+    global report
+    puts "metal_eco: $text"
+    puts $report $text
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "metal_eco: no instance $name"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "metal_eco: [$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+# A net traced back through buffers and inverters: the first net driven by anything else, and
+# whether an odd number of inverters lies between.
+proc root {net} {
+    set inverted 0
+    while {1} {
+        set inst [driver $net]
+        if {$inst eq "NULL"} {
+            return [list $net $inverted]
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $master]} {
+            return [list $net $inverted]
+        }
+        set net [pin_net $inst A]
+    }
+}
+
+# Value of a cell's output for the given input values, from its Liberty function.
+proc cell_value {master values} {
+    set function [get_property [lindex [get_lib_pins */$master/Y] 0] function]
+    set formula [string map {* && + || ^ ^} $function]
+    dict for {pin value} $values {
+        regsub -all "\\m$pin\\M" $formula $value formula
+    }
+    return [expr $formula]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance_um {a b} {
+    global dbu
+    return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
+}
+
+# Spares by kind, with their places; a spare leaves the list once it is used.
+set free [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_cell_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> kind]} {
+        dict lappend free $kind $inst
+    }
+}
+dict for {kind insts} $free {
+    note "spares: [llength $insts] $kind"
+}
+
+# Take the free spare of a kind nearest to a point, and free its inputs from the group's tie cells.
+set used {}
+set changed_nets [dict create]
+proc take_spare {kind point purpose} {
+    global free used changed_nets
+    set best ""
+    set best_distance 1e12
+    foreach inst [dict get $free $kind] {
+        set distance [distance_um [centre $inst] $point]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "metal_eco: no free $kind spare is left for $purpose"
+    }
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[string match spare_cell_*_tie* [$net getName]]} {
+            $net setDoNotTouch 0
+            dict set changed_nets [$net getName] 1
+            $iterm disconnect
+        }
+    }
+    lappend used [list [$best getName] $kind $purpose [format %.1f $best_distance]]
+    return $best
+}
+
+# Connect a cell pin to a net, and mark both the pin's old net and the new one for routing.
+proc attach {inst pin net} {
+    global changed_nets
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set changed_nets [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set changed_nets [$net getName] 1
+}
+
+proc new_net {name} {
+    global block changed_nets
+    set net [odb::dbNet_create $block $name]
+    dict set changed_nets $name 1
+    return $net
+}
+
+# The tie-high net of a spare's own group, for inputs that a smaller gate would not have.
+proc group_high {inst} {
+    global block
+    regexp {^(spare_cell_\d+)_} [$inst getName] -> group
+    set net [$block findNet ${group}_tiehi]
+    if {$net eq "NULL"} {
+        error "metal_eco: no tie-high net for [$inst getName]"
+    }
+    $net setDoNotTouch 0
+    return $net
+}
+
+# Slack of the paths that the change touches, worst first, at each corner of the functional mode
+proc path_slacks {file} {
+    global METAL_ECO_PATH_PINS
+    set pins {}
+    foreach pattern $METAL_ECO_PATH_PINS {
+        set found [get_pins $pattern]
+        if {[llength $found] == 0} {
+            error "metal_eco: no pin matches $pattern"
+        }
+        lappend pins {*}$found
+    }
+    foreach scene {SS FF} {
+        foreach side {max min} {
+            report_checks -scene $scene -path_delay $side -to $pins -format end -group_path_count 100 \
+                -digits 1 >> $file
+        }
+    }
+}
+
+# slack of the paths that the change will touch, before it
+set slack_file $REPORTS_DIR/metal_eco_slack_before.rpt
+file delete $slack_file
+path_slacks $slack_file
+note "slack before: $slack_file"
+
+# Triangle port register. Each bit's D pin is driven by one gate that holds the bit unless the
+# register loads. Its inputs are the bit's own output, the load enable and the new data; the
+# new data is the one input that is neither, and the gate's function gives its polarity.
+set load_roots [dict create]
+set bits [dict create]
+foreach bit [concat $METAL_ECO_SLOT_B $METAL_ECO_SLOT_C] {
+    set flop [find_inst [format $METAL_ECO_PORT_FLOP $bit]]
+    set gate [driver [pin_net $flop D]]
+    set own [[$flop findITerm QN] getNet]
+    set inputs {}
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [root [$iterm getNet]] net inverted
+        lappend inputs [list [[$iterm getMTerm] getName] $net $inverted]
+    }
+    dict set bits $bit [dict create flop $flop gate $gate own $own inputs $inputs]
+    set seen {}
+    foreach input $inputs {
+        set name [[lindex $input 1] getName]
+        if {[lindex $input 1] ne $own && $name ni $seen} {
+            lappend seen $name
+            dict incr load_roots $name
+        }
+    }
+}
+set load_root ""
+dict for {name count} $load_roots {
+    if {$count == [dict size $bits]} { set load_root $name }
+}
+if {$load_root eq ""} {
+    error "metal_eco: the port register's bits share no load enable"
+}
+note "port register: load enable traced to net $load_root"
+
+dict for {bit info} $bits {
+    set gate [dict get $info gate]
+    set master [[$gate getMaster] getName]
+    set data_pin ""
+    foreach input [dict get $info inputs] {
+        lassign $input pin net inverted
+        if {$net ne [dict get $info own] && [$net getName] ne $load_root} {
+            if {$data_pin ne ""} {
+                error "metal_eco: bit $bit's gate $master has more than one data input"
+            }
+            set data_pin $pin
+        }
+    }
+    if {$data_pin eq ""} {
+        error "metal_eco: bit $bit's gate $master has no data input"
+    }
+
+    # Find the load value at which the output follows the data pin for either stored value.
+    set polarity ""
+    foreach load {0 1} {
+        set follows 1
+        set inverted_data ""
+        foreach stored {0 1} {
+            foreach data {0 1} {
+                set values [dict create]
+                foreach input [dict get $info inputs] {
+                    lassign $input pin net inverted
+                    if {$pin eq $data_pin} {
+                        dict set values $pin $data
+                    } elseif {$net eq [dict get $info own]} {
+                        # QN holds the complement of the stored bit
+                        dict set values $pin [expr {!$stored ^ $inverted}]
+                    } else {
+                        dict set values $pin [expr {$load ^ $inverted}]
+                    }
+                }
+                set out [cell_value $master $values]
+                set flip [expr {$out ^ $data}]
+                if {$inverted_data eq ""} { set inverted_data $flip }
+                if {$flip != $inverted_data} { set follows 0 }
+            }
+        }
+        if {$follows} { set polarity $inverted_data }
+    }
+    if {$polarity eq ""} {
+        error "metal_eco: bit $bit's gate $master does not load its data pin $data_pin"
+    }
+    dict set bits $bit data_pin $data_pin
+    dict set bits $bit data_net [pin_net $gate $data_pin]
+    dict set bits $bit inverted $polarity
+    note [format "bit %2d: %s %s, data pin %s on %s%s" $bit [$gate getName] $master $data_pin \
+        [[pin_net $gate $data_pin] getName] [expr {$polarity ? " (inverted)" : ""}]]
+}
+
+# A net that carries a bit's new data in the polarity that a gate input needs: the data net itself,
+# the other side of an inverter that it already has, or a spare inverter placed near the user.
+proc data_in_polarity {bit inverted user} {
+    global bits
+    set net [dict get $bits $bit data_net]
+    if {[dict get $bits $bit inverted] == $inverted} {
+        return $net
+    }
+    set inst [driver $net]
+    if {$inst ne "NULL" && [string match INV* [[$inst getMaster] getName]]} {
+        return [pin_net $inst A]
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match INV* [[$load getMaster] getName]]} {
+            return [[$load findITerm Y] getNet]
+        }
+    }
+    set inverter [take_spare inv [centre $user] "bit $bit inverted"]
+    attach $inverter A $net
+    set out [new_net "clockwise_data_${bit}_n"]
+    attach $inverter Y $out
+    return $out
+}
+
+# One AO22 a bit: the partner slot's data when clockwise is set, the bit's own otherwise. It
+# drives the data pin of the bit's hold gate, so a word that waits on the port keeps its order.
+set swaps [dict create]
+set partners [dict create]
+foreach slot_b $METAL_ECO_SLOT_B slot_c $METAL_ECO_SLOT_C {
+    dict set partners $slot_b $slot_c
+    dict set partners $slot_c $slot_b
+}
+foreach bit [concat $METAL_ECO_SLOT_B $METAL_ECO_SLOT_C] {
+    dict set swaps $bit [take_spare ao22 [centre [dict get $bits $bit gate]] "swap of bit $bit"]
+}
+
+# Centre of the swap gates, where the select nets go.
+set sum_x 0
+set sum_y 0
+dict for {bit swap} $swaps {
+    lassign [centre $swap] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set swap_centre [list [expr {$sum_x / [dict size $swaps]}] [expr {$sum_y / [dict size $swaps]}]]
+
+# The clockwise register: a spare flop, already on a leaf of the core tree and in a scan chain.
+# It takes the name of the register of the patched RTL, so that its proofs can pair them.
+set register [take_spare flop $swap_centre "clockwise register"]
+set register_spare [$register getName]
+$register rename $METAL_ECO_REGISTER
+note "clockwise register: $register_spare renamed $METAL_ECO_REGISTER"
+set register_qn [[$register findITerm QN] getNet]
+dict set changed_nets [$register_qn getName] 1
+
+# Select nets. Clockwise comes through two spare inverters, one for the swap gates of each half
+# of the port register from west to east, because one x1 inverter drove all sixteen loads with a
+# 440 ps slew at SS. The complement comes through a spare buffer.
+set order [lsort -integer -index 1 [lmap {bit swap} $swaps {list $bit [lindex [centre $swap] 0]}]]
+set half [expr {[llength $order] / 2}]
+set selects {}
+foreach part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] side {west east} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $part {
+        lassign [centre [dict get $swaps [lindex $item 0]]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set point [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
+    set inverter [take_spare inv $point "clockwise select, $side"]
+    attach $inverter A $register_qn
+    set net [new_net clockwise_select_$side]
+    attach $inverter Y $net
+    lappend selects [list $net $point]
+    foreach item $part {
+        dict set select_of [lindex $item 0] $net
+    }
+}
+set select_buffer [take_spare buf $swap_centre "clockwise select, complement"]
+attach $select_buffer A $register_qn
+set select_n [new_net clockwise_select_n]
+attach $select_buffer Y $select_n
+
+# The select net whose inverter stands nearest to a point.
+proc nearest_select {point} {
+    global selects
+    set best ""
+    set best_distance 1e12
+    foreach item $selects {
+        set distance [distance_um [lindex $item 1] $point]
+        if {$distance < $best_distance} {
+            set best [lindex $item 0]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+dict for {bit swap} $swaps {
+    set gate [dict get $bits $bit gate]
+    set inverted [dict get $bits $bit inverted]
+    set partner [dict get $partners $bit]
+    attach $swap A1 [dict get $select_of $bit]
+    attach $swap A2 [data_in_polarity $partner $inverted $swap]
+    attach $swap B1 $select_n
+    attach $swap B2 [dict get $bits $bit data_net]
+    set out [new_net "clockwise_swap_$bit"]
+    attach $swap Y $out
+    attach $gate [dict get $bits $bit data_pin] $out
+}
+note "swap: [dict size $swaps] AO22 around ([format %.1f [expr {[lindex $swap_centre 0] / double($dbu)}]], [format %.1f [expr {[lindex $swap_centre 1] / double($dbu)}]]) um"
+
+# Write: the pause bit's D gate gives the write term and the hold term of CONTROL, which the new
+# bit shares with the write data's bit 1 in place of bit 0:
+#   D(pause) = (write_select & not_reset & wdata[0]) | (pause & hold)
+#   D(clockwise) = (write_select & not_reset & wdata[1]) | (clockwise & hold)
+set pause [find_inst $METAL_ECO_PAUSE_FLOP]
+set pause_gate [driver [pin_net $pause D]]
+set pause_master [[$pause_gate getMaster] getName]
+if {![string match AO32* $pause_master]} {
+    error "metal_eco: pause's D gate is $pause_master, not the AO32 that the change was mapped on"
+}
+set wdata0 [[[find_inst [format $METAL_ECO_WDATA_FLOP 0]] findITerm QN] getNet]
+set wdata1_n [[[find_inst [format $METAL_ECO_WDATA_FLOP 1]] findITerm QN] getNet]
+foreach {pin expected inverted} [list B1 [[$pause findITerm QN] getNet] 1 A3 $wdata0 1] {
+    lassign [root [pin_net $pause_gate $pin]] net polarity
+    if {$net ne $expected || $polarity != $inverted} {
+        error "metal_eco: pause's D gate pin $pin does not carry [$expected getName] as mapped"
+    }
+}
+set write_select [pin_net $pause_gate A1]
+set not_reset [pin_net $pause_gate A2]
+set hold [pin_net $pause_gate B2]
+note "CONTROL write: select [$write_select getName], not reset [$not_reset getName], hold [$hold getName]"
+
+set point [centre $register]
+set write_nand [take_spare nand2 $point "clockwise write enable"]
+attach $write_nand A $write_select
+attach $write_nand B $not_reset
+set write_enable_n [new_net clockwise_write_n]
+attach $write_nand Y $write_enable_n
+set write_nor [take_spare nor2 $point "clockwise write data"]
+attach $write_nor A $write_enable_n
+attach $write_nor B $wdata1_n
+set write_value [new_net clockwise_write_value]
+attach $write_nor Y $write_value
+set next_gate [take_spare ao22 $point "clockwise next state"]
+attach $next_gate A1 $write_value
+attach $next_gate A2 [group_high $next_gate]
+attach $next_gate B1 [nearest_select [centre $next_gate]]
+attach $next_gate B2 $hold
+set next [new_net clockwise_next]
+attach $next_gate Y $next
+attach $register D $next
+
+# Read: CONTROL's bit 1 of the read data. Its D gate loads the read value when the access is
+# performed and holds it otherwise:
+#   D(rdata[1]) = (rdata[1] & !perform) | read_term,  read_term = perform & read_value[1]
+# and the control address adds perform & control_select & clockwise to the read term. The control
+# select is the first input of the write select's AO32, whose other inputs are perform and write.
+set read_flop [find_inst $METAL_ECO_READ_FLOP]
+set read_gate [driver [pin_net $read_flop D]]
+set read_master [[$read_gate getMaster] getName]
+if {![string match AO21* $read_master]} {
+    error "metal_eco: rdata\[1\]'s D gate is $read_master, not the AO21 that the change was mapped on"
+}
+lassign [root [pin_net $read_gate A1]] net polarity
+if {$net ne [[$read_flop findITerm QN] getNet] || $polarity != 1} {
+    error "metal_eco: rdata\[1\]'s D gate pin A1 is not the bit itself as mapped"
+}
+set perform_n [pin_net $read_gate A2]
+set read_term [pin_net $read_gate B]
+set select_gate [driver $write_select]
+if {$select_gate eq "NULL" || ![string match AO32* [[$select_gate getMaster] getName]]} {
+    error "metal_eco: the CONTROL write select is not driven by the AO32 that the change was mapped on"
+}
+lassign [root [pin_net $select_gate A2]] perform_root polarity_a
+lassign [root $perform_n] perform_root_n polarity_b
+if {$perform_root ne $perform_root_n || $polarity_a == $polarity_b} {
+    error "metal_eco: the write select's pin A2 and rdata\[1\]'s pin A2 are not perform and its complement"
+}
+set control_select [pin_net $select_gate A1]
+note "CONTROL read: perform_n [$perform_n getName], read term [$read_term getName], select [$control_select getName]"
+
+set point [centre $read_gate]
+set read_nand [take_spare nand2 $point "clockwise read select"]
+attach $read_nand A $control_select
+attach $read_nand B [nearest_select [centre $read_nand]]
+set read_select_n [new_net clockwise_read_n]
+attach $read_nand Y $read_select_n
+set read_nor [take_spare nor2 $point "clockwise read term"]
+attach $read_nor A $perform_n
+attach $read_nor B $read_select_n
+set read_value [new_net clockwise_read_value]
+attach $read_nor Y $read_value
+set read_or [take_spare ao22 $point "CONTROL read bit 1"]
+attach $read_or A1 $read_term
+attach $read_or A2 [group_high $read_or]
+attach $read_or B1 $read_value
+attach $read_or B2 [group_high $read_or]
+set read_out [new_net clockwise_read_bit]
+attach $read_or Y $read_out
+attach $read_gate B $read_out
+
+# spares used, and the nets to route
+foreach line $used {
+    note [format "used %-28s %-6s %-32s %5s um from its pins" {*}$line]
+}
+note "spares used: [llength $used]"
+set handle [open $FLOW_BUILD/changed_nets.txt w]
+foreach name [lsort [dict keys $changed_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "metal_eco: changed net $name is gone"
+    }
+    puts $handle $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+close $handle
+note "nets to route: [dict size $changed_nets]"
+
+# Spare tie nets left without loads keep their tie cell; the nets are left for the router to drop.
+foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] == 1 && [string match spare_cell_*_tie* $name]} {
+        note "tie net $name has no load left"
+    }
+}
+close $report
+
+write_db $FLOW_BUILD/edit.odb
+write_def $FLOW_BUILD/edit.def
