@@ -57,7 +57,8 @@ $(METAL_ECO_START_DB):
 # the change mapped onto spares, found by query, with the changed nets unrouted
 METAL_ECO_INPUTS_edit := $(METAL_ECO_COMMON) flow/metal_eco/edit.tcl $(METAL_ECO_START_DB) \
     $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_BUILD)/final/$(FLOW_TOP)_$(corner).spef)
-$(METAL_ECO_BUILD)/edit.odb $(METAL_ECO_BUILD)/edit.def $(METAL_ECO_BUILD)/changed_nets.txt &: $(METAL_ECO_BUILD)/edit.sum
+$(METAL_ECO_BUILD)/edit.odb $(METAL_ECO_BUILD)/edit.def $(METAL_ECO_BUILD)/changed_nets.txt &: \
+    $(METAL_ECO_BUILD)/edit.sum
 	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/edit.tcl),edit)
 
 # the changed nets routed on M1 to M4 in a scratch session that holds every other wire, then

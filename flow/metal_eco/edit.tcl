@@ -87,6 +87,26 @@ proc distance_um {a b} {
     return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($dbu)}]
 }
 
+# Whether a net's wires reach above the change's top layer, which the change must leave as it is.
+proc above_top {wire} {
+    global METAL_ECO_TOP_LAYER
+    set top [[[ord::get_db_tech] findLayer $METAL_ECO_TOP_LAYER] getRoutingLevel]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $top} { return 1 }
+    }
+    return 0
+}
+
 # Spares by kind, with their places; a spare leaves the list once it is used.
 set free [dict create]
 foreach inst [$block getInsts] {
@@ -101,8 +121,9 @@ dict for {kind insts} $free {
 # Take the free spare of a kind nearest to a point, and free its inputs from the group's tie cells.
 set used {}
 set changed_nets [dict create]
+set lost_pins [dict create]
 proc take_spare {kind point purpose} {
-    global free used changed_nets
+    global free used changed_nets lost_pins
     set best ""
     set best_distance 1e12
     foreach inst [dict get $free $kind] {
@@ -123,6 +144,7 @@ proc take_spare {kind point purpose} {
         if {[string match spare_cell_*_tie* [$net getName]]} {
             $net setDoNotTouch 0
             dict set changed_nets [$net getName] 1
+            dict lappend lost_pins [$net getName] [list $iterm ""]
             $iterm disconnect
         }
     }
@@ -132,11 +154,12 @@ proc take_spare {kind point purpose} {
 
 # Connect a cell pin to a net, and mark both the pin's old net and the new one for routing.
 proc attach {inst pin net} {
-    global changed_nets
+    global changed_nets lost_pins
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         dict set changed_nets [$old getName] 1
+        dict lappend lost_pins [$old getName] [list $iterm [$net getName]]
         $iterm disconnect
     }
     $iterm connect $net
@@ -263,7 +286,10 @@ dict for {bit info} $bits {
                 if {$flip != $inverted_data} { set follows 0 }
             }
         }
-        if {$follows} { set polarity $inverted_data }
+        if {$follows} {
+            set polarity $inverted_data
+            set load_active $load
+        }
     }
     if {$polarity eq ""} {
         error "metal_eco: bit $bit's gate $master does not load its data pin $data_pin"
@@ -271,16 +297,17 @@ dict for {bit info} $bits {
     dict set bits $bit data_pin $data_pin
     dict set bits $bit data_net [pin_net $gate $data_pin]
     dict set bits $bit inverted $polarity
+    dict set bits $bit load_active $load_active
+    dict set bits $bit hold_net [pin_net [dict get $info flop] D]
+    dict set bits $bit late [above_top [[pin_net $gate $data_pin] getWire]]
     note [format "bit %2d: %s %s, data pin %s on %s%s" $bit [$gate getName] $master $data_pin \
         [[pin_net $gate $data_pin] getName] [expr {$polarity ? " (inverted)" : ""}]]
 }
 
-# A net that carries a bit's new data in the polarity that a gate input needs: the data net itself,
-# the other side of an inverter that it already has, or a spare inverter placed near the user.
-proc data_in_polarity {bit inverted user} {
-    global bits
-    set net [dict get $bits $bit data_net]
-    if {[dict get $bits $bit inverted] == $inverted} {
+# A net with the given polarity of another: the net itself, the other side of an inverter that it
+# already has, or a spare inverter placed near the user.
+proc net_in_polarity {net inverted user purpose} {
+    if {!$inverted} {
         return $net
     }
     set inst [driver $net]
@@ -293,11 +320,23 @@ proc data_in_polarity {bit inverted user} {
             return [[$load findITerm Y] getNet]
         }
     }
-    set inverter [take_spare inv [centre $user] "bit $bit inverted"]
+    set inverter [take_spare inv [centre $user] $purpose]
     attach $inverter A $net
-    set out [new_net "clockwise_data_${bit}_n"]
+    set out [new_net "clockwise_[regsub -all {[^A-Za-z0-9]} $purpose _]"]
     attach $inverter Y $out
     return $out
+}
+
+# A net that carries a bit's new data in the polarity that a gate input needs. A bit whose data
+# net may not be touched (see below) lends its hold gate's output instead, which equals the new data
+# whenever the port register loads, and the partner's swap is read only then.
+proc data_in_polarity {bit inverted user} {
+    global bits
+    if {[dict get $bits $bit late]} {
+        return [net_in_polarity [dict get $bits $bit hold_net] $inverted $user "hold $bit inverted"]
+    }
+    set flip [expr {[dict get $bits $bit inverted] != $inverted}]
+    return [net_in_polarity [dict get $bits $bit data_net] $flip $user "data $bit inverted"]
 }
 
 # One AO22 a bit: the partner slot's data when clockwise is set, the bit's own otherwise. It
@@ -375,17 +414,39 @@ proc nearest_select {point} {
     return $best
 }
 
+# A bit whose data net reaches above the top layer keeps that net as it is, because any new pin
+# on it would move the held wire. Its swap stands after the hold gate instead, with clockwise AND
+# the load enable as its select, so a waiting word still never changes.
+set load_net [$block findNet $load_root]
 dict for {bit swap} $swaps {
     set gate [dict get $bits $bit gate]
     set inverted [dict get $bits $bit inverted]
     set partner [dict get $partners $bit]
-    attach $swap A1 [dict get $select_of $bit]
-    attach $swap A2 [data_in_polarity $partner $inverted $swap]
-    attach $swap B1 $select_n
-    attach $swap B2 [dict get $bits $bit data_net]
     set out [new_net "clockwise_swap_$bit"]
+    if {![dict get $bits $bit late]} {
+        attach $swap A1 [dict get $select_of $bit]
+        attach $swap A2 [data_in_polarity $partner $inverted $swap]
+        attach $swap B1 $select_n
+        attach $swap B2 [dict get $bits $bit data_net]
+        attach $swap Y $out
+        attach $gate [dict get $bits $bit data_pin] $out
+        continue
+    }
+    note "bit $bit: its data net reaches above $METAL_ECO_TOP_LAYER, so the swap follows the hold gate"
+    set load [net_in_polarity $load_net [expr {![dict get $bits $bit load_active]}] $swap "load enable"]
+    set nand [take_spare nand2 [centre $swap] "bit $bit select and load"]
+    attach $nand A [dict get $select_of $bit]
+    attach $nand B $load
+    set select_load_n [new_net "clockwise_load_${bit}_n"]
+    attach $nand Y $select_load_n
+    set select_load [net_in_polarity $select_load_n 1 $swap "select and load $bit"]
+    set flop [dict get $bits $bit flop]
+    attach $swap A1 $select_load
+    attach $swap A2 [data_in_polarity $partner 0 $swap]
+    attach $swap B1 $select_load_n
+    attach $swap B2 [pin_net $flop D]
     attach $swap Y $out
-    attach $gate [dict get $bits $bit data_pin] $out
+    attach $flop D $out
 }
 note "swap: [dict size $swaps] AO22 around ([format %.1f [expr {[lindex $swap_centre 0] / double($dbu)}]], [format %.1f [expr {[lindex $swap_centre 1] / double($dbu)}]]) um"
 
@@ -486,7 +547,11 @@ foreach line $used {
     note [format "used %-28s %-6s %-32s %5s um from its pins" {*}$line]
 }
 note "spares used: [llength $used]"
+# Wires of the nets to route. A net that only gains pins keeps its wires, which the router
+# extends; one that loses a pin is routed anew. The router moves every wire of a net that it
+# touches onto the lower layers, so no changed net may reach above the top layer.
 set handle [open $FLOW_BUILD/changed_nets.txt w]
+set kept 0
 foreach name [lsort [dict keys $changed_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -494,11 +559,18 @@ foreach name [lsort [dict keys $changed_nets]] {
     }
     puts $handle $name
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$wire eq "NULL"} continue
+    if {[above_top $wire]} {
+        error "metal_eco: changed net $name reaches above $METAL_ECO_TOP_LAYER"
     }
+    if {![dict exists $lost_pins $name]} {
+        incr kept
+        continue
+    }
+    odb::dbWire_destroy $wire
 }
 close $handle
+note "nets that keep their wires: $kept"
 note "nets to route: [dict size $changed_nets]"
 
 # Spare tie nets left without loads keep their tie cell; the nets are left for the router to drop.
