@@ -29,6 +29,7 @@ include flow/flow.mk
 -include flow/compact_handoff.mk
 -include flow/spares.mk
 -include flow/metal_eco.mk
+-include scripts/spares.mk
 
 # Reference model self-tests
 model:
