@@ -25,6 +25,11 @@ set core [$block getCoreArea]
 set core_x1 [$core xMin]
 set column_width [expr {([$core xMax] - $core_x1) / double($columns)}]
 set east_x [expr {$core_x1 + ($columns - 1) * $column_width}]
+# A box in um (DEMAND_BOX, x1 y1 x2 y2) is reported in place of the east column where given.
+set region {}
+if {[info exists ::env(DEMAND_BOX)] && $::env(DEMAND_BOX) ne ""} {
+    set region [lmap value $::env(DEMAND_BOX) {expr {round($value * $dbu)}}]
+}
 
 # Count, for each layer, the gcells that each net's guides cross along the layer's direction. A
 # guide of a single gcell only reaches a pin or a via, so it is left out; each gcell counts once a net.
@@ -54,7 +59,8 @@ foreach net [$block getNets] {
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set first [expr {[$box yMin] / $gcell}]
             for {set index 0} {$index < $span} {incr index} {
-                dict set seen "$name [expr {$x / $gcell}] [expr {$first + $index}]" $x
+                set row [expr {$first + $index}]
+                dict set seen "$name [expr {$x / $gcell}] $row" [list $x [expr {$row * $gcell + $gcell / 2}]]
             }
         } else {
             set span [expr {([$box xMax] - [$box xMin]) / $gcell}]
@@ -62,14 +68,17 @@ foreach net [$block getNets] {
             set first [expr {[$box xMin] / $gcell}]
             for {set index 0} {$index < $span} {incr index} {
                 set column [expr {$first + $index}]
-                dict set seen "$name $column [expr {[$box yMin] / $gcell}]" [expr {$column * $gcell + $gcell / 2}]
+                dict set seen "$name $column [expr {[$box yMin] / $gcell}]" \
+                    [list [expr {$column * $gcell + $gcell / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
     }
-    dict for {key x} $seen {
+    dict for {key place} $seen {
         set name [lindex $key 0]
         incr all($name)
-        if {$x >= $east_x} {
+        lassign $place x y
+        if {[llength $region] ? ($x >= [lindex $region 0] && $x < [lindex $region 2] && $y >= [lindex $region 1] \
+                && $y < [lindex $region 3]) : $x >= $east_x} {
             incr east($name)
         }
     }
@@ -84,18 +93,27 @@ if {$nets == 0} {
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 set core_width [expr {([$core xMax] - $core_x1) / double($dbu)}]
 set east_width [expr {$column_width / double($dbu)}]
+set east_height $core_height
+if {[llength $region]} {
+    set east_width [expr {([lindex $region 2] - [lindex $region 0]) / double($dbu)}]
+    set east_height [expr {([lindex $region 3] - [lindex $region 1]) / double($dbu)}]
+}
 set gcell_um [expr {$gcell / double($dbu)}]
 set report [open $out w]
-puts $report "# $database: $nets nets with guides, gcell $gcell_um um, east column from x [format %.2f [expr {$east_x / double($dbu)}]] um"
+if {[llength $region]} {
+    puts $report "# $database: $nets nets with guides, gcell $gcell_um um, box $::env(DEMAND_BOX) um in place of the east column"
+} else {
+    puts $report "# $database: $nets nets with guides, gcell $gcell_um um, east column from x [format %.2f [expr {$east_x / double($dbu)}]] um"
+}
 puts $report "# layer direction, wire (um) core and east, share of derated tracks (%) core and east, east over core"
 foreach name $layers {
     set adjustment [dict get $adjustments $name]
     if {$direction($name) eq "VERTICAL"} {
         set tracks_core [expr {$core_width / $pitch($name) * $core_height * (1 - $adjustment)}]
-        set tracks_east [expr {$east_width / $pitch($name) * $core_height * (1 - $adjustment)}]
+        set tracks_east [expr {$east_width / $pitch($name) * $east_height * (1 - $adjustment)}]
     } else {
         set tracks_core [expr {$core_height / $pitch($name) * $core_width * (1 - $adjustment)}]
-        set tracks_east [expr {$core_height / $pitch($name) * $east_width * (1 - $adjustment)}]
+        set tracks_east [expr {$east_height / $pitch($name) * $east_width * (1 - $adjustment)}]
     }
     set wire_core [expr {$all($name) * $gcell_um}]
     set wire_east [expr {$east($name) * $gcell_um}]
