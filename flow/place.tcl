@@ -36,11 +36,23 @@ foreach {name pattern box} $PLACE_REGIONS {
         $box_area [expr {100.0 * $area / $box_area}]]
 }
 
+# Cap the cell density of each listed box for global placement alone. The placer scales the cap by
+# the target density (60 under a target of 0.70 keeps the box at about 42%). The blockages are
+# removed afterwards, so that no later stage or view sees them.
+set blockages {}
+foreach {box density} $PLACE_PARTIAL_BLOCKAGES {
+    lappend blockages [create_blockage -region $box -max_density $density]
+    puts "place: cell density under $density% in ($box) um"
+}
+
 # place
 set options [list -density $PLACE_DENSITY -random_seed $PLACE_SEED]
 if {$GPL_TIMING_DRIVEN} { lappend options -timing_driven }
 if {$GPL_ROUTABILITY_DRIVEN} { lappend options -routability_driven }
 global_placement {*}$options
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # report
 estimate_parasitics -placement
