@@ -126,6 +126,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
-cut_rows -halo_width_x $MACRO_ROWS_HALO_X -halo_width_y $MACRO_ROWS_HALO_Y
+set options {}
+if {$MACRO_ROWS_MIN_WIDTH > 0} {
+    lappend options -row_min_width $MACRO_ROWS_MIN_WIDTH
+}
+cut_rows -halo_width_x $MACRO_ROWS_HALO_X -halo_width_y $MACRO_ROWS_HALO_Y {*}$options
 
 save_stage macros

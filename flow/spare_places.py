@@ -45,7 +45,8 @@ def row_points(rows, step_x, every):
     for x0, y0, x1, y1 in rows:
         if y0 not in kept:
             continue
-        for x in np.arange(x0 + step_x / 2, x1, step_x):
+        xs = np.arange(x0 + step_x / 2, x1, step_x) if x1 - x0 > step_x else [(x0 + x1) / 2]
+        for x in xs:
             points.append((x, (y0 + y1) / 2))
     return np.array(points)
 

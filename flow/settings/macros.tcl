@@ -18,6 +18,8 @@ set OUTPUT_STRIP 12.0
 # the M4 tracks of the macro pins).
 set MACRO_GRID_X 0.432
 set MACRO_GRID_Y 2.16
+# least width in um of a row piece left between macros; 0 keeps every piece
+set MACRO_ROWS_MIN_WIDTH 0
 # rows kept away from every macro edge
 set MACRO_ROWS_HALO_X 2.0
 set MACRO_ROWS_HALO_Y 2.0
