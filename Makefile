@@ -27,6 +27,7 @@ include flow/flow.mk
 -include flow/grade_handoff.mk
 -include flow/compact.mk
 -include flow/compact_handoff.mk
+-include flow/metal_eco_function.mk
 
 # Reference model self-tests
 model:

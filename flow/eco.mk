@@ -10,8 +10,8 @@ ECO_LOGS := $(ECO_BUILD)/logs
 ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_THREADS := 8
 
-# patched copy of the sources
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+# patched copy of the sources, release 1.1's patch alone (later patches in eco/ belong to later releases)
+ECO_PATCHES ?= eco/shared_edge.patch
 ECO_COPIED := rtl model tb tests sim design.json
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
