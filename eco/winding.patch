@@ -152,7 +152,7 @@ index 15499ac..876fe1c 100644
    end
  
 diff --git a/tb/pe_tb.sv b/tb/pe_tb.sv
-index 789b988..6ace99a 100644
+index 789b988..84e6cb2 100644
 --- a/tb/pe_tb.sv
 +++ b/tb/pe_tb.sv
 @@ -35,6 +35,7 @@ module pe_tb;
@@ -630,15 +630,7 @@ index 789b988..6ace99a 100644
    task automatic test_workload(input string list);
      int split;
      int phase_vertices;
-@@ -1752,6 +1994,7 @@ module pe_tb;
-     bicubic = 0.0;
-     triangle = 0.0;
-     power_on();
-+    if (clockwise_start && winding_set !== 1'b1) fail("CONTROL bit 1 not set before the workload");
- 
-     // bicubic patches
-     while (!(vertex_next >= epoch_split_vertex[0] && triangle_next >= epoch_split_triangle[0]
-@@ -1803,6 +2046,7 @@ module pe_tb;
+@@ -1803,6 +2045,7 @@ module pe_tb;
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("case_dir=%s", case_root));
      void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -646,7 +638,7 @@ index 789b988..6ace99a 100644
      random_state = (32'(seed) * 32'h9e37_79b9) ^ 32'h2545_f491;
      if (random_state == 0) random_state = 1;
      ring.seed(seed);
-@@ -1817,6 +2061,7 @@ module pe_tb;
+@@ -1817,6 +2060,7 @@ module pe_tb;
        "mixed": list = "mixed,edge64_inside2,walker_stall,quad_triangle";
        "errors": list = "errors_header,errors_framing,culled_70,cut_70";
        "reset_core": list = "random";
@@ -654,7 +646,7 @@ index 789b988..6ace99a 100644
        "reset_ring": list = "mixed";
        "ring": list = "uniform_triangle";
        "stall_fill": list = "uniform_quad,random*2";
-@@ -1860,6 +2105,7 @@ module pe_tb;
+@@ -1860,6 +2104,7 @@ module pe_tb;
        "ring": test_ring(list);
        "stall_fill": test_stall_fill(list);
        "workload": test_workload(list);

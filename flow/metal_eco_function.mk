@@ -7,7 +7,7 @@ METAL_ECO_PATCHES := eco/shared_edge.patch eco/winding.patch
 METAL_ECO_CONFIG := signoff/patch_evaluator_metal_eco.toml
 METAL_ECO_JOBS := 4
 
-.PHONY: metal-eco-src metal-eco-model metal-eco-units metal-eco-bench metal-eco-coverage metal-eco-mutants \
+.PHONY: metal-eco-src metal-eco-model metal-eco-units metal-eco-bench-4state metal-eco-bench metal-eco-coverage metal-eco-mutants \
     metal-eco-function metal-eco-clean
 
 metal-eco-src: $(METAL_ECO_DESIGN)
@@ -34,6 +34,10 @@ metal-eco-units: $(METAL_ECO_DESIGN)
 	$(PYTHON) $(METAL_ECO_SRC)/tests/unit/output/run.py
 	bash $(METAL_ECO_SRC)/tests/unit/ring/run.sh
 
+# every testbench run in the four-state simulator too
+metal-eco-bench-4state: $(METAL_ECO_DESIGN)
+	$(PYTHON) scripts/bench_4state.py --design $(METAL_ECO_DESIGN) --out $(METAL_ECO_BUILD)/bench_4state
+
 # The sign-off command's function checks on the copy, each into its own folder, since a run empties its folder.
 metal-eco-bench: $(METAL_ECO_DESIGN)
 	$(SIGNOFF) run $(METAL_ECO_CONFIG) --only lock,design,bench -j $(METAL_ECO_JOBS) --out $(METAL_ECO_BUILD)/signoff_bench
@@ -47,7 +51,7 @@ metal-eco-mutants: $(METAL_ECO_DESIGN)
 	    --out $(METAL_ECO_BUILD)/signoff_mutants
 
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
-METAL_ECO_CHECKS := metal-eco-model metal-eco-units metal-eco-bench metal-eco-coverage metal-eco-mutants
+METAL_ECO_CHECKS := metal-eco-model metal-eco-units metal-eco-bench-4state metal-eco-bench metal-eco-coverage metal-eco-mutants
 METAL_ECO_STATUS := $(METAL_ECO_BUILD)/function.status
 
 metal-eco-function: $(METAL_ECO_DESIGN)
