@@ -9,8 +9,10 @@ cases C1 to C6. The plan of release 1.1, which makes shared edges match in both 
 reviewed in the same way, which added cases 16 to 19. The plan of release 2.0, the 1.0 GHz grade, was reviewed
 against its budgets at 1.000 ns, which added cases 20 to 23, and the grade's first sign-off added case 24. The plan
 of release 3.0, release 1.1 on the outline of 60% starting utilization, was reviewed against its budgets on that
-outline, which added cases 25 to 32. A case whose run has not been made yet is marked open. In release 1.1 the tests ``directed_quad`` and
-``directed_tri`` run together as the run ``directed``, and ``shared_edge`` is a run of its own. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
+outline, which added cases 25 to 32. The plan of release 3.1, the winding control made as a metal-only change,
+added cases 33 and 34. A case whose run has not been made yet is marked open. In release 1.1 the tests ``directed_quad`` and
+``directed_tri`` run together as the run ``directed``, and ``shared_edge`` is a run of its own. In release 3.1 the
+run ``winding`` takes the place of ``random`` with seed 2, whose cases and traffic it keeps. The last column names the testbench run (``+test=NAME``), the unit bench or the layout run that
 shows the fault is gone.
 
 .. list-table:: Findings
@@ -236,3 +238,13 @@ shows the fault is gone.
      - minor
      - The vertical demand is read on the congestion map together with the horizontal layers.
      - runs 38 and 39 (run record Compact outline: floorplan candidates at global route): over the whole block M5 takes 16.8% of its derated tracks with the north row against 24.4% with two store rows. Read from the route guides, the east third's vertical demand rose 1.10 to 1.27 times 1.0's, the most on M5, and stays below the core's average on every vertical layer. None of the north row's congestion markers is vertical. The guide count is an estimate, and the east third's capacity ignores its FIFO macros. Not read on run 47's layout
+   * - 33
+     - Exchanging the slots after the triangle port's hold term, on the port's output, makes a word that waits with ``tri_out_ready`` low follow the bit at every edge, so a write of CONTROL changes a triangle that the port already shows.
+     - serious
+     - The slots are exchanged where ``tri_out_data`` is loaded, so the bit is read only at the load edge and a waiting word never changes.
+     - ``winding`` (writes while a triangle waits, and clockwise triangles held for two and for three cycles, the port checked every cycle); output unit bench (the bit flipped at random, 11,102 times with a triangle waiting in its first stream). Both fail with the exchange moved after the hold term (run record Winding control tests)
+   * - 34
+     - The fallback of exchanging at the triangle queue's write gives each triangle the bit of the time it was queued, so a triangle that waited in the queue across a write comes out in the old order after the write's response is back, and the rule at the ports breaks.
+     - minor
+     - Not used. The exchange is at the load, and the specification (Release 3.1: the winding control) states from the ports which triangles take a write made in mid-traffic.
+     - ``winding`` (writes in the middle of patches with the queue filled first, and the port released 0 to 18 cycles after the request); ``ring`` (writes between pauses). Both fail with the exchange at the queue's write, and so does the output unit bench (run record Winding control tests)

@@ -4,7 +4,8 @@ Patch evaluator interface
 This page gives everything that is seen at the ports of ``patch_evaluator``: the ports, the words on them, the
 ring registers, the behaviour around resets, and the outcome wherever two requests meet on one resource. The
 reference model (``model/pe_model.py``) computes both output streams from the input beats, and you can verify
-the block against it from this page alone.
+the block against it from this page alone. The page describes release 3.1. Releases 1.0 to 3.0 differ only
+where it says so.
 
 Ports
 -----
@@ -126,15 +127,18 @@ Output words
    Bits        Field
    ==========  ==========================================================
    6:0         slot of the first vertex
-   13:7        slot of the second vertex
-   20:14       slot of the third vertex
+   13:7        slot of the second vertex (the third with ``clockwise``)
+   20:14       slot of the third vertex (the second with ``clockwise``)
    21          first triangle of its patch
    22          last triangle of its patch
    23          domain: 0 quad, 1 triangle
    ==========  ==========================================================
 
-The vertices of a triangle are listed counter-clockwise in (u, v). A slot refers to the most recent vertex
-presented with that slot. The ordering rules in the specification guarantee that this vertex has been
+The vertices of a triangle are listed counter-clockwise in (u, v). With CONTROL bit 1 (``clockwise``) set,
+bits 13:7 and 20:14 are exchanged and the first vertex is kept, so the triangle is listed clockwise in (u, v).
+The bit is taken when a triangle is loaded onto the port, so a word that waits on the port never changes. The
+specification (Release 3.1: the winding control) states which triangles take a write made in mid-traffic. A
+slot refers to the most recent vertex presented with that slot. The ordering rules in the specification guarantee that this vertex has been
 presented and has not been replaced.
 
 Domain points
@@ -197,7 +201,8 @@ for an unmapped address, or a write to a read-only register, is answered in plac
    Addr   Name       Side   Access  Reset        Content
    =====  =========  =====  ======  ===========  ===================================================================
    0x00   ID         ring   RO      0x50450001
-   0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low between patch beats
+   0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low between patch beats,
+                                                 bit 1 clockwise: lists every triangle clockwise in (u, v)
    0x02   STATUS     core   RO                   bits 6:0 slots in use, bit 8 busy, bits 15:12 FMA lanes built
    0x03   ERROR      core   RW1C    0            bit 0 framing, bit 1 invalid type, bit 2 zero edge factor,
                                                  bit 3 factor clamped
@@ -210,7 +215,8 @@ for an unmapped address, or a write to a read-only register, is answered in plac
    0x0F   SCRATCH    ring   RW      0
    =====  =========  =====  ======  ===========  ===================================================================
 
-Counters are 32 bits wide and wrap. Busy is set while a patch is being received, waits in the slot queue, or is
+Both bits of CONTROL are cleared by the core reset alone, and a ring reset leaves them. Releases 1.0 to 3.0
+have no bit 1 and read it as 0. Counters are 32 bits wide and wrap. Busy is set while a patch is being received, waits in the slot queue, or is
 being set up, walked, evaluated or sent.
 
 Resets

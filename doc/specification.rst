@@ -6,8 +6,8 @@ geometry engines. It takes bicubic quad patches and cubic PN-triangle patches, w
 evaluates every new domain point with FP32 fused multiply-add (FMA) lanes, and emits deduplicated vertices and
 triangles. It is one flat block, ``patch_evaluator``, on ASAP7 with the metal stack cut to M1 to M7, clocked at
 900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C). Release 2.0 runs the same function at 1.0 GHz (see
-Release 2.0: the 1.0 GHz grade), and release 3.0 lays it out on a smaller outline (see Release 3.0: the compact
-outline). The ports, words and registers are specified in the interface specification
+Release 2.0: the 1.0 GHz grade), release 3.0 lays it out on a smaller outline (see Release 3.0: the compact
+outline), and release 3.1 adds a control of the triangles' winding (see Release 3.1: the winding control). The ports, words and registers are specified in the interface specification
 (``doc/interface.rst``), which you need to drive or check the block.
 
 The evaluation follows the de Casteljau method and the PN-triangle normal patch of *PN Triangle Generation
@@ -865,3 +865,81 @@ the lanes and the constant buffer lie. The estimate is a static drop near 2.6% o
 2.12% and 1.76% in release 1.1. If the drop calls for more metal, you must reinforce M7 (7.0% of its tracks) and
 M5 first, because the M6 straps are already at their widest (26.9%). Each tag macro must lie within about 8 um
 of a VSS strap. The macro power is that of the requirements and is never lowered to meet the drop.
+
+Release 3.1: the winding control
+--------------------------------
+
+Release 3.1 is release 3.0 with one change of function, made as a metal-only change on the spare cells of
+release 3.0's routed layout. Bit 1 of CONTROL, ``clockwise``, makes the triangle port list every triangle
+clockwise in (u, v) instead of counter-clockwise. The walk, the vertices, the triangle order and every figure
+of throughput and latency are those of release 1.1. The interface specification gives the bit and the triangle
+word.
+
+The sources are release 1.1's, with ``eco/winding.patch`` applied after ``eco/shared_edge.patch`` to a copy
+(``make metal-eco-src``). The frozen RTL and the sources of releases 1.0 to 3.0 stay as they are.
+
+The register and the exchange
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clockwise`` is a register of the core registers beside ``pause``. It is written from bit 1 of the write data
+at the core clock edge where the core registers perform a write of CONTROL, and it is cleared by the core reset
+like ``pause``. The ring reset does not reach it. A read of CONTROL returns it in bit 1.
+
+The output unit reads the bit where it loads a triangle into ``tri_out_data``. With the bit set, the second and
+third slots of the word (bits 13:7 and 20:14) are exchanged, and the first slot and the flags are kept. A word
+that waits on the port, with ``tri_out_valid`` high and ``tri_out_ready`` low, is not loaded again, so it never
+changes. Exchanging after the port's register instead would change a waiting word at the edge where the bit
+changes (design review, case 33).
+
+Writes in mid-traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+A write of CONTROL can be made while triangles flow. The edges below decide which triangles take it:
+
+.. list-table:: Edges of a write of CONTROL
+   :header-rows: 1
+
+   * - Edge
+     - Clock
+     - Event
+   * - R
+     - ``ring_clk``
+     - the node takes the write request from ``ring_in_frame``
+   * - W
+     - ``core_clk``
+     - the core registers perform the write, and ``clockwise`` takes the new value
+   * - A
+     - ``ring_clk``
+     - the node sends the write response on ``ring_out_frame``
+   * - L
+     - ``core_clk``
+     - a triangle is loaded into ``tri_out_data`` and first presented
+
+The request reaches the core through the two synchronizer stages, so W comes after R, and the acknowledge returns
+the same way before the node can send the response, so A comes after W. A triangle loaded at an edge L up to and
+including W has the old order, and one loaded after W has the new order. Each triangle is loaded at a later
+edge than the one before it, and the whole word is loaded at once. At the ports this gives:
+
+- every triangle first presented at or before edge R, when the request is still on its way, is in the old
+  order,
+- every triangle first presented after edge A, once the response is out, is in the new order,
+- every triangle first presented between R and A is wholly in one of the two orders, and once one of them is in
+  the new order, every later one is too.
+
+A write that the node refuses in place never reaches the core and changes nothing. After a core reset the bit
+is 0, whether or not a write was cut off by it, because the core never acts on such a write after the reset. A
+write cut off by a ring reset may have been performed before the reset acted, so read CONTROL to learn the bit.
+
+Exchanging at the triangle queue's write instead would give a triangle that waited in the queue across the write
+the order of the time it was queued, so it could still come out in the old order after edge A (design review,
+case 34).
+
+Checks
+~~~~~~
+
+The testbench compares every triangle with both words of the reference model (``triangles.hex`` and
+``clockwise.hex`` of each case) and follows each write of CONTROL from the ring agent: before the request is sent
+the old order is required, after the response is back the new one, and in between one switch at most. The run
+``winding`` makes its writes in the middle of patches, after stalling the triangle port so that the queue fills,
+and every third one while a triangle waits on the port. The run ``workload`` runs with the bit set and must
+still meet the throughput table. The run record Winding control tests gives the results.
