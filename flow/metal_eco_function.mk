@@ -8,11 +8,14 @@ METAL_ECO_CONFIG := signoff/patch_evaluator_metal_eco.toml
 METAL_ECO_JOBS := 4
 
 .PHONY: metal-eco-src metal-eco-model metal-eco-units metal-eco-bench-4state metal-eco-bench metal-eco-coverage metal-eco-mutants \
-    metal-eco-function metal-eco-clean
+    metal-eco-function metal-eco-function-clean
 
 metal-eco-src: $(METAL_ECO_DESIGN)
-metal-eco-clean:
-	rm -rf $(METAL_ECO_BUILD)
+
+# the copy and the checks' folders only, since the layout of the change shares the build folder
+metal-eco-function-clean:
+	rm -rf $(METAL_ECO_SRC) $(METAL_ECO_BUILD)/src.sum $(METAL_ECO_BUILD)/bench_4state $(METAL_ECO_BUILD)/signoff_* \
+	    $(METAL_ECO_STATUS)
 
 # Copy the sources and apply release 1.1's patch, then the winding patch, as release 1.1's step does.
 # The copy is made again only when the content of a source or patch changes.
