@@ -55,9 +55,10 @@ $(METAL_ECO_START_DB):
 	$(MAKE) --no-print-directory spares-final
 
 # the change mapped onto spares, found by query, with the changed nets unrouted
-METAL_ECO_INPUTS_edit := $(METAL_ECO_COMMON) flow/metal_eco/edit.tcl $(METAL_ECO_START_DB) \
+METAL_ECO_INPUTS_edit := $(METAL_ECO_COMMON) flow/metal_eco/edit.tcl $(METAL_ECO_START_DB) $(SPARES_BUILD)/scan_chains.tsv \
     $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_BUILD)/final/$(FLOW_TOP)_$(corner).spef)
-$(METAL_ECO_BUILD)/edit.odb $(METAL_ECO_BUILD)/edit.def $(METAL_ECO_BUILD)/changed_nets.txt &: \
+$(METAL_ECO_BUILD)/edit.odb $(METAL_ECO_BUILD)/edit.def $(METAL_ECO_BUILD)/changed_nets.txt \
+    $(METAL_ECO_BUILD)/scan_chains.tsv &: \
     $(METAL_ECO_BUILD)/edit.sum
 	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/edit.tcl),edit)
 
@@ -93,3 +94,75 @@ $(METAL_ECO_REPORTS)/gds_layers.ok: $(METAL_ECO_FINAL_GDS) scripts/check_gds_lay
 
 # sum each stage's inputs once they are made
 $(foreach step,edit route database final gds,$(eval $(METAL_ECO_BUILD)/$(step).sum: $$(METAL_ECO_INPUTS_$(step))))
+
+# Synthesis of the patched RTL with the first layout's script: sign-off's equivalence compares the
+# change's final netlist with it, and its stages guide the project's own proofs.
+METAL_ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+    $(METAL_ECO_DESIGN) 2>/dev/null)
+METAL_ECO_SYNTH := $(METAL_ECO_BUILD)/synth/$(FLOW_TOP).v
+METAL_ECO_INPUTS_synth = $(SYNTH_SCRIPT) $(COMPACT_SDC) $(METAL_ECO_TECH_FILES) $(METAL_ECO_DESIGN) $(METAL_ECO_RTL)
+.PHONY: metal-eco-synth
+metal-eco-synth: $(METAL_ECO_SYNTH)
+$(METAL_ECO_SYNTH): $(METAL_ECO_BUILD)/synth.sum
+	$(call metal_eco_logged,$(call run_synth,$(METAL_ECO_BUILD)/synth,$(FLOW_TOP),$(COMPACT_SDC),$(METAL_ECO_BUILD)/tech,$(METAL_ECO_RTL)),synth)
+$(METAL_ECO_BUILD)/synth.sum: $(METAL_ECO_INPUTS_synth)
+
+# Project checks on the change's layout. Each runs even when an earlier one fails, and the target
+# fails if any of them did.
+METAL_ECO_CHECKS := metal-eco-scan-shift metal-eco-xprop metal-eco-xprop-netlist metal-eco-slvt metal-eco-clock \
+    metal-eco-straps metal-eco-gds-layers metal-eco-floorplan metal-eco-equiv metal-eco-equiv-registers \
+    metal-eco-masks metal-eco-masks-refusal
+METAL_ECO_CHECK_STATUS := $(METAL_ECO_BUILD)/checks.status
+METAL_ECO_CHECK_VARIABLES = CHECK_DEF=$(METAL_ECO_FINAL_DEF) CHECK_CHAINS=$(METAL_ECO_BUILD)/scan_chains.tsv \
+    SCAN_OUT=$(METAL_ECO_BUILD)/scan XPROP_OUT=$(METAL_ECO_BUILD)/xprop FLOW_BUILD=$(METAL_ECO_BUILD)
+.PHONY: metal-eco-checks $(filter-out metal-eco-masks metal-eco-masks-refusal,$(METAL_ECO_CHECKS))
+
+metal-eco-checks: $(METAL_ECO_FINAL_GDS)
+	rm -f $(METAL_ECO_CHECK_STATUS)
+	for check in $(METAL_ECO_CHECKS); do \
+	  echo "metal-eco-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check; echo "$$check $$?" >> $(METAL_ECO_CHECK_STATUS); \
+	done
+	@cat $(METAL_ECO_CHECK_STATUS)
+	! grep -qv ' 0$$' $(METAL_ECO_CHECK_STATUS)
+
+# shift through every chain, spare flops and the clockwise register included, and the four-state
+# reset run, on the netlist of the final DEF
+metal-eco-scan-shift metal-eco-xprop-netlist: metal-eco-%: $(METAL_ECO_FINAL_DEF) $(METAL_ECO_BUILD)/scan_chains.tsv
+	$(MAKE) --no-print-directory $* $(METAL_ECO_CHECK_VARIABLES)
+
+# four-state reset run on the patched RTL and the macros' models
+metal-eco-xprop: $(METAL_ECO_DESIGN)
+	mkdir -p $(METAL_ECO_BUILD)/xprop
+	printf '%s\n' $(METAL_ECO_RTL) $(sort $(wildcard $(METAL_ECO_SRC)/sim/models/*.v)) > $(METAL_ECO_BUILD)/xprop/rtl.f
+	$(PYTHON) scripts/xprop.py --files $(METAL_ECO_BUILD)/xprop/rtl.f --out $(METAL_ECO_BUILD)/xprop/rtl
+
+metal-eco-slvt: $(METAL_ECO_FINAL_DEF)
+	$(PYTHON) scripts/slvt_share.py $(METAL_ECO_FINAL_DEF)
+
+# insertion delay and skew at SS on the extracted wires
+metal-eco-clock: $(METAL_ECO_FINAL_VIEWS)
+	$(call metal_eco_logged,$(METAL_ECO_ENV) CLOCK_REPORT_DB=$(METAL_ECO_FINAL_DB) \
+	    CLOCK_REPORT_SPEF=$(METAL_ECO_FINAL)/$(FLOW_TOP)_SS.spef CLOCK_REPORT_FILE=$(METAL_ECO_REPORTS)/clock_final.rpt \
+	    $(call run_pnr,scripts/clock_report.tcl),clock_final)
+
+metal-eco-straps: $(METAL_ECO_FINAL_DB)
+	$(call metal_eco_logged,$(METAL_ECO_ENV) STRAP_DB=$(METAL_ECO_FINAL_DB) $(call run_pnr,scripts/strap_share.tcl),strap_share)
+
+metal-eco-gds-layers: $(METAL_ECO_REPORTS)/gds_layers.ok
+
+# outline, least starting utilization, macros, pins and chains of the base's settings, on the final DEF
+metal-eco-floorplan: $(METAL_ECO_FINAL_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(SPARES_BUILD) --limits $(COMPACT_LIMITS) --settings flow/settings \
+	    $(foreach folder,$(SPARES_SETTINGS),--settings $(folder)) --outline $(COMPACT_OUTLINE) \
+	    --min-utilization $(COMPACT_MIN_UTILIZATION) --placed $(METAL_ECO_FINAL_DEF)
+
+# equivalence of the final netlist and the patched RTL, and of every register of it
+METAL_ECO_EQUIV_VARIABLES = EQUIV_BUILD=$(METAL_ECO_BUILD)/equiv EQUIV_DB=$(METAL_ECO_FINAL_DB) \
+    EQUIV_DESIGN=$(METAL_ECO_DESIGN) EQUIV_RTL="$(METAL_ECO_RTL)" EQUIV_STAGES=$(METAL_ECO_BUILD)/synth/stages \
+    EQUIV_SYNTH_NETLIST=$(METAL_ECO_SYNTH) FLOW_BUILD=$(METAL_ECO_BUILD)
+metal-eco-equiv: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
+	$(MAKE) --no-print-directory equiv $(METAL_ECO_EQUIV_VARIABLES)
+metal-eco-equiv-registers: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
+	$(MAKE) --no-print-directory equiv-registers $(METAL_ECO_EQUIV_VARIABLES) \
+	    EQUIV_POINTS="$(wildcard $(BUILD)/signoff/$(TOP)_metal_eco/rtl/points.txt)"

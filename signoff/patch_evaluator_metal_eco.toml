@@ -2,10 +2,10 @@ include = ["signoff/patch_evaluator_compact.limits.toml", "signoff/feed_points_c
 name = "patch_evaluator_metal_eco"
 design = "build/metal_eco/src/design.json"
 
-# Release 3.1: release 3.0 with the winding control, CONTROL bit 1, made as a metal-only change on spare
-# cells. Its sources are release 1.1's with eco/winding.patch applied after eco/shared_edge.patch
-# (make metal-eco-src, flow/metal_eco_function.mk). Until the layout is made, run only the function checks
-# (make metal-eco-function).
+# Release 3.1's change: the winding control, CONTROL bit 1, mapped by hand onto the spare cells of
+# release 3.1's base with only M1 to M4 and V1 to V3 changed (make metal-eco, flow/metal_eco.mk). Its
+# sources are release 1.1's with eco/winding.patch applied after eco/shared_edge.patch (make
+# metal-eco-src, flow/metal_eco_function.mk), and files.synth is their synthesis (make metal-eco-synth).
 
 [files]
 synth = "build/metal_eco/synth/patch_evaluator.v"
@@ -30,7 +30,7 @@ model = ["sim/models/fakeregfile_128x64.v"]
 
 # Seven-layer technology, derived from the kit at build time (flow/tech/make_tech7.py)
 [platform]
-lef = ["build/spares/tech/tech7.lef",
+lef = ["build/metal_eco/tech/tech7.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
        "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
@@ -102,3 +102,11 @@ reason = "single-bit levels of the four-phase handshake and of the reset couplin
 scheme = "qualified"
 from = ["u_ring_node.addr", "u_ring_node.write", "u_ring_node.wdata", "u_core_regs.rdata"]
 reason = "request and response words, held stable by the handshake while the synchronized req or ack qualifies them; the core side's error bit is constant 0, because the ring side refuses bad addresses itself, so it crosses nothing"
+
+# A metal-only change on the base's final database: the same cells in the same places, the base's
+# ports, pins, pin order, outline and clock tree, and every layer from V4 up as it was.
+[frozen]
+start = "build/spares/final/patch_evaluator.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "a metal-only revision of the base: spares are connected with M1 to M4 and V1 to V3 alone"

@@ -367,6 +367,24 @@ set register [take_spare flop $swap_centre "clockwise register"]
 set register_spare [$register getName]
 $register rename $METAL_ECO_REGISTER
 note "clockwise register: $register_spare renamed $METAL_ECO_REGISTER"
+
+# the base's scan chains, with the register's new name
+set chains_in [open [file dirname $start_folder]/scan_chains.tsv]
+set chains_out [open $FLOW_BUILD/scan_chains.tsv w]
+set renamed 0
+foreach line [split [string trimright [read $chains_in] \n] \n] {
+    lassign [split $line \t] chain position name
+    if {$name eq $register_spare} {
+        set name $METAL_ECO_REGISTER
+        incr renamed
+    }
+    puts $chains_out [join [list $chain $position $name] \t]
+}
+close $chains_in
+close $chains_out
+if {$renamed != 1} {
+    error "metal_eco: the base's chains hold $register_spare $renamed times"
+}
 set register_qn [[$register findITerm QN] getNet]
 dict set changed_nets [$register_qn getName] 1
 

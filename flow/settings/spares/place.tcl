@@ -22,9 +22,11 @@ set SPARE_NEAR {
     {u_core_regs.*}          20 3
 }
 
-# Thin out the band below stores 3 and 4 and east to lane 2. The constant buffer's registers and
-# read multiplexers stood there at 71% cell area and 21 pins per um2 (66% and 18 elsewhere), and
-# every gcell edge left over capacity on release 3.0's global routes was a horizontal one beside an
-# M5 strap pair, whose via stacks down to the M2 rails take part of the M2 to M4 tracks. The cap of
-# 80 keeps the box at about 56% (80% of the target density) during global placement.
-set PLACE_PARTIAL_BLOCKAGES {{60 45 126 86} 80}
+
+# Thin out the band below stores 3 and 4, where the constant buffer's registers and read
+# multiplexers stood at 71% cell area and 21 pins per um2 (66% and 18 elsewhere) on release 3.0,
+# and where every gcell edge that its global routes left over derated capacity lay, beside the M5
+# strap pairs whose via stacks down to the M2 rails take part of the M2 to M4 tracks. The cap of 80
+# keeps the box at about 56% (80% of the target density) during global placement alone. A box
+# reaching east to lane 2 took the triangle port register to the south-west corner.
+set PLACE_PARTIAL_BLOCKAGES {{60 45 105 86} 80}
