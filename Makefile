@@ -28,8 +28,8 @@ include flow/flow.mk
 -include flow/compact.mk
 -include flow/compact_handoff.mk
 -include flow/spares.mk
--include flow/metal_eco.mk
 -include flow/metal_eco_function.mk
+-include flow/metal_eco.mk
 -include scripts/spares.mk
 
 # Reference model self-tests

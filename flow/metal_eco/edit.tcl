@@ -211,54 +211,53 @@ path_slacks $slack_file
 note "slack before: $slack_file"
 
 # Triangle port register. Each bit's D pin is driven by one gate that holds the bit unless the
-# register loads. Its inputs are the bit's own output, the load enable and the new data; the
-# new data is the one input that is neither, and the gate's function gives its polarity.
-set load_roots [dict create]
+# register loads. Its inputs are the bit's own output, the load enable and the new data. The load
+# enable, or a clone of its gate, reaches every bit, so the data is the one input whose source no
+# other bit shares; the gate's function gives its polarity.
+set roots_seen [dict create]
 set bits [dict create]
 foreach bit [concat $METAL_ECO_SLOT_B $METAL_ECO_SLOT_C] {
     set flop [find_inst [format $METAL_ECO_PORT_FLOP $bit]]
     set gate [driver [pin_net $flop D]]
     set own [[$flop findITerm QN] getNet]
     set inputs {}
+    set seen {}
     foreach iterm [$gate getITerms] {
         if {![$iterm isInputSignal]} continue
         lassign [root [$iterm getNet]] net inverted
         lappend inputs [list [[$iterm getMTerm] getName] $net $inverted]
-    }
-    dict set bits $bit [dict create flop $flop gate $gate own $own inputs $inputs]
-    set seen {}
-    foreach input $inputs {
-        set name [[lindex $input 1] getName]
-        if {[lindex $input 1] ne $own && $name ni $seen} {
-            lappend seen $name
-            dict incr load_roots $name
+        if {$net ne $own && [$net getName] ni $seen} {
+            lappend seen [$net getName]
+            dict incr roots_seen [$net getName]
         }
     }
+    dict set bits $bit [dict create flop $flop gate $gate own $own inputs $inputs]
 }
-set load_root ""
-dict for {name count} $load_roots {
-    if {$count == [dict size $bits]} { set load_root $name }
-}
-if {$load_root eq ""} {
+set load_roots [dict keys [dict filter $roots_seen script {name count} {expr {$count > 1}}]]
+if {[llength $load_roots] == 0} {
     error "metal_eco: the port register's bits share no load enable"
 }
-note "port register: load enable traced to net $load_root"
+note "port register: load enable traced to [join $load_roots {, }]"
 
 dict for {bit info} $bits {
     set gate [dict get $info gate]
     set master [[$gate getMaster] getName]
     set data_pin ""
+    set load_net ""
     foreach input [dict get $info inputs] {
         lassign $input pin net inverted
-        if {$net ne [dict get $info own] && [$net getName] ne $load_root} {
-            if {$data_pin ne ""} {
-                error "metal_eco: bit $bit's gate $master has more than one data input"
-            }
-            set data_pin $pin
+        if {$net eq [dict get $info own]} continue
+        if {[$net getName] in $load_roots} {
+            set load_net $net
+            continue
         }
+        if {$data_pin ne ""} {
+            error "metal_eco: bit $bit's gate $master has more than one data input"
+        }
+        set data_pin $pin
     }
-    if {$data_pin eq ""} {
-        error "metal_eco: bit $bit's gate $master has no data input"
+    if {$data_pin eq "" || $load_net eq ""} {
+        error "metal_eco: bit $bit's gate $master has no data input or no load enable"
     }
 
     # Find the load value at which the output follows the data pin for either stored value.
@@ -298,6 +297,7 @@ dict for {bit info} $bits {
     dict set bits $bit data_net [pin_net $gate $data_pin]
     dict set bits $bit inverted $polarity
     dict set bits $bit load_active $load_active
+    dict set bits $bit load_net $load_net
     dict set bits $bit hold_net [pin_net [dict get $info flop] D]
     dict set bits $bit late [above_top [[pin_net $gate $data_pin] getWire]]
     note [format "bit %2d: %s %s, data pin %s on %s%s" $bit [$gate getName] $master $data_pin \
@@ -351,19 +351,11 @@ foreach bit [concat $METAL_ECO_SLOT_B $METAL_ECO_SLOT_C] {
     dict set swaps $bit [take_spare ao22 [centre [dict get $bits $bit gate]] "swap of bit $bit"]
 }
 
-# Centre of the swap gates, where the select nets go.
-set sum_x 0
-set sum_y 0
-dict for {bit swap} $swaps {
-    lassign [centre $swap] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set swap_centre [list [expr {$sum_x / [dict size $swaps]}] [expr {$sum_y / [dict size $swaps]}]]
-
-# The clockwise register: a spare flop, already on a leaf of the core tree and in a scan chain.
-# It takes the name of the register of the patched RTL, so that its proofs can pair them.
-set register [take_spare flop $swap_centre "clockwise register"]
+# The clockwise register: a spare flop, already on a leaf of the core tree and in a scan chain,
+# taken beside the core registers, whose CONTROL gates its next state reads. It takes the name of
+# the register of the patched RTL, so that its proofs can pair them.
+set core_point [centre [find_inst $METAL_ECO_PAUSE_FLOP]]
+set register [take_spare flop $core_point "clockwise register"]
 set register_spare [$register getName]
 $register rename $METAL_ECO_REGISTER
 note "clockwise register: $register_spare renamed $METAL_ECO_REGISTER"
@@ -388,54 +380,70 @@ if {$renamed != 1} {
 set register_qn [[$register findITerm QN] getNet]
 dict set changed_nets [$register_qn getName] 1
 
-# Select nets. Clockwise comes through two spare inverters, one for the swap gates of each half
-# of the port register from west to east, because one x1 inverter drove all sixteen loads with a
-# 440 ps slew at SS. The complement comes through a spare buffer.
-set order [lsort -integer -index 1 [lmap {bit swap} $swaps {list $bit [lindex [centre $swap] 0]}]]
-set half [expr {[llength $order] / 2}]
-set selects {}
-foreach part [list [lrange $order 0 [expr {$half - 1}]] [lrange $order $half end]] side {west east} {
+# Select nets from the register's QN: clockwise through spare inverters and its complement through
+# spare buffers, each driving at most METAL_ECO_SELECT_LOADS gate inputs nearby, because one x1
+# inverter for the sixteen swap inputs gave a 440 ps slew at SS. A bit's swap reads clockwise on
+# A1 and its complement on B1; a bit whose data net may not be touched (below) reads clockwise
+# through a NAND2 with the load enable instead.
+proc centre_of {insts} {
     set sum_x 0
     set sum_y 0
-    foreach item $part {
-        lassign [centre [dict get $swaps [lindex $item 0]]] x y
+    foreach inst $insts {
+        lassign [centre $inst] x y
         incr sum_x $x
         incr sum_y $y
     }
-    set point [list [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]]
-    set inverter [take_spare inv $point "clockwise select, $side"]
-    attach $inverter A $register_qn
-    set net [new_net clockwise_select_$side]
-    attach $inverter Y $net
-    lappend selects [list $net $point]
-    foreach item $part {
-        dict set select_of [lindex $item 0] $net
-    }
+    return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
 }
-set select_buffer [take_spare buf $swap_centre "clockwise select, complement"]
-attach $select_buffer A $register_qn
-set select_n [new_net clockwise_select_n]
-attach $select_buffer Y $select_n
-
-# The select net whose inverter stands nearest to a point.
-proc nearest_select {point} {
-    global selects
-    set best ""
-    set best_distance 1e12
-    foreach item $selects {
-        set distance [distance_um [lindex $item 1] $point]
-        if {$distance < $best_distance} {
-            set best [lindex $item 0]
-            set best_distance $distance
+proc select_drivers {kind bits_in_order label} {
+    global swaps far_select METAL_ECO_SELECT_LOADS
+    set nets [dict create]
+    set count [expr {([llength $bits_in_order] + $METAL_ECO_SELECT_LOADS - 1) / $METAL_ECO_SELECT_LOADS}]
+    for {set part 0} {$part < $count} {incr part} {
+        set first [expr {$part * [llength $bits_in_order] / $count}]
+        set last [expr {($part + 1) * [llength $bits_in_order] / $count - 1}]
+        set members [lrange $bits_in_order $first $last]
+        set point [centre_of [lmap bit $members {dict get $swaps $bit}]]
+        set driver [take_spare $kind $point "$label $part"]
+        attach $driver A $far_select
+        set net [new_net "${label}_$part"]
+        attach $driver Y $net
+        foreach bit $members {
+            dict set nets $bit $net
         }
     }
-    return $best
+    return $nets
 }
+# The swap gates stand by the port register, which may lie far from the core registers: spare
+# buffers spaced along the way repeat the register's output there.
+set swap_centre [centre_of [dict values $swaps]]
+set far_select $register_qn
+set span [distance_um $core_point $swap_centre]
+set repeaters [expr {int($span / $METAL_ECO_REPEATER_UM)}]
+for {set step 1} {$step <= $repeaters} {incr step} {
+    set share [expr {double($step) / ($repeaters + 1)}]
+    set point [list [expr {round([lindex $core_point 0] + $share * ([lindex $swap_centre 0] - [lindex $core_point 0]))}] \
+        [expr {round([lindex $core_point 1] + $share * ([lindex $swap_centre 1] - [lindex $core_point 1]))}]]
+    set repeater [take_spare buf $point "clockwise repeater $step"]
+    attach $repeater A $far_select
+    set far_select [new_net clockwise_far_$step]
+    attach $repeater Y $far_select
+}
+note [format "select: %.1f um from the core registers to the swap gates, %d repeaters" $span $repeaters]
+
+set order [lmap item [lsort -integer -index 1 [lmap {bit swap} $swaps {list $bit [lindex [centre $swap] 0]}]] \
+    {lindex $item 0}]
+set select_of [select_drivers inv $order clockwise_select]
+set select_n_of [select_drivers buf [lmap bit $order {expr {[dict get $bits $bit late] ? [continue] : $bit}}] \
+    clockwise_select_n]
+set core_inverter [take_spare inv $core_point "clockwise select, core registers"]
+attach $core_inverter A $register_qn
+set core_select [new_net clockwise_select_core]
+attach $core_inverter Y $core_select
 
 # A bit whose data net reaches above the top layer keeps that net as it is, because any new pin
 # on it would move the held wire. Its swap stands after the hold gate instead, with clockwise AND
 # the load enable as its select, so a waiting word still never changes.
-set load_net [$block findNet $load_root]
 dict for {bit swap} $swaps {
     set gate [dict get $bits $bit gate]
     set inverted [dict get $bits $bit inverted]
@@ -444,14 +452,15 @@ dict for {bit swap} $swaps {
     if {![dict get $bits $bit late]} {
         attach $swap A1 [dict get $select_of $bit]
         attach $swap A2 [data_in_polarity $partner $inverted $swap]
-        attach $swap B1 $select_n
+        attach $swap B1 [dict get $select_n_of $bit]
         attach $swap B2 [dict get $bits $bit data_net]
         attach $swap Y $out
         attach $gate [dict get $bits $bit data_pin] $out
         continue
     }
     note "bit $bit: its data net reaches above $METAL_ECO_TOP_LAYER, so the swap follows the hold gate"
-    set load [net_in_polarity $load_net [expr {![dict get $bits $bit load_active]}] $swap "load enable"]
+    set load [net_in_polarity [dict get $bits $bit load_net] [expr {![dict get $bits $bit load_active]}] $swap \
+        "load enable $bit"]
     set nand [take_spare nand2 [centre $swap] "bit $bit select and load"]
     attach $nand A [dict get $select_of $bit]
     attach $nand B $load
@@ -505,7 +514,7 @@ attach $write_nor Y $write_value
 set next_gate [take_spare ao22 $point "clockwise next state"]
 attach $next_gate A1 $write_value
 attach $next_gate A2 [group_high $next_gate]
-attach $next_gate B1 [nearest_select [centre $next_gate]]
+attach $next_gate B1 $core_select
 attach $next_gate B2 $hold
 set next [new_net clockwise_next]
 attach $next_gate Y $next
@@ -513,9 +522,10 @@ attach $register D $next
 
 # Read: CONTROL's bit 1 of the read data. Its D gate loads the read value when the access is
 # performed and holds it otherwise:
-#   D(rdata[1]) = (rdata[1] & !perform) | read_term,  read_term = perform & read_value[1]
-# and the control address adds perform & control_select & clockwise to the read term. The control
-# select is the first input of the write select's AO32, whose other inputs are perform and write.
+#   D(rdata[1]) = (rdata[1] & !perform) | (perform & read_value[1])
+# and the control address adds perform & control_select & clockwise, which a spare AO22 ORs into the
+# D pin after that gate, so that only the short net from the gate to the flop loses a pin. The
+# control select is the first input of the write select's AO32, whose other inputs are perform and write.
 set read_flop [find_inst $METAL_ECO_READ_FLOP]
 set read_gate [driver [pin_net $read_flop D]]
 set read_master [[$read_gate getMaster] getName]
@@ -527,7 +537,6 @@ if {$net ne [[$read_flop findITerm QN] getNet] || $polarity != 1} {
     error "metal_eco: rdata\[1\]'s D gate pin A1 is not the bit itself as mapped"
 }
 set perform_n [pin_net $read_gate A2]
-set read_term [pin_net $read_gate B]
 set select_gate [driver $write_select]
 if {$select_gate eq "NULL" || ![string match AO32* [[$select_gate getMaster] getName]]} {
     error "metal_eco: the CONTROL write select is not driven by the AO32 that the change was mapped on"
@@ -538,12 +547,13 @@ if {$perform_root ne $perform_root_n || $polarity_a == $polarity_b} {
     error "metal_eco: the write select's pin A2 and rdata\[1\]'s pin A2 are not perform and its complement"
 }
 set control_select [pin_net $select_gate A1]
-note "CONTROL read: perform_n [$perform_n getName], read term [$read_term getName], select [$control_select getName]"
+set read_next [pin_net $read_flop D]
+note "CONTROL read: perform_n [$perform_n getName], select [$control_select getName], next [$read_next getName]"
 
 set point [centre $read_gate]
 set read_nand [take_spare nand2 $point "clockwise read select"]
 attach $read_nand A $control_select
-attach $read_nand B [nearest_select [centre $read_nand]]
+attach $read_nand B $core_select
 set read_select_n [new_net clockwise_read_n]
 attach $read_nand Y $read_select_n
 set read_nor [take_spare nor2 $point "clockwise read term"]
@@ -552,13 +562,13 @@ attach $read_nor B $read_select_n
 set read_value [new_net clockwise_read_value]
 attach $read_nor Y $read_value
 set read_or [take_spare ao22 $point "CONTROL read bit 1"]
-attach $read_or A1 $read_term
+attach $read_or A1 $read_next
 attach $read_or A2 [group_high $read_or]
 attach $read_or B1 $read_value
 attach $read_or B2 [group_high $read_or]
 set read_out [new_net clockwise_read_bit]
 attach $read_or Y $read_out
-attach $read_gate B $read_out
+attach $read_flop D $read_out
 
 # spares used, and the nets to route
 foreach line $used {

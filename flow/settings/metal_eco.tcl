@@ -20,3 +20,7 @@ set METAL_ECO_PATH_PINS {
 # the layers that the change may route on; the base keeps every other layer
 set METAL_ECO_BOTTOM_LAYER M1
 set METAL_ECO_TOP_LAYER M4
+# most gate inputs that one spare inverter or buffer of the select drives
+set METAL_ECO_SELECT_LOADS 5
+# spacing in um of the spare buffers that repeat the register's output towards the swap gates
+set METAL_ECO_REPEATER_UM 30
