@@ -866,11 +866,113 @@ the lanes and the constant buffer lie. The estimate is a static drop near 2.6% o
 M5 first, because the M6 straps are already at their widest (26.9%). Each tag macro must lie within about 8 um
 of a VSS strap. The macro power is that of the requirements and is never lowered to meet the drop.
 
+Release 3.1: spare cells and the metal-only change
+--------------------------------------------------
+
+Release 3.1 is two layouts of the compact outline. The base (``make spares-TARGET``, configuration
+``patch_evaluator_spares``) is release 1.1's netlist laid out anew with spare cell groups over the rows, and it
+is what goes to the base-layer tape-out. The change (``make metal-eco``, configuration
+``patch_evaluator_metal_eco``) adds the winding control of the next section to the base's routed database with
+M1 to M4 and V1 to V3 alone, which is what a metal-only revision of the base carries. Outline, macros, pins,
+clocks, constraints and tree settings are release 3.0's.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same thirteen cells, each at the smallest size that the flow allows (the ``xp`` sizes
+are barred), about 1.40 um2:
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Used for
+   * - 1
+     - ``SDFHx1_ASAP7_75t_R``
+     - a new register bit, of the design's own register type, already on a leaf of the core tree and in a chain
+   * - 2
+     - ``AO22x1_ASAP7_75t_R``
+     - a 2:1 multiplexer bit (with a shared inverter), a register's hold term, or an AND-OR of two terms
+   * - 2 and 2
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - decodes and gated conditions, any function with inverters, and a multiplexer of three NAND2 where no
+       AO22 is left
+   * - 2
+     - ``INVx1_ASAP7_75t_R``
+     - a changed polarity, a select's complement, a slew repeater
+   * - 1
+     - ``XOR2x1_ASAP7_75t_R``
+     - a polarity under control, a compare bit
+   * - 1
+     - ``BUFx2_ASAP7_75t_R``
+     - a repeater on a long new net, a hold buffer
+   * - 1 and 1
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - the group's own ties, and a constant input of a gate that the change uses
+
+The mix follows the netlist's own use of functions, in which registers, inverters and AND-OR or OR-AND gates
+(the hold terms and multiplexers of the registers) are the most common cells, ahead of two-input gates and
+exclusive ORs, and the kinds of change that a block like this receives: a control bit (a flop, its hold
+multiplexer and a decode gate), a multiplexer on a bus, a gated condition, an inverted polarity, and a hold or
+slew buffer. It was fixed before the change below was mapped, and the change's count was checked against it:
+the exchange needs 14 multiplexers beside the triangle port register, and at least 7 groups within 40 um of it
+hold 14 AO22.
+
+Groups are placed after global placement and legalized with the design. A greedy cover of the rows with a
+reach of 19 um (1 um inside the 20 um that the groups must reach, which legalization may take back) gives the
+groups of the plain cover, and groups are added where changes land until the triangle port register has at
+least 8 within 40 um and the core registers at least 3 within 20 um. Each gate's inputs are tied to the group's
+own tie cells, about half to each, and its output is left open. Every spare is ``dont_touch`` except the flop,
+which the tree builder clocks and the scan stitch chains like any register; its data input is tied low. Spare
+instances are named ``spare_cell_GGG_KIND_N`` (group, kind and index), because ``spare`` names the vertex port's
+second entry in the RTL. Row pieces narrower than 1 um, which the 4.32 um channels between the north row's
+banks leave after the macros' halo, are cut from the base's rows, because no group fits in them.
+
+``make spares-spare-figure`` (``scripts/spare_report.py``) gives the groups, the cells and area by type, the
+starting utilization with and without spares, the farthest row point from a group, the groups near the
+triangle port register and the core registers, and a map. It fails when a row point lies beyond 20 um of every
+group, when fewer than 7 groups stand within 40 um of the triangle port register or fewer than 2 within 20 um
+of the core registers, when a group misses a cell, or when a spare has an ``xp`` size.
+
+The metal-only change
+~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes the change, so the edit stage (``flow/metal_eco/edit.tcl``) maps it by hand onto spares that
+it takes by query, the free spare of the needed function nearest to the pins that it will drive. It finds each
+bit of the triangle port register's hold gate, that gate's load enable and its data input by tracing the
+netlist, and the data input's polarity from the gate's Liberty function, so a rebuilt base is mapped again
+without editing the script. Its rules:
+
+- The exchange of bits 13:7 and 20:14 is an AO22 on each bit's new-data net ahead of its hold gate, with
+  ``clockwise`` on one select input and its complement on the other, so a waiting word is never loaded again.
+- A bit whose new-data net reaches above M4 keeps that net as it is, because the router moves every wire of
+  a net that gains or loses a pin onto the layers that it may use. Its AO22 follows the hold gate instead,
+  selected by ``clockwise`` AND the load enable (a NAND2 and an inverter), and its partner bit reads the hold
+  gate's output, which equals the new data whenever the register loads (design review, case 33).
+- ``clockwise`` is the spare flop nearest the core registers, renamed after the patched RTL's register. Its next
+  state takes CONTROL's write term and hold term from the gate at ``pause``'s D pin, with bit 1 of the write data
+  in place of bit 0. Its read is ORed into ``rdata[1]``'s D pin after that bit's own gate.
+- Its output reaches the swap gates through spare buffers every 30 um and then through spare inverters and
+  buffers that drive at most five inputs each.
+- A net that only gains pins keeps its wires and the router extends them, and a net that loses a pin is
+  routed anew. No changed net may reach above M4.
+
+The route stage (``flow/metal_eco/route.tcl``) reads the edited DEF in a scratch session, turns every other net
+into special wiring that the routers hold, routes the changed nets with M1 to M4 alone, and the splice step puts
+their wires into the edited DEF. Fill, placement and every other wire stay as they are, and no antenna diode is
+added. The final stage of the first layout then writes the views and reports.
+
+``make metal-eco-masks`` (``scripts/mask_report.py``) compares the base's and the change's GDS layer by layer
+and lists the masks that differ, and fails if any layer other than M1 to M4 and V1 to V3 differs; it is seen to
+fail on a GDS with one cell moved by a site. The change's sign-off keeps the base's ports, pins, pin order,
+outline, base layers and clock tree in its ``[frozen]`` table and holds V4 to M7 as layers.
+
 Release 3.1: the winding control
 --------------------------------
 
 Release 3.1 is release 3.0 with one change of function, made as a metal-only change on the spare cells of
-release 3.0's routed layout. Bit 1 of CONTROL, ``clockwise``, makes the triangle port list every triangle
+release 3.1's base (see Release 3.1: spare cells and the metal-only change). Bit 1 of CONTROL, ``clockwise``, makes the triangle port list every triangle
 clockwise in (u, v) instead of counter-clockwise. The walk, the vertices, the triangle order and every figure
 of throughput and latency are those of release 1.1. The interface specification gives the bit and the triangle
 word.

@@ -234,6 +234,8 @@ def main():
     parser.add_argument("--report", help="text file for the report")
     parser.add_argument("--map", help="PNG of the groups on the floorplan")
     parser.add_argument("--title", help="map title (default: names the DEF)")
+    parser.add_argument("--floorplan", help="the floorplan stage's report, whose synthesized cell area gives the "
+                        "starting utilization before the tree and repairs")
     parser.add_argument("--reach", type=float, default=20.0, help="farthest row point from a group, um")
     parser.add_argument("--step", type=float, default=0.5, help="sample step along the rows, um")
     parser.add_argument("--output-pattern", default="u_output.tri_out_data*")
@@ -311,6 +313,19 @@ def main():
     say(f"  without spares {100 * (logic_area + macro_area) / core_area:6.2f}%  ({logic_area:.1f} um2 of cells)")
     say(f"  with spares    {100 * (logic_area + spare_area + macro_area) / core_area:6.2f}%  "
         f"({logic_area + spare_area:.1f} um2 of cells)")
+    if args.floorplan:
+        figures = {}
+        for line in open(args.floorplan):
+            found = re.match(r"(standard cell area um2|macro area um2)\s+([0-9.]+)$", line.strip())
+            if found:
+                figures[found.group(1)] = float(found.group(2))
+        if len(figures) != 2:
+            fail(f"{args.floorplan} gives no cell and macro area")
+        cells, macros = figures["standard cell area um2"], figures["macro area um2"]
+        say(f"Starting utilization of the synthesized netlist ({args.floorplan}), before the tree and repairs")
+        say(f"  without spares {100 * (cells + macros) / core_area:6.2f}%  ({cells:.1f} um2 of cells)")
+        say(f"  with spares    {100 * (cells + spare_area + macros) / core_area:6.2f}%  "
+            f"({cells + spare_area:.1f} um2 of cells)")
     say("")
 
     # every group complete, every master a whole drive

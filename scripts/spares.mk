@@ -24,7 +24,7 @@ SPARE_OPTIONS = --lef $(SPARE_LEFS) --reach $(SPARE_REACH) --output-groups $(SPA
 # spare groups, utilization, reach and the map
 spares-spare-figure:
 	mkdir -p $(SPARE_REPORTS)
-	$(KLAYOUT_PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_OPTIONS) \
+	$(KLAYOUT_PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_OPTIONS) --floorplan $(SPARE_REPORTS)/floorplan.txt \
 	    --report $(SPARE_REPORTS)/spare_report.txt --map $(SPARE_REPORTS)/spare_map.png \
 	    --title "spare groups of $(SPARE_DEF)"
 
