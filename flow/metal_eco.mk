@@ -166,3 +166,9 @@ metal-eco-equiv: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
 metal-eco-equiv-registers: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv-registers $(METAL_ECO_EQUIV_VARIABLES) \
 	    EQUIV_POINTS="$(wildcard $(BUILD)/signoff/$(TOP)_metal_eco/rtl/points.txt)"
+
+# slack of the touched paths on the change's final database, beside the edit stage's figures of the base
+.PHONY: metal-eco-paths
+metal-eco-paths: $(METAL_ECO_REPORTS)/metal_eco_slack_after.rpt
+$(METAL_ECO_REPORTS)/metal_eco_slack_after.rpt: $(METAL_ECO_FINAL_VIEWS) flow/metal_eco/paths.tcl flow/settings/metal_eco.tcl
+	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/paths.tcl),paths)

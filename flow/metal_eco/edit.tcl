@@ -12,6 +12,7 @@ foreach corner $CORNERS {
         read_spef -corner $scene $start_folder/${DESIGN_NAME}_$corner.spef
     }
 }
+reread_constraints
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
