@@ -50,9 +50,12 @@ $(METAL_ECO_BUILD)/tech/%: $(SPARES_BUILD)/tech/%
 	mkdir -p $(@D)
 	cp $< $@
 
-# the base's final database, built by its own flow
+# The base's final database, built by its own flow. Inside the base's own runs this file is the first
+# layout's final view, whose rule must stand alone.
+ifneq ($(FLOW_BUILD),$(SPARES_BUILD))
 $(METAL_ECO_START_DB):
 	$(MAKE) --no-print-directory spares-final
+endif
 
 # the change mapped onto spares, found by query, with the changed nets unrouted
 METAL_ECO_INPUTS_edit := $(METAL_ECO_COMMON) flow/metal_eco/edit.tcl $(METAL_ECO_START_DB) $(SPARES_BUILD)/scan_chains.tsv \

@@ -110,3 +110,6 @@ start = "build/spares/final/patch_evaluator.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "a metal-only revision of the base: spares are connected with M1 to M4 and V1 to V3 alone"
+# The spare flop that holds clockwise takes the patched RTL's register name; it is the same cell in the
+# same place on the same clock leaf, so the tree's sinks change in name only.
+except = ["spare_cell_059_flop_0", "u_core_regs.clockwise$_DFFE_PP_"]
