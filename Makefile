@@ -31,6 +31,7 @@ include flow/flow.mk
 -include flow/metal_eco.mk
 -include flow/metal_eco_function.mk
 -include scripts/spares.mk
+-include flow/metal_eco_handoff.mk
 
 # Reference model self-tests
 model:

@@ -80,12 +80,21 @@ def main():
     parser.add_argument("--names", nargs=2, default=["before", "after"], help="names of the two releases")
     parser.add_argument("--doc", required=True, type=pathlib.Path)
     parser.add_argument("--target", default="make eco-reports", help="the make target named in the text")
+    parser.add_argument("--sections", nargs="+", metavar="NAME",
+                        help="generated sections to compare, such as port-timing; every one by default")
     args = parser.parse_args()
     old_name, new_name = args.names
+    known = [section[0].replace(" ", "-") for section in SECTIONS]
+    wanted = args.sections or known
+    unknown = sorted(set(wanted) - set(known))
+    if unknown:
+        sys.exit(f"release_compare: no section {', '.join(unknown)}; the sections are {', '.join(known)}")
 
     blocks = []
     notes = []
     for name, title, keys, pivot, figures, skipped, values in SECTIONS:
+        if name.replace(" ", "-") not in wanted:
+            continue
         before, after = tables(args.before[0], name), tables(args.after[0], name)
         if len(before) != len(after):
             sys.exit(f"release_compare: the {name} tables have {len(before)} and {len(after)} rows")
