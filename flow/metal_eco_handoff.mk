@@ -144,29 +144,37 @@ metal-eco-abstract-refusal: metal-eco-handoff metal-eco-reference-abstracts $(ME
 	@echo "metal-eco-abstract-refusal: the three bad abstracts were refused against the base and against 3.0"
 
 # Tables of the integration notes from the change's layout, its hand-off models and its mask
-# comparison, then their comparison with those of release 3.0 at its release commit. The sessions
-# run with the first layout's build folder, so that the change's views keep their own rules.
-RELEASE_30_COMMIT ?= 59be00c
+# comparison, then their comparison with the same tables of the base, which the same goals write
+# into a copy of the notes. The sessions run with the first layout's build folder, so that the
+# change's views keep their own rules.
 METAL_ECO_REPORT_OUT := $(BUILD)/reports_metal_eco
+METAL_ECO_BASE_REPORT_OUT := $(BUILD)/reports_metal_eco_base
 METAL_ECO_REPORT_GOALS ?= clock-arrivals port-timing scan-enable pin-table
 METAL_ECO_DOC := doc/integration_3_1.rst
 METAL_ECO_PIN_TABLE := doc/pin_table_3_1.rst
+METAL_ECO_BASE_DOC := $(METAL_ECO_BASE_REPORT_OUT)/integration_base.rst
+METAL_ECO_BASE_PIN_TABLE := $(METAL_ECO_BASE_REPORT_OUT)/pin_table_base.rst
 METAL_ECO_COMPARED := clock-arrivals port-timing scan-enable
-METAL_ECO_REPORT_VARIABLES = REPORT_BUILD=$(METAL_ECO_BUILD) REPORT_FINAL=$(METAL_ECO_FINAL) \
+METAL_ECO_REPORT_COMMON = FLOW_SETTINGS="$(SPARES_SETTINGS)" FLOW_SDC=$(COMPACT_SDC) FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) \
+    REPORT_CORE_PERIOD=$(COMPACT_CORE_PERIOD) REPORT_TARGET='make metal-eco-reports'
+METAL_ECO_REPORT_VARIABLES = $(METAL_ECO_REPORT_COMMON) REPORT_BUILD=$(METAL_ECO_BUILD) REPORT_FINAL=$(METAL_ECO_FINAL) \
     REPORT_MODELS=$(METAL_ECO_HANDOFF) REPORT_OUT=$(METAL_ECO_REPORT_OUT) REPORT_DOC=$(METAL_ECO_DOC) \
-    REPORT_PIN_TABLE=$(METAL_ECO_PIN_TABLE) FLOW_LOGS=$(METAL_ECO_LOGS) FLOW_SETTINGS="$(SPARES_SETTINGS)" \
-    FLOW_SDC=$(COMPACT_SDC) FLOW_SHIFT_SDC=$(COMPACT_SHIFT_SDC) REPORT_CORE_PERIOD=$(COMPACT_CORE_PERIOD) \
-    REPORT_LAYOUT_TARGET='make metal-eco' REPORT_TARGET='make metal-eco-reports'
-metal-eco-reports: metal-eco-handoff
+    REPORT_PIN_TABLE=$(METAL_ECO_PIN_TABLE) FLOW_LOGS=$(METAL_ECO_LOGS) REPORT_LAYOUT_TARGET='make metal-eco'
+METAL_ECO_BASE_REPORT_VARIABLES = $(METAL_ECO_REPORT_COMMON) REPORT_BUILD=$(SPARES_BUILD) \
+    REPORT_FINAL=$(SPARES_BUILD)/final REPORT_MODELS=$(SPARES_HANDOFF) REPORT_OUT=$(METAL_ECO_BASE_REPORT_OUT) \
+    REPORT_DOC=$(METAL_ECO_BASE_DOC) REPORT_PIN_TABLE=$(METAL_ECO_BASE_PIN_TABLE) \
+    FLOW_LOGS=$(METAL_ECO_BASE_REPORT_OUT)/logs REPORT_LAYOUT_TARGET='make spares-gds'
+metal-eco-reports: metal-eco-handoff metal-eco-reference-abstracts
 	$(MAKE) --no-print-directory $(METAL_ECO_REPORT_GOALS) $(METAL_ECO_REPORT_VARIABLES)
 	$(MAKE) --no-print-directory metal-eco-masks
 	$(PYTHON) scripts/mask_table.py --report $(MASK_REPORT) --layout-commit $(LAYOUT_COMMIT) \
-	    --target 'make metal-eco-reports' --masks-target 'make metal-eco-masks' --doc $(METAL_ECO_DOC)
-	mkdir -p $(METAL_ECO_REPORT_OUT)
-	git show $(RELEASE_30_COMMIT):doc/integration_compact.rst > $(METAL_ECO_REPORT_OUT)/integration_3.0.rst
-	git show $(RELEASE_30_COMMIT):doc/pin_table_compact.rst > $(METAL_ECO_REPORT_OUT)/pin_table_3.0.rst
-	$(PYTHON) scripts/release_compare.py --before $(METAL_ECO_REPORT_OUT)/integration_3.0.rst \
-	    $(METAL_ECO_REPORT_OUT)/pin_table_3.0.rst --after $(METAL_ECO_DOC) $(METAL_ECO_PIN_TABLE) --names 3.0 '3.1 revision' \
+	    --target 'make metal-eco-reports' --masks-target 'make metal-eco-masks' \
+	    --edits $(METAL_ECO_REPORTS)/metal_eco_edits.txt --changed $(METAL_ECO_BUILD)/changed_nets.txt --doc $(METAL_ECO_DOC)
+	mkdir -p $(METAL_ECO_BASE_REPORT_OUT)
+	cp $(METAL_ECO_DOC) $(METAL_ECO_BASE_DOC)
+	$(MAKE) --no-print-directory $(METAL_ECO_REPORT_GOALS) $(METAL_ECO_BASE_REPORT_VARIABLES)
+	$(PYTHON) scripts/release_compare.py --before $(METAL_ECO_BASE_DOC) $(METAL_ECO_BASE_PIN_TABLE) \
+	    --after $(METAL_ECO_DOC) $(METAL_ECO_PIN_TABLE) --names '3.1 base' '3.1 revision' \
 	    --sections $(METAL_ECO_COMPARED) --doc $(METAL_ECO_DOC) --target 'make metal-eco-reports'
 
 # top-level trial of the change's hand-off views, with release 1.1's top and its 900 MHz core clock
