@@ -148,9 +148,9 @@ drawing.box(outline_layer, *design.die)
 kinds = {}
 for kind in used.values():
     kinds[kind] = kinds.get(kind, 0) + 1
-entries = [(used_layer, f"spares used ({len(used)}: " + ", ".join(f"{count} {kind}" for kind, count in
-                                                                 sorted(kinds.items())) + ")"),
-           (spare_layer, f"spares left ({len(spares)})")]
+entries = [(used_layer, f"{len(used)} spares used (" + ", ".join(f"{count} {kind}" for kind, count in
+                                                                sorted(kinds.items())) + ")"),
+           (spare_layer, f"{len(spares)} spares left")]
 entries += [(wire_layers[layer], f"changed nets on {layer} ({len(by_layer.get(layer, []))} segments)")
             for layer in WIRE_STYLE]
 entries += [(outline_layer, "macro")]
