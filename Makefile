@@ -11,7 +11,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 
 .PHONY: all test ci model unit lint bench mutants early check-floorplan signoff handoff clean
 
-all: handoff eco-handoff ghz-handoff compact-handoff
+all: handoff eco-handoff ghz-handoff compact-handoff spares-handoff metal-eco-handoff
 
 # Tool commands, the flow stages and the project's own checks
 include tools/tools.mk
@@ -71,28 +71,38 @@ SIGNOFF_OPTIONS ?=
 
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-# Release 1.0 first, then the ECO of release 1.1 on its routed database, the 1.0 GHz grade of
-# release 2.0 and the compact outline of release 3.0, one sign-off run at a time. The compact
-# steps stay in this one sequence, because two compact runs side by side both rewrite its sources.
-signoff: gds
+# Every configuration's layout is built first, two flows side by side at their pinned thread counts
+# (the change of release 3.1 after its base). The sign-off runs then follow one at a time, in the order
+# of the releases, while the project's own checks of every configuration run beside them in one
+# sequence of their own, so that no two runs of one configuration's steps meet.
+SIGNOFF_CHECK_STATUS := $(BUILD)/signoff/checks_status
+SIGNOFF_CONFIGS := 1.0:$(CONFIG) 1.1:$(ECO_CONFIG) 2.1:$(GRADE_CONFIG) 3.0:$(COMPACT_CONFIG) \
+    3.1-base:$(SPARES_CONFIG) 3.1-change:$(METAL_ECO_CONFIG)
+signoff:
 	mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.0 signoff $$?" > $(SIGNOFF_STATUS)
-	$(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo "1.0 own-checks $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) flow-check; echo "1.0 flow-check $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) final; echo "1.0 clock-report $$?" >> $(SIGNOFF_STATUS)
-	python3 scripts/check_floorplan.py $(FLOW_BUILD); echo "1.0 floorplan $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) eco; echo "1.1 eco $$?" >> $(SIGNOFF_STATUS)
-	$(SIGNOFF) run $(ECO_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "1.1 signoff $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) eco-checks; echo "1.1 eco-checks $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) ghz-gds; echo "2.0 layout $$?" >> $(SIGNOFF_STATUS)
-	$(SIGNOFF) run $(GRADE_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "2.0 signoff $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) ghz-checks; echo "2.0 checks $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) ghz-abstract-compare; echo "2.0 abstract-compare $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) compact-gds; echo "3.0 layout $$?" >> $(SIGNOFF_STATUS)
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j 8 $(SIGNOFF_OPTIONS); echo "3.0 signoff $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) compact-checks; echo "3.0 checks $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) compact-abstract-compare; echo "3.0 abstract-compare $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) -j 2 gds eco ghz-gds compact-gds spares-gds; echo "layouts $$?" > $(SIGNOFF_STATUS)
+	$(MAKE) metal-eco metal-eco-synth; echo "3.1-change layout $$?" >> $(SIGNOFF_STATUS)
+	{ \
+	  $(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo "1.0 own-checks $$?"; \
+	  $(MAKE) flow-check; echo "1.0 flow-check $$?"; \
+	  $(MAKE) final; echo "1.0 clock-report $$?"; \
+	  python3 scripts/check_floorplan.py $(FLOW_BUILD); echo "1.0 floorplan $$?"; \
+	  $(MAKE) eco-checks; echo "1.1 eco-checks $$?"; \
+	  $(MAKE) ghz-checks; echo "2.1 checks $$?"; \
+	  $(MAKE) ghz-abstract-compare; echo "2.1 abstract-compare $$?"; \
+	  $(MAKE) compact-checks; echo "3.0 checks $$?"; \
+	  $(MAKE) compact-abstract-compare; echo "3.0 abstract-compare $$?"; \
+	  $(MAKE) spares-checks; echo "3.1-base checks $$?"; \
+	  $(MAKE) spares-abstract-compare; echo "3.1-base abstract-compare $$?"; \
+	  $(MAKE) metal-eco-checks; echo "3.1-change checks $$?"; \
+	  $(MAKE) metal-eco-abstract-compare; echo "3.1-change abstract-compare $$?"; \
+	} > $(SIGNOFF_CHECK_STATUS).log 2>&1 & checks=$$!; \
+	for entry in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run $${entry#*:} -j 8 $(SIGNOFF_OPTIONS); echo "$${entry%%:*} signoff $$?" >> $(SIGNOFF_STATUS); \
+	done; \
+	wait $$checks; grep -E '^[0-9.]+(-base|-change)? [a-z-]+ [0-9]+$$' $(SIGNOFF_CHECK_STATUS).log >> $(SIGNOFF_STATUS)
 	cat $(SIGNOFF_STATUS)
+	test "$$(wc -l < $(SIGNOFF_STATUS))" = 21
 	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 clean:
