@@ -175,3 +175,9 @@ metal-eco-equiv-registers: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
 metal-eco-paths: $(METAL_ECO_REPORTS)/metal_eco_slack_after.rpt
 $(METAL_ECO_REPORTS)/metal_eco_slack_after.rpt: $(METAL_ECO_FINAL_VIEWS) flow/metal_eco/paths.tcl flow/settings/metal_eco.tcl
 	$(call metal_eco_logged,$(call run_metal_eco_pnr,flow/metal_eco/paths.tcl),paths)
+
+# the touched end points before and after, worst slack by group, scene and check
+.PHONY: metal-eco-slack
+metal-eco-slack: $(METAL_ECO_REPORTS)/metal_eco_slack_after.rpt scripts/metal_eco_slack.py
+	python3 scripts/metal_eco_slack.py --before $(METAL_ECO_REPORTS)/metal_eco_slack_before.rpt \
+	    --after $(METAL_ECO_REPORTS)/metal_eco_slack_after.rpt | tee $(METAL_ECO_REPORTS)/metal_eco_slack.txt
