@@ -2,6 +2,7 @@
 """Register by register equivalence of the netlist with the RTL"""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -12,6 +13,8 @@ import time
 from collections import Counter, defaultdict
 
 INVERTER = "INVx1_ASAP7_75t_R"
+BUFFER = "BUFx2_ASAP7_75t_R"
+TIE_HIGH = "TIEHIx1_ASAP7_75t_R"
 FLOP = re.compile(r"^(\s*)(SDFH\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 VERDICTS = {0: "proved", 1: "disproved", 2: "undecided"}
 
@@ -57,13 +60,26 @@ def add_lines(text, lines):
     return text[:end] + "\n".join(lines) + "\n" + text[end:]
 
 
-def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None):
+def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None, inserted_patterns=(), tie_high=None):
     # Bring every register bit out as an output of both designs, so that each one is a compare
     # point and the RTL can only start in the netlist's state.
     reference = open(reference_in).read()
     netlist = open(netlist_in).read()
     golden = reference_registers(reference)
     flops = {re.sub(r"\$_\w+$", "", plain(match.group(3))): match for match in FLOP.finditer(netlist)}
+
+    # Flip-flops that the layout inserted, such as spares, have no register in the RTL. Their data
+    # inputs come out instead, each compared with a constant 0 of the reference.
+    inserted = {}
+    for pattern in inserted_patterns:
+        found = sorted(name for name in flops if fnmatch.fnmatchcase(name, pattern))
+        if not found:
+            sys.exit(f"eqcheck_registers: no flip-flop matches the inserted pattern {pattern}")
+        named = [name for name in found if name in golden]
+        if named:
+            sys.exit(f"eqcheck_registers: registers of the RTL match the inserted pattern {pattern}: {named[:8]}")
+        for name in found:
+            inserted[name] = flops.pop(name)
     shared = sorted(set(golden) & set(flops))
     alone = sorted(set(flops) - set(golden))
     if alone:
@@ -72,10 +88,14 @@ def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None):
     log(f"{len(golden)} register bits in the RTL, {len(flops)} flip-flops in the netlist, "
         f"{len(missing)} bits without a flip-flop")
     ports = {name: f"register_{index}" for index, name in enumerate(shared)}
+    data_ports = {name: f"inserted_{index}" for index, name in enumerate(sorted(inserted))}
+    if inserted:
+        log(f"{len(inserted)} inserted flip-flops, their data inputs compared with 0")
 
-    # RTL: each register bit drives its own output
-    reference = add_ports(reference, list(ports.values()))
-    reference = add_lines(reference, [f"  assign {ports[name]} = {golden[name]};" for name in shared])
+    # RTL: each register bit drives its own output, and each inserted flip-flop's output is 0
+    reference = add_ports(reference, list(ports.values()) + list(data_ports.values()))
+    reference = add_lines(reference, [f"  assign {ports[name]} = {golden[name]};" for name in shared]
+                          + [f"  assign {port} = 1'b0;" for port in data_ports.values()])
     with open(reference_out, "w") as handle:
         handle.write(reference)
 
@@ -102,10 +122,26 @@ def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None):
             netlist = netlist.replace(match.group(0), f"{match.group(1)}{match.group(2)} {match.group(3)} ({pins});", 1)
     if invert and invert not in ports:
         sys.exit(f"eqcheck_registers: no flip-flop {invert} to invert")
-    netlist = add_lines(add_ports(netlist, list(ports.values()), wires), lines)
+
+    # netlist: each inserted flip-flop's data net drives its output through a buffer
+    for name, port in data_ports.items():
+        match = inserted[name]
+        pins = match.group(4)
+        data = re.search(r"\.D\(([^()]*)\)", pins).group(1).strip()
+        if name == tie_high:
+            pins = pins.replace(f".D({data})", ".D(inserted_bad_d)")
+            wires.append("inserted_bad_d")
+            lines.append(f" {TIE_HIGH} inserted_bad (.H(inserted_bad_d));")
+            netlist = netlist.replace(match.group(0), f"{match.group(1)}{match.group(2)} {match.group(3)} ({pins});", 1)
+            data = "inserted_bad_d"
+            log(f"data input of {name} tied high")
+        lines.append(f" {BUFFER} inserted_probe_{port.split('_')[-1]} (.A({data}), .Y({port}));")
+    if tie_high and tie_high not in data_ports:
+        sys.exit(f"eqcheck_registers: no inserted flip-flop {tie_high} to tie high")
+    netlist = add_lines(add_ports(netlist, list(ports.values()) + list(data_ports.values()), wires), lines)
     with open(netlist_out, "w") as handle:
         handle.write(netlist)
-    return ports, missing
+    return ports, missing, data_ports
 
 
 def unit_of(name):
@@ -161,6 +197,12 @@ def prepare(work, source, job, budget):
     return re.findall(r"^\s*- \['(in/[^']+)'", text, re.M)
 
 
+def verdict_of_data(result, name, differ):
+    if result["exit"] == 1:
+        return "disproved" if name in differ else "undecided"
+    return VERDICTS.get(result["exit"], "undecided")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="folder of the whole-design check: job.yaml and in/")
@@ -169,6 +211,8 @@ def main():
     parser.add_argument("--points", help="points.txt of the sign-off rtl check, to classify")
     parser.add_argument("--invert", default="u_evaluator.g_lane[0].u_lane.y_q[3]",
                         help="register bit whose data input is inverted in the self-test")
+    parser.add_argument("--inserted", action="append", default=[], metavar="GLOB",
+                        help="flip-flops that the layout inserts with their data input tied low, such as spares")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
@@ -180,19 +224,34 @@ def main():
     # both designs with every register bit brought out
     check = f"{work}/check"
     reference, netlist = prepare(check, source, job, args.budget)
-    ports, missing = probe(f"{source}/{reference}", f"{source}/{netlist}", f"{check}/{reference}",
-                           f"{check}/{netlist}")
+    ports, missing, data_ports = probe(f"{source}/{reference}", f"{source}/{netlist}", f"{check}/{reference}",
+                                       f"{check}/{netlist}", inserted_patterns=args.inserted)
     with open(f"{work}/registers.tsv", "w") as handle:
         handle.write("".join(f"{port}\t{name}\n" for name, port in ports.items()))
+        handle.write("".join(f"{port}\t{name}.D\n" for name, port in data_ports.items()))
     result = run(check, "registers", args.budget)
 
     # self-test: one register with its data input inverted must be found
     bad = f"{work}/bad"
     prepare(bad, source, job, args.budget)
-    probe(f"{source}/{reference}", f"{source}/{netlist}", f"{bad}/{reference}", f"{bad}/{netlist}", args.invert)
+    probe(f"{source}/{reference}", f"{source}/{netlist}", f"{bad}/{reference}", f"{bad}/{netlist}", args.invert,
+          inserted_patterns=args.inserted)
     mutant = run(bad, "inverted", args.budget)
     names = {port: name for name, port in ports.items()}
+    names.update({port: f"{name}.D" for name, port in data_ports.items()})
     mutant["found"] = ", ".join(names.get(port, port) for port in mutant["differ"]) or None
+
+    # self-test: the first inserted flip-flop with its data input tied high must be found
+    tied = None
+    if data_ports:
+        tie_high = sorted(data_ports)[0]
+        high = f"{work}/tied_high"
+        prepare(high, source, job, args.budget)
+        probe(f"{source}/{reference}", f"{source}/{netlist}", f"{high}/{reference}", f"{high}/{netlist}",
+              inserted_patterns=args.inserted, tie_high=tie_high)
+        tied = run(high, "tied high", args.budget)
+        tied["found"] = ", ".join(names.get(port, port) for port in tied["differ"]) or None
+        tied["caught"] = tied["exit"] == 1 and data_ports[tie_high] in tied["differ"]
 
     # A failed run disproves only the registers that it names, and leaves the others undecided.
     differ = {names.get(port, port) for port in result["differ"]}
@@ -219,9 +278,14 @@ def main():
             listed[unit_of(name)][(word_of(name), verdict(name))] += 1
 
     caught = args.invert in {names.get(port) for port in mutant["differ"]}
-    passed = result["exit"] == 0 and mutant["exit"] == 1 and caught and not unknown
-    lines = [json.dumps(result), json.dumps(mutant)]
+    passed = result["exit"] == 0 and mutant["exit"] == 1 and caught and not unknown and (tied is None or tied["caught"])
+    lines = [json.dumps(result), json.dumps(mutant)] + ([json.dumps(tied)] if tied else [])
     lines.append(f"registers {len(ports)} compared; RTL bits without a flip-flop: {', '.join(missing) or 'none'}")
+    if data_ports:
+        differ = {names.get(port, port) for port in result["differ"]}
+        low = [name for name in data_ports if verdict_of_data(result, f"{name}.D", differ) == "proved"]
+        lines.append(f"inserted {len(data_ports)} flip-flops ({', '.join(args.inserted)}): "
+                     f"{len(low)} data inputs proved 0")
     for unit, verdicts in sorted(units.items()):
         lines.append(f"unit {unit}: " + ", ".join(f"{count} register bits {kind}" for kind, count in sorted(verdicts.items())))
     for unit, words in sorted(listed.items()):
@@ -235,6 +299,8 @@ def main():
                 kinds[kind] += count
         lines.append(f"points listed {sum(kinds.values())}: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     lines.append(f"inverted {args.invert}: exit {mutant['exit']} (1 expected), found at {mutant['found']}")
+    if tied:
+        lines.append(f"tied high {sorted(data_ports)[0]}: exit {tied['exit']} (1 expected), found at {tied['found']}")
     proved = sum(verdicts["proved"] for verdicts in units.values())
     lines.append(f"result {'PASS' if passed else 'FAIL'}: {proved} of {len(ports)} register bits proved")
     with open(args.summary, "w") as handle:

@@ -22,6 +22,8 @@ EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 EQUIV_FMA_BUDGET_S ?= 3600
 EQUIV_POINTS ?=
+# flip-flops that the layout adds with a constant data input, such as spares, by instance pattern
+EQUIV_INSERTED ?=
 EQUIV_INVERT ?= u_evaluator.g_lane[0].u_lane.y_q[3]
 EQUIV_CLOCKS ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(EQUIV_DESIGN)"))["clocks"]))')
 
@@ -114,7 +116,9 @@ $(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) $(EQUIV_FMA_RTL) tools/eqcheck_fm
 
 # Every register bit of both designs is brought out as an output, so that each one is a compare
 # point from the netlist's own state, and the whole-design job runs on that copy. The same check
-# with the data input of one register inverted must fail at that register.
+# with the data input of one register inverted must fail at that register. The data input of each
+# inserted flip-flop is compared with 0, and one of them tied high must fail.
 $(EQUIV_REGISTERS)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v tools/eqcheck_registers.py
 	python3 tools/eqcheck_registers.py --run $(EQUIV_RUN) --work $(EQUIV_REGISTERS) --budget $(EQUIV_BUDGET_S) \
-	    $(addprefix --points ,$(EQUIV_POINTS)) --invert '$(EQUIV_INVERT)' --summary $@.new && mv $@.new $@
+	    $(addprefix --points ,$(EQUIV_POINTS)) --invert '$(EQUIV_INVERT)' \
+	    $(foreach pattern,$(EQUIV_INSERTED),--inserted '$(pattern)') --summary $@.new && mv $@.new $@
