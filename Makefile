@@ -28,6 +28,7 @@ include flow/flow.mk
 -include flow/compact.mk
 -include flow/compact_handoff.mk
 -include flow/spares.mk
+-include flow/spares_handoff.mk
 -include flow/metal_eco.mk
 -include scripts/spares.mk
 

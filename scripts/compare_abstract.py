@@ -96,12 +96,12 @@ def compare_new_outline(args, outline_before, pins_before, blockages_before, out
     faults = []
     listed = []
 
-    # outline: only the size may change
+    # outline: only the size may change, and not even that with --same-outline
     for key in ("MACRO",) + OUTLINE_KEYS:
         if outline_before[key] == outline_after[key]:
             continue
         text = f"{key} {outline_before[key]} before, {outline_after[key]} after"
-        (listed if key == "SIZE" else faults).append(("outline", text))
+        (listed if key == "SIZE" and not args.same_outline else faults).append(("outline", text))
 
     # port names, directions and uses
     for name in sorted(set(pins_before) - set(pins_after)):
@@ -212,6 +212,8 @@ def main():
     parser.add_argument("--new-outline", action="store_true",
                         help="the block on another outline: list the outline, positions, obstructions and feed "
                              "points, and fail on a difference of port names, directions, layers, edges or order")
+    parser.add_argument("--same-outline", action="store_true",
+                        help="with --new-outline, fail on another size too: the same outline with pins and straps moved")
     parser.add_argument("--free-pins", nargs="*", default=[], metavar="GLOB",
                         help="with --new-outline, pins whose order along their edge follows the layout and is only listed")
     args = parser.parse_args()
