@@ -63,6 +63,12 @@ no longer shows where the fault is. A second version gave each spare flop a part
 ``core_clk`` and loading 0, with both outputs compared like the design's registers. Its proof itself then ended
 with exit 2, so it was dropped. The self-test is left failing rather than accepting exit 2, and this stays open.
 
+A trial outside the make targets confirms the cause. In a copy of the self-test's netlist with each of the 59
+spare flops replaced by a tie-low cell on its QN net, eqcheck finds the inverted register at frame 207, as on
+release 3.0 (exit 1 at ``register_3963``). The spare flops' QN nets reach SI pins and, at the end of a chain, the
+output buffer of a ``scan_out`` bit, which the job removes as a port. A fix along those lines must check that
+structure before it puts the tie cells in, and was not made here.
+
 Sign-off's ``rtl`` and ``equiv`` checks pass with the spare flops in the final netlist, because with ``scan_en``
 held low nothing of the design reads them:
 
