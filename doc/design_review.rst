@@ -252,4 +252,4 @@ shows the fault is gone.
      - At the plan's base density about 5 groups (10 AO22, 10 NAND2) lie within 40 um of the triangle port register, and the exchange needs 14 multiplexers. The NAND2 fallback needs three gates a bit, so the 4 missing bits need 12 NAND2 where 10 are in reach, and the group area assumed the barred ``xp`` sizes.
      - minor
      - The port register gets at least 8 groups within 40 um and the core registers at least 3 within 20 um (7 and 2 are required), the mix is fixed at x1 sizes (1.40 um2 a group), and the change's count was checked against the groups in reach before the mix was frozen.
-     - ``make spares-spare-figure`` on the base: 59 groups, 767 cells, 84.0 um2, starting utilization 60.00% to 60.31%, farthest row point 19.99 um, 9 groups within 40 um of the port register and 3 within 20 um of the core registers; fails on the base with the groups of a box removed (``make spares-spare-refusal``). The change used 16 AO22, 11 inverters, 7 NAND2, 4 buffers, 2 NOR2 and 1 flop, no NAND2 multiplexer (run record Metal-only change of release 3.1)
+     - ``make spares-spare-figure`` on the base: 60 groups, 780 cells, 84.0 um2, starting utilization 60.00% to 60.31%, farthest row point 19.99 um, 9 groups within 40 um of the port register and 3 within 20 um of the core registers; fails on the base with the groups of a box removed (``make spares-spare-refusal``). The change used 16 AO22, 11 inverters, 7 NAND2, 4 buffers, 2 NOR2 and 1 flop, no NAND2 multiplexer (run record Metal-only change of release 3.1)

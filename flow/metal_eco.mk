@@ -117,7 +117,8 @@ METAL_ECO_CHECKS := metal-eco-scan-shift metal-eco-xprop metal-eco-xprop-netlist
     metal-eco-masks metal-eco-masks-refusal
 METAL_ECO_CHECK_STATUS := $(METAL_ECO_BUILD)/checks.status
 METAL_ECO_CHECK_VARIABLES = CHECK_DEF=$(METAL_ECO_FINAL_DEF) CHECK_CHAINS=$(METAL_ECO_BUILD)/scan_chains.tsv \
-    SCAN_OUT=$(METAL_ECO_BUILD)/scan XPROP_OUT=$(METAL_ECO_BUILD)/xprop FLOW_BUILD=$(METAL_ECO_BUILD)
+    SCAN_OUT=$(METAL_ECO_BUILD)/scan XPROP_OUT=$(METAL_ECO_BUILD)/xprop FLOW_BUILD=$(METAL_ECO_BUILD) \
+    TECH_LEF=$(METAL_ECO_BUILD)/tech/tech7.lef
 .PHONY: metal-eco-checks $(filter-out metal-eco-masks metal-eco-masks-refusal,$(METAL_ECO_CHECKS))
 
 metal-eco-checks: $(METAL_ECO_FINAL_GDS)
@@ -168,7 +169,7 @@ metal-eco-equiv: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv $(METAL_ECO_EQUIV_VARIABLES)
 metal-eco-equiv-registers: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv-registers $(METAL_ECO_EQUIV_VARIABLES) \
-	    EQUIV_POINTS="$(wildcard $(BUILD)/signoff/$(TOP)_metal_eco/rtl/points.txt)"
+	    EQUIV_POINTS="$(wildcard $(BUILD)/signoff/$(TOP)_metal_eco/rtl/points.txt)" EQUIV_INSERTED='spare_cell_*_flop_*'
 
 # slack of the touched paths on the change's final database, beside the edit stage's figures of the base
 .PHONY: metal-eco-paths
