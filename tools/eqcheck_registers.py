@@ -15,6 +15,7 @@ from collections import Counter, defaultdict
 INVERTER = "INVx1_ASAP7_75t_R"
 BUFFER = "BUFx2_ASAP7_75t_R"
 TIE_HIGH = "TIEHIx1_ASAP7_75t_R"
+TIE_LOW = "TIELOx1_ASAP7_75t_R"
 FLOP = re.compile(r"^(\s*)(SDFH\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 VERDICTS = {0: "proved", 1: "disproved", 2: "undecided"}
 
@@ -124,6 +125,7 @@ def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None, ins
         sys.exit(f"eqcheck_registers: no flip-flop {invert} to invert")
 
     # netlist: each inserted flip-flop's data net drives its output through a buffer
+    inserted_text = {name: match.group(0) for name, match in inserted.items()}
     for name, port in data_ports.items():
         match = inserted[name]
         pins = match.group(4)
@@ -132,12 +134,36 @@ def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None, ins
             pins = pins.replace(f".D({data})", ".D(inserted_bad_d)")
             wires.append("inserted_bad_d")
             lines.append(f" {TIE_HIGH} inserted_bad (.H(inserted_bad_d));")
-            netlist = netlist.replace(match.group(0), f"{match.group(1)}{match.group(2)} {match.group(3)} ({pins});", 1)
+            inserted_text[name] = f"{match.group(1)}{match.group(2)} {match.group(3)} ({pins});"
+            netlist = netlist.replace(match.group(0), inserted_text[name], 1)
             data = "inserted_bad_d"
             log(f"data input of {name} tied high")
         lines.append(f" {BUFFER} inserted_probe_{port.split('_')[-1]} (.A({data}), .Y({port}));")
     if tie_high and tie_high not in data_ports:
         sys.exit(f"eqcheck_registers: no inserted flip-flop {tie_high} to tie high")
+
+    # An inserted flip-flop has no partner whose start state could match its own, and left in place
+    # it leaves the checker with no answer when a real fault is there to find. Its output may reach
+    # only scan inputs, which the held scan enable ignores, and the scan_out port, which both designs
+    # leave out; it is then replaced by a tie cell on that output.
+    for index, (name, match) in enumerate(sorted(inserted.items())):
+        found = re.search(r"\.QN\(([^()]*)\)", match.group(4))
+        qn = found.group(1).strip() if found else ""
+        if not qn:
+            continue
+        loads = [use.group(1) for use in re.finditer(r"\.(\w+)\(\s*" + re.escape(qn) + r"\s*\)", netlist)]
+        if loads.count("QN") != 1 or any(pin not in ("QN", "SI", "A") for pin in loads):
+            sys.exit(f"eqcheck_registers: inserted flip-flop {name} drives more than scan inputs: {loads}")
+        if "A" in loads:
+            buffered = re.search(r"\.A\(\s*" + re.escape(qn) + r"\s*\),\s*\.Y\(\s*(\S+?)\s*\)", netlist)
+            if not buffered or not buffered.group(1).startswith("scan_out"):
+                sys.exit(f"eqcheck_registers: inserted flip-flop {name} drives a gate other than the scan_out buffer")
+        text = inserted_text[name]
+        if text not in netlist:
+            sys.exit(f"eqcheck_registers: inserted flip-flop {name} not found again in the netlist copy")
+        netlist = netlist.replace(text, f"{match.group(1)}{TIE_LOW} inserted_tie_{index} (.L({qn}));", 1)
+    if inserted:
+        log(f"{len(inserted)} inserted flip-flops replaced by tie cells on their outputs")
     netlist = add_lines(add_ports(netlist, list(ports.values()) + list(data_ports.values()), wires), lines)
     with open(netlist_out, "w") as handle:
         handle.write(netlist)
