@@ -71,3 +71,21 @@ patch_evaluator_compact,synth_cells,59318
 patch_evaluator_compact,timed_endpoints,67978
 patch_evaluator_compact,triangle_lane_cycles_per_vertex,115.98
 patch_evaluator_compact,wire_length_um,487000
+patch_evaluator_spares,bench_bicubic_cycles_per_vertex,60.72
+patch_evaluator_spares,bench_fma_lanes,3
+patch_evaluator_spares,bench_triangle_cycles_per_vertex,38.66
+patch_evaluator_spares,bicubic_lane_cycles_per_vertex,182.16
+patch_evaluator_spares,cell_area_um2,11449.3
+patch_evaluator_spares,core_area_um2,27110.3
+patch_evaluator_spares,die_area_um2,28594
+patch_evaluator_spares,excepted_endpoints,308
+patch_evaluator_spares,exceptions,14
+patch_evaluator_spares,hold_slack_ns,0.005265
+patch_evaluator_spares,max_delays_ns,1.111
+patch_evaluator_spares,period_ns,1.111
+patch_evaluator_spares,power_mw,91.7847
+patch_evaluator_spares,setup_slack_ns,0.052638
+patch_evaluator_spares,synth_cells,59318
+patch_evaluator_spares,timed_endpoints,68098
+patch_evaluator_spares,triangle_lane_cycles_per_vertex,115.98
+patch_evaluator_spares,wire_length_um,508629
