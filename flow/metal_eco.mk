@@ -117,7 +117,7 @@ METAL_ECO_CHECKS := metal-eco-scan-shift metal-eco-xprop metal-eco-xprop-netlist
     metal-eco-masks metal-eco-masks-refusal
 METAL_ECO_CHECK_STATUS := $(METAL_ECO_BUILD)/checks.status
 METAL_ECO_CHECK_VARIABLES = CHECK_DEF=$(METAL_ECO_FINAL_DEF) CHECK_CHAINS=$(METAL_ECO_BUILD)/scan_chains.tsv \
-    SCAN_OUT=$(METAL_ECO_BUILD)/scan XPROP_OUT=$(METAL_ECO_BUILD)/xprop FLOW_BUILD=$(METAL_ECO_BUILD) \
+    SCAN_OUT=$(METAL_ECO_BUILD)/scan XPROP_OUT=$(METAL_ECO_BUILD)/xprop \
     TECH_LEF=$(METAL_ECO_BUILD)/tech/tech7.lef
 .PHONY: metal-eco-checks $(filter-out metal-eco-masks metal-eco-masks-refusal,$(METAL_ECO_CHECKS))
 
@@ -164,7 +164,7 @@ metal-eco-floorplan: $(METAL_ECO_FINAL_DEF)
 # equivalence of the final netlist and the patched RTL, and of every register of it
 METAL_ECO_EQUIV_VARIABLES = EQUIV_BUILD=$(METAL_ECO_BUILD)/equiv EQUIV_DB=$(METAL_ECO_FINAL_DB) \
     EQUIV_DESIGN=$(METAL_ECO_DESIGN) EQUIV_RTL="$(METAL_ECO_RTL)" EQUIV_STAGES=$(METAL_ECO_BUILD)/synth/stages \
-    EQUIV_SYNTH_NETLIST=$(METAL_ECO_SYNTH) FLOW_BUILD=$(METAL_ECO_BUILD)
+    EQUIV_SYNTH_NETLIST=$(METAL_ECO_SYNTH)
 metal-eco-equiv: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
 	$(MAKE) --no-print-directory equiv $(METAL_ECO_EQUIV_VARIABLES)
 metal-eco-equiv-registers: $(METAL_ECO_FINAL_DB) $(METAL_ECO_SYNTH)
