@@ -511,6 +511,59 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,290 (3.0)
      - ``release_3_0.rst``
 
+   * - 50
+     - release 3.1's first base with spare groups (no cap, no cut rows) to GDS, and the first metal-only change on it:
+       setup +27.9 ps, hold +5.2 ps FF on both; the change's select at 440 ps slew, then V4 and M5 different from the base
+     - 0c62597 to 094c8f0
+     - +27.9
+     - 0
+     - +5.2
+     - 0
+     - not run
+     - 11,404
+     - ``metal_eco.rst``
+   * - 51
+     - the base's placement trials to global route with the band's cap, regions and the cut rows (six runs)
+     - 588a4ee to 60e9718
+     - +9.9 to +40.4
+     - 0
+     - (not read)
+     - 0
+     - not run
+     - (not read)
+     - ``spares_congestion.rst``
+   * - 52
+     - the base with the band's cap at 80 to GDS (final DEF 5cdfceee) and the change on it (final DEF 5e320294); the
+       change's first whole sign-off: 28 checks passed, failed ``frozen`` on the renamed spare flop and ``record``
+     - 60e9718 to 8e0a659
+     - +40.4 / +40.1
+     - 0
+     - +6.1 / +6.1
+     - 0
+     - 0
+     - 11,449
+     - ``metal_eco.rst``
+   * - 53
+     - the base's whole sign-off with ``--record``: SIGNOFF PASS, 28 checks
+     - 8e0a659 and edbbf90
+     - +52.6
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 11,449
+     - ``spares_base.rst``
+   * - 54
+     - the change's whole sign-off with ``--record`` and the frozen table's exception
+     - d914afe
+     - (run 54)
+     - 0
+     - (run 54)
+     - 0
+     - 0
+     - 11,449
+     - ``metal_eco.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
