@@ -71,6 +71,24 @@ patch_evaluator_compact,synth_cells,59318
 patch_evaluator_compact,timed_endpoints,67978
 patch_evaluator_compact,triangle_lane_cycles_per_vertex,115.98
 patch_evaluator_compact,wire_length_um,487000
+patch_evaluator_metal_eco,bench_bicubic_cycles_per_vertex,60.72
+patch_evaluator_metal_eco,bench_fma_lanes,3
+patch_evaluator_metal_eco,bench_triangle_cycles_per_vertex,38.66
+patch_evaluator_metal_eco,bicubic_lane_cycles_per_vertex,182.16
+patch_evaluator_metal_eco,cell_area_um2,11449.3
+patch_evaluator_metal_eco,core_area_um2,27110.3
+patch_evaluator_metal_eco,die_area_um2,28594
+patch_evaluator_metal_eco,excepted_endpoints,312
+patch_evaluator_metal_eco,exceptions,14
+patch_evaluator_metal_eco,hold_slack_ns,0.005265
+patch_evaluator_metal_eco,max_delays_ns,1.111
+patch_evaluator_metal_eco,period_ns,1.111
+patch_evaluator_metal_eco,power_mw,91.78
+patch_evaluator_metal_eco,setup_slack_ns,0.052638
+patch_evaluator_metal_eco,synth_cells,59286
+patch_evaluator_metal_eco,timed_endpoints,68100
+patch_evaluator_metal_eco,triangle_lane_cycles_per_vertex,115.98
+patch_evaluator_metal_eco,wire_length_um,510059
 patch_evaluator_spares,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_spares,bench_fma_lanes,3
 patch_evaluator_spares,bench_triangle_cycles_per_vertex,38.66
