@@ -6,16 +6,18 @@ partitioning, looks every vertex up in a 128-entry reuse cache, and evaluates ea
 three FP32 fused multiply-add lanes. It is one flat ASAP7 block of about 59,000 synthesized cells and 14 SRAM
 macros on a metal stack cut to seven layers, and the chip holds twelve of them. Releases 1.0 and 1.1 run at
 900 MHz at the slow corner, releases 2.0 and 2.1 are the chip's 1.0 GHz grade of the same function, and release
-3.0 is release 1.1 laid out anew on a compact outline (`doc/layout_3_0.png`, `runs/compact_closure.rst`).
+3.0 is release 1.1 laid out anew on a compact outline (`doc/layout_3_0.png`, `runs/compact_closure.rst`). Release
+3.1 is that outline's base with 60 spare-cell groups (`runs/spares_base.rst`) and a change of function on it made with
+M1 to M4 and V1 to V3 alone: CONTROL bit 1, `clockwise` (`runs/metal_eco.rst`).
 
-![Routed layout of release 3.0](doc/layout_3_0.png)
+![Routed layout of release 3.1's metal-only change](doc/layout_3_1.png)
 
-*Final layout of release 3.0 on the compact outline, built by the flow at commit f03bd0c (`make compact-pictures`,
-run 47). Store banks S0 to S7 stand in one row along the north edge, tag macros T0 and T1 in the west middle, the
-output FIFO macros F0 to F3 at the east edge and the ring pins on the north edge east of the store. Releases 1.0,
-1.1 and 2.1 keep the two store rows of the requirements' outline (`doc/layout_1_1.png`, `doc/layout_2_1.png`);
-`runs/eco_cells.png` shows 1.1's ECO cells, and `runs/layout_maps.rst` the unit, congestion and IR-drop maps of
-release 1.0.*
+*Final layout of release 3.1's change, built at commit 3e20f34 from the base of 60e9718 (`make metal-eco-pictures`;
+its base and this layout are the same in every layer below M1 and above M4). Store banks S0 to S7 stand in one
+row along the north edge, tag macros T0 and T1 in the west middle and the output FIFO macros F0 to F3 at the east
+edge, as in release 3.0 (`doc/layout_3_0.png`). `runs/metal_eco_cells.png` marks the 41 spares and 83 nets of the
+change, `doc/layout_3_1_base.png` shows the base, `runs/spares_congestion_after.png` its congestion map. Releases
+1.0, 1.1 and 2.1 keep the two store rows of the requirements' outline (`doc/layout_1_1.png`, `doc/layout_2_1.png`).*
 
 ## Releases
 
@@ -26,6 +28,7 @@ release 1.0.*
 | 2.0 | c5c904c (layout c0d71c4) | 1.1's function at 1.0 GHz on a new layout | not signed off: four tool rows (run 31); replaced by 2.1 |
 | 2.1 | 519234c (layout 09d5e04) | 2.0 with the testbench fix, the new tests, timing as sign-off times it and the grade's own shift constraints | SIGNOFF PASS (runs 36 and 37) |
 | 3.0 | 59be00c (layout f03bd0c) | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | SIGNOFF PASS (runs 47 and 49) |
+| 3.1 | a570b51 (base 60e9718, change 8e0a659) | the compact outline's base with spare cells, and CONTROL bit 1 `clockwise` as a metal-only change on it | SIGNOFF PASS for the base (run 53) and the change (run 54); the release run from a fresh clone (run 55) is described in `runs/release_3_1.rst` |
 
 Release 1.0's RTL is frozen at commit 79fb269. Release 1.1 is `eco/shared_edge.patch` applied to a copy of those
 sources (`make eco-TARGET`). The 1.0 GHz grade adds `grade/1ghz.patch`, which changes only the core clock's
@@ -36,33 +39,36 @@ folder and HOME (run 49, 118 minutes, `runs/release_3_0.rst`), rebuilt the final
 byte (1bd2bf81, fccd490f, 6232a4e9) and 3.0's as built in run 47 (40c6482d), gave SIGNOFF PASS for
 `patch_evaluator`, `patch_evaluator-eco`, `patch_evaluator_1ghz` and `patch_evaluator_compact`, and passed every
 own check and both abstract comparisons. Later commits change records, documents and the map scripts only.
-Release 3.0 departs from the requirements in its starting utilization and in the outline, pins and feed points
+Release 3.1 is commit a570b51: the base (`make spares-TARGET`, `signoff/patch_evaluator_spares.toml`) and the
+change (`make metal-eco`, `eco/winding.patch` on a copy of 1.1's sources, `signoff/patch_evaluator_metal_eco.toml`)
+were each signed off whole with `--record` (runs 53 and 54), and only M1 to M4 and V1 to V3 differ between their
+GDS files (`make metal-eco-masks`). Release 3.0 departs from the requirements in its starting utilization and in the outline, pins and feed points
 that follow from it, and release 1.1 stays the signed-off release on the requirements' outline (specification,
 Release 3.0: the compact outline). `tb/pending` is empty, so nothing is open at sign-off.
 
-| Target | Limit | 1.0 (run 13) | 1.1 (run 19) | 2.0 (run 30) | 2.1 (run 36) | 3.0 (run 47) |
-|---|---|---|---|---|---|---|
-| Setup at SS, functional / shift | slack >= 0, `core_clk` 1.111 ns (grade: 1.000 ns) | +44.0 ps / +384.8 ps | +44.2 ps / +384.4 ps | +24.9 ps / +409.8 ps | +24.9 ps / +298.8 ps [2] | +34.9 ps / +446.9 ps |
-| Hold at FF / SS, both modes | slack >= 0 | +4.1 ps / +24.8 ps | +4.2 ps / +24.8 ps | +6.1 ps / +27.4 ps | +6.9 ps / +27.4 ps | +3.0 ps / +26.0 ps |
-| Insertion delay / skew at SS, registers and macro clock pins (`scripts/clock_report.tcl`) | <= 350 ps / 80 ps | 282.3 ps / 70.7 ps | 287.5 ps / 76.1 ps | 282.4 ps / 40.2 ps | 282.4 ps / 40.2 ps | 277.4 ps / 46.3 ps |
-| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | 1.76% / 2.12% | 1.91% / 2.33% | 1.91% / 2.33% | 2.51% / 2.56% |
-| Strap share, M6 / M7 (`scripts/strap_share.tcl`) | <= 30% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.2% / 7.0% |
-| No shape above M7, final and hand-off GDS | none | none | none | none | none | none |
-| DRC and LVS | no error beyond a stock block's | pass [1] | pass [1] | pass [1] | pass [1] | pass [1] |
-| SLVT share (`scripts/slvt_share.py`) | <= 25% | 1.74% | 2.21% | 3.97% | 3.98% | 2.78% |
-| Outline | frozen, 35,227 to 35,228 um2 (3.0: at most 28,600 um2, starting utilization at least 60%) | 237.222 x 148.500 um | the same | the same, with 1.1's pins and feed points | the same | 214.380 x 133.380 um, 28,594 um2, 60.00% starting utilization; 6,633 um2 less a block, 79,596 um2 on the chip |
-| Lane-cycles per vertex, bicubic / triangle | <= 224 / 128 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 |
-| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed | 59,318 / 66,916 | 59,053 / 65,837 | 59,053 / 65,850 | 59,318 / 65,555 |
-| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | 99.67% / 99.59% | not measured | 99.67% / 99.59% | 99.67% / 99.59% |
-| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | not measured | 93.3% / 100% | 93.3% / 100% |
-| Power on the workload | (reported) | 91.3 mW at SS | 91.5 mW at SS | 98.1 mW at SS | 98.1 mW at SS | 91.7 mW at SS |
+| Target | Limit | 1.0 (run 13) | 1.1 (run 19) | 2.0 (run 30) | 2.1 (run 36) | 3.0 (run 47) | 3.1 base (run 53) | 3.1 change (run 54) |
+|---|---|---|---|---|---|---|---|---|
+| Setup at SS, functional / shift | slack >= 0, `core_clk` 1.111 ns (grade: 1.000 ns) | +44.0 ps / +384.8 ps | +44.2 ps / +384.4 ps | +24.9 ps / +409.8 ps | +24.9 ps / +298.8 ps [2] | +34.9 ps / +446.9 ps | +52.6 ps / +416.7 ps | +52.6 ps / +414.0 ps |
+| Hold at FF / SS, both modes | slack >= 0 | +4.1 ps / +24.8 ps | +4.2 ps / +24.8 ps | +6.1 ps / +27.4 ps | +6.9 ps / +27.4 ps | +3.0 ps / +26.0 ps | +5.3 ps / +28.5 ps | +5.3 ps / +28.5 ps |
+| Insertion delay / skew at SS, registers and macro clock pins (`scripts/clock_report.tcl`) | <= 350 ps / 80 ps | 282.3 ps / 70.7 ps | 287.5 ps / 76.1 ps | 282.4 ps / 40.2 ps | 282.4 ps / 40.2 ps | 277.4 ps / 46.3 ps | 288.3 ps / 68.9 ps | 288.3 ps / 68.9 ps |
+| Static IR drop, VDD / VSS | <= 3% | 1.76% / 2.12% | 1.76% / 2.12% | 1.91% / 2.33% | 1.91% / 2.33% | 2.51% / 2.56% | 2.50% / 2.55% | 2.50% / 2.55% |
+| Strap share, M6 / M7 (`scripts/strap_share.tcl`) | <= 30% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.9% / 7.0% | 26.2% / 7.0% | 26.2% / 7.0% | 26.2% / 7.0% |
+| No shape above M7, final and hand-off GDS | none | none | none | none | none | none | none | none |
+| DRC and LVS | no error beyond a stock block's | pass [1] | pass [1] | pass [1] | pass [1] | pass [1] | pass [1] | pass [1] |
+| SLVT share (`scripts/slvt_share.py`) | <= 25% | 1.74% | 2.21% | 3.97% | 3.98% | 2.78% | 3.06% | 3.06% |
+| Outline | frozen, 35,227 to 35,228 um2 (3.0: at most 28,600 um2, starting utilization at least 60%) | 237.222 x 148.500 um | the same | the same, with 1.1's pins and feed points | the same | 214.380 x 133.380 um, 28,594 um2, 60.00% starting utilization; 6,633 um2 less a block, 79,596 um2 on the chip | 3.0's, 60.31% starting utilization with the spares | the base's; masks M1 to M4 and V1 to V3 differ |
+| Lane-cycles per vertex, bicubic / triangle | <= 224 / 128 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 | 182.16 / 115.98 with the bit set |
+| Cells | about 50,000, at most 100,000 | 58,459 synthesized, 64,580 placed | 59,318 / 66,916 | 59,053 / 65,837 | 59,053 / 65,850 | 59,318 / 65,555 | 59,318 / 67,184 (780 spares) | 59,318 / 67,184, 41 spares used |
+| Coverage, lines / branches | >= 90% | 99.65% / 99.57% | 99.67% / 99.59% | not measured | 99.67% / 99.59% | 99.67% / 99.59% | 99.67% / 99.59% | 99.67% / 99.60% |
+| Mutants caught, all / control | >= 85% / 70% | 93.3% / 100% | 93.3% / 100% | not measured | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% | 93.3% / 100% |
+| Power on the workload | (reported) | 91.3 mW at SS | 91.5 mW at SS | 98.1 mW at SS | 98.1 mW at SS | 91.7 mW at SS | 91.8 mW at SS | 91.8 mW at SS |
 
 The figures come from the whole sign-off run named in the header and the project's own checks on the same layout.
 Release 1.0's and 1.1's coverage and mutants were measured again on the testbench of 2.1 (run 34) with the same
 figures.
 
 [1] DRC ran on 72 of the die's 360 windows, with 47,411 (1.0), 52,303 (1.1) and 48,637 (2.0 and 2.1) markers in 13
-rules that stock blocks break too, not judged; on 3.0's die, 62 of 308 windows with 41,904 such markers. LVS traced the GDS's metal and vias to the cells' pins with no
+rules that stock blocks break too, not judged; on 3.0's die, 62 of 308 windows with 41,904 such markers, and 41,029 on 3.1's base and change. LVS traced the GDS's metal and vias to the cells' pins with no
 device extracted and the SRAM macros as black boxes.
 
 [2] The grade's shift constraints bound the reset pins and the paths between the clocks at 1,000 ps from 2.1 on,
@@ -70,6 +76,18 @@ where 2.0 used 1.1's 1,111 ps.
 
 ## Open items
 
+- Release 3.1's base and change are each signed off (runs 53 and 54). Weaknesses found: the base ends global routing
+  with 24 gcell edges (25 tracks) one track over their derated capacity, down from 3.0's 58 tracks, where the plan
+  asks for none; a cap on the constant buffer's band is the fix taken, and every wider cap or region tried moved
+  the output unit's triangle part away from its pins (`runs/spares_congestion.rst`). In the base the triangle port
+  register stands on the east edge 85 um south of its pins, and the farthest row point lies 19.99 um from a spare
+  group against the 20 um bar. In the change, five port bits whose data nets reach M5 take the exchange after
+  their hold gate, selected by `clockwise` AND the load enable, and lend that gate's output to their partner bits,
+  so `tri_out_ready`'s margin at SS falls from +242.3 ps to +50.0 ps, where the plan budgeted about 100 ps of it
+  (`runs/metal_eco.rst`). The frozen table's one exception names the spare flop that this base's query took. No
+  mutant of the default draw lands on the change's new lines; they were checked with bad designs by hand
+  (`runs/winding_tests.rst`). The register proof replaces each unpaired spare flop by a tie cell in its own copy
+  once its output is seen to reach only scan inputs.
 - Release 3.0 (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.toml`) is signed off.
   Weaknesses found: hold at FF is +3.0 ps; the static drop peaks at the tag macros (2.51% VDD, 2.56% VSS); the
   chosen floorplan ends global routing with 58 gcell edges one track over their derated capacity (69 on run 42's
@@ -137,18 +155,21 @@ minutes.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`, 3.0:
-`signoff/patch_evaluator_compact.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
+`signoff/patch_evaluator_compact.toml`, 3.1: `signoff/patch_evaluator_spares.toml` and
+`signoff/patch_evaluator_metal_eco.toml`) on top of the locked limits. Only its verdict SIGNOFF PASS signs a release
 off. `make signoff` runs it from a clean checkout with the project's own checks (four-state reset, scan shift,
 SLVT share, outline, insertion delay and skew, strap share, no shape above M7, and for 1.1 and the grade every
 register of the final netlist against the RTL). `make place`, `make gds`,
 `make handoff`, `make trial` and `make reports` build 1.0's placement, final views, hand-off folder, top-level
-trial and integration tables, and `make` alone builds the hand-off folders of all four releases. The `eco-` targets do the same for 1.1, the
-`ghz-` targets for 2.0 and the `compact-` targets for 3.0. A stage is
+trial and integration tables, and `make` alone builds the hand-off folders of all six configurations. The `eco-` targets do the same for 1.1, the
+`ghz-` targets for 2.0, the `compact-` targets for 3.0, the `spares-` targets for 3.1's base and the `metal-eco`
+targets for 3.1's change (`make metal-eco`, `metal-eco-checks`, `metal-eco-masks`, `metal-eco-handoff`). A stage is
 redone only when the content of its inputs changes.
 
 ## Documents
 
-`doc/` holds the specification, the interface, the integration notes and pin tables of releases 1.1, 2.1 and 3.0, the
+`doc/` holds the specification, the interface, the integration notes and pin tables of releases 1.1, 2.1, 3.0 and
+3.1 (`doc/integration_spares.rst` for the base, `doc/integration_3_1.rst` for the change), the
 design review and the release notes, which give each release's figures, views and what was not run.
 `runs/README.rst` is the run table, `flow/README.rst` describes the layout flow and the ECO, and
 `tools/README.rst` gives the tools' versions and which tool runs each step.
