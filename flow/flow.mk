@@ -63,7 +63,8 @@ FORCE:
 # seven-layer technology
 FLOW_INPUTS_tech := flow/tech/make_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(FLOW_PLATFORM)/setRC.tcl $(FLOW_PLATFORM)/openRoad/make_tracks.tcl $(FLOW_PLATFORM)/config.mk
-$(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl &: $(FLOW_BUILD)/tech.sum
+$(FLOW_TECH)/tech7.lef $(FLOW_TECH)/setRC.tcl $(FLOW_TECH)/make_tracks.tcl $(FLOW_TECH)/routing_layers.tcl &: \
+    $(FLOW_BUILD)/tech.sum
 	python3 flow/tech/make_tech7.py --platform $(FLOW_PLATFORM) --out $(FLOW_TECH)
 	python3 scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_TECH)/tech7.lef \
 	    --also $(FLOW_TECH)/setRC.tcl $(FLOW_TECH)/make_tracks.tcl $(FLOW_TECH)/routing_layers.tcl

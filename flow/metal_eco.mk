@@ -53,8 +53,11 @@ $(METAL_ECO_BUILD)/tech/%: $(SPARES_BUILD)/tech/%
 # The base's final database, built by its own flow. Inside the base's own runs this file is the first
 # layout's final view, whose rule must stand alone.
 ifneq ($(FLOW_BUILD),$(SPARES_BUILD))
-$(METAL_ECO_START_DB):
+$(METAL_ECO_START_DB) $(SPARES_BUILD)/scan_chains.tsv \
+    $(foreach corner,$(HANDOFF_CORNERS),$(SPARES_BUILD)/final/$(FLOW_TOP)_$(corner).spef) &:
 	$(MAKE) --no-print-directory spares-final
+$(addprefix $(SPARES_BUILD)/tech/,tech7.lef setRC.tcl make_tracks.tcl routing_layers.tcl) &:
+	$(MAKE) --no-print-directory spares-flow-tech
 endif
 
 # the change mapped onto spares, found by query, with the changed nets unrouted
