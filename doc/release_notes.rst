@@ -1,6 +1,74 @@
 Release notes, patch evaluator
 ==============================
 
+Release 3.1
+-----------
+
+Release 3.1 is two layouts of release 3.0's compact outline. The base is release 1.1's netlist laid out anew with
+60 groups of spare cells over the rows, and it is the database for the base-layer tape-out. The revision adds one
+change of function to the base with M1 to M4 and V1 to V3 alone, so a metal-only revision of a taped-out base
+carries it. Outline, ports, pins, pin order, clocks, constraint files and macros are release 3.0's.
+
+What the revision changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+CONTROL bit 1, ``clockwise``, is a new core-side bit, read and written like bit 0 and cleared by the core reset
+alone. When it is 1, every triangle word is loaded into ``tri_out_data`` with its second and third vertex slots
+(bits 13:7 and 20:14) exchanged, so the triangle is listed clockwise in (u, v) and keeps its first vertex. A word
+that waits on the port never changes. The specification states which triangles take a write made while triangles
+flow. Releases 1.0 to 3.0 and the base read the bit as 0 and ignore a write of it.
+
+For the top level
+~~~~~~~~~~~~~~~~~
+
+The base's abstract, pins and feed points are release 3.0's; only the scan pins follow the base's chains. The
+revision keeps the base's abstract, SDC files and technology files, and swaps the Liberty views, netlist, SPEF and
+GDS. Its masks differ from the base's in M1, M2, M3, M4, V1, V2 and V3 only (``make metal-eco-masks``). The
+integration notes of release 3.1 give the tables and what a top level has to do.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The base ends global routing with 24 gcell edges one track over derated capacity (3.0: 58 tracks), where the
+  plan asks for none. The detailed router routes them with no violation.
+- In the base the triangle port register stands on the east edge 85 um south of its pins, after the cap that
+  thinned the constant buffer's band.
+- The revision's ``tri_out_ready`` margin at SS falls from +242.3 ps to +50.0 ps, because five bits whose data
+  nets reach M5 take their exchange after their hold gate.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 3.1 at sign-off (runs 53 and 54)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Revision
+   * - Setup at SS, functional / shift
+     - +52.6 / +416.7 ps
+     - +52.6 / +414.0 ps
+   * - Hold at FF / SS
+     - +5.3 / +28.5 ps
+     - +5.3 / +28.5 ps
+   * - Insertion delay / skew at SS
+     - 288.3 / 68.9 ps
+     - 288.3 / 68.9 ps
+   * - Static drop, VDD / VSS
+     - 2.50% / 2.55%
+     - 2.50% / 2.55%
+   * - Spare groups / cells / area
+     - 60 / 780 / 84.0 um2
+     - 41 spares used, 83 nets routed
+   * - Starting utilization
+     - 60.31% (60.00% without spares)
+     - the base's
+   * - Power on the workload at SS
+     - 91.8 mW
+     - 91.8 mW, with the bit set
+
+The run records Release 3.1's base, Metal-only change of release 3.1 and Winding control tests give the runs.
+
 Release 3.0
 -----------
 
