@@ -100,6 +100,35 @@ patched RTL's register, so that the proofs pair them. The base layers and the he
 frozen table lists the two names as its one exception, with that reason. Run 52 also failed ``record``, since
 ``runs/signoff.csv`` had no row for the configuration yet.
 
+Sign-off
+--------
+
+Run 54, ``signoff run signoff/patch_evaluator_metal_eco.toml -j 8 --record`` on the change built at 8e0a659,
+with the frozen table's exception (verdict lines, notes left out)::
+
+    PASS  frozen       13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS patch_evaluator_metal_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen figures are one cell added and one removed (the renamed flop), none resized or moved, and 83 nets
+rerouted. ``equiv`` compares the final netlist with the synthesis of the patched RTL (``make metal-eco-synth``),
+and ``rtl`` with the patched RTL itself. ``make metal-eco-checks`` passed eleven of its twelve checks on the same layout.
+Its scan shift had been given the change's folder as the first layout's build folder, which made
+make run the first layout's stages there and overwrite the change's chain file (16 of 17 chains failed); with
+that removed, ``make metal-eco-scan-shift`` passed alone on all 17 chains, 16,340 flops, the renamed register and the 59 other spare
+flops among them. The register proof passed with 16,280 of 16,280 register bits of the patched RTL and both
+self-tests, the spare flops taken as inserted flip-flops.
+
 Slack of the touched paths
 --------------------------
 
