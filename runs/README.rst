@@ -554,11 +554,11 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,449
      - ``spares_base.rst``
    * - 54
-     - the change's whole sign-off with ``--record`` and the frozen table's exception
-     - d914afe
-     - (run 54)
+     - the change's whole sign-off with ``--record`` and the frozen table's exception: SIGNOFF PASS, 29 checks
+     - d914afe (record in a570b51)
+     - +52.6
      - 0
-     - (run 54)
+     - +5.3
      - 0
      - 0
      - 11,449
