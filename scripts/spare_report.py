@@ -314,6 +314,8 @@ def main():
     say(f"  with spares    {100 * (logic_area + spare_area + macro_area) / core_area:6.2f}%  "
         f"({logic_area + spare_area:.1f} um2 of cells)")
     if args.floorplan:
+        if not Path(args.floorplan).is_file():
+            fail(f"no file {args.floorplan}")
         figures = {}
         for line in open(args.floorplan):
             found = re.match(r"(standard cell area um2|macro area um2)\s+([0-9.]+)$", line.strip())

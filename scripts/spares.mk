@@ -13,6 +13,8 @@ METAL_ECO_REPORTS := $(METAL_ECO_BUILD)/reports
 SPARE_DEF ?= $(SPARES_BUILD)/final/$(FLOW_TOP).def
 SPARE_LEFS ?= $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram_256x64 fakeram7_64x21 fakeregfile_128x64,$(FLOW_PLATFORM)/lef/$(macro).lef)
+# the floorplan stage's report, whose synthesized cell area gives the starting utilization
+SPARE_FLOORPLAN ?= $(SPARES_BUILD)/reports/floorplan.txt
 SPARE_REACH ?= 20
 SPARE_OUTPUT_GROUPS ?= 7
 SPARE_CORE_GROUPS ?= 2
@@ -24,7 +26,7 @@ SPARE_OPTIONS = --lef $(SPARE_LEFS) --reach $(SPARE_REACH) --output-groups $(SPA
 # spare groups, utilization, reach and the map
 spares-spare-figure:
 	mkdir -p $(SPARE_REPORTS)
-	$(KLAYOUT_PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_OPTIONS) --floorplan $(SPARE_REPORTS)/floorplan.txt \
+	$(KLAYOUT_PYTHON) scripts/spare_report.py $(SPARE_DEF) $(SPARE_OPTIONS) --floorplan $(SPARE_FLOORPLAN) \
 	    --report $(SPARE_REPORTS)/spare_report.txt --map $(SPARE_REPORTS)/spare_map.png \
 	    --title "spare groups of $(SPARE_DEF)"
 
