@@ -1,8 +1,11 @@
 Hand-off of release 3.1's base
 ==============================
 
-The base of release 3.1 is release 3.0's compact layout of release 1.1's sources with 59 groups of spare cells.
-This record gives its first hand-off. The layout was built by ``make spares-gds`` at e142a18 in an empty build
+The base of release 3.1 is release 3.0's compact layout of release 1.1's sources with spare cell groups. This
+record gives its first hand-off, made on a build whose placement cap reached east to lane 2 and took the triangle
+port register to the south-west corner (59 groups). That cap was not kept: the released base (commit 60e9718,
+final DEF 5cdfceee, 60 groups) caps the band alone, and its figures, sign-off and register proof stand in the run
+record Release 3.1's base. The figures below are those of the first build. The layout was built by ``make spares-gds`` at e142a18 in an empty build
 folder (4 min 57 s, final DEF ``7d698bbd``). The flow's files did not change after that, so the layout is also that
 of 0d535de, where ``make spares-checks``, ``spares-abstract-compare``, ``spares-abstract-refusal``,
 ``spares-reports``, ``spares-trial``, ``spares-pictures`` and ``spares-change-paths`` ran. ``make compact-handoff``
