@@ -242,7 +242,7 @@ shows the fault is gone.
      - Exchanging the slots after the triangle port's hold term, on the port's output, makes a word that waits with ``tri_out_ready`` low follow the bit at every edge, so a write of CONTROL changes a triangle that the port already shows.
      - serious
      - The slots are exchanged where ``tri_out_data`` is loaded, so the bit is read only at the load edge and a waiting word never changes.
-     - ``winding`` (writes while a triangle waits, and clockwise triangles held for two and for three cycles, the port checked every cycle); output unit bench (the bit flipped at random, 11,102 times with a triangle waiting in its first stream). Both fail with the exchange moved after the hold term (run record Winding control tests)
+     - ``winding`` (writes while a triangle waits, and clockwise triangles held for two and for three cycles, the port checked every cycle); output unit bench (the bit flipped at random, 11,102 times with a triangle waiting in its first stream). Both fail with the exchange moved after the hold term (run record Winding control tests). On the metal-only change, five bits whose data nets reach M5 take their exchange after the hold gate with ``clockwise`` AND the load enable as select; the change's netlist passes sign-off's ``equiv`` against the patched RTL's synthesis and ``rtl`` against the patched RTL, and the register proof (16,280 of 16,280 bits), in run 54. ``tri_out_ready`` keeps +50.0 ps at SS on the change against +242.3 ps on the base, so the path took about 192 ps of the margin where about 100 ps were budgeted (run record Metal-only change of release 3.1)
    * - 34
      - The fallback of exchanging at the triangle queue's write gives each triangle the bit of the time it was queued, so a triangle that waited in the queue across a write comes out in the old order after the write's response is back, and the rule at the ports breaks.
      - minor
