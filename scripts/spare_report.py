@@ -323,11 +323,11 @@ def main():
                 figures[found.group(1)] = float(found.group(2))
         if len(figures) != 2:
             fail(f"{args.floorplan} gives no cell and macro area")
-        cells, macros = figures["standard cell area um2"], figures["macro area um2"]
+        synth_cells, synth_macros = figures["standard cell area um2"], figures["macro area um2"]
         say(f"Starting utilization of the synthesized netlist ({args.floorplan}), before the tree and repairs")
-        say(f"  without spares {100 * (cells + macros) / core_area:6.2f}%  ({cells:.1f} um2 of cells)")
-        say(f"  with spares    {100 * (cells + spare_area + macros) / core_area:6.2f}%  "
-            f"({cells + spare_area:.1f} um2 of cells)")
+        say(f"  without spares {100 * (synth_cells + synth_macros) / core_area:6.2f}%  ({synth_cells:.1f} um2 of cells)")
+        say(f"  with spares    {100 * (synth_cells + spare_area + synth_macros) / core_area:6.2f}%  "
+            f"({synth_cells + spare_area:.1f} um2 of cells)")
     say("")
 
     # every group complete, every master a whole drive
