@@ -141,7 +141,7 @@ link to a cache folder works too. The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs four sequences side by side, one for each release, and passes when all 31 steps pass. Release 1.0's
+It runs five sequences side by side, one for each release, and passes when all 40 steps pass. Release 1.0's
 runs the model self-tests, unit benches and sign-off function checks, the flow through placement with its
 floorplan check, the equivalence of the placed netlist and of its FMA units, and the early sign-off checks.
 Release 1.1's writes its patched sources and runs their model self-tests, unit benches and function checks. The
@@ -150,8 +150,9 @@ testbench, and runs the layout, equivalence and early checks of 1.0 and the func
 build folder and configuration. Release 3.0's writes its sources, shows that they are release 1.1's byte for byte,
 and runs the flow through placement with the compact outline's floorplan check, the equivalence of the placed
 netlist and of its FMA units, the early sign-off checks and the function checks on its own build folder and
-configuration. All 31 steps passed in fresh clones of 7cdf2ad and ebe61f0 with an empty HOME in 11 and 14
-minutes.
+configuration. Release 3.1's does the same for the base through placement, with the spare figure on the placed
+DEF, and then writes the change's patched sources and runs their function checks (bench, coverage and mutants).
+The CI record of release 3.1 (``runs/release_3_1.rst``) names the runs that passed.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`, 3.0:
