@@ -1,0 +1,48 @@
+Release 3.1: the release run and CI
+===================================
+
+Release 3.1 is ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone under ``/work`` with an empty build
+folder and an empty HOME (run 55). The target now builds every configuration's layout first, two flows side by
+side (the change after its base), then runs the six sign-off runs one at a time at ``-j 8`` while the project's
+own checks of all six configurations run beside them in one sequence.
+
+Run 55
+------
+
+The first start, from a clone of a570b51, stopped at its first step: with two flows side by side, make had no rule
+for the first layout's ``make_tracks.tcl``, which the technology step writes beside the two files that its rule
+named, so the change of 1.1 could not take its copy while 1.0 was built. Every later step then ran on nothing and
+failed. 3649d54 names all four files in that rule and lets the change build its base's technology, chains and
+parasitics, and run 55 started again from a clone of 3649d54 at 04:00.
+
+While the layouts were built, CI found the spare figure failing on the placed DEF (the floorplan report's path,
+then a name clash in the script). Both fixes touch only ``scripts/spares.mk`` and ``scripts/spare_report.py``.
+The release clone was moved forward to ff7cf7a at 04:30, before its check sequence reached ``spares-checks``;
+every commit between 3649d54 and ff7cf7a changes those two check files, records or documents only.
+
+.. list-table:: Run 55, status lines in the order written
+   :header-rows: 1
+
+   * - Step
+     - Status
+   * - layouts (1.0, 1.1, 2.1, 3.0, 3.1 base, two at a time)
+     - 0, 27 minutes
+   * - 3.1 change layout and synthesis of the patched RTL
+     - 0
+   * - 1.0 sign-off
+     - 0 (SIGNOFF PASS)
+
+CI
+--
+
+.. list-table:: CI in fresh clones with an empty HOME (``bash .ci/run``)
+   :header-rows: 1
+
+   * - Commit
+     - Result
+   * - a570b51
+     - 39 of 40 steps in 977 s; ``spares-spare-figure`` failed (floorplan report not found)
+   * - 5aad2b1
+     - 39 of 40 steps in 920 s; ``spares-spare-figure`` failed (name clash in the script)
+   * - ff7cf7a
+     - 40 of 40 steps in 1,207 s, beside the release run's sign-off of 1.0

@@ -152,7 +152,7 @@ and runs the flow through placement with the compact outline's floorplan check, 
 netlist and of its FMA units, the early sign-off checks and the function checks on its own build folder and
 configuration. Release 3.1's does the same for the base through placement, with the spare figure on the placed
 DEF, and then writes the change's patched sources and runs their function checks (bench, coverage and mutants).
-The CI record of release 3.1 (``runs/release_3_1.rst``) names the runs that passed.
+The CI record of release 3.1 (`runs/release_3_1.rst`) names the runs that passed.
 
 The sign-off is the installed command `signoff`, configured in `signoff/patch_evaluator.toml` (1.1:
 `signoff/patch_evaluator_eco.toml`, the grade: `signoff/patch_evaluator_1ghz.toml`, 3.0:
