@@ -29,8 +29,15 @@ every commit between 3649d54 and ff7cf7a changes those two check files, records 
      - 0, 27 minutes
    * - 3.1 change layout and synthesis of the patched RTL
      - 0
+   * - the project's own checks of all six configurations (13 lines, beside the sign-off runs)
+     - 0 on every line, by 05:12
    * - 1.0 sign-off
      - 0 (SIGNOFF PASS)
+   * - 1.1 sign-off
+     - 0 (SIGNOFF PASS)
+
+The final DEFs of the clone are those released or built before, byte for byte: 1.0 1bd2bf81, 1.1 fccd490f,
+2.1 6232a4e9, 3.0 40c6482d, 3.1's base 5cdfceee and 3.1's change 5e320294.
 
 CI
 --
