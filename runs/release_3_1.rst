@@ -35,6 +35,12 @@ every commit between 3649d54 and ff7cf7a changes those two check files, records 
      - 0 (SIGNOFF PASS)
    * - 1.1 sign-off
      - 0 (SIGNOFF PASS)
+   * - 2.1 sign-off
+     - 0 (SIGNOFF PASS)
+   * - 3.0 sign-off
+     - 0 (SIGNOFF PASS), at 06:00
+   * - 3.1 base and change sign-off
+     - running at 06:02, when this record was committed
 
 The final DEFs of the clone are those released or built before, byte for byte: 1.0 1bd2bf81, 1.1 fccd490f,
 2.1 6232a4e9, 3.0 40c6482d, 3.1's base 5cdfceee and 3.1's change 5e320294.
