@@ -39,11 +39,38 @@ every commit between 3649d54 and ff7cf7a changes those two check files, records 
      - 0 (SIGNOFF PASS)
    * - 3.0 sign-off
      - 0 (SIGNOFF PASS), at 06:00
-   * - 3.1 base and change sign-off
-     - running at 06:02, when this record was committed
+   * - 3.1 base sign-off
+     - 0 (SIGNOFF PASS), at 06:27
+   * - 3.1 change sign-off
+     - not seen: its bench check had passed at 06:37 when the machine was shut down
 
 The final DEFs of the clone are those released or built before, byte for byte: 1.0 1bd2bf81, 1.1 fccd490f,
 2.1 6232a4e9, 3.0 40c6482d, 3.1's base 5cdfceee and 3.1's change 5e320294.
+
+Run 55 did not end. The machine was shut down during its last sign-off run, that of the change, and its build
+folder and log were lost with it, so the change's verdict with ``--release`` and the run's exit status were never
+seen. Run 55 therefore does not release 3.1; run 56 repeats it whole.
+
+Run 56
+------
+
+A fresh clone of 4e3240a under ``/work`` on the new machine, with an empty build folder and an empty HOME, started
+``make signoff SIGNOFF_OPTIONS=--release`` at 06:49. Every commit after ff7cf7a changes records only.
+
+.. list-table:: Run 56, status lines in the order written
+   :header-rows: 1
+
+   * - Step
+     - Status
+   * - layouts (1.0, 1.1, 2.1, 3.0, 3.1 base, two at a time)
+     - 0
+   * - 3.1 change layout and synthesis of the patched RTL
+     - 0, at 07:25 (36 minutes from the start)
+   * - the six sign-off runs and the project's own checks
+     - running when this record was committed
+
+The six final DEFs of run 56 are again 1bd2bf81, fccd490f, 6232a4e9, 40c6482d, 5cdfceee and 5e320294, byte
+for byte (``sha256sum`` of each ``final/patch_evaluator.def``).
 
 CI
 --
@@ -59,3 +86,6 @@ CI
      - 39 of 40 steps in 920 s; ``spares-spare-figure`` failed (name clash in the script)
    * - ff7cf7a
      - 40 of 40 steps in 1,207 s, beside the release run's sign-off of 1.0
+   * - 4e3240a
+     - 40 of 40 steps in 1,710 s on the new machine, beside run 56's layouts (load about 21 on 15 cores); over the
+       issue's bar of about 20 minutes on that shared machine
