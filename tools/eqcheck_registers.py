@@ -208,7 +208,7 @@ def run(work, name, budget):
     return result
 
 
-def prepare(work, source, job, budget):
+def prepare(work, source, job, budget, threads):
     # inputs one folder below the real work folder, since the checker refuses links and its own folder
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(f"{work}/in")
@@ -218,6 +218,9 @@ def prepare(work, source, job, budget):
     for path in set(boxes):
         shutil.copy(f"{source}/{path}", f"{work}/{path}")
     text = re.sub(r"^budget_wall_s: .*$", f"budget_wall_s: {budget}", text, flags=re.M)
+    text, count = re.subn(r"^threads: .*$", f"threads: {threads}", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"eqcheck_registers: {job} has {count} threads lines, not 1")
     with open(f"{work}/job.yaml", "w") as handle:
         handle.write(text)
     return re.findall(r"^\s*- \['(in/[^']+)'", text, re.M)
@@ -234,6 +237,8 @@ def main():
     parser.add_argument("--run", required=True, help="folder of the whole-design check: job.yaml and in/")
     parser.add_argument("--work", required=True)
     parser.add_argument("--budget", type=int, default=1200)
+    parser.add_argument("--threads", type=int, required=True,
+                        help="threads of every run, the proof and its self-tests alike")
     parser.add_argument("--points", help="points.txt of the sign-off rtl check, to classify")
     parser.add_argument("--invert", default="u_evaluator.g_lane[0].u_lane.y_q[3]",
                         help="register bit whose data input is inverted in the self-test")
@@ -249,7 +254,7 @@ def main():
 
     # both designs with every register bit brought out
     check = f"{work}/check"
-    reference, netlist = prepare(check, source, job, args.budget)
+    reference, netlist = prepare(check, source, job, args.budget, args.threads)
     ports, missing, data_ports = probe(f"{source}/{reference}", f"{source}/{netlist}", f"{check}/{reference}",
                                        f"{check}/{netlist}", inserted_patterns=args.inserted)
     with open(f"{work}/registers.tsv", "w") as handle:
@@ -259,7 +264,7 @@ def main():
 
     # self-test: one register with its data input inverted must be found
     bad = f"{work}/bad"
-    prepare(bad, source, job, args.budget)
+    prepare(bad, source, job, args.budget, args.threads)
     probe(f"{source}/{reference}", f"{source}/{netlist}", f"{bad}/{reference}", f"{bad}/{netlist}", args.invert,
           inserted_patterns=args.inserted)
     mutant = run(bad, "inverted", args.budget)
@@ -272,7 +277,7 @@ def main():
     if data_ports:
         tie_high = sorted(data_ports)[0]
         high = f"{work}/tied_high"
-        prepare(high, source, job, args.budget)
+        prepare(high, source, job, args.budget, args.threads)
         probe(f"{source}/{reference}", f"{source}/{netlist}", f"{high}/{reference}", f"{high}/{netlist}",
               inserted_patterns=args.inserted, tie_high=tie_high)
         tied = run(high, "tied high", args.budget)

@@ -19,6 +19,11 @@ EQUIV_SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 EQUIV_FMA_NETLIST ?= $(EQUIV_RUN)/in/$(EQUIV_TOP).v
 EQUIV_FMA_RTL ?= $(filter %/pe_fma.sv,$(EQUIV_RTL))
 EQUIV_THREADS ?= 4
+# The register proof and its self-tests run at eight threads. At four, eqcheck 0.14.0's search for the
+# inverted register ended after about 300 s with exit 2 (no answer) on a 15-core Xeon at 2.0 GHz, in
+# every run tried there (also at one thread, and with budget_wall_s 3000), where it had found the
+# register at frame 207 on the machine before; at eight it found it there. See runs/release_3_1.rst.
+EQUIV_REGISTER_THREADS ?= 8
 EQUIV_BUDGET_S ?= 1200
 EQUIV_FMA_BUDGET_S ?= 3600
 EQUIV_POINTS ?=
@@ -120,5 +125,6 @@ $(EQUIV_FMA)/summary.txt: $(EQUIV_FMA_NETLIST) $(EQUIV_FMA_RTL) tools/eqcheck_fm
 # inserted flip-flop is compared with 0, and one of them tied high must fail.
 $(EQUIV_REGISTERS)/summary.txt: $(EQUIV_RUN)/job.yaml $(EQUIV_RUN)/in/$(EQUIV_TOP).v tools/eqcheck_registers.py
 	python3 tools/eqcheck_registers.py --run $(EQUIV_RUN) --work $(EQUIV_REGISTERS) --budget $(EQUIV_BUDGET_S) \
+	    --threads $(EQUIV_REGISTER_THREADS) \
 	    $(addprefix --points ,$(EQUIV_POINTS)) --invert '$(EQUIV_INVERT)' \
 	    $(foreach pattern,$(EQUIV_INSERTED),--inserted '$(pattern)') --summary $@.new && mv $@.new $@
