@@ -57,7 +57,7 @@ Run 56
 A fresh clone of 4e3240a under ``/work`` on the new machine, with an empty build folder and an empty HOME, started
 ``make signoff SIGNOFF_OPTIONS=--release`` at 06:49. Every commit after ff7cf7a changes records only.
 
-.. list-table:: Run 56, status lines in the order written
+.. list-table:: Run 56, status lines
    :header-rows: 1
 
    * - Step
@@ -66,11 +66,55 @@ A fresh clone of 4e3240a under ``/work`` on the new machine, with an empty build
      - 0
    * - 3.1 change layout and synthesis of the patched RTL
      - 0, at 07:25 (36 minutes from the start)
-   * - the six sign-off runs and the project's own checks
-     - running when this record was committed
+   * - 1.0 sign-off
+     - 0 (SIGNOFF PASS, 29 checks)
+   * - 1.0 own checks, flow check, clock report, floorplan
+     - 0, 0, 0, 0
+   * - 1.1, 2.1, 3.0, 3.1 base and 3.1 change checks
+     - 2 on each: the register proof's self-test failed (below); every other check in them passed
+   * - the five abstract comparisons
+     - 0 on each
+   * - 1.1 sign-off
+     - stopped at 08:44, when the run was stopped
 
-The six final DEFs of run 56 are again 1bd2bf81, fccd490f, 6232a4e9, 40c6482d, 5cdfceee and 5e320294, byte
-for byte (``sha256sum`` of each ``final/patch_evaluator.def``).
+The six final DEFs of run 56 are again 1bd2bf81, fccd490f, 6232a4e9, 40c6482d, 5cdfceee and 5e320294, byte for
+byte (``sha256sum`` of each ``final/patch_evaluator.def``).
+
+The register proof itself passed in all five configurations (exit 0, 18,545 points, or 18,605 with the spare
+flops' data inputs). Its self-test, the same run with the data input of
+``u_evaluator.g_lane[0].u_lane.y_q[3]`` inverted, ended in each of them after 282 to 302 s with exit 2 (no answer,
+"no relation between the registers was found") where it must give exit 1 at that register, as it had in run 55
+and in every run before on the earlier machine. The check failed, as it must when the self-test is not met.
+
+Probes on run 56's build, outside make, with the self-test's job of 1.1 as written (four threads) and with one
+setting changed at a time:
+
+.. list-table:: The self-test of 1.1's register proof on the new machine (15 cores, Xeon at 2.0 GHz)
+   :header-rows: 1
+
+   * - Job
+     - Exit
+     - Time
+   * - as written: four threads, 1,200 s budget
+     - 2 (no answer)
+     - 330 s
+   * - four threads, 3,000 s budget
+     - 2 (no answer)
+     - 328 s
+   * - one thread
+     - 2 (no answer)
+     - 616 s
+   * - eight threads, twice
+     - 1 at ``register_3963`` (the inverted register), both times
+     - 337 s and 323 s
+
+With eight threads, 3.1's base also found the inverted register (exit 1, 276 s) and still proved its registers
+(exit 0, 88 s). The budget does not bind: the search ends by itself about 300 s in. d56a107 runs the register
+proof and both its self-tests at eight threads (``EQUIV_REGISTER_THREADS``), keeping the other equivalence runs at
+four. ``make metal-eco-equiv-registers`` at d56a107 on run 56's build then passed: proof exit 0 (18,605 points,
+63.6 s), the inverted register found at itself and the tied-high spare flop at its data input. Why the search depends on the thread count and the machine was not traced; that it found the register at
+four threads before rests on the earlier machine's runs only. Run 56 was stopped at 08:44, since its status
+could no longer pass, and run 57 repeats the release from d56a107.
 
 CI
 --
