@@ -88,6 +88,10 @@ where 2.0 used 1.1's 1,111 ps.
   mutant of the default draw lands on the change's new lines; they were checked with bad designs by hand
   (`runs/winding_tests.rst`). The register proof replaces each unpaired spare flop by a tie cell in its own copy
   once its output is seen to reach only scan inputs.
+- The register proof's self-test depends on the equivalence checker's thread count and on the machine: on the
+  machine of runs 56 and 57, at four threads, its search for the inverted register ended with no answer in every
+  configuration, so the proof and both self-tests now run at eight, where it finds the register. Why was not
+  traced (`runs/release_3_1.rst`, run 56).
 - Release 3.0 (`make compact-TARGET`, `flow/compact.mk`, `signoff/patch_evaluator_compact.toml`) is signed off.
   Weaknesses found: hold at FF is +3.0 ps; the static drop peaks at the tag macros (2.51% VDD, 2.56% VSS); the
   chosen floorplan ends global routing with 58 gcell edges one track over their derated capacity (69 on run 42's
