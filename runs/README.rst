@@ -564,6 +564,31 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,449
      - ``metal_eco.rst``
 
+   * - 55
+     - release 3.1 from a fresh clone of 3649d54 (moved to ff7cf7a before its spare checks): layouts, all six final
+       DEFs byte for byte, every own check, and SIGNOFF PASS for 1.0, 1.1, 2.1, 3.0 and 3.1's base; the machine was
+       shut down during the change's sign-off, whose verdict was not seen
+     - 3649d54, ff7cf7a
+     - (not read)
+     -
+     -
+     -
+     -
+     -
+     - ``release_3_1.rst``
+   * - 56
+     - release 3.1 from a fresh clone of 4e3240a on the new machine: all six final DEFs byte for byte, 1.0 SIGNOFF
+       PASS; the register proof's self-test gave no answer at four threads in all five configurations that have it,
+       so the run was stopped during 1.1's sign-off
+     - 4e3240a
+     - (not read)
+     -
+     -
+     -
+     -
+     -
+     - ``release_3_1.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
