@@ -67,7 +67,9 @@ Figures
      - 91.8 mW
      - 91.8 mW, with the bit set
 
-The run records Release 3.1's base, Metal-only change of release 3.1 and Winding control tests give the runs.
+The run records Release 3.1's base, Metal-only change of release 3.1 and Winding control tests give the runs. The release run
+is split over two fresh clones (run 55 for 3.0 and the base, run 57 for the rest; the change: SIGNOFF PASS, 30 checks), as the
+run record Release 3.1: the release run and CI says.
 
 Release 3.0
 -----------

@@ -589,6 +589,19 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      -
      - ``release_3_1.rst``
 
+   * - 57
+     - release 3.1 from a fresh clone of d56a107: all six final DEFs byte for byte, every own check passed (the
+       register proof at eight threads), SIGNOFF PASS for 1.0, 1.1 and 2.1; stopped before 3.0 for lack of session
+       time, and the change signed off alone on the same build with ``--release``: SIGNOFF PASS, 30 checks
+     - d56a107
+     - +52.6 (change)
+     - 0
+     - +5.3 (change)
+     - 0
+     - 0
+     - 11,449
+     - ``release_3_1.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration

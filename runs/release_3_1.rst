@@ -116,6 +116,46 @@ four. ``make metal-eco-equiv-registers`` at d56a107 on run 56's build then passe
 four threads before rests on the earlier machine's runs only. Run 56 was stopped at 08:44, since its status
 could no longer pass, and run 57 repeats the release from d56a107.
 
+Run 57
+------
+
+A fresh clone of d56a107 under ``/work``, with an empty build folder and an empty HOME, started
+``make signoff SIGNOFF_OPTIONS=--release`` at 08:51 on the same machine as run 56.
+
+.. list-table:: Run 57, status lines
+   :header-rows: 1
+
+   * - Step
+     - Status
+   * - layouts (1.0, 1.1, 2.1, 3.0, 3.1 base, two at a time)
+     - 0
+   * - 3.1 change layout and synthesis of the patched RTL
+     - 0, at 09:19 (28 minutes from the start)
+   * - the project's own checks of all six configurations (13 lines, beside the sign-off runs)
+     - 0 on every line, by 10:34; the register proof and both its self-tests passed in all five configurations
+   * - 1.0 sign-off
+     - 0 (SIGNOFF PASS, 29 checks), 09:19 to 09:59
+   * - 1.1 sign-off
+     - 0 (SIGNOFF PASS, 30 checks), 09:59 to 10:49
+   * - 2.1 sign-off
+     - 0 (SIGNOFF PASS, 29 checks), 10:49 to 11:37
+   * - 3.0 and 3.1 base sign-off
+     - not run in run 57: stopped at 11:38 (below)
+   * - 3.1 change sign-off, ``signoff run signoff/patch_evaluator_metal_eco.toml -j 8 --release`` on run 57's
+       build, as the make target calls it
+     - 0 (SIGNOFF PASS, 30 checks), 11:38 to 12:24; setup +52.6 ps, hold +5.3 ps, as in run 54
+
+The six final DEFs of run 57 are 1bd2bf81, fccd490f, 6232a4e9, 40c6482d, 5cdfceee and 5e320294, byte for byte.
+
+Each sign-off run took 40 to 50 minutes on this machine, against about 25 on the earlier one, so the last three
+would have ended about 14:15. The session's time would not have covered that, so at 11:38, once 2.1 had passed,
+the make was stopped and the change's sign-off, the one verdict that no run had yet given with ``--release``, was
+run alone on the same build. 3.0 and 3.1's base were therefore not signed off in run 57. Their final DEFs are
+those that runs 49 and 55 signed off with ``--release`` (SIGNOFF PASS), and run 57's own checks of both passed.
+So release 3.1 rests on two runs: run 55 (earlier machine, clone of ff7cf7a) for 3.0 and the base, and run 57
+(clone of d56a107) for the change, the layouts, the own checks and 1.0 to 2.1. No single ``make signoff`` from
+one fresh clone has yet ended with exit 0 for release 3.1; that stays open.
+
 CI
 --
 

@@ -28,7 +28,7 @@ change, `doc/layout_3_1_base.png` shows the base, `runs/spares_congestion_after.
 | 2.0 | c5c904c (layout c0d71c4) | 1.1's function at 1.0 GHz on a new layout | not signed off: four tool rows (run 31); replaced by 2.1 |
 | 2.1 | 519234c (layout 09d5e04) | 2.0 with the testbench fix, the new tests, timing as sign-off times it and the grade's own shift constraints | SIGNOFF PASS (runs 36 and 37) |
 | 3.0 | 59be00c (layout f03bd0c) | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | SIGNOFF PASS (runs 47 and 49) |
-| 3.1 | a570b51 (base 60e9718, change 8e0a659) | the compact outline's base with spare cells, and CONTROL bit 1 `clockwise` as a metal-only change on it | SIGNOFF PASS for the base (run 53) and the change (run 54); the release run from a fresh clone (run 55) is described in `runs/release_3_1.rst` |
+| 3.1 | d56a107 (base 60e9718, change 8e0a659) | the compact outline's base with spare cells, and CONTROL bit 1 `clockwise` as a metal-only change on it | base: SIGNOFF PASS (run 53; `--release` in run 55); change: SIGNOFF PASS (run 54; `--release` in run 57); the release run is split over runs 55 and 57 (`runs/release_3_1.rst`) |
 
 Release 1.0's RTL is frozen at commit 79fb269. Release 1.1 is `eco/shared_edge.patch` applied to a copy of those
 sources (`make eco-TARGET`). The 1.0 GHz grade adds `grade/1ghz.patch`, which changes only the core clock's
@@ -39,10 +39,15 @@ folder and HOME (run 49, 118 minutes, `runs/release_3_0.rst`), rebuilt the final
 byte (1bd2bf81, fccd490f, 6232a4e9) and 3.0's as built in run 47 (40c6482d), gave SIGNOFF PASS for
 `patch_evaluator`, `patch_evaluator-eco`, `patch_evaluator_1ghz` and `patch_evaluator_compact`, and passed every
 own check and both abstract comparisons. Later commits change records, documents and the map scripts only.
-Release 3.1 is commit a570b51: the base (`make spares-TARGET`, `signoff/patch_evaluator_spares.toml`) and the
+Release 3.1 is commit d56a107: the base (`make spares-TARGET`, `signoff/patch_evaluator_spares.toml`) and the
 change (`make metal-eco`, `eco/winding.patch` on a copy of 1.1's sources, `signoff/patch_evaluator_metal_eco.toml`)
 were each signed off whole with `--record` (runs 53 and 54), and only M1 to M4 and V1 to V3 differ between their
-GDS files (`make metal-eco-masks`). Release 3.0 departs from the requirements in its starting utilization and in the outline, pins and feed points
+GDS files (`make metal-eco-masks`). Its release run is split over two fresh clones: run 55 (ff7cf7a) gave SIGNOFF
+PASS with `--release` for 1.0, 1.1, 2.1, 3.0 and the base before the machine was shut down, and run 57 (d56a107)
+rebuilt all six final DEFs byte for byte, passed every own check, and gave SIGNOFF PASS for 1.0, 1.1 and 2.1; it was
+stopped before 3.0's and the base's sign-off for lack of session time, and the change, signed off alone on the same
+build with `--release`, gave SIGNOFF PASS. No one
+`make signoff` has yet ended with exit 0 for 3.1. Release 3.0 departs from the requirements in its starting utilization and in the outline, pins and feed points
 that follow from it, and release 1.1 stays the signed-off release on the requirements' outline (specification,
 Release 3.0: the compact outline). `tb/pending` is empty, so nothing is open at sign-off.
 
@@ -76,7 +81,9 @@ where 2.0 used 1.1's 1,111 ps.
 
 ## Open items
 
-- Release 3.1's base and change are each signed off (runs 53 and 54). Weaknesses found: the base ends global routing
+- Release 3.1's base and change are each signed off (runs 53 and 54), but its release run is split over runs 55
+  and 57: no single `make signoff` from one fresh clone has ended with exit 0 for 3.1 (`runs/release_3_1.rst`).
+  Weaknesses found: the base ends global routing
   with 24 gcell edges (25 tracks) one track over their derated capacity, down from 3.0's 58 tracks, where the plan
   asks for none; a cap on the constant buffer's band is the fix taken, and every wider cap or region tried moved
   the output unit's triangle part away from its pins (`runs/spares_congestion.rst`). In the base the triangle port
