@@ -145,6 +145,46 @@ A fresh clone of d56a107 under ``/work``, with an empty build folder and an empt
        build, as the make target calls it
      - 0 (SIGNOFF PASS, 30 checks), 11:38 to 12:24; setup +52.6 ps, hold +5.3 ps, as in run 54
 
+Excerpt of the change's sign-off in run 57 (its verdict lines, in the order printed; notes left out):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 82 s
+   PASS  grid         7 of 7 items passed, 92 s
+   PASS  size         2 of 2 items passed, 109 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  structure    6 of 6 items passed, 134 s
+   PASS  frozen       13 of 13 items passed, 491 s
+   PASS  equiv        6 of 6 items passed, 549 s
+   PASS  parasitics   3 of 3 items passed, 558 s
+   PASS  electrical   13 of 13 items passed, 559 s
+   PASS  slack        36 of 36 items passed, 579 s
+   PASS  corners      11 of 11 items passed, 586 s
+   PASS  bench        16 of 16 items passed, 670 s
+   PASS  crossings    5 of 5 items passed, 686 s
+   PASS  lvs          7 of 7 items passed, 775 s
+   PASS  coverage     3 of 3 items passed, 865 s
+   PASS  macros       15 of 15 items passed, 955 s
+   PASS  exceptions   3 of 3 items passed, 1438 s
+   PASS  constrained  19 of 19 items passed, 1439 s
+   PASS  clocks       16 of 16 items passed, 1440 s
+   PASS  sdc          21 of 21 items passed, 1440 s
+   PASS  routing      6 of 6 items passed, 2044 s
+   PASS  power        4 of 4 items passed, 2349 s
+   PASS  rtl          7 of 7 items passed, 2465 s
+   PASS  gatesim      24 of 24 items passed, 2505 s
+   PASS  ir           2 of 2 items passed, 2582 s
+   PASS  drc          3 of 3 items passed, 2605 s
+   PASS  mutants      2 of 2 items passed, 2724 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS patch_evaluator_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The six final DEFs of run 57 are 1bd2bf81, fccd490f, 6232a4e9, 40c6482d, 5cdfceee and 5e320294, byte for byte.
 
 Each sign-off run took 40 to 50 minutes on this machine, against about 25 on the earlier one, so the last three
