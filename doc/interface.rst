@@ -190,10 +190,12 @@ request for it, one cycle later and unchanged.
    ========  ==================================================================================
 
 A request for a ring-side register is answered in place, one cycle later. A request for a core-side register
-is taken off the ring (an empty cycle goes out in its place) and carried to the core by a handshake. Its
-response goes out in the first cycle in which no frame arrives after the core has answered. While one core
-access is in progress, another request for a core-side register is answered in place with an error. A request
-for an unmapped address, or a write to a read-only register, is answered in place with an error.
+is taken off the ring (an empty cycle goes out in its place) and carried to the core by a handshake. The core
+answers in time for edge R + 4, where R is the ``ring_clk`` edge that takes the request, so the response goes
+out at the first edge from R + 4 on at which no frame arrives. While one core access is in progress, another
+request for a core-side register is answered in place with an error. A request that arrives at the
+``ring_clk`` edge right after the response goes out may also be answered in place with an error. A request for
+an unmapped address, or a write to a read-only register, is answered in place with an error.
 
 .. table:: Registers
 
@@ -201,7 +203,8 @@ for an unmapped address, or a write to a read-only register, is answered in plac
    Addr   Name       Side   Access  Reset        Content
    =====  =========  =====  ======  ===========  ===================================================================
    0x00   ID         ring   RO      0x50450001
-   0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low between patch beats,
+   0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low at every beat, also in
+                                                 the middle of a patch,
                                                  bit 1 clockwise: lists every triangle clockwise in (u, v)
    0x02   STATUS     core   RO                   bits 6:0 slots in use, bit 8 busy, bits 15:12 FMA lanes built
    0x03   ERROR      core   RW1C    0            bit 0 framing, bit 1 invalid type, bit 2 zero edge factor,
@@ -215,9 +218,11 @@ for an unmapped address, or a write to a read-only register, is answered in plac
    0x0F   SCRATCH    ring   RW      0
    =====  =========  =====  ======  ===========  ===================================================================
 
-Both bits of CONTROL are cleared by the core reset alone, and a ring reset leaves them. Releases 1.0 to 3.0
-have no bit 1 and read it as 0. Counters are 32 bits wide and wrap. Busy is set while a patch is being received, waits in the slot queue, or is
-being set up, walked, evaluated or sent.
+Bits that the table does not list read as 0. Both bits of CONTROL are cleared by the core reset alone, and a
+ring reset leaves them. Releases 1.0 to 3.0 have no bit 1 and read it as 0. Counters are 32 bits wide and wrap.
+Busy is set while a patch, culled or not, is being received, waits in the slot queue, or is being set up,
+walked, evaluated or sent. Bits 2 and 3 of ERROR look only at the factors that the patch's type uses, so an
+invalid type sets bit 1 alone, and a culled quad or triangle also sets bit 3 for a used factor above 64.
 
 Resets
 ------
@@ -230,14 +235,17 @@ then lost in the reset. From edge K + 2 until the release below, ``patch_in_read
 E + 2, and a beat offered at edge E + 3 is the first one accepted. The output streams start again at sequence
 number 0 with an empty cache and all slots free.
 
-From the second ``ring_clk`` edge after ``ring_rst_n`` is sampled low, no frame is taken or forwarded and
-``ring_out_valid`` is low. If ``ring_rst_n`` is
-first sampled high at rising edge R of ``ring_clk``, a frame offered at edge R + 2 is the first one taken.
+If ``ring_rst_n`` is first sampled low at rising edge K of ``ring_clk``, a frame that arrives at edge K + 1 is
+handled as usual, except that a core access that it starts gets no response. No frame that arrives from edge
+K + 2 until the release is taken or passed on, and ``ring_out_valid`` is low after edge K + 2. If
+``ring_rst_n`` is first sampled high at rising edge R of ``ring_clk``, a frame offered at edge R + 2 is the
+first one taken.
 
 A reset of either domain alone aborts a core access in progress. A request cut off by a core reset is answered
 with an error response, and so is every request for a core-side register while the core domain is in reset or
-has not yet completed the reset exchange with the ring side. After a ring reset the core side never acts on a
-request that was made before it. Neither reset changes the other domain's registers.
+has not yet completed the reset exchange with the ring side. The error is answered in place, or as a later
+response for a request taken before the ring side has seen the core's reset. After a ring reset the core side
+never acts on a request that was made before it. Neither reset changes the other domain's registers.
 
 Where requests meet
 -------------------

@@ -59,7 +59,8 @@ Header decode
 
 Factors above 64 are clamped to 64. A patch with an invalid type, or with a factor of 0 on one of its used
 edges (four for a quad, three for a triangle), is culled at header decode. A culled patch takes no slot, its
-sixteen point beats are accepted and dropped, and it produces no output.
+sixteen point beats are accepted and dropped, and it produces no output. While all 64 slots are in use,
+``patch_in_ready`` is low wherever a header is expected, so a header waits even if it will be culled.
 
 An inside factor of 0 counts as 1. If every used factor is 1, the patch is a single cell (two triangles for a
 quad, one for a triangle). Otherwise a quad inside factor below 2 is raised to 2, and a triangle inside factor
@@ -134,7 +135,34 @@ piece holds all remaining outer steps up to the far corner. The pre-lookups of s
 case. A single-cell patch looks up its corners as part of its triangles. The walker starts a patch only after
 the end of the previous one has been passed to the sequencer. Quad cells are
 split along the diagonal from the lower-left to the upper-right corner. The vertex order of every triangle is
-counter-clockwise in (u, v), and the exact orders are those of the reference model (``model/walker.py``).
+counter-clockwise in (u, v). In a strip, O_a and O_a+1 are the strip's current and next outer points, and I_b
+and I_b+1 its current and next inner points, with the inner points counted in the direction of the edge's
+steps. Each step lists its triangle's vertices in this order:
+
+.. list-table:: Vertex order of a strip's triangles
+   :header-rows: 1
+
+   * - Strip
+     - Outer step
+     - Inner step
+   * - bottom (edge 0)
+     - O_a, O_a+1, I_b
+     - O_a, I_b+1, I_b
+   * - right (quad edge 1, triangle edge 1)
+     - O_a, O_a+1, I_b
+     - I_b, O_a, I_b+1
+   * - top (quad edge 2)
+     - I_b, O_a+1, O_a
+     - I_b, I_b+1, O_a
+   * - left (quad edge 3, triangle edge 2)
+     - O_a, I_b, O_a+1
+     - I_b, I_b+1, O_a
+
+A quad cell with inner corners A (row j, column c), B (j, c + 1), C (j + 1, c + 1) and D (j + 1, c) gives
+(A, B, C) and then (A, C, D). A triangle band gives, for each column c, (I(j, c), I(j, c + 1), I(j + 1, c)),
+followed, except in the band's last column, by (I(j, c + 1), I(j + 1, c + 1), I(j + 1, c)), where I(j, c) is
+the inner point in row j and column c. A single cell gives (corner 0, corner 1, corner 2), and a quad adds
+(corner 0, corner 2, corner 3).
 
 Ordering and reuse
 ------------------
