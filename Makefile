@@ -11,7 +11,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 
 .PHONY: all test ci model unit lint bench mutants early check-floorplan signoff handoff clean
 
-all: handoff eco-handoff ghz-handoff compact-handoff spares-handoff metal-eco-handoff
+all: handoff eco-handoff ghz-handoff compact-handoff spares-handoff respin-handoff
 
 # Tool commands, the flow stages and the project's own checks
 include tools/tools.mk
@@ -29,10 +29,9 @@ include flow/flow.mk
 -include flow/compact_handoff.mk
 -include flow/spares.mk
 -include flow/spares_handoff.mk
--include flow/metal_eco_function.mk
--include flow/metal_eco.mk
+-include flow/respin.mk
+-include flow/respin_handoff.mk
 -include scripts/spares.mk
--include flow/metal_eco_handoff.mk
 
 # Reference model self-tests
 model:
@@ -72,17 +71,15 @@ SIGNOFF_OPTIONS ?=
 
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-# Every configuration's layout is built first, two flows side by side at their pinned thread counts
-# (the change of release 3.1 after its base). The sign-off runs then follow one at a time, in the order
-# of the releases, while the project's own checks of every configuration run beside them in one
+# Every configuration's layout is built first, two flows side by side at their pinned thread counts.
+# The sign-off runs then follow one at a time, in the order of the releases, while the project's own checks of every configuration run beside them in one
 # sequence of their own, so that no two runs of one configuration's steps meet.
 SIGNOFF_CHECK_STATUS := $(BUILD)/signoff/checks_status
 SIGNOFF_CONFIGS := 1.0:$(CONFIG) 1.1:$(ECO_CONFIG) 2.1:$(GRADE_CONFIG) 3.0:$(COMPACT_CONFIG) \
-    3.1-base:$(SPARES_CONFIG) 3.1-change:$(METAL_ECO_CONFIG)
+    3.1-base:$(SPARES_CONFIG) 3.2:$(RESPIN_CONFIG)
 signoff:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) -j 2 gds eco ghz-gds compact-gds spares-gds; echo "layouts $$?" > $(SIGNOFF_STATUS)
-	$(MAKE) metal-eco metal-eco-synth; echo "3.1-change layout $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) -j 2 gds eco ghz-gds compact-gds spares-gds respin-gds; echo "layouts $$?" > $(SIGNOFF_STATUS)
 	{ \
 	  $(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo "1.0 own-checks $$?"; \
 	  $(MAKE) flow-check; echo "1.0 flow-check $$?"; \
@@ -95,15 +92,15 @@ signoff:
 	  $(MAKE) compact-abstract-compare; echo "3.0 abstract-compare $$?"; \
 	  $(MAKE) spares-checks; echo "3.1-base checks $$?"; \
 	  $(MAKE) spares-abstract-compare; echo "3.1-base abstract-compare $$?"; \
-	  $(MAKE) metal-eco-checks; echo "3.1-change checks $$?"; \
-	  $(MAKE) metal-eco-abstract-compare; echo "3.1-change abstract-compare $$?"; \
+	  $(MAKE) respin-checks; echo "3.2 checks $$?"; \
+	  $(MAKE) respin-abstract-compare; echo "3.2 abstract-compare $$?"; \
 	} > $(SIGNOFF_CHECK_STATUS).log 2>&1 & checks=$$!; \
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run $${entry#*:} -j 8 $(SIGNOFF_OPTIONS); echo "$${entry%%:*} signoff $$?" >> $(SIGNOFF_STATUS); \
 	done; \
-	wait $$checks; grep -E '^[0-9.]+(-base|-change)? [a-z-]+ [0-9]+$$' $(SIGNOFF_CHECK_STATUS).log >> $(SIGNOFF_STATUS)
+	wait $$checks; grep -E '^[0-9.]+(-base)? [a-z-]+ [0-9]+$$' $(SIGNOFF_CHECK_STATUS).log >> $(SIGNOFF_STATUS)
 	cat $(SIGNOFF_STATUS)
-	test "$$(wc -l < $(SIGNOFF_STATUS))" = 21
+	test "$$(wc -l < $(SIGNOFF_STATUS))" = 20
 	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 clean:
