@@ -61,6 +61,31 @@ def add_lines(text, lines):
     return text[:end] + "\n".join(lines) + "\n" + text[end:]
 
 
+def buffered_scan_fault(netlist, net, depth=0):
+    """What a net reaches besides scan inputs, the scan_out port and buffers that reach only these."""
+    # A hold buffer can stand between a scan flop and the next scan input, so buffers are followed.
+    if depth > 16:
+        return f"a buffer chain longer than 16 from {net}"
+    for gate in re.finditer(r"\n\s*(\S+)\s+(\S+)\s*\(([^;]*?)\.A\(\s*" + re.escape(net) + r"\s*\)([^;]*);", netlist):
+        cell, instance, pins = gate.group(1), gate.group(2), gate.group(3) + gate.group(4)
+        if not re.match(r"(BUFx|HB\d)", cell):
+            return f"a gate other than a buffer: {cell} {instance}"
+        output = re.search(r"\.Y\(\s*([^()\s]+)\s*\)", pins)
+        if not output:
+            return f"a buffer without an output: {instance}"
+        driven = output.group(1)
+        if driven.startswith("scan_out"):
+            continue
+        loads = [use.group(1) for use in re.finditer(r"\.(\w+)\(\s*" + re.escape(driven) + r"\s*\)", netlist)]
+        if loads.count("Y") != 1 or any(pin not in ("Y", "SI", "A") for pin in loads):
+            return f"more than scan inputs through {instance}: {loads}"
+        if "A" in loads:
+            fault = buffered_scan_fault(netlist, driven, depth + 1)
+            if fault:
+                return fault
+    return None
+
+
 def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None, inserted_patterns=(), tie_high=None):
     # Bring every register bit out as an output of both designs, so that each one is a compare
     # point and the RTL can only start in the netlist's state.
@@ -145,7 +170,7 @@ def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None, ins
     # An inserted flip-flop has no partner whose start state could match its own, and left in place
     # it leaves the checker with no answer when a real fault is there to find. Its output may reach
     # only scan inputs, which the held scan enable ignores, and the scan_out port, which both designs
-    # leave out; it is then replaced by a tie cell on that output.
+    # leave out, directly or through buffers; it is then replaced by a tie cell on that output.
     for index, (name, match) in enumerate(sorted(inserted.items())):
         found = re.search(r"\.QN\(([^()]*)\)", match.group(4))
         qn = found.group(1).strip() if found else ""
@@ -155,9 +180,9 @@ def probe(reference_in, netlist_in, reference_out, netlist_out, invert=None, ins
         if loads.count("QN") != 1 or any(pin not in ("QN", "SI", "A") for pin in loads):
             sys.exit(f"eqcheck_registers: inserted flip-flop {name} drives more than scan inputs: {loads}")
         if "A" in loads:
-            buffered = re.search(r"\.A\(\s*" + re.escape(qn) + r"\s*\),\s*\.Y\(\s*(\S+?)\s*\)", netlist)
-            if not buffered or not buffered.group(1).startswith("scan_out"):
-                sys.exit(f"eqcheck_registers: inserted flip-flop {name} drives a gate other than the scan_out buffer")
+            fault = buffered_scan_fault(netlist, qn)
+            if fault:
+                sys.exit(f"eqcheck_registers: inserted flip-flop {name} drives {fault}")
         text = inserted_text[name]
         if text not in netlist:
             sys.exit(f"eqcheck_registers: inserted flip-flop {name} not found again in the netlist copy")
