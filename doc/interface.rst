@@ -39,7 +39,9 @@ Ports
    ==================  =====  =====  =========  =====================================================
 
 A transfer happens at a rising edge where valid and ready are both high. Once valid is high it stays high, and
-the data stays unchanged, until the transfer. Every output is driven from a register.
+the data stays unchanged, until the transfer. Every output is driven from a register. In release 3.2,
+``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their registers gated by the core's synchronized
+reset, so still no output has a path from an input.
 
 The budgets outside the block are counted from the mean clock arrival at the registers. They are the
 neighbouring blocks' clock-to-output and wire delays, so release 2.0 keeps them in ns, and each port path inside
