@@ -10,18 +10,21 @@ RESPIN_BUILD := build/respin
 RESPIN_SRC := $(RESPIN_BUILD)/src
 RESPIN_DESIGN := $(RESPIN_SRC)/design.json
 RESPIN_PATCHES := eco/shared_edge.patch eco/winding.patch eco/retire_reset.patch
-RESPIN_SETTINGS := $(SPARES_SETTINGS)
+RESPIN_SETTINGS := $(SPARES_SETTINGS) flow/settings/respin
 RESPIN_CONFIG := signoff/patch_evaluator_respin.toml
 RESPIN_HANDOFF := build/handoff_respin
 RESPIN_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(RESPIN_DESIGN) 2>/dev/null)
 
-# what the release's runs of the first layout's targets are given: the base's, in its own folders
+# What the release's runs of the first layout's targets are given: the base's, in its own folders. The
+# outline is release 3.0's, which the specification keeps for a netlist that synthesizes smaller (Release
+# 3.0: the compact outline, Outline), so the floorplan check holds the outline and reports the starting
+# utilization without the least figure of 3.0's derivation.
 RESPIN_VARIABLES = $(COMPACT_VARIABLES) FLOW_BUILD=$(RESPIN_BUILD) FLOW_SETTINGS="$(RESPIN_SETTINGS)" \
     FLOW_RTL="$(RESPIN_RTL)" HANDOFF_DIR=$(RESPIN_HANDOFF) EQUIV_BUILD=$(RESPIN_BUILD)/equiv \
     EQUIV_DESIGN=$(RESPIN_DESIGN) SCAN_OUT=$(RESPIN_BUILD)/scan XPROP_OUT=$(RESPIN_BUILD)/xprop \
     CONFIG=$(RESPIN_CONFIG) PICTURE_DIR=$(RESPIN_BUILD)/pictures SIGNOFF_DIR=$(RESPIN_BUILD)/signoff \
-    XPROP_DESIGN=$(RESPIN_DESIGN) IR_DIR=$(BUILD)/signoff/$(TOP)_respin/ir
+    XPROP_DESIGN=$(RESPIN_DESIGN) IR_DIR=$(BUILD)/signoff/$(TOP)_respin/ir FLOW_MIN_UTILIZATION=
 
 .PHONY: respin-src
 

@@ -76,11 +76,11 @@ respin-gds-layers: $(RESPIN_DESIGN)
 respin-handoff-gds-layers: $(RESPIN_DESIGN)
 	$(MAKE) --no-print-directory $(RESPIN_REPORTS)/handoff_gds_layers.ok $(RESPIN_VARIABLES)
 
-# outline, least starting utilization, macros, pins and chains of both settings folders, on the final DEF
+# outline, macros, pins and chains of the settings folders, on the final DEF
 respin-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(RESPIN_BUILD) --limits $(COMPACT_LIMITS) --settings flow/settings \
 	    $(foreach folder,$(RESPIN_SETTINGS),--settings $(folder)) --outline $(COMPACT_OUTLINE) \
-	    --min-utilization $(COMPACT_MIN_UTILIZATION) --placed $(RESPIN_FINAL_DEF)
+	    --placed $(RESPIN_FINAL_DEF)
 
 respin-tech:
 	$(PYTHON) scripts/check_tech7.py $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(RESPIN_BUILD)/tech/tech7.lef \
@@ -151,3 +151,10 @@ respin-pictures: doc/layout_3_2.png
 doc/layout_3_2.png: $(RESPIN_DESIGN) $(RESPIN_FINAL_DEF) scripts/picture.tcl
 	$(MAKE) --no-print-directory pictures $(RESPIN_VARIABLES)
 	cp $(RESPIN_BUILD)/pictures/$(FLOW_TOP)_small.png $@
+
+# top-level trial of the release's hand-off views, with release 1.1's top and its 900 MHz core clock
+RESPIN_TRIAL_BUILD := build/trial_respin
+.PHONY: respin-trial
+respin-trial: $(RESPIN_DESIGN)
+	$(MAKE) --no-print-directory trial $(RESPIN_VARIABLES) TRIAL_BUILD=$(RESPIN_TRIAL_BUILD) \
+	    TRIAL_SDC=trial/trial_top.sdc

@@ -192,4 +192,17 @@ close $order
 detailed_placement
 check_placement
 
+# Hold the spare cells where the cover put them. The legalization after the clock tree otherwise moves
+# a spare flop far from its group, which then no longer covers the rows it was placed for.
+if {$SPARE_HOLD} {
+    set held 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_cell_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+            incr held
+        }
+    }
+    puts "scan_stitch: $held spare cells held in place"
+}
+
 save_stage scan_stitch 1

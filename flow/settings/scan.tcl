@@ -11,3 +11,5 @@ set CORE_CHAINS 16
 set RING_CHAIN 16
 # first stages of synchronizers, which no chain may end on
 set SYNC_FIRST_STAGE {*stage1*}
+# spare cells held in place from the stitch on
+set SPARE_HOLD 0
