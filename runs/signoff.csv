@@ -89,6 +89,24 @@ patch_evaluator_metal_eco,synth_cells,59286
 patch_evaluator_metal_eco,timed_endpoints,68100
 patch_evaluator_metal_eco,triangle_lane_cycles_per_vertex,115.98
 patch_evaluator_metal_eco,wire_length_um,510059
+patch_evaluator_respin,bench_bicubic_cycles_per_vertex,60.72
+patch_evaluator_respin,bench_fma_lanes,3
+patch_evaluator_respin,bench_triangle_cycles_per_vertex,38.66
+patch_evaluator_respin,bicubic_lane_cycles_per_vertex,182.16
+patch_evaluator_respin,cell_area_um2,11385.5
+patch_evaluator_respin,core_area_um2,27110.3
+patch_evaluator_respin,die_area_um2,28594
+patch_evaluator_respin,excepted_endpoints,312
+patch_evaluator_respin,exceptions,14
+patch_evaluator_respin,hold_slack_ns,0.003637
+patch_evaluator_respin,max_delays_ns,1.111
+patch_evaluator_respin,period_ns,1.111
+patch_evaluator_respin,power_mw,91.5769
+patch_evaluator_respin,setup_slack_ns,0.022627
+patch_evaluator_respin,synth_cells,59200
+patch_evaluator_respin,timed_endpoints,68102
+patch_evaluator_respin,triangle_lane_cycles_per_vertex,115.98
+patch_evaluator_respin,wire_length_um,501699
 patch_evaluator_spares,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_spares,bench_fma_lanes,3
 patch_evaluator_spares,bench_triangle_cycles_per_vertex,38.66
