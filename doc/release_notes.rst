@@ -1,6 +1,79 @@
 Release notes, patch evaluator
 ==============================
 
+Release 3.2
+-----------
+
+Release 3.2 is the function of release 3.1, CONTROL bit 1 included, with two faults of the RTL mended, laid out
+anew on the compact outline with the settings of release 3.1's base and its spare cell groups. Every mask is new.
+Outline, ports, pins apart from the scan pins, pin order, feed points, clocks, constraint files and macros are
+release 3.1's, so its abstract takes the place of 3.1's.
+
+What the release changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- While the triangle port stalls with the triangle queue full, vertex n + 128 is no longer presented before a
+  triangle that refers to vertex n and still waits in the walker. In releases 1.0 to 3.1 such a stall could
+  present it early, after which the block stopped until a core reset.
+- A core reset first sampled at edge K now holds ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` low
+  from edge K + 2, as the interface specification states. In releases 1.0 to 3.1 they fell one edge later, so a
+  beat, vertex or triangle could still be transferred at edge K + 2. The release timing is unchanged.
+
+For the top level
+~~~~~~~~~~~~~~~~~
+
+Take every view of ``build/handoff_respin/`` in place of release 3.1's. The abstract matches 3.1's base in
+outline, ports, layers, edges and order (``make respin-abstract-compare``), and only the scan pins follow the new
+chains. Shift patterns of release 3.1 do not apply. The integration notes of release 3.2 give the tables.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Global routing ends with 47 gcell edges over derated capacity (55 tracks), where the plan asks for none. The
+  detailed router routes them with no violation.
+- The netlist is 5.5 um2 smaller than the one that release 3.0's outline was derived from, so the starting
+  utilization on the kept outline is 59.98%.
+
+Figures
+~~~~~~~
+
+.. list-table:: Release 3.2 at sign-off (run 59) against release 3.1's revision (run 54)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1, revision
+     - Release 3.2
+   * - Setup at SS, functional / shift
+     - +52.6 / +414.0 ps
+     - +22.6 / +455.5 ps
+   * - Hold at FF / SS
+     - +5.3 / +28.5 ps
+     - +3.6 / +25.2 ps
+   * - Insertion delay / skew at SS (own clock report)
+     - 288.3 / 68.9 ps
+     - 268.9 / 63.8 ps
+   * - Static drop, VDD / VSS
+     - 2.50% / 2.55%
+     - 2.50% / 2.56%
+   * - Spare groups / cells, farthest row point
+     - 60 / 780, 19.99 um
+     - 60 / 780, 19.96 um
+   * - Synthesized / placed cells
+     - 59,318 / 67,184
+     - 59,200 / 66,426
+   * - Coverage, lines / branches
+     - 99.67% / 99.60%
+     - 99.74% / 99.65%
+   * - Mutants caught, all / control
+     - 93.3% / 100%
+     - 93.3% / 100%
+   * - Power on the workload at SS
+     - 91.8 mW
+     - 91.6 mW
+
+The sign-off run of release 3.2 ended SIGNOFF PASS with 28 checks, and every own check of ``make respin-checks``
+passed on the same layout.
+
 Release 3.1
 -----------
 

@@ -1073,3 +1073,28 @@ the old order is required, after the response is back the new one, and in betwee
 ``winding`` makes its writes in the middle of patches, after stalling the triangle port so that the queue fills,
 and every third one while a triangle waits on the port. The run ``workload`` runs with the bit set and must
 still meet the throughput table. The run record Winding control tests gives the results.
+
+Release 3.2: the slot check and the core ports in reset
+--------------------------------------------------------
+
+Release 3.2 is release 3.1's function with two mends, built from release 1.0's sources with
+``eco/shared_edge.patch``, ``eco/winding.patch`` and ``eco/retire_reset.patch`` applied in that order, and laid
+out anew with the settings of release 3.1's base (``make respin-TARGET``, configuration
+``signoff/patch_evaluator_respin.toml``). Its outline, pins, pin order, feed points, constraint files and macros
+are release 3.1's. Its netlist synthesizes to 9,395.8 um2 of standard cells, 5.5 um2 less than the one release
+3.0's outline was derived from, so its starting utilization on that outline is 59.98% (60.29% with the spares).
+
+The output unit fetches vertex n + 128 only when no triangle that refers to vertex n is waiting. The check reads
+the sixteen entries of the triangle queue, the triangle being pushed, and the up to four finished triangles that
+the walker holds while the queue is full (``held_valid`` and ``held_seq``). A triangle that the walker is still
+assembling needs no check: its three lookups are consecutive, and the cache gives a hit only for a vertex at most
+124 allocations old, so vertex n + 128 can't be allocated before every triangle that refers to n has reached the
+walker's queue.
+
+``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their port registers gated by the core's
+synchronized reset, which rises after edge K + 1 from the second synchronizer stage. They are therefore low from
+edge K + 2, one edge before the registers themselves are cleared, and the release timing is that of the
+registers.
+
+The layout holds every spare cell in place from the scan stitch on (``SPARE_HOLD``), because the legalization
+after the clock tree otherwise moves spare flops far from their groups.
