@@ -602,6 +602,32 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,449
      - ``release_3_1.rst``
 
+   * - 58
+     - release 3.2's first layout, synthesis to GDS with the base's settings; sign-off stopped after its timing
+       checks passed, five own checks failed (walker unit bench, the testbench's reset check, starting
+       utilization, register proof on a buffered spare flop, spare reach 20.32 um); 42 gcell edges over derated
+       capacity
+     - 4d5215d
+     - +19.8 (ECO stage, flow's estimate)
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - (not read)
+     - ``release_3_2.rst``
+
+   * - 59
+     - release 3.2 with the spare cells held from the stitch on: every own check passed, whole sign-off with
+       ``--record``: SIGNOFF PASS, 28 checks; 47 gcell edges over derated capacity
+     - 84fe7de
+     - +22.6
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 11,386
+     - ``release_3_2.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
