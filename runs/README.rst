@@ -645,3 +645,8 @@ coverage and mutants open on their tool rows, which the step accepts.
 Release 3.0 adds a fourth sequence, 31 steps in all. In a fresh clone of 7cdf2ad with an empty HOME all 31 passed
 in 10 minutes 51 seconds, and at ebe61f0 in 13 minutes 47 seconds while the release run of 3.0 shared the
 machine.
+
+Release 3.2's sequence takes the place of release 3.1's, 38 steps in all: its patched copy, the flow through
+placement with the floorplan check and the spare figure, the equivalence of the placed netlist, its early sign-off
+checks and the function checks of the copy. In a fresh clone of 9cca267 with an empty HOME all 38 passed in
+16 minutes 46 seconds, while the layouts of release run 60 shared the machine.

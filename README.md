@@ -47,8 +47,9 @@ GDS files (`make metal-eco-masks`). Its release run is split over two fresh clon
 PASS with `--release` for 1.0, 1.1, 2.1, 3.0 and the base before the machine was shut down, and run 57 (d56a107)
 rebuilt all six final DEFs byte for byte, passed every own check, and gave SIGNOFF PASS for 1.0, 1.1 and 2.1; it was
 stopped before 3.0's and the base's sign-off for lack of session time, and the change, signed off alone on the same
-build with `--release`, gave SIGNOFF PASS. No one
-`make signoff` has yet ended with exit 0 for 3.1. Release 3.2 is `eco/retire_reset.patch` applied to a copy of 3.1's sources after `eco/winding.patch`, laid out by
+build with `--release`, gave SIGNOFF PASS. No one `make signoff` has yet ended with exit 0 for 3.1.
+
+Release 3.2 is `eco/retire_reset.patch` applied to a copy of 3.1's sources after `eco/winding.patch`, laid out by
 `make respin-TARGET` with the settings of 3.1's base and judged with `signoff/patch_evaluator_respin.toml`
 (`runs/release_3_2.rst`). It keeps 3.1's outline, pins, feed points and abstract, and every mask is new.
 Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 (base and change) keep two faults that 3.2 mends. While the triangle port
@@ -57,6 +58,7 @@ which the walker still holds, and the block then stops until a core reset. And `
 and `tri_out_valid` fall one edge after the interface specification's edge K + 2 of a core reset, so one more
 beat, vertex or triangle can be transferred there. The metal-only change of 3.1 (`flow/metal_eco.mk` and the
 files beside it) is no longer part of the build or CI; its scripts run at commit d56a107.
+
 Release 3.0 departs from the requirements in its starting utilization and in the outline, pins and feed points
 that follow from it, and release 1.1 stays the signed-off release on the requirements' outline (specification,
 Release 3.0: the compact outline). `tb/pending` is empty, so nothing is open at sign-off.
