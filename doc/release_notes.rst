@@ -72,7 +72,8 @@ Figures
      - 91.6 mW
 
 The sign-off run of release 3.2 ended SIGNOFF PASS with 28 checks, and every own check of ``make respin-checks``
-passed on the same layout.
+passed on the same layout. Release 3.2 is commit 1c22045: ``make signoff`` with ``--release`` from a fresh clone of
+it (run 60) ended with exit 0, with SIGNOFF PASS for all six configurations and the same figures.
 
 Release 3.1
 -----------

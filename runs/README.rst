@@ -628,6 +628,18 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,386
      - ``release_3_2.rst``
 
+   * - 60
+     - release run from a fresh clone of 1c22045: all six final DEFs byte for byte, every own check passed,
+       SIGNOFF PASS with ``--release`` for 1.0, 1.1, 2.1, 3.0, 3.1's base and 3.2; exit 0 in 2 h 47 min
+     - 1c22045
+     - +22.6 (3.2)
+     - 0
+     - +3.6 (3.2)
+     - 0
+     - 0
+     - 11,386
+     - ``release_3_2.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration

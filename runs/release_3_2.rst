@@ -196,6 +196,38 @@ release 1.1's trial top from the hand-off folder alone and passed at SS and FF w
 ``runs/respin_congestion.png`` marks the gcell edges over derated capacity, which lie in the constant buffer's
 band below stores 3 and 4 as on release 3.1's base, and ``runs/respin_units.png`` shows the units.
 
+Run 60: the release run
+-----------------------
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran from a fresh clone of 1c22045 under ``/work`` with an empty build
+folder and an empty HOME, from 22:49 to 01:36 (2 hours 47 minutes), and ended with exit 0. CI shared the machine
+during its layouts. All six final DEFs are those released or built before, byte for byte: 1.0 1bd2bf81, 1.1
+fccd490f, 2.1 6232a4e9, 3.0 40c6482d, 3.1's base 5cdfceee and 3.2 c40482c3 (run 59's).
+
+.. list-table:: Run 60, status lines
+   :header-rows: 1
+
+   * - Step
+     - Status
+   * - layouts (1.0, 1.1, 2.1, 3.0, 3.1 base, 3.2, two at a time)
+     - 0
+   * - sign-off with ``--release``: 1.0, 1.1, 2.1, 3.0, 3.1 base, 3.2
+     - 0 on all six (SIGNOFF PASS)
+   * - the project's own checks of every configuration and the four abstract comparisons (13 lines)
+     - 0 on every line
+
+::
+
+   SIGNOFF PASS patch_evaluator: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS patch_evaluator_respin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 3.2's figures with ``--release`` are those of run 59 (setup +22.6 ps, hold +3.6 ps, 91.6 mW). Release
+3.2 is commit 1c22045. Later commits change records, documents and the tools notes only.
+
 What was not run
 ----------------
 
@@ -207,5 +239,3 @@ What was not run
 - The two mutants that survive are the two of every release, with the reasons in ``runs/mutant_survivors.rst``.
 - The metal-only change of release 3.1 is not carried onto this layout. Release 3.2 is a full mask set, and its
   winding control comes from the patched RTL.
-- The release run, ``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of 1c22045 with an empty build
-  folder and HOME (run 60), had not ended when this record was written.

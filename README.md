@@ -29,7 +29,7 @@ Releases 1.0, 1.1 and 2.1 keep the two store rows of the requirements' outline (
 | 2.1 | 519234c (layout 09d5e04) | 2.0 with the testbench fix, the new tests, timing as sign-off times it and the grade's own shift constraints | SIGNOFF PASS (runs 36 and 37) |
 | 3.0 | 59be00c (layout f03bd0c) | 1.1's sources laid out anew on the compact outline (60% starting utilization, 214.380 x 133.380 um, 28,594 um2) | SIGNOFF PASS (runs 47 and 49) |
 | 3.1 | d56a107 (base 60e9718, change 8e0a659) | the compact outline's base with spare cells, and CONTROL bit 1 `clockwise` as a metal-only change on it | base: SIGNOFF PASS (run 53; `--release` in run 55); change: SIGNOFF PASS (run 54; `--release` in run 57); the release run is split over runs 55 and 57 (`runs/release_3_1.rst`) |
-| 3.2 | 1c22045 (layout 84fe7de) | 3.1's function with the slot rule kept under a triangle stall and the core ports low from edge K + 2 of a core reset, laid out anew with the base's settings | SIGNOFF PASS (run 59, with `--record`), every own check passed; the release run from a fresh clone (run 60) had not ended when this row was written (`runs/release_3_2.rst`) |
+| 3.2 | 1c22045 (layout 84fe7de) | 3.1's function with the slot rule kept under a triangle stall and the core ports low from edge K + 2 of a core reset, laid out anew with the base's settings | SIGNOFF PASS (run 59 with `--record`; `--release` in run 60, one `make signoff` from a fresh clone that ended with exit 0 and also signed off 1.0, 1.1, 2.1, 3.0 and 3.1's base) |
 
 Release 1.0's RTL is frozen at commit 79fb269. Release 1.1 is `eco/shared_edge.patch` applied to a copy of those
 sources (`make eco-TARGET`). The 1.0 GHz grade adds `grade/1ghz.patch`, which changes only the core clock's
@@ -51,7 +51,12 @@ build with `--release`, gave SIGNOFF PASS. No one `make signoff` has yet ended w
 
 Release 3.2 is `eco/retire_reset.patch` applied to a copy of 3.1's sources after `eco/winding.patch`, laid out by
 `make respin-TARGET` with the settings of 3.1's base and judged with `signoff/patch_evaluator_respin.toml`
-(`runs/release_3_2.rst`). It keeps 3.1's outline, pins, feed points and abstract, and every mask is new.
+(`runs/release_3_2.rst`). It keeps 3.1's outline, pins, feed points and abstract, and every mask is new. Release
+3.2 is commit 1c22045: `make signoff` with `--release` from a fresh clone of it, with an empty build folder and
+HOME (run 60, 2 hours 47 minutes), rebuilt the final DEFs of 1.0, 1.1, 2.1, 3.0 and 3.1's base byte for byte
+(1bd2bf81, fccd490f, 6232a4e9, 40c6482d, 5cdfceee) and 3.2's as built in run 59 (c40482c3), gave SIGNOFF PASS
+for all six configurations and passed every own check and abstract comparison. Later commits change records,
+documents and the tools notes only.
 Releases 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 (base and change) keep two faults that 3.2 mends. While the triangle port
 stalls with the triangle queue full, vertex n + 128 can be presented before a triangle that refers to vertex n,
 which the walker still holds, and the block then stops until a core reset. And `patch_in_ready`, `vtx_out_valid`
@@ -105,7 +110,8 @@ where 2.0 used 1.1's 1,111 ps.
   +226.0 ps to +60.7 ps and `tri_out_valid` has +68.3 ps at sign-off (`doc/integration_3_2.rst`). The two mutants
   that survive are the two of every release.
 - Release 3.1's base and change are each signed off (runs 53 and 54), but its release run is split over runs 55
-  and 57: no single `make signoff` from one fresh clone has ended with exit 0 for 3.1 (`runs/release_3_1.rst`).
+  and 57: no single `make signoff` from one fresh clone has ended with exit 0 with 3.1's change in it
+  (`runs/release_3_1.rst`). Run 60 signed off the base again with `--release` in one such run.
   Weaknesses found: the base ends global routing
   with 24 gcell edges (25 tracks) one track over their derated capacity, down from 3.0's 58 tracks, where the plan
   asks for none; a cap on the constant buffer's band is the fix taken, and every wider cap or region tried moved
