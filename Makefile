@@ -11,7 +11,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 
 .PHONY: all test ci model unit lint bench mutants early check-floorplan signoff handoff clean
 
-all: handoff eco-handoff ghz-handoff compact-handoff spares-handoff respin-handoff
+all: outline-handoff ghz-handoff respin-handoff
 
 # Tool commands, the flow stages and the project's own checks
 include tools/tools.mk
@@ -23,6 +23,8 @@ include flow/flow.mk
 -include scripts/reports.mk
 -include flow/eco.mk
 -include flow/eco_handoff.mk
+-include flow/outline.mk
+-include flow/outline_handoff.mk
 -include flow/grade.mk
 -include flow/grade_handoff.mk
 -include flow/compact.mk
@@ -71,36 +73,27 @@ SIGNOFF_OPTIONS ?=
 
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 
-# Every configuration's layout is built first, two flows side by side at their pinned thread counts.
-# The sign-off runs then follow one at a time, in the order of the releases, while the project's own checks of every configuration run beside them in one
-# sequence of their own, so that no two runs of one configuration's steps meet.
+# Every delivered release's layout is built first, two flows side by side at their pinned thread counts.
+# The sign-off runs then follow one at a time, in the order of the releases, while the project's own checks of every release run beside them in one
+# sequence of their own, so that no two runs of one release's steps meet.
 SIGNOFF_CHECK_STATUS := $(BUILD)/signoff/checks_status
-SIGNOFF_CONFIGS := 1.0:$(CONFIG) 1.1:$(ECO_CONFIG) 2.1:$(GRADE_CONFIG) 3.0:$(COMPACT_CONFIG) \
-    3.1-base:$(SPARES_CONFIG) 3.2:$(RESPIN_CONFIG)
+SIGNOFF_CONFIGS := 1.2:$(OUTLINE_CONFIG) 2.2:$(GRADE_CONFIG) 3.2:$(RESPIN_CONFIG)
 signoff:
 	mkdir -p $(BUILD)/signoff
-	$(MAKE) -j 2 gds eco ghz-gds compact-gds spares-gds respin-gds; echo "layouts $$?" > $(SIGNOFF_STATUS)
+	$(MAKE) -j 2 outline-gds ghz-gds respin-gds; echo "layouts $$?" > $(SIGNOFF_STATUS)
 	{ \
-	  $(MAKE) own-checks CHECK_DEF=$(FINAL_DEF); echo "1.0 own-checks $$?"; \
-	  $(MAKE) flow-check; echo "1.0 flow-check $$?"; \
-	  $(MAKE) final; echo "1.0 clock-report $$?"; \
-	  python3 scripts/check_floorplan.py $(FLOW_BUILD); echo "1.0 floorplan $$?"; \
-	  $(MAKE) eco-checks; echo "1.1 eco-checks $$?"; \
-	  $(MAKE) ghz-checks; echo "2.1 checks $$?"; \
-	  $(MAKE) ghz-abstract-compare; echo "2.1 abstract-compare $$?"; \
-	  $(MAKE) compact-checks; echo "3.0 checks $$?"; \
-	  $(MAKE) compact-abstract-compare; echo "3.0 abstract-compare $$?"; \
-	  $(MAKE) spares-checks; echo "3.1-base checks $$?"; \
-	  $(MAKE) spares-abstract-compare; echo "3.1-base abstract-compare $$?"; \
+	  $(MAKE) outline-checks; echo "1.2 checks $$?"; \
+	  $(MAKE) ghz-checks; echo "2.2 checks $$?"; \
+	  $(MAKE) ghz-abstract-compare; echo "2.2 abstract-compare $$?"; \
 	  $(MAKE) respin-checks; echo "3.2 checks $$?"; \
-	  $(MAKE) respin-abstract-compare; echo "3.2 abstract-compare $$?"; \
+	  $(MAKE) respin-feed-points-check; echo "3.2 feed-points $$?"; \
 	} > $(SIGNOFF_CHECK_STATUS).log 2>&1 & checks=$$!; \
 	for entry in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run $${entry#*:} -j 8 $(SIGNOFF_OPTIONS); echo "$${entry%%:*} signoff $$?" >> $(SIGNOFF_STATUS); \
 	done; \
-	wait $$checks; grep -E '^[0-9.]+(-base)? [a-z-]+ [0-9]+$$' $(SIGNOFF_CHECK_STATUS).log >> $(SIGNOFF_STATUS)
+	wait $$checks; grep -E '^[0-9.]+ [a-z-]+ [0-9]+$$' $(SIGNOFF_CHECK_STATUS).log >> $(SIGNOFF_STATUS)
 	cat $(SIGNOFF_STATUS)
-	test "$$(wc -l < $(SIGNOFF_STATUS))" = 20
+	test "$$(wc -l < $(SIGNOFF_STATUS))" = 9
 	! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 clean:

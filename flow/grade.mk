@@ -1,5 +1,5 @@
-# The 1.0 GHz grade (release 2.0): a new layout of release 1.1's function with core_clk at 1.000 ns,
-# on the same outline, pins and feed points. Its sources are release 1.1's with the grade's own patch,
+# The 1.0 GHz grade (release 2.2): a new layout of release 1.2's function with core_clk at 1.000 ns,
+# on the same outline, pins and feed points. Its sources are release 1.2's with the grade's own patch,
 # and it runs the first layout's stages with its own constraints, settings and build folder:
 # make ghz-TARGET runs TARGET of the first layout (synth, place, cts, route, final, gds, handoff,
 # own-checks and the rest) on the grade.
@@ -8,7 +8,7 @@ GRADE_BUILD := build/ghz
 GRADE_SRC := $(GRADE_BUILD)/src
 GRADE_DESIGN := $(GRADE_SRC)/design.json
 GRADE_PATCH := grade/1ghz.patch
-GRADE_BASE_PATCHES := eco/shared_edge.patch
+GRADE_BASE_PATCHES := eco/shared_edge.patch eco/retire_reset_1_1.patch
 GRADE_SDC := constraints/patch_evaluator_1ghz_func.sdc
 GRADE_SHIFT_SDC := constraints/patch_evaluator_1ghz_shift.sdc
 GRADE_SETTINGS := flow/settings/1ghz
@@ -27,7 +27,7 @@ GRADE_VARIABLES = FLOW_BUILD=$(GRADE_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_SHIFT_SDC
 
 .PHONY: ghz-src ghz-src-refusal
 
-# Copy the sources, apply release 1.1's patch and then the grade's, which may change only RTL files
+# Copy the sources, apply release 1.2's patches and then the grade's, which may change only RTL files
 # and, in the design file, the list of RTL files and the core clock's period.
 GRADE_INPUTS_src := flow/grade/sources.py flow/eco/sources.py $(GRADE_BASE_PATCHES) $(GRADE_PATCH) \
     $(shell find rtl model tb tests sim design.json -type f -not -name '*.pyc' -not -path '*/__pycache__/*' \
@@ -65,7 +65,7 @@ GRADE_CHECKS := ghz-rtl-same ghz-bench-4state ghz-bench-4state-netlist ghz-scan-
     ghz-equiv-registers-final
 GRADE_CHECK_STATUS := $(GRADE_BUILD)/checks.status
 GRADE_CHECK_VARIABLES = CHECK_DEF=$(GRADE_FINAL_DEF) CHECK_CHAINS=$(GRADE_BUILD)/scan_chains.tsv \
-    SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop
+    SCAN_OUT=$(GRADE_BUILD)/scan XPROP_OUT=$(GRADE_BUILD)/xprop TECH_LEF=$(GRADE_BUILD)/tech/tech7.lef
 .PHONY: ghz-checks $(GRADE_CHECKS)
 
 ghz-checks:
@@ -76,10 +76,10 @@ ghz-checks:
 	@cat $(GRADE_CHECK_STATUS)
 	! grep -qv ' 0$$' $(GRADE_CHECK_STATUS)
 
-# The grade's RTL files against release 1.1's patched copy: coverage and mutants of release 1.1 hold
+# The grade's RTL files against release 1.2's patched copy: coverage and mutants of release 1.2 hold
 # for the grade only while its patch changes no RTL file.
-ghz-rtl-same: $(GRADE_DESIGN) $(ECO_DESIGN)
-	diff -r $(ECO_SRC)/rtl $(GRADE_SRC)/rtl && echo "ghz-rtl-same: the grade's RTL is release 1.1's, byte for byte"
+ghz-rtl-same: $(GRADE_DESIGN) $(OUTLINE_DESIGN)
+	diff -r $(OUTLINE_SRC)/rtl $(GRADE_SRC)/rtl && echo "ghz-rtl-same: the grade's RTL is release 1.2's, byte for byte"
 
 # Every run of the locked testbench at 1.000 ns in the four-state simulator, on the grade's RTL and
 # on the netlist of its final DEF. These stand in for the sign-off command's testbench runs, whose
@@ -144,7 +144,7 @@ ghz-pin-places: $(ECO_FINAL_DEF) scripts/pin_places.py
 
 # layout pictures of the grade's final DEF, and the small one for the README
 .PHONY: ghz-pictures
-ghz-pictures: doc/layout_2_1.png
-doc/layout_2_1.png: $(GRADE_DESIGN) $(GRADE_FINAL_DEF) scripts/picture.tcl
+ghz-pictures: doc/layout_2_2.png
+doc/layout_2_2.png: $(GRADE_DESIGN) $(GRADE_FINAL_DEF) scripts/picture.tcl
 	$(MAKE) --no-print-directory pictures $(GRADE_VARIABLES)
 	cp $(GRADE_BUILD)/pictures/$(FLOW_TOP)_small.png $@

@@ -123,6 +123,15 @@ respin-abstract-compare: respin-feed-points scripts/compare_abstract.py
 	$(call compare_respin_abstract,$(RESPIN_HANDOFF)/$(FLOW_TOP).lef) 2>&1 | tee $(RESPIN_LOGS)/abstract_compare.log; \
 	    exit $${PIPESTATUS[0]}
 
+# The feed points of the final DEF against the committed file that sign-off reads. Outline and pin
+# sides are the floorplan check's.
+.PHONY: respin-feed-points-check
+respin-feed-points-check: scripts/feed_points.py
+	mkdir -p $(RESPIN_REPORTS)
+	python3 scripts/feed_points.py $(RESPIN_FINAL_DEF) --out $(RESPIN_REPORTS)/feed_points.toml
+	diff $(SPARES_FEED_POINTS) $(RESPIN_REPORTS)/feed_points.toml
+	@echo "respin-feed-points-check: the feed points of the final DEF are the committed ones"
+
 # Tables of the release's integration notes from its layout, hand-off models and sign-off folder, then
 # their comparison with those of release 3.1's base at its release commit.
 RELEASE_31_COMMIT ?= d56a107

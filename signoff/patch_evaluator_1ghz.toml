@@ -2,8 +2,8 @@ include = ["signoff/patch_evaluator_1ghz.limits.toml", "signoff/feed_points.toml
 name = "patch_evaluator_1ghz"
 design = "build/ghz/src/design.json"
 
-# The 1.0 GHz grade (release 2.0): release 1.1's function with the grade's own patch, laid out anew
-# on the same outline, pins and feed points (make ghz-gds, flow/grade.mk).
+# The 1.0 GHz grade (release 2.2): release 1.2's sources with the grade's own patch, laid out anew on
+# the same outline, pins and feed points (make ghz-gds, flow/grade.mk).
 
 [files]
 synth = "build/ghz/synth/patch_evaluator.v"
