@@ -39,20 +39,20 @@ patch_evaluator_1ghz,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_1ghz,bench_fma_lanes,3
 patch_evaluator_1ghz,bench_triangle_cycles_per_vertex,38.66
 patch_evaluator_1ghz,bicubic_lane_cycles_per_vertex,182.16
-patch_evaluator_1ghz,cell_area_um2,11321.5
+patch_evaluator_1ghz,cell_area_um2,11297.7
 patch_evaluator_1ghz,core_area_um2,33579.8
 patch_evaluator_1ghz,die_area_um2,35227.5
 patch_evaluator_1ghz,excepted_endpoints,308
 patch_evaluator_1ghz,exceptions,14
-patch_evaluator_1ghz,hold_slack_ns,0.006877
+patch_evaluator_1ghz,hold_slack_ns,0.007959
 patch_evaluator_1ghz,max_delays_ns,1
 patch_evaluator_1ghz,period_ns,1
-patch_evaluator_1ghz,power_mw,98.1283
-patch_evaluator_1ghz,setup_slack_ns,0.024937
-patch_evaluator_1ghz,synth_cells,59053
+patch_evaluator_1ghz,power_mw,98.0752
+patch_evaluator_1ghz,setup_slack_ns,0.045959
+patch_evaluator_1ghz,synth_cells,58888
 patch_evaluator_1ghz,timed_endpoints,67978
 patch_evaluator_1ghz,triangle_lane_cycles_per_vertex,115.98
-patch_evaluator_1ghz,wire_length_um,497928
+patch_evaluator_1ghz,wire_length_um,494047
 patch_evaluator_compact,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_compact,bench_fma_lanes,3
 patch_evaluator_compact,bench_triangle_cycles_per_vertex,38.66
@@ -89,6 +89,24 @@ patch_evaluator_metal_eco,synth_cells,59286
 patch_evaluator_metal_eco,timed_endpoints,68100
 patch_evaluator_metal_eco,triangle_lane_cycles_per_vertex,115.98
 patch_evaluator_metal_eco,wire_length_um,510059
+patch_evaluator_outline,bench_bicubic_cycles_per_vertex,60.72
+patch_evaluator_outline,bench_fma_lanes,3
+patch_evaluator_outline,bench_triangle_cycles_per_vertex,38.66
+patch_evaluator_outline,bicubic_lane_cycles_per_vertex,182.16
+patch_evaluator_outline,cell_area_um2,11286.4
+patch_evaluator_outline,core_area_um2,33579.8
+patch_evaluator_outline,die_area_um2,35227.5
+patch_evaluator_outline,excepted_endpoints,308
+patch_evaluator_outline,exceptions,14
+patch_evaluator_outline,hold_slack_ns,0.006562
+patch_evaluator_outline,max_delays_ns,1.111
+patch_evaluator_outline,period_ns,1.111
+patch_evaluator_outline,power_mw,91.5717
+patch_evaluator_outline,setup_slack_ns,0.049066
+patch_evaluator_outline,synth_cells,59301
+patch_evaluator_outline,timed_endpoints,67978
+patch_evaluator_outline,triangle_lane_cycles_per_vertex,115.98
+patch_evaluator_outline,wire_length_um,505946
 patch_evaluator_respin,bench_bicubic_cycles_per_vertex,60.72
 patch_evaluator_respin,bench_fma_lanes,3
 patch_evaluator_respin,bench_triangle_cycles_per_vertex,38.66
