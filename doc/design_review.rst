@@ -202,7 +202,7 @@ shows the fault is gone.
      - The requirements ask for 48% starting utilization, yet the plan sized release 3.0 at 60%, said that every target stayed as in release 1.1, and made 3.0 the chip's block from then on.
      - serious
      - Release 3.0 is a derivative with another outline. It departs from the requirements only in the starting utilization and in the outline, pin positions and feed points that follow, and every other target holds. Release 1.1 stays the signed-off release on the requirements' outline.
-     - The specification (Release 3.0: the compact outline) and the release notes of 3.0 state the departure. Sign-off runs 42 and 47 gave SIGNOFF PASS with ``signoff/patch_evaluator_compact.toml``. On run 47's layout ``make compact-abstract-compare`` passed with 1.1's port names, directions, layers, edges and order, ``make compact-trial`` passed at SS and FF, and the integration notes of 3.0 were generated from it (run record Hand-off of the compact outline). Run 48 rebuilt release 1.1's final DEF byte for byte with the same stage scripts. The release run of ``make signoff`` with ``--release`` from a fresh clone of 59be00c (run 49, run record Release 3.0 from a fresh clone) gave SIGNOFF PASS for all four configurations and rebuilt 1.0's, 1.1's and 2.1's final DEFs byte for byte.
+     - The specification (The compact outline) and the release notes of 3.0 state the departure. Sign-off runs 42 and 47 gave SIGNOFF PASS with ``signoff/patch_evaluator_compact.toml``. On run 47's layout ``make compact-abstract-compare`` passed with 1.1's port names, directions, layers, edges and order, ``make compact-trial`` passed at SS and FF, and the integration notes of 3.0 were generated from it (run record Hand-off of the compact outline). Run 48 rebuilt release 1.1's final DEF byte for byte with the same stage scripts. The release run of ``make signoff`` with ``--release`` from a fresh clone of 59be00c (run 49, run record Release 3.0 from a fresh clone) gave SIGNOFF PASS for all four configurations and rebuilt 1.0's, 1.1's and 2.1's final DEFs byte for byte.
    * - 26
      - The routing baseline (21% of the derated tracks, M6 29%) came from an early build with 0.288 um M6 straps (17.3% of the tracks), not from the released layout, whose 0.544 um straps take 26.9%.
      - serious
@@ -246,7 +246,7 @@ shows the fault is gone.
    * - 34
      - The fallback of exchanging at the triangle queue's write gives each triangle the bit of the time it was queued, so a triangle that waited in the queue across a write comes out in the old order after the write's response is back, and the rule at the ports breaks.
      - minor
-     - Not used. The exchange is at the load, and the specification (Release 3.1: the winding control) states from the ports which triangles take a write made in mid-traffic.
+     - Not used. The exchange is at the load, and the specification (The winding control) states from the ports which triangles take a write made in mid-traffic.
      - ``winding`` (writes in the middle of patches with the queue filled first, and the port released 0 to 18 cycles after the request); ``ring`` (writes between pauses). Both fail with the exchange at the queue's write, and so does the output unit bench (run record Winding control tests)
    * - 35
      - At the plan's base density about 5 groups (10 AO22, 10 NAND2) lie within 40 um of the triangle port register, and the exchange needs 14 multiplexers. The NAND2 fallback needs three gates a bit, so the 4 missing bits need 12 NAND2 where 10 are in reach, and the group area assumed the barred ``xp`` sizes.

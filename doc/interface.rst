@@ -4,7 +4,7 @@ Patch evaluator interface
 This page gives everything that is seen at the ports of ``patch_evaluator``: the ports, the words on them, the
 ring registers, the behaviour around resets, and the outcome wherever two requests meet on one resource. The
 reference model (``model/pe_model.py``) computes both output streams from the input beats, and you can verify
-the block against it from this page alone. The page describes release 3.1. Releases 1.0 to 3.0 differ only
+the block against it from this page alone. The page describes release 3.2. Releases 1.2 and 2.2 differ only
 where it says so.
 
 Ports
@@ -15,7 +15,7 @@ Ports
    ==================  =====  =====  =========  =====================================================
    Port                Dir    Bits   Clock      Meaning
    ==================  =====  =====  =========  =====================================================
-   core_clk            in     1                 core clock, 1.111 ns (release 2.0: 1.000 ns)
+   core_clk            in     1                 core clock, 1.111 ns (release 2.2: 1.000 ns)
    core_rst_n          in     1      async      core reset, active low
    ring_clk            in     1                 ring clock, 10 ns, asynchronous to core_clk
    ring_rst_n          in     1      async      ring reset, active low
@@ -39,14 +39,14 @@ Ports
    ==================  =====  =====  =========  =====================================================
 
 A transfer happens at a rising edge where valid and ready are both high. Once valid is high it stays high, and
-the data stays unchanged, until the transfer. Every output is driven from a register. In release 3.2,
-``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their registers gated by the core's synchronized
-reset, so still no output has a path from an input.
+the data stays unchanged, until the transfer. Every output is driven from a register. ``patch_in_ready``,
+``vtx_out_valid`` and ``tri_out_valid`` are their registers gated by the core's synchronized reset, which is a
+register too, so no output has a path from an input.
 
-The budgets outside the block are counted from the mean clock arrival at the registers. They are the
-neighbouring blocks' clock-to-output and wire delays, so release 2.0 keeps them in ns, and each port path inside
-the block has 111 ps less at 1.000 ns. The inside figures include the block's uncertainty and setup time. The
-reset pins have no budget but a bound of one core period from the pin to the first synchronizer stage, timed
+The budgets outside the block are counted from the mean clock arrival at the registers. They are the neighbouring
+blocks' clock-to-output and wire delays, so the 1.0 GHz grade (release 2.2) keeps them in ns, and each port path
+inside the block has 111 ps less at 1.000 ns. The inside figures include the block's uncertainty and setup time.
+The reset pins have no budget but a bound of one core period from the pin to the first synchronizer stage, timed
 without clock latency.
 
 .. table:: Port timing
@@ -61,9 +61,10 @@ without clock latency.
    ``core_rst_n``, ``ring_rst_n``             none              bound of 1,111 ps     bound of 1,000 ps
    =========================================  ================  ====================  ====================
 
-Release 2.0 changes nothing else at the ports. Its vertex port keeps release 1.1's output skid, so
-``vtx_out_ready`` still reaches the skid's clock gate enables inside the block, and its pins stand where release
-1.1 has them. The grade's measured port timing at 1.000 ns is in its integration notes.
+Release 2.2 changes nothing else at the ports. In all three releases the vertex port has an output skid, so
+``vtx_out_ready`` reaches the skid's clock gate enables inside the block. Releases 1.2 and 2.2 have the pins of
+the requirements' outline, and release 3.2 those of the compact outline. Each release's integration notes give
+its pin positions and its measured port timing.
 
 Patch beats
 -----------
@@ -139,9 +140,11 @@ Output words
 The vertices of a triangle are listed counter-clockwise in (u, v). With CONTROL bit 1 (``clockwise``) set,
 bits 13:7 and 20:14 are exchanged and the first vertex is kept, so the triangle is listed clockwise in (u, v).
 The bit is taken when a triangle is loaded onto the port, so a word that waits on the port never changes. The
-specification (Release 3.1: the winding control) states which triangles take a write made in mid-traffic. A
-slot refers to the most recent vertex presented with that slot. The ordering rules in the specification guarantee that this vertex has been
-presented and has not been replaced.
+specification (The winding control) states which triangles take a write made in mid-traffic. Releases 1.2 and
+2.2 always list triangles counter-clockwise.
+
+A slot refers to the most recent vertex presented with that slot. The ordering rules in the specification
+guarantee that this vertex has been presented and has not been replaced.
 
 Domain points
 -------------
@@ -150,7 +153,8 @@ Each domain point of a patch has a 14-bit domain index and 1.15 coordinates, and
 by the patch slot and the index. The specification gives the walk order and the cache's set function, and with
 them the sequence numbers and slots on both ports follow from the input beats alone. A point at step a of n has
 the coordinate t(a, n) = floor(a x 32768 / n) when 2a <= n, and t(a, n) = 32768 - t(n - a, n) when 2a > n, so
-t(a, n) + t(n - a, n) = 32768 (the specification, Domain walk).
+t(a, n) + t(n - a, n) = 32768 (the specification, Domain walk). A domain-shading unit that recomputes u and v
+from the factors must use t(a, n).
 
 .. table:: Domain index
 
@@ -165,13 +169,6 @@ t(a, n) + t(n - a, n) = 32768 (the specification, Domain walk).
    corner k                    {10, 0000000000, k[1:0]}           quad (0, 0), (1, 0), (1, 1), (0, 1); triangle
                                                                   (0, 0), (1, 0), (0, 1)
    ==========================  =================================  ==================================================
-
-Release 1.0 gave every point the coordinate floor(a x 32768 / n). Release 1.1 differs from it only at a step
-a with 2a > n where a x 32768 / n is not an integer: there the coordinate is one LSB higher, since it is now
-rounded up. This holds for u and for v of inner points and of quad edge points. On triangle edge 1, where
-v = t(a, e1) and u = 32768 - v, such a step has v one LSB higher and u one LSB lower. Corners, the middle of an
-even factor, and every factor that divides 32768 (1, 2, 4, 8, 16, 32 and 64) keep the coordinates of release 1.0.
-A domain-shading unit that recomputes u and v from the factors must use t(a, n).
 
 Register ring
 -------------
@@ -208,6 +205,7 @@ an unmapped address, or a write to a read-only register, is answered in place wi
    0x01   CONTROL    core   RW      0            bit 0 input_pause: holds patch_in_ready low at every beat, also in
                                                  the middle of a patch,
                                                  bit 1 clockwise: lists every triangle clockwise in (u, v)
+                                                 (release 3.2)
    0x02   STATUS     core   RO                   bits 6:0 slots in use, bit 8 busy, bits 15:12 FMA lanes built
    0x03   ERROR      core   RW1C    0            bit 0 framing, bit 1 invalid type, bit 2 zero edge factor,
                                                  bit 3 factor clamped
@@ -221,7 +219,7 @@ an unmapped address, or a write to a read-only register, is answered in place wi
    =====  =========  =====  ======  ===========  ===================================================================
 
 Bits that the table does not list read as 0. Both bits of CONTROL are cleared by the core reset alone, and a
-ring reset leaves them. Releases 1.0 to 3.0 have no bit 1 and read it as 0. Counters are 32 bits wide and wrap.
+ring reset leaves them. Releases 1.2 and 2.2 have no bit 1 and read it as 0. Counters are 32 bits wide and wrap.
 Busy is set while a patch, culled or not, is being received, waits in the slot queue, or is being set up,
 walked, evaluated or sent. Bits 2 and 3 of ERROR look only at the factors that the patch's type uses, so an
 invalid type sets bit 1 alone, and a culled quad or triangle also sets bit 3 for a used factor above 64.
@@ -230,12 +228,11 @@ Resets
 ------
 
 The reset pins pass through two synchronizing registers, so the block follows a reset pin two cycles late. If
-``core_rst_n`` is first sampled low at rising edge K, a transfer can still happen at edges K and K + 1 and is
-then lost in the reset. From edge K + 2 until the release below, ``patch_in_ready``, ``vtx_out_valid`` and
-``tri_out_valid`` are low. If
-``core_rst_n`` is first sampled high at rising edge E of ``core_clk``, ``patch_in_ready`` rises after edge
-E + 2, and a beat offered at edge E + 3 is the first one accepted. The output streams start again at sequence
-number 0 with an empty cache and all slots free.
+``core_rst_n`` is first sampled low at rising edge K, a transfer can still happen at edges K and K + 1 and is then
+lost in the reset. From edge K + 2 until the release below, ``patch_in_ready``, ``vtx_out_valid`` and
+``tri_out_valid`` are low. If ``core_rst_n`` is first sampled high at rising edge E of ``core_clk``,
+``patch_in_ready`` rises after edge E + 2, and a beat offered at edge E + 3 is the first one accepted. The output
+streams start again at sequence number 0 with an empty cache and all slots free.
 
 If ``ring_rst_n`` is first sampled low at rising edge K of ``ring_clk``, a frame that arrives at edge K + 1 is
 handled as usual, except that a core access that it starts gets no response. No frame that arrives from edge

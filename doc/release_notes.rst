@@ -187,7 +187,7 @@ and the feed points are new:
      - 77 / 70
 
 The eight store banks stand in one row along the north edge, and the ring pins lie on the north edge east of
-them. The specification (Release 3.0: the compact outline) derives the outline and gives the floorplan, the pin
+them. The specification (The compact outline) derives the outline and gives the floorplan, the pin
 positions and the feed points.
 
 Building it

@@ -5,10 +5,14 @@ The patch evaluator sits between the hull-shader output buffer and domain shadin
 geometry engines. It takes bicubic quad patches and cubic PN-triangle patches, walks their tessellated domain,
 evaluates every new domain point with FP32 fused multiply-add (FMA) lanes, and emits deduplicated vertices and
 triangles. It is one flat block, ``patch_evaluator``, on ASAP7 with the metal stack cut to M1 to M7, clocked at
-900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C). Release 2.0 runs the same function at 1.0 GHz (see
-Release 2.0: the 1.0 GHz grade), release 3.0 lays it out on a smaller outline (see Release 3.0: the compact
-outline), and release 3.1 adds a control of the triangles' winding (see Release 3.1: the winding control). The ports, words and registers are specified in the interface specification
-(``doc/interface.rst``), which you need to drive or check the block.
+900 MHz (1.111 ns) at the slow corner (SS, 0.63 V, 100 C).
+
+Three releases are delivered. Release 1.2 is the block at 900 MHz on the outline of the requirements. Release
+2.2 is the same RTL at 1.0 GHz on the same outline and pins, the chip's faster grade (see The 1.0 GHz grade).
+Release 3.2 runs at 900 MHz on a smaller outline with spare cells (see The compact outline and Spare cells), and
+adds a control of the triangles' winding (see The winding control). RTL freeze gives the sources and builds of
+each. The ports, words and registers are specified in the interface specification (Patch evaluator interface),
+which you need to drive or check the block.
 
 The evaluation follows the de Casteljau method and the PN-triangle normal patch of *PN Triangle Generation
 Unit Based on the de Casteljau Algorithm* (section 2.3, equations 2.4 and 2.5, and section 3.2).
@@ -86,9 +90,6 @@ The ends of every edge are exact, the middle step of an even factor is exactly 0
 = 32768 at every step, so a point and its mirror image along an edge get weights that sum to exactly 1.0. The
 walker forms the floor with a reciprocal table that is rounded up, which gives the exact floor for every n up to
 64. For a triangle, w = 1 - u - v is formed in fixed point, so it is exact too.
-
-Release 1.0 used floor(a x 32768 / n) at every step. Release 1.1 gives the same coordinate wherever 2a <= n or
-a x 32768 / n is an integer, and one LSB more elsewhere (the interface specification lists the points).
 
 Quad domains
 ~~~~~~~~~~~~
@@ -193,6 +194,14 @@ key and is at most 124 sequence numbers old. On a miss, the first way that is in
 way 0 first, and otherwise the older way. The hardware keeps 8-bit sequence numbers, so a scrubber clears every
 entry that has aged past 124 well before its 8-bit age could wrap around. The scrubber changes no outcome,
 because such an entry can never hit again.
+
+The output unit fetches vertex n + 128 only when no waiting triangle refers to vertex n. The check reads the
+sixteen entries of the triangle queue, the triangle being pushed, and the up to four finished triangles that the
+walker holds while the queue is full (``held_valid`` and ``held_seq``). The walker keeps looking up vertices while
+it holds finished triangles, so a check without them could let vertex n + 128 pass ahead of a held triangle that
+refers to n. A triangle that the walker is still assembling needs no check. Its three lookups are consecutive, and
+the cache gives a hit only for a vertex at most 124 allocations old, so vertex n + 128 can't be allocated before
+every triangle that refers to n has reached the walker's queue.
 
 With the band order and this cache, every domain point of a patch leaves the vertex port exactly once for every
 uniform factor of a triangle from 1 to 64, and of a quad from 1 to 43 and at 64. Quads at uniform factors 44 to
@@ -318,7 +327,8 @@ misses can issue. An assertion in the sequencer checks this in every simulation.
 with each group as it issues, so a quad's last group and the next triangle's first can overlap in the
 pipeline. The triangle's weights follow the order through the program word's parameter selects, and port A of
 the constant buffer reads through one relabelling table per order, ahead of the read stage's register. The
-evaluation chains, their length and the throughput are those of release 1.0.
+relabelling changes only read addresses and parameter selects, so the evaluation chains, their length and the
+throughput are the same for every corner order.
 
 The rule does not cover the cases below. In most of them a shared edge can still differ in the last bit. Two
 differ by more:
@@ -338,9 +348,7 @@ differ by more:
 - a triangle whose three corner keys are equal and whose inner points order its corners in a cycle, which falls
   back to the order C0, C1, C2.
 
-Positions away from the edges and every normal can differ in the last bits from release 1.0, because the
-coordinates, the start point at t = 1/2 and the triangle's term order have changed. The reference model gives
-them exactly.
+The reference model gives every position and normal exactly, these cases included.
 
 Evaluation hardware
 -------------------
@@ -360,7 +368,7 @@ buffer is loaded for the next patch once the last group of the current patch has
 Clocks and resets
 -----------------
 
-``core_clk`` (1.111 ns, and 1.000 ns in release 2.0) clocks everything but the ring node, which runs on
+``core_clk`` (1.111 ns, and 1.000 ns in release 2.2) clocks everything but the ring node, which runs on
 ``ring_clk`` (10 ns). The clocks are asynchronous. Each reset pin is synchronized by two registers in its own
 domain, and every register resets synchronously, so every register can be a scan register.
 
@@ -368,7 +376,15 @@ A reset of one domain alone clears that domain. It is also synchronized into the
 half of the ring handshake and reports back. The domain that was reset keeps its handshake logic in reset until
 that report arrives, so a short reset of either domain never replays an old request and never leaves one
 pending. A ring access to a core register that a core reset cuts off is answered with an error. The first
-transfers after each reset are given in the interface specification.
+transfers after each reset are given in the interface specification (Resets).
+
+``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their port registers gated by the core's
+synchronized reset, taken from the second synchronizer stage. If ``core_rst_n`` is first sampled low at edge K,
+that stage rises after edge K + 1, so the three signals are low from edge K + 2, one edge before the registers
+themselves are cleared. The synchronized reset is a register output, so no output has a path from an input, but
+the three ports' worst setup paths start at the synchronizer. If ``core_rst_n`` is first sampled high at edge E,
+the gate opens before the registers leave reset, so the release timing is that of the registers, and the first
+beat is taken at edge E + 3.
 
 Clock gates sit only on wide data registers with a load enable that need no reset: the lane pipelines, the lane
 register files, the constant buffer, the output staging and the cache sequence registers. Control state is on
@@ -387,10 +403,10 @@ Scan enable timing
 
 ``scan_en`` is held at 0 in functional mode and at 1 in shift mode, so sign-off never times a change of it. It
 must settle at every scan register's SE pin and every clock gate's test enable before the first clock edge of the
-new mode. On the final layout of commit 9d6e863 (with the flow's extracted parasitics at SS), the delay from the
-pin is at most 311 ps to a scan register and 263 ps to a clock gate. Timed with the 500 ps budget of a core
-input, every SE pin meets setup with 91 ps and hold with 71 ps to spare, so
-``scan_en`` can be driven like any other core input. The integration notes give the measurement and how to
+new mode. On the final layout of release 3.2 (commit 84fe7de, with the flow's extracted parasitics at SS), the
+delay from the pin is at most 384 ps to a scan register and 306 ps to a clock gate. Timed with the 500 ps budget
+of a core input, every SE pin meets setup with 58 ps and hold with 27 ps to spare, so ``scan_en`` can be driven
+like any other core input. Each release's integration notes give the measurement on its own layout and how to
 repeat it.
 
 Throughput
@@ -440,20 +456,21 @@ for the sustained workload.
 Floorplan
 ---------
 
-The block is a rectangle 1.6 times as wide as tall. Its outline was derived at RTL freeze from 48% starting
-utilization (see RTL freeze) and is fixed from then on, so that a netlist change moves neither the pins nor the
-supply straps. Release 3.0 has an outline and floorplan of its own (see Release 3.0: the compact outline). The store banks stand along the north and south edges in the west part, bank pair k in column k,
-with their pins facing east. The tag macros stand in the west middle band, with the patch input and slot
-allocator between them and the west edge. The output FIFO macros stand in two columns of two at the east edge,
-pins facing west.
+Releases 1.2 and 2.2 are laid out on the outline of the requirements, a rectangle 1.6 times as wide as tall. The
+outline was derived at RTL freeze from 48% starting utilization (see RTL freeze) and is fixed from then on, so
+that a netlist change moves neither the pins nor the supply straps. Release 3.2 has an outline and floorplan of
+its own (see The compact outline). The store banks stand along the north and south edges in the west part, bank
+pair k in column k, with their pins facing east. The tag macros stand in the west middle band, with the patch
+input and slot allocator between them and the west edge. The output FIFO macros stand in two columns of two at
+the east edge, pins facing west.
 
 No region or guide holds the logic. The placer fills the channel between the store rows with the setup logic
 and the constant buffer, and puts the three lanes east of the store columns, each lane in one piece with its
-register file: two lanes side by side in the north half, the eastern one reaching the FIFO macros, and the
+register file. Two lanes stand side by side in the north half, the eastern one reaching the FIFO macros, and the
 third below them in the middle and south. The walker and the cache logic lie along the south edge under the
 lanes. The vertex output path stays in a strip about 50 um wide at the east edge, from the lanes' staging
 registers to the FIFO macros and the east pins. The run record Layout maps gives the measured position of
-every unit and lane.
+every unit and lane on the layout of release 1.0.
 
 .. table:: Pin edges
 
@@ -466,6 +483,10 @@ every unit and lane.
    ``core_clk``                 south, middle
    Scan and ``scan_en``         south
    ===========================  =========================
+
+Releases 1.2 and 2.2 keep the pin places of release 1.1, so that a top level can take either one in the same
+place. Both read them from one list (``flow/settings/1ghz/pin_places.tsv``, written from release 1.1's final
+DEF). Without the list the scan pins would follow the ends of the scan chains, which move with the placement.
 
 Clock tree and power grid
 -------------------------
@@ -485,32 +506,68 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 79fb269, after the first full layout and sign-off runs. A later RTL change needs a
-reason from a report, a review or a failing test, and is made as an ECO: the frozen RTL stays as it is, and the
-change is a patch in ``eco/`` that the build applies to a copy. Release 1.1's RTL is the frozen RTL with
-``eco/shared_edge.patch`` applied, for review case C3. Its layout is made on the routed layout of release 1.0,
-with the same outline, pins and supply straps.
+reason from a report, a review or a failing test, and is made as an ECO. The frozen RTL stays as it is, and the
+change is a patch that the build applies, in order, to a copy in the release's build folder. The build then
+regenerates the test cases in the copy with the patched model. Every delivered release is a layout of its own.
 
-The outline was derived once from the synthesized design and is now fixed. The synthesized standard cells took
-9,253.9 um2 and the macros 6,864.9 um2, so a starting utilization of 48% asks for a core of 33,580.8 um2. At an
-aspect of 1.6 with a 2.16 um margin and whole rows and sites, the core is 232.902 x 144.180 um (33,580 um2) and
-the die 237.222 x 148.500 um (35,227 um2), at 48.00% starting utilization. The die area is the figure to hold
-from here on (``die_area_um2`` in the sign-off figures).
+.. list-table:: Sources and builds of the releases
+   :header-rows: 1
 
-Release 2.0: the 1.0 GHz grade
-------------------------------
+   * - Release
+     - Patches on the frozen RTL, in order
+     - ``core_clk``
+     - Outline
+     - Build folder and make targets
+     - Sign-off configuration
+   * - 1.2
+     - ``eco/shared_edge.patch``, ``eco/retire_reset_1_1.patch``
+     - 1.111 ns
+     - of the requirements, 237.222 x 148.500 um
+     - ``build/outline``, ``make outline-TARGET``
+     - ``signoff/patch_evaluator_outline.toml``
+   * - 2.2
+     - those of release 1.2, then ``grade/1ghz.patch``
+     - 1.000 ns
+     - the same
+     - ``build/ghz``, ``make ghz-TARGET``
+     - ``signoff/patch_evaluator_1ghz.toml``
+   * - 3.2
+     - ``eco/shared_edge.patch``, ``eco/winding.patch``, ``eco/retire_reset.patch``
+     - 1.111 ns
+     - compact, 214.380 x 133.380 um
+     - ``build/respin``, ``make respin-TARGET``
+     - ``signoff/patch_evaluator_respin.toml``
 
-The chip's faster grade runs its geometry engines at 1.0 GHz. Release 2.0 is the patch evaluator of that grade,
+``eco/shared_edge.patch`` makes shared edges match in both directions (see Shared edges), for review case C3.
+``eco/retire_reset_1_1.patch`` and ``eco/retire_reset.patch`` make the same RTL change, the slot check of
+Ordering and reuse and the gated core ports of Clocks and resets, and differ only in the testbench that each is
+set on. ``eco/winding.patch`` adds CONTROL bit 1 (see The winding control), and ``grade/1ghz.patch`` changes only
+the core clock's period (see The 1.0 GHz grade).
+
+Releases 1.0 to 3.1 are no longer built and stay at their release commits. Where this specification names one of
+them, it gives a figure measured on that release's layout or a place taken from it.
+
+The outline of the requirements was derived once from the synthesized design and is now fixed. The synthesized
+standard cells took 9,253.9 um2 and the macros 6,864.9 um2, so a starting utilization of 48% asks for a core of
+33,580.8 um2. At an aspect of 1.6 with a 2.16 um margin and whole rows and sites, the core is 232.902 x 144.180 um
+(33,580 um2) and the die 237.222 x 148.500 um (35,227 um2), at 48.00% starting utilization. The die area is the
+figure to hold from here on (``die_area_um2`` in the sign-off figures).
+
+The 1.0 GHz grade
+-----------------
+
+The chip's faster grade runs its geometry engines at 1.0 GHz. Release 2.2 is the patch evaluator of that grade,
 with ``core_clk`` at 1.000 ns at SS (0.63 V, 100 C) with the 5% derates, and it drops into the place of release
-1.1 in the top level. It is a new layout of release 1.1's function, not an ECO. The function, the three lanes,
-the microprogram, the memories and the ports are those of release 1.1, and every target that the table below does
-not name stays as it is. Release 1.1 remains the signed-off 900 MHz release.
+1.2 in the top level. It is a new layout of release 1.2's function. The function, the three lanes, the
+microprogram, the memories and the ports are those of release 1.2, and every target that the table below does
+not name stays as it is.
 
 .. list-table:: Targets of the two grades
    :header-rows: 1
 
    * - Target
-     - 900 MHz (releases 1.0 and 1.1)
-     - 1.0 GHz (releases 2.0 and 2.1)
+     - 900 MHz (release 1.2)
+     - 1.0 GHz (release 2.2)
    * - ``core_clk`` in functional mode
      - 1.111 ns
      - 1.000 ns
@@ -539,27 +596,23 @@ not name stays as it is. Release 1.1 remains the signed-off 900 MHz release.
      - 224 / 128
      - 224 / 128
    * - Outline, pins and feed points
-     - 237.222 x 148.500 um
-     - those of release 1.1
-   * - Sign-off configuration
-     - ``signoff/patch_evaluator.toml``, ``signoff/patch_evaluator_eco.toml``
-     - ``signoff/patch_evaluator_1ghz.toml`` with its locked limits
+     - 237.222 x 148.500 um, with release 1.1's pins and feed points
+     - the same
 
 Sources and flow
 ~~~~~~~~~~~~~~~~
 
-The grade's RTL is release 1.1's, the frozen RTL with ``eco/shared_edge.patch``, with a second patch
-``grade/1ghz.patch`` applied after it to a copy (``make ghz-src``). That patch may change RTL files and, in the
-design file, the list of RTL files and the core clock's period. It may change nothing else, because a speed
-grade changes no function. The model, the testbench and the test cases are release 1.1's. The frozen RTL, the
-shared-edge patch and the builds of releases 1.0 and 1.1 are left as they are, so ``make`` still rebuilds both
-databases byte for byte.
+The grade's sources are release 1.2's, with ``grade/1ghz.patch`` applied to a copy after release 1.2's two patches
+(``make ghz-src``). That patch may change RTL files and, in the design file, the list of RTL files and the core
+clock's period. It may change nothing else, because a speed grade changes no function. The model, the testbench and
+the test cases are release 1.2's.
 
 The grade runs the stages of the first layout in a build folder of its own (``make ghz-TARGET``), with its own
-functional constraints at 1.000 ns, its own shift constraints and settings of its own for a stage that needs
-them. The shift constraints are release 1.1's with the reset pins' bound and the bound between the two clocks at
-1,000 ps, because both follow the functional core period (release 2.0 still used release 1.1's 1,111 ps there). It has its own hand-off views, integration tables and a top-level trial at 1.0 GHz. Its abstract must
-have the outline, pins and feed points of release 1.1.
+functional constraints at 1.000 ns, its own shift constraints and settings of its own for a stage that needs them.
+The shift constraints are those of the 900 MHz releases with the reset pins' bound and the bound between the two
+clocks at 1,000 ps, because both follow the functional core period. The grade has its own hand-off views,
+integration tables and a top-level trial at 1.0 GHz. Its abstract must have the outline, pins and feed points of
+release 1.2.
 
 Port paths
 ~~~~~~~~~~
@@ -608,23 +661,28 @@ has in release 1.1.
      - +169.8
      - +59
 
+The slacks are release 1.1's, which had no gate on ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid``.
+The gate of Clocks and resets starts their worst setup paths at the reset synchronizer. In release 3.2 at
+1.111 ns it leaves ``tri_out_valid`` +68.3 ps, ``vtx_out_valid`` +106.0 ps and ``patch_in_ready`` +238.1 ps at
+sign-off, so the grade must time these three signals on its own layout.
+
 The ring ports keep their 6.0 ns, because ``ring_clk`` does not change. The scan ports take the patch input's
 budget in functional mode and keep more than 200 ps. Setup at FF binds no port, since every port setup slack of
 release 1.1 at FF is above +300 ps.
 
-``vtx_out_ready`` is the tightest port by this estimate. In release 1.1 it reaches the output skid's valid
-registers, the transfer count and the enables of the skid's two clock gates. It can't simply be registered at
+``vtx_out_ready`` is the tightest port by this estimate. It reaches the output skid's valid registers, the
+transfer count and the enables of the skid's two clock gates. It can't simply be registered at
 the pin, because the vertex that is presented in the cycle of a transfer must change in that same cycle, or it
 transfers twice. A two-entry output buffer whose output pointer and valid bits take the ready, with the vertex
 data leaving through a 2:1 multiplexer on that pointer, would keep the ready away from every clock gate. It
 costs the vertex data that multiplexer.
 
-The grade keeps release 1.1's skid. Before the final hold repair the ready kept +56.0 ps at SS on the flow's
-extraction, and a trial of the two-entry buffer gained the ready 44.5 ps but took 65 ps from the vertex data (run
-record Levers of the 1.0 GHz grade). The hold repair of the grade's ECO stage then put its delay on the ready
-too, and the ready's path to the skid's clock gate is the grade's worst setup path at sign-off, +24.9 ps at SS
-(run record Sign-off of the 1.0 GHz grade). The two-entry buffer remains the lever for the ready. The grade's
-port timing is in its integration notes.
+The grade keeps the skid. On the grade's earlier layout, before the final hold repair, the ready kept +56.0 ps
+at SS on the flow's extraction, and a trial of the two-entry buffer gained the ready 44.5 ps but took 65 ps from
+the vertex data (run record Levers of the 1.0 GHz grade). The hold repair of the grade's ECO stage then put its
+delay on the ready too, and in release 2.1 the ready's path to the skid's clock gate was the grade's worst setup
+path at sign-off, +24.9 ps at SS (run record Sign-off of the 1.0 GHz grade). The two-entry buffer remains the
+lever for the ready. The integration notes of the grade give the port timing of release 2.2.
 
 Reset pins
 ~~~~~~~~~~
@@ -686,8 +744,7 @@ Hold, power and drop
 The shorter period changes no hold check, but faster cells and moved clock leaves do. Release 1.1 has +4.2 ps
 at FF (a scan hop inside a lane register file) and +24.8 ps at SS, and a lane leaf moved by 25 ps at SS can take
 the whole SS margin of a neighbouring hop. Hold is therefore repaired at both corners, the scan chains are
-ordered so that the two registers of a hop share a clock branch, and hold at FF and at SS is reported beside
-release 1.1's.
+ordered so that the two registers of a hop share a clock branch, and hold is reported at FF and at SS.
 
 The logic part of release 1.1's 91.5 mW scales with the clock, while the specified SRAM power (33.2 mW) does
 not. The grade is therefore expected near 98 mW before the added leakage of LVT cells, about 100 mW in all. The
@@ -696,54 +753,42 @@ static drop then stays near 2.3% on VSS, within the 3% limit, and the strap plan
 Changes and results
 ~~~~~~~~~~~~~~~~~~~
 
-``grade/1ghz.patch`` changes only the core clock's period, and the grade's RTL is release 1.1's. Given the
-1.000 ns clock, synthesis built the FMA's first stage with 883.5 ps of data on the trial's final layout, within the
-budget above, by taking more LVT and SLVT cells (12.9% and 4.5% of the cells, against 8.1% and 1.7% in release
-1.0). No path report called for an RTL change, so no latency, schedule or per-vertex figure changed. The trial,
-the levers and the whole sign-off are in the run records Trial of the 1.0 GHz grade, Levers of the 1.0 GHz
-grade and Sign-off of the 1.0 GHz grade.
+``grade/1ghz.patch`` changes only the core clock's period, so the grade's RTL is release 1.2's
+(``make ghz-rtl-same``). Given the 1.000 ns clock, synthesis built the FMA's first stage with 883.5 ps of data on
+the grade's trial layout, within the budget above, by taking more LVT and SLVT cells (12.9% and 4.5% of the
+cells). No path report called for an RTL change, so no latency, schedule or per-vertex figure changed. The trial,
+the levers and the sign-off of the grade's earlier layout are in the run records Trial of the 1.0 GHz grade,
+Levers of the 1.0 GHz grade and Sign-off of the 1.0 GHz grade.
 
-The grade's ECO stage times the routed database as sign-off does, with the port budgets measured on the
-extracted clock tree and ``scan_en`` held at 0, and repairs hold up to 10 ps (``flow/settings/1ghz/backend_eco.tcl``,
-run record Timing agreement between the flow, the path records and sign-off). In release 2.1 this gives +6.9 ps
-at FF and +27.4 ps at SS at sign-off in both modes, against release 1.1's +4.2 and +24.8 ps, and setup keeps
-+24.9 ps at SS. The grade draws 98.1 mW on the workload at SS, with a static drop of 1.91% on VDD and 2.33% on
-VSS.
+The ECO stage of releases 1.2 and 2.2 times the routed database as sign-off does, with the port budgets measured
+on the extracted clock tree and ``scan_en`` held at 0, and repairs hold up to 10 ps (``backend_eco.tcl`` in the
+release's settings folder, run record Timing agreement between the flow, the path records and sign-off). The
+margin is there because a top level that times the block flat reads hold inside it a few ps worse than the
+block's own timing does.
 
-The pins keep release 1.1's places, which the grade's pin settings list (``flow/settings/1ghz/pin_places.tsv``,
-written from release 1.1's final DEF). Without the list the scan pins follow the ends of the scan chains, which
-move with the placement.
+The compact outline
+-------------------
 
-Release 3.0: the compact outline
---------------------------------
+Release 3.2 is laid out at 900 MHz on the outline that a 60% starting utilization gives. On the requirements'
+outline, which 48% gave, the routed cells and macros of release 1.1 fill 54% of the core, and the chip pays for
+that margin in each of its twelve blocks.
 
-Release 1.1 is signed off on the outline that 48% starting utilization gave. Routed, its cells and macros fill
-54% of the core, and the chip pays for that margin in each of its twelve blocks. Release 3.0 is a derivative of
-release 1.1 with a smaller outline: release 1.1's sources, with no patch of their own, laid out anew at 900 MHz on
-the outline that a 60% starting utilization gives.
+The compact outline departs from the requirements only in the starting utilization and in the outline, pin
+positions and feed points that follow from it. Every other target holds as in the 900 MHz column of the table
+Targets of the two grades, and the constraint files, the macros and the ports are those of release 1.2. A top
+level that takes release 3.2 must take its own abstract, because the outline and the pin positions differ from
+release 1.2's.
 
-Release 3.0 departs from the requirements only in the starting utilization and in the outline, pin positions and
-feed points that follow from it. Every other target holds as in the 900 MHz column of the table Targets of the
-two grades, and the function, the constraint files, the macros and the ports are those of release 1.1. Release
-1.1 stays the signed-off release on the requirements' outline. A top level that takes release 3.0 must take its
-own abstract, because the outline and the pin positions differ from release 1.1's.
-
-.. list-table:: Release 1.1 and release 3.0
+.. list-table:: The two outlines
    :header-rows: 1
 
    * - Item
-     - Release 1.1
-     - Release 3.0
-   * - Sign-off configuration
-     - ``signoff/patch_evaluator_eco.toml``
-     - ``signoff/patch_evaluator_compact.toml``, with its locked limits
-   * - Sources
-     - frozen RTL with ``eco/shared_edge.patch``
-     - the same
+     - Releases 1.2 and 2.2
+     - Release 3.2
    * - Constraint files
-     - functional and shift mode
-     - the same files, unchanged
-   * - Starting utilization
+     - functional and shift mode (release 2.2 has its own at 1.000 ns)
+     - release 1.2's files, unchanged
+   * - Starting utilization of the derivation
      - 48%
      - 60%
    * - Die
@@ -755,9 +800,6 @@ own abstract, because the outline and the pin positions differ from release 1.1'
    * - Feed points, VDD / VSS
      - 84 / 77
      - 77 / 70
-   * - Build folder and make targets
-     - ``build/eco``, ``make eco-TARGET``
-     - ``build/compact``, ``make compact-TARGET``
 
 The constraint files carry no figure that follows the layout, because their port budgets count from the measured
 mean clock arrival. From the clock tree on, every stage times the design as sign-off does. It reads the
@@ -767,8 +809,8 @@ constraints again on its estimated wires, so that the port budgets count from th
 Outline
 ~~~~~~~
 
-The outline is derived as the one of release 1.0 was (see RTL freeze), from release 1.1's sources synthesized with
-the settings of release 1.0.
+The outline is derived as the requirements' one was (see RTL freeze), from the sources of release 1.1 (the frozen
+RTL with ``eco/shared_edge.patch``) synthesized with the settings of the first layout.
 
 1. The synthesis report gives 16,119.4 um2 in all. The macros take 6,717.4 um2 of it by their Liberty area
    (5,503.8 um2 for the eight 256x64 banks, 1,100.8 um2 for the four 128x64 FIFO macros and 112.9 um2 for the two
@@ -783,38 +825,40 @@ the settings of release 1.0.
    60.00%. Both roundings go down, so the utilization is never below 60%.
 7. With the margin the die is 214.380 x 133.380 um, 28,594.0 um2, with an aspect of 1.607.
 
-The locked limit is ``die_area_um2`` at most 28,600 um2. Against release 1.1's 35,227 um2 the outline saves
+The locked limit is ``die_area_um2`` at most 28,600 um2. Against the requirements' 35,227 um2 the outline saves
 6,633 um2 a block, about 79,600 um2 over the twelve blocks of the chip. A netlist that synthesizes smaller keeps
-this outline.
+this outline. Release 3.2's netlist synthesizes to 9,395.8 um2 of standard cells, so its starting utilization on
+the outline is 59.98% (60.29% with the spares).
 
 The floorplan stage reports the cell area, the macro area and the starting utilization. The floorplan check
-``scripts/check_floorplan.py`` takes the outline and the least starting utilization (``--outline 214.380 133.380
-210.060 129.060 --min-utilization 60``, which ``make compact-check-floorplan`` passes), and also reports the
-utilization of the DEF that it checks. On release 1.0's build it fails with five faults, among them 48.00%
-against the least 60%.
+(``scripts/check_floorplan.py``, ``make respin-floorplan``) holds the final DEF to the outline
+(``--outline 214.380 133.380 210.060 129.060``), the macros, the pins and the chains of the settings, and reports
+the starting utilization without a least figure, because the outline is kept for a smaller netlist.
 
 Floorplan
 ~~~~~~~~~
 
-The data flow is that of release 1.1. Patches enter on the west into the patch input and setup, the store holds
-them, the lanes read the banks and the constant buffer, and vertices leave through the FIFO macros at the east
-edge. What the smaller outline can't keep is release 1.1's channel between the two store rows. The banks are 42
-um tall, so the channel would fall from 59.5 um to about 44.4 um, while its width and its horizontal demand stay.
-It was already the tightest spot of release 1.0's route (101% at (58, 72) um).
+The data flow is that of the requirements' outline. Patches enter on the west into the patch input and setup, the
+store holds them, the lanes read the banks and the constant buffer, and vertices leave through the FIFO macros at
+the east edge. What the smaller outline can't keep is the channel between the two store rows. The banks are
+42 um tall, so the channel would fall from 59.5 um to about 44.4 um, while its width and its horizontal demand
+stay. It was already the tightest spot of the route on the requirements' outline (101% at (58, 72) um in release
+1.0).
 
-Release 3.0 therefore places the eight store banks in one row along the north edge, which leaves no channel at
-all:
+The compact outline therefore places the eight store banks in one row along the north edge, which leaves no
+channel at all:
 
 - The banks stand side by side from the core's west edge (x 2.16 to 165.76 um), bank pair k as two neighbours,
   with about 4.3 um between banks and their pins facing east. The row is flush with the top of the core.
 - The two tag macros stand side by side in the band below the store, in its west part at mid height, so that
   they pinch no channel.
-- The output FIFO macros stand in two columns of two at the east edge, pins facing west, as in release 1.1.
+- The output FIFO macros stand in two columns of two at the east edge, pins facing west, as on the requirements'
+  outline.
 - The ring pins follow the store's east end on the north edge.
-- No region or guide holds the logic. The placement density target is 0.70, against 0.60 on release 1.1's
+- No region or guide holds the logic. The placement density target is 0.70, against 0.60 on the requirements'
   outline, because the rows are about 60% full once the scan cells are swapped in.
 
-A second floorplan kept release 1.1's two store rows, moved the constant buffer into a region east of the store
+A second floorplan kept the two store rows, moved the constant buffer into a region east of the store
 beside the lanes and stood the tag macros side by side in the channel. Both were taken through the clock tree and
 global route on the locked outline, and both reached no overflow after the router's own passes:
 
@@ -841,13 +885,13 @@ global route on the locked outline, and both reached no overflow after the route
      - +34.7 ps
 
 The north row was chosen because it needs fewer tracks, has a fifteenth of the congested edges and no area above
-98%. The two-row floorplan can still be built with ``make compact-two-rows-TARGET`` in a build folder of its own.
+98%.
 
 Pins
 ~~~~
 
-The pins keep release 1.1's edges, layers and bit order, at the same 0.288 um pitch, and are placed on the new
-edges by the same rules. Only their positions differ.
+The pins keep the edges, layers and bit order of the requirements' outline (table Pin edges), at the same
+0.288 um pitch, and are placed on the new edges by the same rules. Only their positions differ.
 
 .. list-table:: Pin positions on the compact outline
    :header-rows: 1
@@ -877,32 +921,29 @@ edges by the same rules. Only their positions differ.
      - south, M5
      - beside the ends of the scan chains
 
-The pin table of release 3.0 gives the place of every pin.
+The integration notes of release 3.2 give the place of every pin.
 
 Power grid and feed points
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grid is release 1.1's, with the same layers, pitches and strap widths. The feed points keep the rule: each
-rail's M7 straps lie on a 20 um pitch, VSS 10 um east of VDD, and the top level feeds every strap at every 20 um
-in y from y = 10 um. On the compact outline this gives 11 VDD straps (x = 7.16 to 207.16 um) and 10 VSS straps
-(x = 17.16 to 197.16 um), each fed at seven points, so 77 VDD and 70 VSS feed points. Sign-off reads them from
-``signoff/feed_points_compact.toml``, which ``scripts/feed_points.py`` writes from the final DEF.
+The grid is that of the requirements' outline, with the same layers, pitches and strap widths. The feed points keep
+the rule: each rail's M7 straps lie on a 20 um pitch, VSS 10 um east of VDD, and the top level feeds every strap at
+every 20 um in y from y = 10 um. On the compact outline this gives 11 VDD straps (x = 7.16 to 207.16 um) and 10 VSS
+straps (x = 17.16 to 197.16 um), each fed at seven points, so 77 VDD and 70 VSS feed points. Sign-off reads them
+from ``signoff/feed_points_compact.toml``, which ``scripts/feed_points.py`` writes from the final DEF.
 
-The smaller outline puts about 23% more current on each feed pitch, and about 40% more in the east part, where
-the lanes and the constant buffer lie. The estimate is a static drop near 2.6% on VSS and 2.2% on VDD, against
-2.12% and 1.76% in release 1.1. If the drop calls for more metal, you must reinforce M7 (7.0% of its tracks) and
-M5 first, because the M6 straps are already at their widest (26.9%). Each tag macro must lie within about 8 um
-of a VSS strap. The macro power is that of the requirements and is never lowered to meet the drop.
+The smaller outline puts about 23% more current on each feed pitch, and about 40% more in the east part, where the
+lanes and the constant buffer lie. The estimate is a static drop near 2.6% on VSS and 2.2% on VDD, against 2.12%
+and 1.76% on the requirements' outline in release 1.1. If the drop calls for more metal, you must reinforce M7
+(7.0% of its tracks) and M5 first, because the M6 straps are already at their widest (26.9%). Each tag macro must
+lie within about 8 um of a VSS strap. The macro power is that of the requirements and is never lowered to meet the
+drop.
 
-Release 3.1: spare cells and the metal-only change
---------------------------------------------------
+Spare cells
+-----------
 
-Release 3.1 is two layouts of the compact outline. The base (``make spares-TARGET``, configuration
-``patch_evaluator_spares``) is release 1.1's netlist laid out anew with spare cell groups over the rows, and it
-is what goes to the base-layer tape-out. The change (``make metal-eco``, configuration
-``patch_evaluator_metal_eco``) adds the winding control of the next section to the base's routed database with
-M1 to M4 and V1 to V3 alone, which is what a metal-only revision of the base carries. Outline, macros, pins,
-clocks, constraints and tree settings are release 3.0's.
+Release 3.2 carries spare cell groups over the rows of the compact outline, so that a revision of the metal
+layers alone can change its function.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -941,72 +982,42 @@ are barred), about 1.40 um2:
 
 The mix follows the netlist's own use of functions, in which registers, inverters and AND-OR or OR-AND gates
 (the hold terms and multiplexers of the registers) are the most common cells, ahead of two-input gates and
-exclusive ORs, and the kinds of change that a block like this receives: a control bit (a flop, its hold
-multiplexer and a decode gate), a multiplexer on a bus, a gated condition, an inverted polarity, and a hold or
-slew buffer. It was fixed before the change below was mapped, and the change's count was checked against it:
-the exchange needs 14 multiplexers beside the triangle port register, and at least 7 groups within 40 um of it
-hold 14 AO22.
+exclusive ORs, and the kinds of change that a block like this receives. These are a control bit (a flop, its
+hold multiplexer and a decode gate), a multiplexer on a bus, a gated condition, an inverted polarity, and a hold
+or slew buffer. The mix was checked against the winding control's exchange made with metal alone, which needs 14
+multiplexers beside the triangle port register. At least 7 groups within 40 um of that register hold 14 AO22.
 
 Groups are placed after global placement and legalized with the design. A greedy cover of the rows with a
 reach of 19 um (1 um inside the 20 um that the groups must reach, which legalization may take back) gives the
 groups of the plain cover, and groups are added where changes land until the triangle port register has at
 least 8 within 40 um and the core registers at least 3 within 20 um. Each gate's inputs are tied to the group's
 own tie cells, about half to each, and its output is left open. Every spare is ``dont_touch`` except the flop,
-which the tree builder clocks and the scan stitch chains like any register; its data input is tied low. Spare
+which the tree builder clocks and the scan stitch chains like any register. Its data input is tied low. Spare
 instances are named ``spare_cell_GGG_KIND_N`` (group, kind and index), because ``spare`` names the vertex port's
 second entry in the RTL. Row pieces narrower than 1 um, which the 4.32 um channels between the north row's
-banks leave after the macros' halo, are cut from the base's rows, because no group fits in them.
+banks leave after the macros' halo, are cut from the rows, because no group fits in them.
 
-``make spares-spare-figure`` (``scripts/spare_report.py``) gives the groups, the cells and area by type, the
+From the scan stitch on, every spare cell is held in place (``SPARE_HOLD`` in the layout settings of release
+3.2). Otherwise the legalization after the clock tree moves spare flops far from their groups, and since a
+group's centre is the mean of its cells, the group no longer covers the rows it was placed for.
+
+``make respin-spare-figure`` (``scripts/spare_report.py``) gives the groups, the cells and area by type, the
 starting utilization with and without spares, the farthest row point from a group, the groups near the
 triangle port register and the core registers, and a map. It fails when a row point lies beyond 20 um of every
 group, when fewer than 7 groups stand within 40 um of the triangle port register or fewer than 2 within 20 um
 of the core registers, when a group misses a cell, or when a spare has an ``xp`` size.
 
-The metal-only change
-~~~~~~~~~~~~~~~~~~~~~~
+Release 3.2 carries the winding control in its RTL. The metal-only change that made the control on the spares of
+release 3.1 is not delivered. Its scripts stay in the tree outside the build (``flow/metal_eco.mk`` and the files
+beside it) and run at commit d56a107.
 
-No tool computes the change, so the edit stage (``flow/metal_eco/edit.tcl``) maps it by hand onto spares that
-it takes by query, the free spare of the needed function nearest to the pins that it will drive. It finds each
-bit of the triangle port register's hold gate, that gate's load enable and its data input by tracing the
-netlist, and the data input's polarity from the gate's Liberty function, so a rebuilt base is mapped again
-without editing the script. Its rules:
+The winding control
+-------------------
 
-- The exchange of bits 13:7 and 20:14 is an AO22 on each bit's new-data net ahead of its hold gate, with
-  ``clockwise`` on one select input and its complement on the other, so a waiting word is never loaded again.
-- A bit whose new-data net reaches above M4 keeps that net as it is, because the router moves every wire of
-  a net that gains or loses a pin onto the layers that it may use. Its AO22 follows the hold gate instead,
-  selected by ``clockwise`` AND the load enable (a NAND2 and an inverter), and its partner bit reads the hold
-  gate's output, which equals the new data whenever the register loads (design review, case 33).
-- ``clockwise`` is the spare flop nearest the core registers, renamed after the patched RTL's register. Its next
-  state takes CONTROL's write term and hold term from the gate at ``pause``'s D pin, with bit 1 of the write data
-  in place of bit 0. Its read is ORed into ``rdata[1]``'s D pin after that bit's own gate.
-- Its output reaches the swap gates through spare buffers every 30 um and then through spare inverters and
-  buffers that drive at most five inputs each.
-- A net that only gains pins keeps its wires and the router extends them, and a net that loses a pin is
-  routed anew. No changed net may reach above M4.
-
-The route stage (``flow/metal_eco/route.tcl``) reads the edited DEF in a scratch session, turns every other net
-into special wiring that the routers hold, routes the changed nets with M1 to M4 alone, and the splice step puts
-their wires into the edited DEF. Fill, placement and every other wire stay as they are, and no antenna diode is
-added. The final stage of the first layout then writes the views and reports.
-
-``make metal-eco-masks`` (``scripts/mask_report.py``) compares the base's and the change's GDS layer by layer
-and lists the masks that differ, and fails if any layer other than M1 to M4 and V1 to V3 differs; it is seen to
-fail on a GDS with one cell moved by a site. The change's sign-off keeps the base's ports, pins, pin order,
-outline, base layers and clock tree in its ``[frozen]`` table and holds V4 to M7 as layers.
-
-Release 3.1: the winding control
---------------------------------
-
-Release 3.1 is release 3.0 with one change of function, made as a metal-only change on the spare cells of
-release 3.1's base (see Release 3.1: spare cells and the metal-only change). Bit 1 of CONTROL, ``clockwise``, makes the triangle port list every triangle
-clockwise in (u, v) instead of counter-clockwise. The walk, the vertices, the triangle order and every figure
-of throughput and latency are those of release 1.1. The interface specification gives the bit and the triangle
-word.
-
-The sources are release 1.1's, with ``eco/winding.patch`` applied after ``eco/shared_edge.patch`` to a copy
-(``make metal-eco-src``). The frozen RTL and the sources of releases 1.0 to 3.0 stay as they are.
+Release 3.2 has one function that releases 1.2 and 2.2 lack. Bit 1 of CONTROL, ``clockwise``, makes the triangle
+port list every triangle clockwise in (u, v) instead of counter-clockwise. The walk, the vertices, the triangle
+order and every figure of throughput and latency are those of release 1.2. The interface specification gives the
+bit and the triangle word, and ``eco/winding.patch`` carries the change (see RTL freeze).
 
 The register and the exchange
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1072,29 +1083,4 @@ The testbench compares every triangle with both words of the reference model (``
 the old order is required, after the response is back the new one, and in between one switch at most. The run
 ``winding`` makes its writes in the middle of patches, after stalling the triangle port so that the queue fills,
 and every third one while a triangle waits on the port. The run ``workload`` runs with the bit set and must
-still meet the throughput table. The run record Winding control tests gives the results.
-
-Release 3.2: the slot check and the core ports in reset
---------------------------------------------------------
-
-Release 3.2 is release 3.1's function with two mends, built from release 1.0's sources with
-``eco/shared_edge.patch``, ``eco/winding.patch`` and ``eco/retire_reset.patch`` applied in that order, and laid
-out anew with the settings of release 3.1's base (``make respin-TARGET``, configuration
-``signoff/patch_evaluator_respin.toml``). Its outline, pins, pin order, feed points, constraint files and macros
-are release 3.1's. Its netlist synthesizes to 9,395.8 um2 of standard cells, 5.5 um2 less than the one release
-3.0's outline was derived from, so its starting utilization on that outline is 59.98% (60.29% with the spares).
-
-The output unit fetches vertex n + 128 only when no triangle that refers to vertex n is waiting. The check reads
-the sixteen entries of the triangle queue, the triangle being pushed, and the up to four finished triangles that
-the walker holds while the queue is full (``held_valid`` and ``held_seq``). A triangle that the walker is still
-assembling needs no check: its three lookups are consecutive, and the cache gives a hit only for a vertex at most
-124 allocations old, so vertex n + 128 can't be allocated before every triangle that refers to n has reached the
-walker's queue.
-
-``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their port registers gated by the core's
-synchronized reset, which rises after edge K + 1 from the second synchronizer stage. They are therefore low from
-edge K + 2, one edge before the registers themselves are cleared, and the release timing is that of the
-registers.
-
-The layout holds every spare cell in place from the scan stitch on (``SPARE_HOLD``), because the legalization
-after the clock tree otherwise moves spare flops far from their groups.
+still meet the throughput table. The run record Winding control tests describes the runs.

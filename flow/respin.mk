@@ -17,8 +17,8 @@ RESPIN_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
     $(RESPIN_DESIGN) 2>/dev/null)
 
 # What the release's runs of the first layout's targets are given: the base's, in its own folders. The
-# outline is release 3.0's, which the specification keeps for a netlist that synthesizes smaller (Release
-# 3.0: the compact outline, Outline), so the floorplan check holds the outline and reports the starting
+# outline is release 3.0's, which the specification keeps for a netlist that synthesizes smaller (The
+# compact outline, Outline), so the floorplan check holds the outline and reports the starting
 # utilization without the least figure of 3.0's derivation.
 RESPIN_VARIABLES = $(COMPACT_VARIABLES) FLOW_BUILD=$(RESPIN_BUILD) FLOW_SETTINGS="$(RESPIN_SETTINGS)" \
     FLOW_RTL="$(RESPIN_RTL)" HANDOFF_DIR=$(RESPIN_HANDOFF) EQUIV_BUILD=$(RESPIN_BUILD)/equiv \

@@ -2,7 +2,7 @@ Metal-only change of release 3.1
 ================================
 
 Release 3.1's change adds CONTROL bit 1, ``clockwise``, to the base's routed database with spare cells and M1 to
-M4 and V1 to V3 alone (``make metal-eco``, specification, Release 3.1: spare cells and the metal-only change).
+M4 and V1 to V3 alone (``make metal-eco``, specification, Spare cells).
 This record gives how the mapping came to its present rules, the spares and nets it takes, the masks that
 differ, and the slack of the touched paths. Figures are those of the base built at commit 60e9718 (final DEF
 5cdfceee) and the change built from it at commit 8e0a659 (final DEF 5e320294), unless a row names another build.
