@@ -1,21 +1,34 @@
-Integration notes
-=================
+Integration notes, release 1.2
+==============================
 
 The patch evaluator is placed twelve times on the chip, once in each geometry engine, as a hard block on the
 seven-layer ASAP7 stack. This page tells you what the block hands over and what it expects from the top level.
 The ports and their protocols are in the interface specification.
 
-The views handed over now are those of release 1.1, a functional change made on the routed layout of release
-1.0 (``make eco``). Its abstract, pins, supply straps, feed points and constraints are those of release 1.0, so
-a top level built for 1.0 takes 1.1 in its place. The generated tables below are those of 1.1, and `Changes from
-release 1.0`_ gives how far each of their figures moved.
+Release 1.2 has the function of release 1.1 with two faults of the RTL mended, and ``core_clk`` stays at
+1.111 ns (900 MHz). It is a new layout, not a change to release 1.1's, so every mask is new. The outline
+(237.222 x 148.500 um), the signal pins, the feed points and the constraint files are those of release 1.1, so a
+top level built for 1.1 takes 1.2 in its place. The generated tables below are those of 1.2, and
+`Changes from release 1.1`_ gives how far each of their figures moved.
+
+Function
+--------
+
+Release 1.2 has no CONTROL bit 1 (``clockwise``). The bit reads as 0, and every triangle is listed
+counter-clockwise. The two mends are those of release 3.2, and they change what the ports show only where release
+1.1 broke the interface specification:
+
+- Vertex n + 128 is presented only after every triangle that refers to vertex n has been accepted, also while the
+  triangle port stalls with finished triangles still queued in the walker. In release 1.1 such a stall could
+  present vertex n + 128 early, and the block then stopped until a core reset.
+- A core reset holds ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` low from the edge that the
+  interface specification (Resets) gives, one edge earlier than release 1.1 did (see `Resets`_).
 
 Hand-off views
 --------------
 
-``make eco-handoff`` rebuilds every view of release 1.1 from the checkout into ``build/handoff_eco/``, and
-``make handoff`` those of release 1.0 into ``build/handoff/``. The table lists them in the order in which a top
-level uses them.
+``make outline-handoff`` rebuilds every view of release 1.2 from the checkout into ``build/handoff_outline/``.
+The table lists them in the order in which a top level uses them.
 
 .. table:: Views
 
@@ -60,8 +73,12 @@ on each side, which is the spacing that a wire of the strap's width needs. Lay y
 over the block's, on the same 20 um pitch, and carry them across the block. The grid generator stops straps at
 a block's edge: carry them as special wires. Your strap pattern puts one VSS strap on the block's east edge
 (x = 237.16 um in block coordinates). End it, and any M6 strap that it reaches, at least 72 nm from the block.
-Both hand-off targets check the pins, straps and blockages of the abstract against these rules and the netlist's
+The hand-off target checks the pins, straps and blockages of the abstract against these rules and the netlist's
 ports.
+
+``make outline-drop-in`` holds the final DEF to release 1.1's place. It fails when a signal pin stands elsewhere
+than in the committed pin places of release 1.1, or when a feed point differs from the committed feed point file
+that sign-off reads.
 
 Liberty
 ~~~~~~~
@@ -97,17 +114,17 @@ folder before you use it:
 
 .. code-block:: sh
 
-   python3 scripts/handoff_manifest.py build/handoff_eco --check
+   python3 scripts/handoff_manifest.py build/handoff_outline --check
 
 The check fails on a changed, missing or unlisted file.
 
 Top-level trial
 ~~~~~~~~~~~~~~~
 
-``make eco-trial`` (``make trial`` for release 1.0) builds a small top from the hand-off folder alone: the block
-with its neighbours' boundary registers, a top grid on its straps, routing on M2 to M7 and interface timing at SS
-and FF. It runs outside continuous integration. The run record Top-level trial gives its figures for both
-releases.
+``make outline-trial`` builds a small top from ``build/handoff_outline/`` alone into ``build/trial_outline/``:
+the block with its neighbours' boundary registers, a top grid on its straps, routing on M2 to M7 and interface
+timing at SS and FF, with the top's ``core_clk`` at 900 MHz (``trial/trial_top.sdc``). It runs outside continuous
+integration.
 
 Pins
 ----
@@ -116,8 +133,9 @@ Every bus stands in bit order on its edge, one pin on every sixth routing track 
 its valid and ready pins in the middle of the bus, between the lower and the upper half of the
 data bits. The pins of the west and east edges are on M4, those of the north and south edges on
 M5. The order and the pitch are set by the flow and do not follow the netlist, so you can route to
-them once. The scan pins are the exception: each stands below the first or last register of its
-chain, so their places can change with a new layout.
+them once. The flow would place each scan pin below the first or last register of its chain,
+which moves with a new layout. Release 1.2 therefore places every signal pin, the scan pins
+included, where release 1.1 has it, from pin places written from release 1.1's final DEF.
 
 .. table:: Buses
 
@@ -135,7 +153,7 @@ The table below gives the centre of every pin along its edge, from the south end
 east edges and from the west end of the north and south edges. It is generated from the final DEF
 by ``scripts/pin_table.py``, and its header names the build.
 
-.. include:: pin_table.rst
+.. include:: pin_table_1_2.rst
 
 Clocks
 ------
@@ -161,12 +179,12 @@ differ little between the modes, because only the clock gates' test enable chang
 
 .. generated clock arrivals begin
 
-The table is generated by ``scripts/clock_arrivals.py`` (``make eco-reports``) from the final database of commit
-557e1ab and the flow's extracted parasitics, one corner and one mode to a layout tool session. Each figure is the
-late arrival of the rising edge, with the 5% derate, counted from an ideal edge at the clock pin of the block. The
-BUFx4 that the sign-off set-up puts on the clock pin adds 30 ps at SS and 11 ps at FF to every arrival, which the
-top level's own tree replaces. The budget reference is the mean of the registers' arrivals midway between early and
-late, which the port budgets of the interface specification count from.
+The table is generated by ``scripts/clock_arrivals.py`` (``make outline-reports``) from the final database of
+commit 6f6d45f and the flow's extracted parasitics, one corner and one mode to a layout tool session. Each figure
+is the late arrival of the rising edge, with the 5% derate, counted from an ideal edge at the clock pin of the
+block. The BUFx4 that the sign-off set-up puts on the clock pin adds 31 ps at SS and 11 ps at FF to every arrival,
+which the top level's own tree replaces. The budget reference is the mean of the registers' arrivals midway between
+early and late, which the port budgets of the interface specification count from.
 
 .. list-table:: Clock arrivals from the clock pin (ps)
    :header-rows: 1
@@ -186,121 +204,121 @@ late, which the port budgets of the interface specification count from.
      - SS
      - registers
      - 16112
-     - 206.2
-     - 231.2
-     - 257.3
-     - 51.1
-     - 211.2
+     - 212.3
+     - 227.1
+     - 256.6
+     - 44.4
+     - 208.1
    * - core_clk
      - func
      - SS
      - macro clock pins
      - 18
-     - 181.1
-     - 189.8
-     - 204.7
-     - 23.6
+     - 190.5
+     - 200.7
+     - 211.7
+     - 21.3
      -  
    * - ring_clk
      - func
      - SS
      - registers
      - 168
-     - 58.2
+     - 57.8
      - 59.1
-     - 60.6
-     - 2.3
-     - 54.7
+     - 60.3
+     - 2.5
+     - 54.6
    * - core_clk
      - func
      - FF
      - registers
      - 16112
-     - 123.4
-     - 137.6
-     - 154.4
-     - 31.0
-     - 126.6
+     - 122.3
+     - 136.0
+     - 151.1
+     - 28.8
+     - 125.5
    * - core_clk
      - func
      - FF
      - macro clock pins
      - 18
-     - 111.4
-     - 117.1
-     - 129.7
-     - 18.3
+     - 115.7
+     - 123.9
+     - 130.1
+     - 14.4
      -  
    * - ring_clk
      - func
      - FF
      - registers
      - 168
-     - 34.8
+     - 34.9
      - 35.8
-     - 37.2
-     - 2.4
-     - 33.3
+     - 36.9
+     - 1.9
+     - 33.2
    * - core_clk
      - shift
      - SS
      - registers
      - 16112
-     - 206.2
-     - 231.2
-     - 257.3
-     - 51.1
-     - 211.2
+     - 212.3
+     - 227.1
+     - 256.6
+     - 44.4
+     - 208.1
    * - core_clk
      - shift
      - SS
      - macro clock pins
      - 18
-     - 181.1
-     - 189.8
-     - 204.7
-     - 23.6
+     - 190.5
+     - 200.7
+     - 211.7
+     - 21.3
      -  
    * - ring_clk
      - shift
      - SS
      - registers
      - 168
-     - 58.2
+     - 57.8
      - 59.1
-     - 60.6
-     - 2.3
-     - 54.7
+     - 60.3
+     - 2.5
+     - 54.6
    * - core_clk
      - shift
      - FF
      - registers
      - 16112
-     - 123.4
-     - 137.6
-     - 154.4
-     - 31.0
-     - 126.6
+     - 122.3
+     - 136.0
+     - 151.1
+     - 28.8
+     - 125.5
    * - core_clk
      - shift
      - FF
      - macro clock pins
      - 18
-     - 111.4
-     - 117.1
-     - 129.7
-     - 18.3
+     - 115.7
+     - 123.9
+     - 130.1
+     - 14.4
      -  
    * - ring_clk
      - shift
      - FF
      - registers
      - 168
-     - 34.8
+     - 34.9
      - 35.8
-     - 37.2
-     - 2.4
-     - 33.3
+     - 36.9
+     - 1.9
+     - 33.2
 
 .. generated clock arrivals end
 
@@ -329,18 +347,23 @@ sign-off sees them, with the BUFx4 driver that the sign-off set-up puts on every
 The reset pins carry no budget but a bound of one core period from the pin to the first synchronizer stage, which
 is timed without clock latency. A model can't express that bound, so it times each reset pin as a data input of
 its clock, against the clock's period and with the synchronizer's clock latency. Its latest arrival for a reset,
-counted from the clock edge at the pin, is therefore later than the block allows (by 144 ps for ``core_rst_n`` and
+counted from the clock edge at the pin, is therefore later than the block allows (by 150 ps for ``core_rst_n`` and
 by nearly the whole 10 ns ring period for ``ring_rst_n`` at SS). The margin against the bound is the sign-off
 column, and the top level must keep its own 1,111 ps bound on both reset nets. ``scan_en`` is held
 constant in both modes and has no arc in the models (see `Scan enable timing`_).
+
+No output has a path from an input. The worst setup paths of ``patch_in_ready``, ``vtx_out_valid`` and
+``tri_out_valid`` start at the second stage of the core reset synchronizer (``u_core_reset.stage2``), which gates
+their port registers (see `Resets`_). The rows of ``patch_in_ready`` and of the vertex and triangle ports
+include these paths.
 
 A group marked [SRAM] has a worst setup or hold path that starts or ends at an SRAM macro, so its figures rest on
 the macros' typical-only views.
 
 .. generated port timing begin
 
-The table is generated by ``scripts/port_timing.py`` (``make eco-reports``) from the hand-off Liberty models of the
-final database of commit 557e1ab, and compared with the block's own timing of the same database with the flow's
+The table is generated by ``scripts/port_timing.py`` (``make outline-reports``) from the hand-off Liberty models of
+the final database of commit 6f6d45f, and compared with the block's own timing of the same database with the flow's
 extracted parasitics, one corner to a layout tool session. Rerun it whenever the hand-off views change.
 
 .. list-table:: Port timing (ps)
@@ -362,146 +385,146 @@ extracted parasitics, one corner to a layout tool session. Rerun it whenever the
      - input
      - SS
      - 500
-     - 702.1
-     - -60.6
-     - +182.5
-     - +40.9
+     - 729.2
+     - -58.1
+     - +211.1
+     - +40.1
      - +0.0
-     - -0.0
-     - +172.0
-     - +42.8
+     - +0.0
+     - +200.6
+     - +41.9
    * - patch_in_ready
      - output
      - SS
      - 500
-     - 249.4
-     - 177.3
-     - +317.4
-     - +158.1
-     - +0.4
+     - 318.5
+     - 154.8
+     - +246.0
+     - +143.3
+     - +0.5
      - -0.0
-     - +317.8
-     - +158.2
+     - +246.5
+     - +143.3
    * - vertex valid and data
      - output
      - SS
      - 555
-     - 348.0
-     - 123.2
-     - +163.9
-     - +104.1
-     - +0.6
-     - -0.2
-     - +164.4
-     - +104.1
+     - 278.9
+     - 114.5
+     - +230.7
+     - +93.1
+     - +0.5
+     - -0.0
+     - +231.2
+     - +93.0
    * - vtx_out_ready
      - input
      - SS
      - 555
-     - 707.9
-     - -48.9
-     - +133.3
-     - +29.2
+     - 739.8
+     - -55.2
+     - +166.7
+     - +37.1
      - +0.0
      - +0.0
-     - +123.7
-     - +30.4
+     - +157.1
+     - +38.4
    * - triangle valid and data
      - output
      - SS
      - 445
-     - 327.7
-     - 157.7
-     - +294.1
-     - +138.6
-     - +0.6
-     - -0.1
-     - +294.7
-     - +138.6
+     - 448.1
+     - 113.9
+     - +171.5
+     - +92.4
+     - +0.8
+     - -0.0
+     - +172.2
+     - +92.5
    * - tri_out_ready
      - input
      - SS
      - 445
-     - 645.1
-     - -65.2
-     - +180.4
-     - +45.6
+     - 659.4
+     - -73.2
+     - +196.3
+     - +55.1
      - +0.0
-     - +0.0
-     - +169.8
-     - +47.4
+     - -0.0
+     - +185.7
+     - +57.1
    * - ring inputs
      - input
      - SS
      - 4000
-     - 9094.4
-     - -34.0
-     - +5090.0
-     - +29.6
+     - 9017.0
+     - -37.9
+     - +5012.6
+     - +33.5
      - -0.1
-     - +0.0
-     - +5079.7
-     - +32.5
+     - -0.0
+     - +5002.2
+     - +36.6
    * - ring outputs
      - output
      - SS
      - 4000
-     - 203.5
-     - 128.1
-     - +5761.6
-     - +118.2
-     - +0.2
+     - 234.2
+     - 126.4
+     - +5730.8
+     - +116.5
+     - +0.3
      - -0.1
-     - +5761.8
-     - +118.3
+     - +5731.1
+     - +116.5
    * - scan_in, chains 0 to 15
      - input
      - SS
      - 500
-     - 899.8
-     - -56.8
-     - +380.2
-     - +37.1
+     - 896.1
+     - -62.4
+     - +378.1
+     - +44.4
      - +0.0
-     - -0.0
-     - +369.5
-     - +39.0
+     - +0.0
+     - +367.5
+     - +46.2
    * - scan_in, chain 16
      - input
      - SS
      - 500
-     - 9858.9
-     - -36.5
-     - +9354.5
-     - +32.1
+     - 9857.3
+     - -37.5
+     - +9352.9
+     - +33.1
      - +0.0
      - +0.0
-     - +9344.7
-     - +35.2
+     - +9343.2
+     - +36.1
    * - scan_out, chains 0 to 15
      - output
      - SS
      - 500
-     - 244.2
-     - 109.9
-     - +318.6
-     - +86.7
-     - +0.5
+     - 398.9
+     - 113.4
+     - +165.6
+     - +91.9
+     - +0.8
      - -0.2
-     - +318.8
-     - +86.8
+     - +166.4
+     - +92.0
    * - scan_out, chain 16
      - output
      - SS
      - 500
-     - 322.4
-     - 264.6
-     - +9148.8
-     - +260.8
-     - +0.1
+     - 319.6
+     - 265.1
+     - +9145.4
+     - +255.1
+     - +0.2
      - -0.1
-     - +9148.9
-     - +260.9
+     - +9145.6
+     - +255.2
    * - scan_en
      - input
      - SS
@@ -518,170 +541,170 @@ extracted parasitics, one corner to a layout tool session. Rerun it whenever the
      - reset
      - SS
      - 1111 bound
-     - 1222.9
+     - 1190.6
      -  
      -  
      -  
-     - +166.4
+     - +150.0
      -  
-     - +1049.7
+     - +1033.9
      -  
    * - ring_rst_n
      - reset
      - SS
      - 1111 bound
-     - 9966.3
+     - 9965.4
      -  
      -  
      -  
-     - +8906.4
+     - +8905.9
      -  
-     - +1053.0
+     - +1052.6
      -  
    * - patch input valid and data
      - input
      - FF
      - 500
-     - 881.6
-     - -28.6
-     - +370.0
-     - +17.0
+     - 904.4
+     - -20.0
+     - +393.4
+     - +9.0
      - -0.0
-     - +0.0
-     - +366.1
-     - +18.4
+     - -0.0
+     - +390.3
+     - +11.1
    * - patch_in_ready
      - output
      - FF
      - 500
-     - 104.5
-     - 68.0
-     - +471.2
-     - +57.7
-     - +0.3
-     - -0.0
-     - +471.5
-     - +57.7
+     - 171.9
+     - 70.3
+     - +398.1
+     - +54.3
+     - +0.5
+     - -0.1
+     - +399.4
+     - +55.3
    * - vertex valid and data
      - output
      - FF
      - 555
-     - 155.9
-     - 46.5
-     - +360.6
-     - +32.1
+     - 151.6
+     - 54.0
+     - +363.4
+     - +38.1
      - +0.4
      - -0.1
-     - +361.0
-     - +32.1
+     - +364.6
+     - +38.9
    * - vtx_out_ready
      - input
      - FF
      - 555
-     - 875.1
-     - -31.0
-     - +308.5
-     - +19.4
+     - 911.3
+     - -21.7
+     - +345.3
+     - +10.8
      - +0.0
-     - +0.0
-     - +304.8
-     - +20.2
+     - -0.0
+     - +342.6
+     - +12.6
    * - triangle valid and data
      - output
      - FF
      - 445
-     - 139.6
-     - 63.4
-     - +487.0
-     - +49.0
-     - +0.4
-     - -0.1
-     - +487.3
-     - +49.0
+     - 250.8
+     - 54.9
+     - +374.3
+     - +42.7
+     - +0.5
+     - -0.0
+     - +375.6
+     - +43.6
    * - tri_out_ready
      - input
      - FF
      - 445
-     - 854.2
-     - -32.9
-     - +397.6
-     - +21.3
-     - -0.0
+     - 865.9
+     - -24.7
+     - +409.9
+     - +13.8
      - +0.0
-     - +393.6
-     - +22.5
+     - -0.0
+     - +406.6
+     - +16.0
    * - ring inputs
      - input
      - FF
      - 4000
-     - 9539.3
-     - -8.4
-     - +5536.8
-     - +5.9
+     - 9507.0
+     - -11.2
+     - +5504.5
+     - +8.7
      - -0.1
-     - +0.0
-     - +5532.4
-     - +7.2
+     - -0.0
+     - +5500.1
+     - +10.1
    * - ring outputs
      - output
      - FF
      - 4000
-     - 94.1
-     - 61.0
-     - +5871.9
-     - +52.0
+     - 103.6
+     - 60.1
+     - +5862.3
+     - +51.0
      - +0.1
      - -0.0
-     - +5872.0
-     - +52.0
+     - +5862.4
+     - +51.0
    * - scan_in, chains 0 to 15
      - input
      - FF
      - 500
-     - 981.3
-     - -28.9
-     - +469.8
-     - +17.3
+     - 994.2
+     - -20.2
+     - +483.3
+     - +9.2
      - -0.0
-     - +0.0
-     - +465.4
-     - +18.6
+     - -0.0
+     - +480.0
+     - +11.4
    * - scan_in, chain 16
      - input
      - FF
      - 500
-     - 9911.4
-     - -18.7
-     - +9409.0
-     - +16.2
+     - 9911.3
+     - -18.9
+     - +9408.8
+     - +16.4
+     - -0.0
      - +0.0
-     - +0.0
-     - +9404.8
-     - +17.7
+     - +9404.6
+     - +17.8
    * - scan_out, chains 0 to 15
      - output
      - FF
      - 500
-     - 105.3
-     - 38.7
-     - +464.2
-     - +22.1
+     - 216.1
+     - 56.0
+     - +354.0
+     - +40.0
      - +0.4
-     - -0.1
-     - +464.5
-     - +22.2
+     - -0.2
+     - +355.1
+     - +41.0
    * - scan_out, chain 16
      - output
      - FF
      - 500
-     - 149.2
-     - 126.1
-     - +9320.1
-     - +120.3
+     - 146.4
+     - 124.8
+     - +9319.5
+     - +115.7
      - +0.1
-     - -0.0
-     - +9320.2
-     - +120.3
+     - -0.1
+     - +9319.6
+     - +115.8
    * - scan_en
      - input
      - FF
@@ -698,35 +721,35 @@ extracted parasitics, one corner to a layout tool session. Rerun it whenever the
      - reset
      - FF
      - 1111 bound
-     - 1171.9
+     - 1158.1
      -  
      -  
      -  
-     - +89.1
+     - +82.4
      -  
-     - +1079.9
+     - +1072.8
      -  
    * - ring_rst_n
      - reset
      - FF
      - 1111 bound
-     - 9971.3
+     - 9970.9
      -  
      -  
      -  
-     - +8887.0
+     - +8886.7
      -  
-     - +1081.4
+     - +1081.3
      -  
 
 These groups differ from the block's own timing by more than 2 ps:
 
-- SS, core_rst_n, setup: +166.4 ps
-- SS, ring_rst_n, setup: +8906.4 ps
-- FF, core_rst_n, setup: +89.1 ps
-- FF, ring_rst_n, setup: +8887.0 ps
+- SS, core_rst_n, setup: +150.0 ps
+- SS, ring_rst_n, setup: +8905.9 ps
+- FF, core_rst_n, setup: +82.4 ps
+- FF, ring_rst_n, setup: +8886.7 ps
 
-Every other group agrees with the block's own timing within 0.6 ps.
+Every other group agrees with the block's own timing within 0.8 ps.
 
 No group is marked [SRAM]: the worst setup and hold path of every port starts or ends at a register.
 
@@ -748,10 +771,10 @@ of the layout, not from a separate power analysis.
 
 .. generated top power begin
 
-The table is generated by ``scripts/top_power.py`` (``make eco-reports``) from the sign-off run on the final layout
-of commit 557e1ab: its power check, which runs the testbench's sustained workload on the final netlist and reads
-the activity with the extracted parasitics, and its static drop check, which feeds each rail at the M7 points of
-the power section above. Sign-off's power settings name the SS corner (0.63 V), so the figures are at SS as they
+The table is generated by ``scripts/top_power.py`` (``make outline-reports``) from the sign-off run on the final
+layout of commit 6f6d45f: its power check, which runs the testbench's sustained workload on the final netlist and
+reads the activity with the extracted parasitics, and its static drop check, which feeds each rail at the M7 points
+of the power section above. Sign-off's power settings name the SS corner (0.63 V), so the figures are at SS as they
 stand. Each rail's current is the total power over the supply. The current of a feed point is the sum of the drop
 check's segment currents that leave its pin, and the feed points of each rail add up to the rail's current within
 1%.
@@ -763,8 +786,8 @@ check's segment currents that leave its pin, and the feed points of each rail ad
      - One instance
      - 12 instances
    * - Total power (mW)
-     - 91.5
-     - 1098
+     - 91.6
+     - 1099
    * - SRAM macros, estimate (mW)
      - 78.6
      - 943
@@ -775,35 +798,35 @@ check's segment currents that leave its pin, and the feed points of each rail ad
      - 33.2
      - 398
    * - Standard cells and wires (mW)
-     - 12.9
-     - 155
+     - 13.0
+     - 156
    * - Leakage, included above (mW)
-     - 2.15
-     - 25.8
+     - 2.19
+     - 26.3
    * - VDD current at 0.63 V (mA)
-     - 145.3
+     - 145.4
      - 1744
    * - VSS current (mA)
-     - 145.3
+     - 145.4
      - 1744
    * - VDD feed points
      - 84
      - 1008
    * - Largest current through one VDD feed point (mA)
-     - 5.22
-     - 5.22 at each instance
+     - 5.17
+     - 5.17 at each instance
    * - VSS feed points
      - 77
      - 924
    * - Largest current through one VSS feed point (mA)
-     - 6.54
-     - 6.54 at each instance
+     - 6.51
+     - 6.51 at each instance
 
 The SRAM share is an estimate. The kit's SRAM views are placeholders, whose power tables give 45.4 mW at the
 workload's activity, and sign-off adds to them the power that the specification gives each macro (3.0 mW for each
 256x64 store bank, 2.0 mW for each 128x64 FIFO macro and 0.6 mW for each 64x21 tag macro, 33.2 mW in all). The
 table keeps both, as sign-off's power and drop checks do, so it is an upper figure. If the specified powers are
-taken as the macros' whole power, one block draws 46.1 mW (73.2 mA a rail), and the feed point currents fall
+taken as the macros' whole power, one block draws 46.2 mW (73.3 mA a rail), and the feed point currents fall
 roughly in proportion. The top level has 12 patch evaluators, whose figures add up in the last column. The largest
 feed point current is that of one point, and every instance has its own points.
 
@@ -816,14 +839,17 @@ Scan shift runs at 100 MHz on both clocks with ``scan_en`` high. Chains 0 to 15 
 on ``ring_clk``. Every scan register inverts, so a pattern arrives at ``scan_out`` inverted once per register.
 ``scan_en`` is also the test enable of every clock gate, so all registers shift while it is high.
 
+The chains of release 1.2 are new, and shift patterns of earlier releases do not apply to it. Take the chain
+list from ``build/outline/scan_chains.tsv`` of the same build.
+
 Scan enable timing
 ------------------
 
 .. generated scan enable begin
 
 Both modes hold ``scan_en`` constant, so sign-off never times a change of it. Its delay was measured separately by
-``scripts/scan_enable_delay.tcl`` and ``scripts/scan_enable.py`` (``make eco-reports``), on the final database of
-commit 557e1ab with the flow's extracted SS parasitics, in functional mode with the case analysis on ``scan_en``
+``scripts/scan_enable_delay.tcl`` and ``scripts/scan_enable.py`` (``make outline-reports``), on the final database
+of commit 6f6d45f with the flow's extracted SS parasitics, in functional mode with the case analysis on ``scan_en``
 removed. Each delay counts from the input of the BUFx4 that drives the pin in the sign-off set-up, so it includes
 that buffer's few ps.
 
@@ -837,19 +863,19 @@ that buffer's few ps.
      - Farthest pin
    * - scan register SE pins
      - 16280
-     - 112
-     - 318
-     - ``u_evaluator.u_setup.patch_e2[6]$_DFF_P_/SE``
+     - 97
+     - 293
+     - ``u_evaluator.u_cb.g_diff[24].value[20]$_DFF_P_/SE``
    * - clock gate SE pins
      - 238
-     - 70
-     - 266
-     - ``u_evaluator.g_lane[0].u_lane.u_rf.g_entry[44].u_gate.u_icg/SE``
+     - 97
+     - 243
+     - ``u_evaluator.u_cb.g_diff[2].u_gate.u_icg/SE``
 
 With ``scan_en`` free and the 500 ps port budget of the patch input, every SE pin still meets setup at the next
-edge of its clock with 69 ps to spare and hold with 70 ps. You can therefore switch ``scan_en`` like any other core
-input, between the clock edge and 500 ps after the mean clock arrival, even at the functional clock. At the 10 ns
-shift clock one cycle is ample.
+edge of its clock with 118 ps to spare and hold with 65 ps. You can therefore switch ``scan_en`` like any other
+core input, between the clock edge and 500 ps after the mean clock arrival, even at the functional clock. At the 10
+ns shift clock one cycle is ample.
 
 .. generated scan enable end
 
@@ -857,26 +883,29 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and synchronized inside. Either domain can be reset alone. The
-interface specification gives the first cycle in which each port takes a transfer after a reset.
+interface specification (Resets) gives the first cycle in which each port takes a transfer after a reset.
 
-Changes from release 1.0
+``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their port registers gated by the core's
+synchronized reset, which comes from the second stage of its synchronizer. When ``core_rst_n`` is first sampled
+low at edge K, the three signals are low from edge K + 2. When it is first sampled high at edge E, the first beat
+is still accepted at edge E + 3.
+
+Changes from release 1.1
 ------------------------
 
-Release 1.1 adds 49 registers and their logic to the routed layout of 1.0, and no cell of 1.0 is moved or
-resized. The
-abstract, the pins, the supply straps and their feed points are the same as in 1.0, and so are the SDC files,
-byte for byte (``make eco-abstract-compare``). What moves is inside the block. The new registers hang on leaf
-buffers of their own, which clock them earlier than the old ones, so the spread of the core clock's register
-arrivals widens while their mean, the budget reference, moves by less than 1 ps. The port margins move by 18 ps
-at most, with the repair and routing of the change, and every one stays positive. The top level's budgets are
-unchanged.
+Nothing moves at the block's boundary. Inside it, the cells and their places, the clock tree and the scan chains
+are new, and the hand-off SDC files refer to the new layout's budget reference. The budget reference of
+``core_clk`` moves by a few ps, so balance your tree to the new figures. The spread of its register arrivals
+narrows. The port margins move with the new layout's paths, and every one stays positive. The setup margins of
+``patch_in_ready`` and of the triangle port are lower than in release 1.1, as their worst paths now start at the
+core reset synchronizer. The top level's budgets are unchanged.
 
 .. generated release comparison begin
 
-The comparison is generated by ``scripts/release_compare.py`` (``make eco-reports``) from the generated tables of
-these notes and those of the notes of release 1.0. Each figure is the 1.1 figure less the 1.0 figure. The clock
+The comparison is generated by ``scripts/release_compare.py`` (``make outline-reports``) from the generated tables
+of these notes and those of the notes of release 1.1. Each figure is the 1.2 figure less the 1.1 figure. The clock
 arrivals of the shift mode changed exactly as those shown. The sign-off slacks of every port group moved with its
-margins, within 0.8 ps. Every one of the 530 pins of the pin table stands where it stood in 1.0.
+margins, within 1.1 ps. Every one of the 530 pins of the pin table stands where it stood in 1.1.
 
 .. list-table:: Clock arrivals, change in ps
    :header-rows: 1
@@ -893,57 +922,57 @@ margins, within 0.8 ps. Every one of the 530 pins of the pin table stands where 
    * - core_clk
      - registers
      - SS
-     - +49
-     - -10.0
-     - +0.7
-     - +4.8
-     - +14.8
-     - +0.6
+     - +0
+     - +6.1
+     - -4.1
+     - -0.7
+     - -6.7
+     - -3.1
    * - core_clk
      - macro clock pins
      - SS
      - +0
-     - -0.6
-     - +1.7
-     - +6.6
-     - +7.2
+     - +9.4
+     - +10.9
+     - +7.0
+     - -2.3
      -  
    * - ring_clk
      - registers
      - SS
      - +0
+     - -0.4
      - +0.0
-     - +0.0
+     - -0.3
+     - +0.2
+     - -0.1
+   * - core_clk
+     - registers
+     - FF
+     - +0
+     - -1.1
+     - -1.6
+     - -3.3
+     - -2.2
+     - -1.1
+   * - core_clk
+     - macro clock pins
+     - FF
+     - +0
+     - +4.3
+     - +6.8
+     - +0.4
+     - -3.9
+     -  
+   * - ring_clk
+     - registers
+     - FF
+     - +0
      - +0.1
      - +0.0
-     - +0.0
-   * - core_clk
-     - registers
-     - FF
-     - +49
-     - +0.0
-     - +0.2
-     - +4.3
-     - +4.3
-     - +0.2
-   * - core_clk
-     - macro clock pins
-     - FF
-     - +0
-     - +2.2
-     - +1.4
-     - +4.9
-     - +2.7
-     -  
-   * - ring_clk
-     - registers
-     - FF
-     - +0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
-     - +0.0
+     - -0.3
+     - -0.5
+     - -0.1
 
 .. list-table:: Port timing, change of the margins in ps
    :header-rows: 1
@@ -954,65 +983,65 @@ margins, within 0.8 ps. Every one of the 530 pins of the pin table stands where 
      - Setup margin FF
      - Hold margin FF
    * - patch input valid and data
-     - -0.2
-     - +3.8
-     - -2.6
-     - +1.4
+     - +28.6
+     - -0.8
+     - +23.4
+     - -8.0
    * - patch_in_ready
-     - +0.3
-     - -0.6
-     - +1.4
-     - -3.3
-   * - vertex valid and data
-     - -10.0
-     - -2.0
-     - -2.1
-     - -4.4
-   * - vtx_out_ready
-     - -9.9
-     - +2.9
-     - -8.2
-     - +3.7
-   * - triangle valid and data
-     - +8.3
-     - +0.2
-     - +4.7
+     - -71.4
+     - -14.8
+     - -73.1
      - -3.4
+   * - vertex valid and data
+     - +66.8
+     - -11.0
+     - +2.8
+     - +6.0
+   * - vtx_out_ready
+     - +33.4
+     - +7.9
+     - +36.8
+     - -8.6
+   * - triangle valid and data
+     - -122.6
+     - -46.2
+     - -112.7
+     - -6.3
    * - tri_out_ready
-     - -2.7
-     - +4.0
-     - -3.8
-     - +3.8
+     - +15.9
+     - +9.5
+     - +12.3
+     - -7.5
    * - ring inputs
-     - -2.4
-     - +2.2
-     - -0.6
-     - +1.1
+     - -77.4
+     - +3.9
+     - -32.3
+     - +2.8
    * - ring outputs
-     - -3.2
-     - +0.3
-     - -1.8
-     - +0.2
+     - -30.8
+     - -1.7
+     - -9.6
+     - -1.0
    * - scan_in, chains 0 to 15
-     - -18.3
-     - +6.6
-     - -10.5
-     - +4.4
-   * - scan_in, chain 16
-     - +15.3
-     - -9.8
-     - +8.1
-     - -7.1
-   * - scan_out, chains 0 to 15
      - -2.1
-     - -2.0
+     - +7.3
+     - +13.5
+     - -8.1
+   * - scan_in, chain 16
+     - -1.6
      - +1.0
-     - -4.5
+     - -0.2
+     - +0.2
+   * - scan_out, chains 0 to 15
+     - -153.0
+     - +5.2
+     - -110.2
+     - +17.9
    * - scan_out, chain 16
-     - -7.3
-     - +5.3
-     - -3.2
-     - +3.1
+     - -3.4
+     - -5.7
+     - -0.6
+     - -4.6
    * - scan_en
      -  
      -  
@@ -1037,25 +1066,25 @@ margins, within 0.8 ps. Every one of the 530 pins of the pin table stands where 
      - Shortest
      - Longest
    * - scan register SE pins
-     - +49
-     - -1
-     - +7
+     - +0
+     - -15
+     - -25
    * - clock gate SE pins
      - +0
-     - +0
-     - +3
+     - +27
+     - -23
 
 .. list-table:: Power at SS, one instance
    :header-rows: 1
 
    * - Figure
-     - 1.0
      - 1.1
+     - 1.2
      - Change
    * - Total power (mW)
-     - 91.3
      - 91.5
-     - +0.2
+     - 91.6
+     - +0.1
    * - SRAM macros, estimate (mW)
      - 78.6
      - 78.6
@@ -1069,36 +1098,36 @@ margins, within 0.8 ps. Every one of the 530 pins of the pin table stands where 
      - 33.2
      - +0.0
    * - Standard cells and wires (mW)
-     - 12.7
      - 12.9
-     - +0.2
+     - 13.0
+     - +0.1
    * - Leakage, included above (mW)
-     - 2.13
      - 2.15
-     - +0.02
+     - 2.19
+     - +0.04
    * - VDD current at 0.63 V (mA)
-     - 145.0
      - 145.3
-     - +0.3
+     - 145.4
+     - +0.1
    * - VSS current (mA)
-     - 145.0
      - 145.3
-     - +0.3
+     - 145.4
+     - +0.1
    * - VDD feed points
      - 84
      - 84
      - +0
    * - Largest current through one VDD feed point (mA)
      - 5.22
-     - 5.22
-     - +0.00
+     - 5.17
+     - -0.05
    * - VSS feed points
      - 77
      - 77
      - +0
    * - Largest current through one VSS feed point (mA)
      - 6.54
-     - 6.54
-     - +0.00
+     - 6.51
+     - -0.03
 
 .. generated release comparison end
