@@ -1,6 +1,103 @@
 Release notes, patch evaluator
 ==============================
 
+Releases 1.2, 2.2 and 3.2 are delivered. Releases 1.0 to 3.1 keep the two faults that these three mend and are no
+longer built, signed off or handed off; their notes below stay as they were written at their release.
+
+Releases 1.2 and 2.2
+--------------------
+
+Release 1.2 is release 1.1's function with the two faults that release 3.2 mended, laid out anew on the
+requirements' outline. Release 2.2 is the 1.0 GHz grade of the same RTL, laid out anew on the same outline. Both
+keep release 1.1's outline, signal pins and feed points, so either drops into 1.1's place. Every mask is new. They
+have no CONTROL bit 1, which reads as 0, and list every triangle counter-clockwise.
+
+What the releases change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- While the triangle port stalls with the triangle queue full, vertex n + 128 is no longer presented before a
+  triangle that refers to vertex n and still waits in the walker, and the block no longer stops there.
+- A core reset first sampled at edge K holds ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` low from
+  edge K + 2. The first beat after the reset is still taken at edge E + 3.
+
+For the top level
+~~~~~~~~~~~~~~~~~
+
+Take every view of ``build/handoff_outline/`` (release 1.2) or ``build/handoff_1ghz/`` (release 2.2) in place of
+release 1.1's or 2.1's. Pins and feed points are release 1.1's (``make outline-drop-in``), and the grade's abstract
+equals 1.2's in outline, pins, obstructions and feed points (``make ghz-abstract-compare``). Shift patterns of
+earlier releases do not apply, because the chains are new. The worst setup paths of the three gated port signals
+now start at the core reset synchronizer. The integration notes of each release give the tables.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Global routing ends with 82 (1.2) and 33 (2.2) gcell edges over derated capacity, where the plan asks for none.
+  The detailed router routes them with no violation.
+- In release 2.2 the flow's extraction reads one path of the setup unit's FMA about 88 ps slower than sign-off,
+  and the ECO stage repaired it with four threshold-voltage swaps that sign-off does not need. The cause was not
+  traced.
+
+Figures
+~~~~~~~
+
+.. list-table:: Releases 1.2 and 2.2 at sign-off (run 61) against releases 1.1 (run 19) and 2.1 (run 36)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Release 2.1
+     - Release 2.2
+   * - Setup at SS, functional / shift
+     - +44.2 / +384.4 ps
+     - +49.1 / +391.4 ps
+     - +24.9 / +298.8 ps
+     - +46.0 / +247.9 ps
+   * - Hold at FF / SS
+     - +4.2 / +24.8 ps
+     - +6.6 / +28.5 ps
+     - +6.9 / +27.4 ps
+     - +8.0 / +22.8 ps
+   * - Insertion delay / skew at SS (own clock report)
+     - 287.5 / 76.1 ps
+     - 287.1 / 66.1 ps
+     - 282.4 / 40.2 ps
+     - 276.4 / 65.6 ps
+   * - Static drop, VDD / VSS
+     - 1.76% / 2.12%
+     - 1.75% / 2.11%
+     - 1.91% / 2.33%
+     - 1.89% / 2.30%
+   * - SLVT share
+     - 2.21%
+     - 2.66%
+     - 3.98%
+     - 4.17%
+   * - Synthesized / placed cells
+     - 59,318 / 66,916
+     - 59,301 / 65,287
+     - 59,053 / 65,850
+     - 58,888 / 65,041
+   * - Coverage, lines / branches
+     - 99.67% / 99.59%
+     - 99.74% / 99.64%
+     - 99.67% / 99.59%
+     - 99.74% / 99.64%
+   * - Mutants caught, all / control
+     - 93.3% / 100%
+     - 93.3% / 100%
+     - 93.3% / 100%
+     - 93.3% / 100%
+   * - Power on the workload at SS
+     - 91.5 mW
+     - 91.6 mW
+     - 98.1 mW
+     - 98.1 mW
+
+Both sign-off runs ended SIGNOFF PASS with 28 checks, and every own check of ``make outline-checks`` and ``make
+ghz-checks`` passed on the same layouts (``runs/release_1_2.rst``).
+
 Release 3.2
 -----------
 

@@ -640,6 +640,20 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,386
      - ``release_3_2.rst``
 
+   * - 61
+     - releases 1.2 and 2.2, new layouts of the mended sources on the requirements' outline, synthesis to GDS;
+       whole sign-off of each with ``--record``: SIGNOFF PASS, 28 checks each; every own check passed after the
+       grade's scan checks were given their own seven-layer LEF; 82 (1.2) and 33 (2.2) gcell edges over derated
+       capacity
+     - 556531e (record in 6f1ac90)
+     - +49.1 (1.2), +46.0 (2.2)
+     - 0
+     - +6.6 (1.2), +8.0 (2.2)
+     - 0
+     - 0
+     - 11,286 (1.2), 11,298 (2.2)
+     - ``release_1_2.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration
