@@ -664,7 +664,8 @@ has in release 1.1.
 The slacks are release 1.1's, which had no gate on ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid``.
 The gate of Clocks and resets starts their worst setup paths at the reset synchronizer. In release 3.2 at
 1.111 ns it leaves ``tri_out_valid`` +68.3 ps, ``vtx_out_valid`` +106.0 ps and ``patch_in_ready`` +238.1 ps at
-sign-off, so the grade must time these three signals on its own layout.
+sign-off, so the grade must time these three signals on its own layout. On release 2.2's layout the triangle
+port group keeps +127.0 ps of setup margin at SS at 1.000 ns (its integration notes, Port timing).
 
 The ring ports keep their 6.0 ns, because ``ring_clk`` does not change. The scan ports take the patch input's
 budget in functional mode and keep more than 200 ps. Setup at FF binds no port, since every port setup slack of
