@@ -654,6 +654,18 @@ estimated from placement. Area is the standard-cell area after the stage, withou
      - 11,286 (1.2), 11,298 (2.2)
      - ``release_1_2.rst``
 
+   * - 62
+     - release run from a fresh clone of 6f6d45f: the three final DEFs byte for byte, every own check passed,
+       SIGNOFF PASS with ``--release`` for 1.2, 2.2 and 3.2; exit 0 in 1 h 34 min
+     - 6f6d45f
+     - +49.1 (1.2), +46.0 (2.2), +22.6 (3.2)
+     - 0
+     - +6.6 (1.2), +8.0 (2.2), +3.6 (3.2)
+     - 0
+     - 0
+     - 11,286 (1.2), 11,298 (2.2), 11,386 (3.2)
+     - ``release_1_2.rst``
+
 .. [1] From a trial global route outside the flow.
 
 Continuous integration

@@ -177,6 +177,29 @@ pin places of 1.1 have it, and the feed points of the committed file. On a copy 
 that base is no longer built. Given release 1.2's final DEF in place of 3.2's it failed on the first feed point
 line, and on 3.2's own final DEF it passed.
 
+Release run (run 62)
+--------------------
+
+``make signoff SIGNOFF_OPTIONS=--release`` ran in a fresh clone of 6f6d45f with an empty build folder and HOME, from
+04:18 to 05:51, and ended with exit 0::
+
+   layouts 0
+   1.2 signoff 0
+   2.2 signoff 0
+   3.2 signoff 0
+   1.2 checks 0
+   2.2 checks 0
+   2.2 abstract-compare 0
+   3.2 checks 0
+   3.2 feed-points 0
+
+All three final DEFs came out byte for byte as before: 1.2 82d96a1c and 2.2 d75f542f as in run 61, 3.2 c40482c3
+as released. Each sign-off ended ``SIGNOFF PASS`` with 29 checks, the record check among them (20 of 20 figures
+as recorded), with the figures of runs 61 and 59. Releases 1.0, 1.1, 2.1, 3.0 and 3.1's base were not built, so
+no step of ``make signoff`` reads a retired release's build. The reports, pictures, trials and ``make`` alone ran
+only in the working build, where release 1.1's patched sources and files of 3.1's base from earlier runs were
+present.
+
 Not run or not checked
 ----------------------
 

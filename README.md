@@ -20,9 +20,15 @@ FIFO macros at the east edge. Release 2.2 has the same floorplan (`doc/layout_2_
 
 | Release | Commit | What it is | Status |
 |---|---|---|---|
-| 1.2 | 6f6d45f (layout 556531e) | release 1.1's function at 900 MHz with the slot check and the core ports' reset mended, laid out anew on the requirements' outline with 1.1's pins and feed points | SIGNOFF PASS (run 61 with `--record`); the release run from a fresh clone (run 62) is under way |
-| 2.2 | 6f6d45f (layout 556531e) | release 1.2's RTL at 1.0 GHz, laid out anew on the same outline, pins and feed points | SIGNOFF PASS (run 61 with `--record`); the release run from a fresh clone (run 62) is under way |
-| 3.2 | 1c22045 (layout 84fe7de) | CONTROL bit 1 `clockwise` and both mends on the compact outline, with 60 spare-cell groups | SIGNOFF PASS (run 59 with `--record`; `--release` in run 60) |
+| 1.2 | 6f6d45f (layout 556531e) | release 1.1's function at 900 MHz with the slot check and the core ports' reset mended, laid out anew on the requirements' outline with 1.1's pins and feed points | SIGNOFF PASS (run 61 with `--record`; `--release` in run 62) |
+| 2.2 | 6f6d45f (layout 556531e) | release 1.2's RTL at 1.0 GHz, laid out anew on the same outline, pins and feed points | SIGNOFF PASS (run 61 with `--record`; `--release` in run 62) |
+| 3.2 | 1c22045 (layout 84fe7de) | CONTROL bit 1 `clockwise` and both mends on the compact outline, with 60 spare-cell groups | SIGNOFF PASS (run 59 with `--record`; `--release` in runs 60 and 62) |
+
+Releases 1.2 and 2.2 are commit 6f6d45f. `make signoff` with `--release` from a fresh clone of it, with an empty
+build folder and HOME (run 62, 1 hour 34 minutes, `runs/release_1_2.rst`), rebuilt the final DEFs of 1.2 and 2.2
+as built in run 61 (82d96a1c, d75f542f) and 3.2's as released (c40482c3), gave SIGNOFF PASS for all three with
+29 checks each, and passed every own check (9 status lines, exit 0). Later commits change records, documents and
+the grade's picture target only.
 
 The RTL is frozen at commit 79fb269, and each release is a set of patches applied in order to a copy of it
 (`eco/`, `grade/`), laid out in a build folder of its own. The specification's RTL freeze section lists each
