@@ -688,3 +688,7 @@ Release 3.2's sequence takes the place of release 3.1's, 38 steps in all: its pa
 placement with the floorplan check and the spare figure, the equivalence of the placed netlist, its early sign-off
 checks and the function checks of the copy. In a fresh clone of 9cca267 with an empty HOME all 38 passed in
 16 minutes 46 seconds, while the layouts of release run 60 shared the machine.
+
+Releases 1.2 and 2.2 take the places of releases 1.0, 1.1 and 3.0 in CI, which now runs three sequences, one for
+each delivered release, 28 steps in all. In a fresh clone of 9845a96 with an empty HOME all 28 passed in
+14 minutes 16 seconds, on an otherwise idle machine.
