@@ -196,10 +196,9 @@ Release run (run 62)
 All three final DEFs came out byte for byte as before: 1.2 82d96a1c and 2.2 d75f542f as in run 61, 3.2 c40482c3
 as released. Each sign-off ended ``SIGNOFF PASS`` with 29 checks, the record check among them (20 of 20 figures
 as recorded), with the figures of runs 61 and 59. Releases 1.0, 1.1, 2.1, 3.0 and 3.1's base were not built, so
-no step of ``make signoff`` reads a retired release's build. ``make`` alone then ran in the same clone and
-build and ended with exit 0, with the three hand-off folders and no other. The reports, pictures and trials ran only in the working
-build, where release 1.1's patched sources and files of 3.1's base from earlier runs were
-present.
+no step of ``make signoff`` reads a retired release's build. ``make`` alone then ran in the same clone and build
+and ended with exit 0, with the three hand-off folders and no other. The reports, pictures and trials ran only
+in the working build, where release 1.1's patched sources and files of 3.1's base from earlier runs were present.
 
 Not run or not checked
 ----------------------
