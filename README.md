@@ -153,7 +153,10 @@ outline, insertion delay and skew, strap share, no shape above M7, every registe
 the RTL, pins and feed points against the committed ones, the grade's abstract against 1.2's, and 3.2's spare
 figure). The `outline-` targets build release 1.2 (`make outline-gds`, `outline-checks`, `outline-handoff`,
 `outline-reports`, `outline-trial`, `outline-pictures`), the `ghz-` targets release 2.2 and the `respin-`
-targets release 3.2. `make` alone builds the hand-off folders of all three. A stage is redone only when the
+targets release 3.2. `make` alone builds the hand-off folders of all three. A target without a release prefix
+(`make place`, `make gds`, `make bench` and the like) runs the first layout's stage on the frozen sources, which
+are release 1.0's, and is what the prefixed targets run with their own sources and settings; on its own it builds
+no delivered release. A stage is redone only when the
 content of its inputs changes.
 
 ## Documents
