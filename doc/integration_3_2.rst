@@ -1,96 +1,101 @@
 Integration notes, release 3.2
 ==============================
 
-Release 3.2 is the function of release 3.1 with two faults of the RTL mended, laid out anew on the compact outline
-with the settings of release 3.1's base, spare cell groups included. Its clocks, macros, ports, constraint files,
-outline (214.380 x 133.380 um) and feed points are those of releases 3.0 and 3.1, and ``core_clk`` stays at
-1.111 ns. Every mask is new, because the cells and their places are. A top level that takes release 3.1 can take
-the views of release 3.2 in their place. Only the scan chains and the scan pins differ at the block's boundary, as
-`Pins`_ and `Scan chains`_ describe.
+The patch evaluator is placed twelve times on the chip, once in each geometry engine, as a hard block on the
+seven-layer ASAP7 stack. Release 3.2 is the block on the compact outline, 214.380 x 133.380 um, with ``core_clk``
+at 1.111 ns (900 MHz). It has the function of release 1.2 and, in addition, CONTROL bit 1 (``clockwise``), and it
+carries spare cell groups for a revision of the metal layers alone. The ports and their protocols are in the
+interface specification.
 
-This page gives what differs from release 3.1 for the block's neighbours. Everything else is as the integration
-notes of releases 3.1, 3.0 and 1.1 describe it.
+What is the same on both outlines is given in the integration notes of release 1.2: the technology set-up, the
+Liberty models and how to read them, the SDC files, netlist, SPEF, GDS and manifest (Hand-off views), the clocks
+(Clocks), the test (Test) and the resets (Resets). The pin positions and the feed points of the compact outline
+are in the specification (The compact outline: Pins, and Power grid and feed points). This page gives the rest:
+the abstract of release 3.2, the tables of its layout, its spare cells and scan chains, and what changed from
+release 3.1.
 
 Function
 --------
 
-CONTROL bit 1 (``clockwise``) is that of release 3.1. The two mends change what the ports show only where
-releases 1.0 to 3.1 broke the interface specification:
+The block lists every triangle counter-clockwise in (u, v) while CONTROL bit 1 (``clockwise``) is 0, its value
+after a core reset, and clockwise while it is 1. The interface specification (Registers) gives the bit and the
+triangle word, and the specification (The winding control) gives when a write takes effect. The walk, the
+vertices, the triangle order, the throughput and the latency are those of release 1.2.
 
-- The vertex with sequence number n + 128 is presented only after every triangle that refers to vertex n has
-  been accepted, also while the triangle port stalls with finished triangles still held in the walker. In the
-  earlier releases such a stall could present vertex n + 128 early, and the block then stopped until a core
-  reset.
-- When ``core_rst_n`` is first sampled low at edge K, ``patch_in_ready``, ``vtx_out_valid`` and
-  ``tri_out_valid`` are low from edge K + 2, as the interface specification states. In the earlier releases they
-  fell one edge later, so a beat could be taken and a vertex or triangle sent at edge K + 2. The release is
-  unchanged: the first beat is accepted at edge E + 3.
-
-No output has a path from an input. The three port signals are the port registers gated by the core's
-synchronized reset, which comes from the second register of its synchronizer. Their worst setup paths now start
-at that register, so their margins are smaller than release 3.1's (`Port timing`_). At sign-off ``tri_out_valid``
-has +68.3 ps at SS, ``vtx_out_valid`` +106.0 ps and ``patch_in_ready`` +238.1 ps.
+Vertex n + 128 is presented only after every triangle that refers to vertex n has been accepted, and a core
+reset holds ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` low from the edge that the interface
+specification (Resets) gives. Both hold in release 1.2 too; `Changes from release 3.1`_ says how release 3.1
+differed.
 
 Hand-off views
 --------------
 
-``make respin-handoff`` rebuilds every view of release 3.2 from the checkout into ``build/handoff_respin/``, with
-the same checks as release 3.1's hand-off: no shape above M7 in the copied GDS, the pins, straps and blockages of
-the abstract against the netlist's ports, and a manifest of every file with its SHA-256 and the commit. Check a
-copy of the folder before you use it:
+``make respin-handoff`` rebuilds every view of release 3.2 from the checkout into ``build/handoff_respin/``. The
+files, their names and their use are those that the integration notes of release 1.2 list (Hand-off views). The
+target checks that the copied GDS has no shape above M7 and checks the pins, straps and blockages of the abstract
+against the rules of `LEF abstract`_ and the netlist's ports. It writes a manifest of every file with its SHA-256
+and the commit. Check a copy of the folder before you use it:
 
 .. code-block:: sh
 
    python3 scripts/handoff_manifest.py build/handoff_respin --check
 
-.. table:: Views against release 3.1
+The check fails on a changed, missing or unlisted file.
 
-   ================================  ================================================================================
-   View                              Against release 3.1
-   ================================  ================================================================================
-   Technology (``tech/``)            the same files, derived by the same script from the kit
-   LEF abstract                      the same outline, ports, layers, edges, order along each edge, straps and
-                                     obstructions; the scan pins stand elsewhere
-   Liberty, SS and FF                new, timed on this layout at 1.111 ns
-   SDC, functional and scan shift    the same budgets and bounds, referred to this layout's mean clock arrival
-   Netlist, SPEF and GDS             new
-   ================================  ================================================================================
+LEF abstract
+------------
 
-``make respin-abstract-compare`` runs ``scripts/compare_abstract.py`` on the abstracts of release 3.1's base and
-release 3.2 and on the feed points that ``scripts/feed_points.py`` reads from each final DEF. The base's abstract is
-the one that ``make spares-handoff`` writes into ``build/handoff_spares/``, and release 3.1's change has the same
-abstract. The comparison fails on any difference of outline, port name, direction, use, layer or edge, or of the
-order of the pins along an edge, and it lists the pin and strap positions, obstructions and feed points that
-differ. The target also fails when the feed points of the final DEF differ from
-``signoff/feed_points_compact.toml``, which the sign-off reads.
+The block is 214.380 x 133.380 um. Its signal pins are on M4 on the west edge (patch input) and the east edge
+(vertex and triangle ports), and on M5 on the south edge (``core_clk``, ``core_rst_n`` and scan) and the north
+edge (``ring_clk``, ``ring_rst_n``, ``ring_node_id`` and the ring ports). Place the block on a grid of 1.728 um in
+x and 8.64 um in y from your die's origin, which holds whole sites, rows and tracks of every layer, so that its
+pins stay on your tracks.
 
-Spare cells
------------
+M1 to M6 are blocked over the whole block. On M7 the block's supply pins are its straps, 0.544 um wide and
+running from y = 2.151 to 131.229 um. Their centres are at x = 7.16 + 20k um for VDD (k = 0 to 10) and
+17.16 + 20k um for VSS (k = 0 to 9). M7 is blocked everywhere else but for a channel over each strap, 72 nm wider
+on each side, which is the spacing that a wire of the strap's width needs. Lay your M7 straps of the same width
+over the block's, on the same 20 um pitch, and carry them across the block. The grid generator stops straps at a
+block's edge: carry them as special wires. No strap of that pattern falls on the block's edges. The nearest ones
+outside the block are VSS straps 2.84 um west of its west edge (x = -2.84 um in block coordinates) and 2.78 um
+east of its east edge (x = 217.16 um).
 
-Release 3.2 keeps the spare groups of release 3.1's base, 60 groups of 13 cells placed by the same cover, so that
-every point of every row lies within 20 um of a group. The groups near the triangle port register and the core
-registers follow those registers to their new places. Every spare cell is held in place from the scan stitch on,
-so the later legalization moves the design around them. The connections and the dont_touch marks are those of
-release 3.1's base, and you need not do anything about the spares at the top level.
+Pins
+----
 
-Scan chains
------------
+Every bus keeps the edge, layer and bit order of the specification (Floorplan, table Pin edges) and the 0.288 um
+pitch, with its valid and ready pins between the lower and the upper half of its data bits. The specification
+(The compact outline: Pins) gives where each group stands along its edge. The 35 scan pins (``scan_en``,
+``scan_in`` and ``scan_out``) stand below the first or last register of their chains, where this layout's chains
+put them. The table below gives the centre of every pin along its edge, from the south end of the west and east
+edges and from the west end of the north and south edges. It is generated from the final DEF by
+``scripts/pin_table.py``, and its header names the build.
 
-The spare flops are stitched into the 17 chains with the design's registers, in a new order. Shift patterns of
-release 3.1 do not apply to release 3.2. Take the chain list from ``build/respin/scan_chains.tsv`` of the same
-build.
+.. include:: pin_table_3_2.rst
+
+Power
+-----
+
+The top level feeds each rail at its M7 straps every 20 um in y from y = 10 um: 11 VDD straps at seven points
+each and 10 VSS straps at seven points each, 77 VDD and 70 VSS feed points, as the specification gives them (The
+compact outline: Power grid and feed points). Sign-off reads them from ``signoff/feed_points_compact.toml``, and
+``make respin-feed-points-check`` fails when the feed points of the final DEF differ from that file. The block's
+static drop is budgeted at 3% of the supply from those feed points. The top level's drop to the feed points is
+its own budget.
 
 Constraints
 -----------
 
-The constraint files are those of releases 3.1, 3.0 and 1.1, byte for byte. The hand-off SDC files give the same
-budgets and bounds and refer to the register nearest this layout's mean clock arrival.
+The constraint files are those of release 1.2, byte for byte (``constraints/patch_evaluator_func.sdc`` and
+``constraints/patch_evaluator_shift.sdc``). The hand-off SDC files give the same budgets and bounds and refer to
+the register nearest this layout's mean clock arrival.
 
 Clock arrivals
 --------------
 
-Balance your clock tree to the block's insertion delay as for release 3.1. The figures below are those of
-release 3.2's own clock tree, which also drives the 60 spare flops.
+Balance your clock tree to the block's insertion delay, as the integration notes of release 1.2 give it
+(Clocks), with the figures below. They are those of release 3.2's own clock tree, which also drives the 60 spare
+flops.
 
 .. generated clock arrivals begin
 
@@ -240,9 +245,20 @@ late, which the port budgets of the interface specification count from.
 Port timing
 -----------
 
-The columns are those of the port timing table of release 3.1's base. "Latest" and "Earliest" are counted from the
-budget reference of the clock arrival table. The setup margin is what is left when the outside takes its whole
-budget, and the hold margin is what is left when the outside changes a signal right at the clock.
+Each row gives the timing that the hand-off models promise at a group of ports, counted from the budget reference
+of the clock arrival table. For an input, "Latest" is the latest arrival at the pin that still meets setup, and
+"Earliest" the earliest change that still meets hold. For an output, they are the latest and the earliest change
+after the clock. The setup margin is what is left when the outside takes its whole budget from the interface
+specification, and the hold margin is what is left when the outside changes a signal right at the clock. "Model
+minus block" is the difference between the model's figure and the block's own timing of the same extracted layout
+for the worst port of the group, and the sign-off columns are the block's slacks as sign-off sees them, with the
+BUFx4 driver that the sign-off set-up puts on every input. The integration notes of release 1.2 (Port timing) give
+the conditions under which the models are read.
+
+No output has a path from an input. ``patch_in_ready``, ``vtx_out_valid`` and ``tri_out_valid`` are their port
+registers gated by the core's synchronized reset, which comes from the second register of its synchronizer, so
+their worst setup paths start at that register. At sign-off ``tri_out_valid`` has +68.3 ps at SS,
+``vtx_out_valid`` +106.0 ps and ``patch_in_ready`` +238.1 ps.
 
 .. generated port timing begin
 
@@ -639,6 +655,13 @@ No group is marked [SRAM]: the worst setup and hold path of every port starts or
 
 .. generated port timing end
 
+Test
+----
+
+Scan shift, the clocks of the chains and the use of ``scan_en`` are as the integration notes of release 1.2 give
+them (Test). In release 3.2 the 60 spare flops are stitched into the 17 chains with the design's registers, so
+the chains are this layout's own. Take the chain list from ``build/respin/scan_chains.tsv`` of the same build.
+
 Scan enable timing
 ------------------
 
@@ -676,11 +699,20 @@ shift clock one cycle is ample.
 
 .. generated scan enable end
 
+Spare cells
+-----------
+
+Release 3.2 has 60 spare groups of 13 cells, placed so that every point of every row lies within 20 um of a group,
+with more groups near the triangle port register and the core registers. The specification (Spare cells) gives
+the cells of a group and how the groups are placed. Every spare gate is ``dont_touch``, with its inputs tied to its
+group's tie cells and its output left open, and every spare flop is clocked by the core tree and chained like any
+register, with its data input tied low. You need not do anything about the spares at the top level.
+
 Power for the top level
 -----------------------
 
 Size the chip's supply network from the figures below. They come from the sign-off's power and static drop
-checks on release 3.2's final layout, fed at the feed points of release 3.0.
+checks on release 3.2's final layout, fed at the points of `Power`_.
 
 .. generated top power begin
 
@@ -745,25 +777,38 @@ feed point current is that of one point, and every instance has its own points.
 
 .. generated top power end
 
-Pins
-----
-
-The pins follow the rules of release 3.0, and the table below is generated from the final DEF by
-``scripts/pin_table.py``. The 35 scan pins (``scan_en``, ``scan_in`` and ``scan_out``) stand below the first or
-last register of their chains, so they have moved with the new chains. Every other pin is where release 3.1 has
-it.
-
-.. include:: pin_table_3_2.rst
-
 Top-level trial
 ---------------
 
-``make respin-trial`` builds the trial top of release 1.1 from ``build/handoff_respin/`` alone, with the top's
-``core_clk`` at 900 MHz (``trial/trial_top.sdc``), into ``build/trial_respin/``. It checks that every pin is
-reached, every strap joined and every interface met at SS and FF, and it runs outside continuous integration.
+``make respin-trial`` builds a small top (``trial/trial_top.v``) from ``build/handoff_respin/`` alone into
+``build/trial_respin/``: the block with its neighbours' boundary registers, a top grid on its straps, routing on
+M2 to M7 and interface timing at SS and FF, with the top's ``core_clk`` at 900 MHz (``trial/trial_top.sdc``). It
+checks that every pin is reached, every strap joined and every interface met at SS and FF, and it runs outside
+continuous integration.
 
 Changes from release 3.1
 ------------------------
+
+For a top level that had release 3.1, release 3.2 takes its place with the same outline, ports, layers, edges,
+constraint files and feed points. Every mask is new, because the cells and their places are. At the block's
+boundary only the scan pins stand elsewhere, and the scan chains and their shift patterns are new. The function
+differs only where release 3.1 broke the interface specification:
+
+- In release 3.1 a stall of the triangle port with finished triangles still held in the walker could present
+  vertex n + 128 before every triangle that refers to vertex n had been accepted, and the block then stopped until
+  a core reset.
+- In release 3.1, when ``core_rst_n`` was first sampled low at edge K, ``patch_in_ready``, ``vtx_out_valid`` and
+  ``tri_out_valid`` fell at edge K + 3, one edge later than the interface specification (Resets) gives, so a beat
+  could be taken and a vertex or triangle sent at edge K + 2. In both releases, when ``core_rst_n`` is first
+  sampled high at edge E, the first beat is accepted at edge E + 3.
+
+``make respin-abstract-compare`` runs ``scripts/compare_abstract.py`` on the abstracts of release 3.1's base and
+release 3.2 and on the feed points that ``scripts/feed_points.py`` reads from each final DEF. The base's abstract
+is the one that ``make spares-handoff`` writes into ``build/handoff_spares/``, and release 3.1's change has the
+same abstract. The comparison fails on any difference of outline, port name, direction, use, layer or edge, or of
+the order of the pins along an edge, and it lists the pin and strap positions, obstructions and feed points that
+differ. The target also fails when the feed points of the final DEF differ from
+``signoff/feed_points_compact.toml``, which the sign-off reads.
 
 ``make respin-reports`` compares the generated tables of these notes with those of the integration notes of
 release 3.1's base at its release commit (d56a107). The clock arrivals are those of a new clock tree, and the port
